@@ -279,10 +279,14 @@ queue behind a held request waits with it, because each core's requests are
 broadcast in order.
 
 The hold is decided without a comparison in the slot cycle. Each queued
-request carries a registered blocked bit. It is set when the request enters
-the queue with its line in flight, and when any grant, or a request entering
-another queue in the same cycle, names its line. It is cleared when the
-transaction that blocked it ends.
+request carries a registered blocked bit. A request entering a queue is
+compared with the lines in flight and with the grant of the same cycle, and
+each grant is compared with every queued request of the other cores, so the
+bit is set in the cycle after the conflict arises. The bit is cleared when
+the transaction that blocked it ends. A line whose transaction ends while
+requests are held on it stays reserved for them: a request that arrives
+later for that line is held behind them. Two requests held in the same cycle
+are granted lower core number first.
 
 2.7 Line buffer and memory
 --------------------------
@@ -319,7 +323,8 @@ held ahead of it on that line.
 
 An internal broadcast after a read error takes the next slot in which no
 request is granted, or the next slot owned by the failed requester,
-whichever comes first.
+whichever comes first. Taking the requester's own slot can delay that core's
+queue head by one more frame for each such broadcast.
 
 The active table changes only at the start of a frame, after a commit. A
 commit is refused, and the active table kept, when the new table leaves a
@@ -421,5 +426,6 @@ One AXI4 data beat moves per cycle when four cores stream reads, which is
 25,600 MB/s at 1.25 ns. A fill entry is held from grant to delivery, so the
 read round trip that this rate allows is twice the fill entries per core
 times four, 64 cycles at ``WB_ENTRIES`` = 8, less the cycles spent inside the
-block. The testbench's memory model answers a read 40 cycles after the AR
-handshake.
+block. The testbench's memory model gives the first R beat of a read 40
+cycles after the AR handshake, and the B response of a write 40 cycles after
+its last W beat.

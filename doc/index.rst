@@ -1,0 +1,20 @@
+.. ----------------------------------------------------------------------------
+.. index.rst
+.. Contents of the Davao-SCU documents
+.. ----------------------------------------------------------------------------
+
+==========================================
+Davao-SCU documents
+==========================================
+
+Davao-SCU is the snoop control unit of a four-core real-time cluster, built in
+ASAP7 at 800 MHz. Its documents are listed in the following table.
+
+=======================  =====================================================
+Document                 Contents
+=======================  =====================================================
+Davao-SCU specification  design, protocol, pipeline, clocks, resets, sizes and
+                         floorplan
+Davao-SCU interface      ports, messages and registers, for the testbench
+Davao-SCU design review  faults found in the plan, their fixes and tests
+=======================  =====================================================
