@@ -408,7 +408,8 @@ bclk reset
   ``axi_bready`` are 0). In the hclk domain, BCLK_READY falls within three
   hclk cycles after ``bresetn`` falls, and any pending commit or snapshot is
   dropped (COMMIT_PENDING and SNAPSHOT_PENDING clear, SLOT_ACTIVE shows the
-  reset table). SLOT_SHADOW keeps its value.
+  reset table). The snapshot copies, WERR_ADDR and STATUS.WRITE_ERROR
+  clear too. SLOT_SHADOW keeps its value.
 
 hclk reset
   Clears SLOT_SHADOW, STATUS and the snapshot registers. ``ahb_hreadyout`` is
@@ -417,7 +418,9 @@ hclk reset
   the first cycle after the reset ends waits and then completes normally. The
   bclk domain goes on unchanged. A commit whose handshake is cut by the reset
   is either applied or not, and the table then in use always keeps the two
-  commit rules. A pending snapshot is dropped.
+  commit rules. SLOT_ACTIVE keeps its value through the reset, so after a
+  cut commit it can differ from the table in use until the next commit is
+  answered. A pending snapshot is dropped.
 
 5 Performance
 =============
