@@ -196,8 +196,8 @@ core's L1: the request's own way for the requester, and the way in which the
 duplicate tags hit for another core.
 
 A core that has sent a ReadShared, ReadUnique or Upgrade keeps the line in
-the named way, for its own reads and for snoops, until the request's result
-message arrives. It drops that line then, and the way stays invalid until the
+the named way, for its own reads and for snoops but not for stores, until the
+request's result message arrives. It drops that line then, and the way stays invalid until the
 fill arrives. A core that receives SNOOP_SUPPLY_INV or SNOOP_SUPPLY_SHARE
 takes the line's data as it is in that cycle, even if it drops the line
 later.
@@ -237,7 +237,12 @@ Evict
 A supplier sets ``wdata_dirty`` when its copy was Modified. Dirty data
 supplied for a ReadShared is also written to memory, because MESI has no
 Owned state. Dirty data supplied for a ReadUnique passes ownership to the
-requester, which will store to the line.
+requester, so a core installs the fill of a ReadUnique, or of an Upgrade
+handled as one, as Modified.
+
+An Evict overtaken by another core's ReadShared finds its line Shared and
+still gets EVICT_ACK. The core then sends the line with ``wdata_dirty`` 0,
+and the block writes it to memory as usual.
 
 2.4 Write-data channel
 ----------------------
@@ -280,13 +285,16 @@ broadcast in order.
 
 The hold is decided without a comparison in the slot cycle. Each queued
 request carries a registered blocked bit. A request entering a queue is
-compared with the lines in flight and with the grant of the same cycle, and
+compared with the lines still in flight after that cycle (transactions
+ending in the cycle no longer count) and with the grant of the same cycle, and
 each grant is compared with every queued request of the other cores, so the
 bit is set in the cycle after the conflict arises. The bit is cleared when
 the transaction that blocked it ends. A line whose transaction ends while
 requests are held on it stays reserved for them: a request that arrives
 later for that line is held behind them. Two requests held in the same cycle
-are granted lower core number first.
+are granted lower core number first. A request joins this order when it
+becomes a blocked queue head, not while it waits behind another request of
+its core.
 
 2.7 Line buffer and memory
 --------------------------
@@ -298,8 +306,11 @@ fill entry (ReadShared, ReadUnique, Upgrade) or a free writeback entry
 (Evict).
 
 A fill entry is taken at the grant and freed when the line is delivered. A
-writeback entry is taken when the Evict's line arrives and is freed when the
-last write response for it has returned. A line has at most one writeback
+writeback entry is reserved at the Evict's grant, so two Evicts never count
+on one free entry. The reservation is dropped when the Evict gets
+EVICT_DROP or its line lands in the line's existing writeback entry, and
+otherwise the entry is freed when the last write response for it has
+returned. A line has at most one writeback
 entry. Until that entry is freed, every broadcast of the line that no cache
 answers takes its data from the entry, and a later writeback of the same
 line overwrites the entry and is written again with the same AXI4 ID after
