@@ -1,0 +1,411 @@
+// ----------------------------------------------------------------------------
+// core_port.sv
+// Channels, request queue and output registers of one core
+// ----------------------------------------------------------------------------
+
+module core_port
+  import davao_scu_pkg::*;
+#(
+  parameter int CORE = 0
+) (
+  input  logic             clk_free,
+  input  logic             clk_datapath,
+  input  logic             resetn,
+  input  logic             bclk_ready,
+
+  input  logic             req_valid,
+  output logic             req_ready,
+  input  logic [1:0]       req_op,
+  input  logic [33:0]      req_addr,
+  input  logic [1:0]       req_way,
+
+  input  logic             wdata_valid,
+  output logic             wdata_ready,
+  input  logic [255:0]     wdata_data,
+  input  logic             wdata_last,
+  input  logic             wdata_dirty,
+
+  output logic             rdata_valid,
+  input  logic             rdata_ready,
+  output logic [255:0]     rdata_data,
+  output logic             rdata_last,
+  output logic             rdata_err,
+  output logic [6:0]       rdata_set,
+  output logic [1:0]       rdata_way,
+
+  output logic             snp_valid,
+  output logic [2:0]       snp_kind,
+  output logic [33:0]      snp_addr,
+  output logic [1:0]       snp_way,
+
+  output logic             head_ready,
+  output logic             head_evict_wait,
+  output logic [1:0]       head_op,
+  output logic [33:0]      head_addr,
+  output logic [1:0]       head_way,
+
+  input  logic             grant,
+  input  logic             s0_valid,
+  input  logic             s0_cleanup,
+  input  logic [1:0]       s0_core,
+  input  logic [33:0]      s0_addr,
+  input  logic [5:0]       s0_entry,
+  input  logic             s1_evict,
+  input  logic [5:0]       s1_entry,
+
+  output logic             enter_valid,
+  output logic [33:0]      enter_addr,
+  input  logic [3:0]       enter_valid_all,
+  input  logic [3:0][33:0] enter_addr_all,
+  output logic [3:0]       queued_on_line,
+  output logic [3:0]       held_on_line,
+  input  logic [3:0]       queued_on_line_from,
+  input  logic [3:0]       held_on_line_from,
+  input  logic             inflight_hit,
+  input  logic [5:0]       inflight_entry,
+  input  logic [63:0]      inflight_end,
+
+  output logic             wbeat_valid,
+  output logic [255:0]     wbeat_data,
+  output logic             wbeat_last,
+  output logic             wbeat_dirty,
+  input  logic             wbeat_taken,
+
+  input  logic             load0,
+  input  logic             load1,
+  input  logic [255:0]     beat0_data,
+  input  logic [255:0]     beat1_data,
+  input  logic             load_err,
+  input  logic [6:0]       load_set,
+  input  logic [1:0]       load_way,
+  output logic             line_taken,
+
+  input  logic             msg_valid,
+  input  logic [2:0]       msg_kind,
+  input  logic [1:0]       msg_way,
+  input  logic [33:0]      msg_addr,
+
+  output logic             busy
+);
+
+  localparam logic [1:0] SELF = 2'(CORE);
+
+  // ==========================================================================
+  // Request front register (free-running)
+  // ==========================================================================
+
+  logic        front_valid;
+  logic [1:0]  front_op;
+  logic [33:0] front_addr;
+  logic [1:0]  front_way;
+  logic        accept;
+  logic        ready_next;
+
+  assign accept = req_valid & req_ready;
+
+  always_ff @(posedge clk_free) begin
+    if (!resetn) begin
+      front_valid <= 1'b0;
+      req_ready   <= 1'b0;
+    end else begin
+      front_valid <= accept;
+      req_ready   <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (accept) begin
+      front_op   <= req_op;
+      front_addr <= req_addr;
+      front_way  <= req_way;
+    end
+  end
+
+  assign enter_valid = front_valid;
+  assign enter_addr  = front_addr;
+
+  // ==========================================================================
+  // Request queue
+  // ==========================================================================
+
+  logic [3:0]       slot_valid;
+  logic [3:0][1:0]  slot_op;
+  logic [3:0][33:0] slot_addr;
+  logic [3:0][1:0]  slot_way;
+  logic [3:0]       slot_held;
+  logic [3:0]       slot_blocked;
+  logic [3:0][5:0]  slot_blocker;
+  logic [3:0][3:0]  slot_older;
+
+  logic             grant_other;
+  logic [3:0]       grant_match;
+  logic [3:0]       update_blocked;
+  logic [3:0][5:0]  update_blocker;
+  logic [3:0]       update_held;
+  logic [3:0][3:0]  update_older;
+
+  logic             front_grant_match;
+  logic [3:0]       pair_match;
+  logic             front_blocked;
+  logic [5:0]       front_blocker;
+  logic             front_held;
+  logic [3:0]       front_older;
+
+  logic [3:0]       next_valid;
+  logic [3:0][1:0]  next_op;
+  logic [3:0][33:0] next_addr;
+  logic [3:0][1:0]  next_way;
+  logic [3:0]       next_held;
+  logic [3:0]       next_blocked;
+  logic [3:0][5:0]  next_blocker;
+  logic [3:0][3:0]  next_older;
+
+  logic [2:0]       count;
+  logic [2:0]       count_next;
+  logic [2:0]       push_index;
+
+  // Another core's grant this cycle
+  assign grant_other = s0_valid & ~s0_cleanup & (s0_core != SELF);
+
+  // Queued requests: grant compare, end of blocking transaction
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      grant_match[s]    = slot_valid[s] & grant_other & (slot_addr[s] == s0_addr);
+      update_blocked[s] = grant_match[s] | (slot_blocked[s] & ~inflight_end[slot_blocker[s]]);
+      update_blocker[s] = grant_match[s] ? s0_entry : slot_blocker[s];
+      update_held[s]    = slot_held[s] | grant_match[s];
+      update_older[s]   = slot_older[s];
+      if (grant_match[s]) begin
+        update_older[s][s0_core] = 1'b0;
+      end
+    end
+  end
+
+  // Entering request: lines in flight, this grant, other queues and fronts
+  always_comb begin
+    front_grant_match = front_valid & grant_other & (front_addr == s0_addr);
+    front_blocked     = inflight_hit | front_grant_match;
+    front_blocker     = inflight_hit ? inflight_entry : s0_entry;
+    front_held        = front_blocked;
+    for (int k = 0; k < 4; k++) begin
+      pair_match[k]  = (k != CORE) & enter_valid_all[k] & (enter_addr_all[k] == front_addr);
+      front_older[k] = 1'b0;
+      if (k != CORE) begin
+        front_older[k] = queued_on_line_from[k] | ((k < CORE) & pair_match[k]);
+        front_held     = front_held | held_on_line_from[k];
+      end
+    end
+  end
+
+  // Reports on my queue for the requests entering other queues
+  always_comb begin
+    queued_on_line = 4'b0000;
+    held_on_line   = 4'b0000;
+    for (int j = 0; j < 4; j++) begin
+      for (int s = 0; s < 4; s++) begin
+        if ((j != CORE) && slot_valid[s] && !(grant && (s == 0)) && enter_valid_all[j] &&
+            (slot_addr[s] == enter_addr_all[j])) begin
+          queued_on_line[j] = 1'b1;
+          if (slot_held[s] || grant_match[s]) begin
+            held_on_line[j] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Shift on grant, push the front register behind the last request
+  always_comb begin
+    count = 3'd0;
+    for (int s = 0; s < 4; s++) begin
+      count = count + {2'b00, slot_valid[s]};
+    end
+    push_index = count - {2'b00, grant};
+    count_next = push_index + {2'b00, front_valid};
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      next_valid[s]   = slot_valid[s];
+      next_op[s]      = slot_op[s];
+      next_addr[s]    = slot_addr[s];
+      next_way[s]     = slot_way[s];
+      next_held[s]    = update_held[s];
+      next_blocked[s] = update_blocked[s];
+      next_blocker[s] = update_blocker[s];
+      next_older[s]   = update_older[s];
+      if (grant) begin
+        if (s < 3) begin
+          next_valid[s]   = slot_valid[s + 1];
+          next_op[s]      = slot_op[s + 1];
+          next_addr[s]    = slot_addr[s + 1];
+          next_way[s]     = slot_way[s + 1];
+          next_held[s]    = update_held[s + 1];
+          next_blocked[s] = update_blocked[s + 1];
+          next_blocker[s] = update_blocker[s + 1];
+          next_older[s]   = update_older[s + 1];
+        end else begin
+          next_valid[s]   = 1'b0;
+          next_held[s]    = 1'b0;
+          next_blocked[s] = 1'b0;
+          next_older[s]   = '0;
+        end
+      end
+      if (front_valid && (push_index == 3'(s))) begin
+        next_valid[s]   = 1'b1;
+        next_op[s]      = front_op;
+        next_addr[s]    = front_addr;
+        next_way[s]     = front_way;
+        next_held[s]    = front_held;
+        next_blocked[s] = front_blocked;
+        next_blocker[s] = front_blocker;
+        next_older[s]   = front_older;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_datapath) begin
+    if (!resetn) begin
+      slot_valid   <= '0;
+      slot_held    <= '0;
+      slot_blocked <= '0;
+      slot_blocker <= '0;
+      slot_older   <= '0;
+      head_ready   <= 1'b0;
+      head_evict_wait <= 1'b0;
+    end else begin
+      slot_valid   <= next_valid;
+      slot_held    <= next_held;
+      slot_blocked <= next_blocked;
+      slot_blocker <= next_blocker;
+      slot_older   <= next_older;
+      head_ready   <= next_valid[0] & ~next_blocked[0] & (~next_held[0] | ~(|next_older[0]));
+      head_evict_wait <= next_valid[0] & next_blocked[0] & s1_evict & (next_blocker[0] == s1_entry) &
+                         (~next_held[0] | ~(|next_older[0]));
+    end
+  end
+
+  always_ff @(posedge clk_datapath) begin
+    slot_op   <= next_op;
+    slot_addr <= next_addr;
+    slot_way  <= next_way;
+  end
+
+  // A head held only by the Evict in S1 may issue in S2 if that Evict is
+  // dropped; the arbiter decides with the requester slice's hit
+  assign head_op   = slot_op[0];
+  assign head_addr = slot_addr[0];
+  assign head_way  = slot_way[0];
+
+  // Room for the front register and one more request
+  assign ready_next = bclk_ready & ((count_next + {2'b00, accept}) <= 3'd3);
+
+  // ==========================================================================
+  // Write-data front register (free-running)
+  // ==========================================================================
+
+  logic wbeat_valid_next;
+
+  assign wbeat_valid_next = (wbeat_valid & ~wbeat_taken) | (wdata_valid & wdata_ready);
+
+  always_ff @(posedge clk_free) begin
+    if (!resetn) begin
+      wbeat_valid <= 1'b0;
+      wdata_ready <= 1'b0;
+    end else begin
+      wbeat_valid <= wbeat_valid_next;
+      wdata_ready <= bclk_ready & ~wbeat_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (wdata_valid && wdata_ready) begin
+      wbeat_data  <= wdata_data;
+      wbeat_last  <= wdata_last;
+      wbeat_dirty <= wdata_dirty;
+    end
+  end
+
+  // ==========================================================================
+  // Read-data stage
+  // ==========================================================================
+
+  // Beat 0 waits unseen until beat 1 has arrived, so that the two beats go
+  // out back to back and carry the same error flag.
+  logic         line_pending;
+  logic         next_beat_valid;
+  logic [255:0] next_beat_data;
+  logic         taken;
+
+  assign taken = rdata_valid & rdata_ready;
+
+  always_ff @(posedge clk_datapath) begin
+    if (!resetn) begin
+      rdata_valid     <= 1'b0;
+      rdata_last      <= 1'b0;
+      rdata_err       <= 1'b0;
+      rdata_set       <= '0;
+      rdata_way       <= '0;
+      line_pending    <= 1'b0;
+      next_beat_valid <= 1'b0;
+      line_taken      <= 1'b0;
+    end else begin
+      line_taken <= taken & rdata_last;
+      if (load0) begin
+        rdata_last   <= 1'b0;
+        rdata_err    <= load_err;
+        rdata_set    <= load_set;
+        rdata_way    <= load_way;
+        rdata_valid  <= load1;
+        line_pending <= ~load1;
+        next_beat_valid <= load1;
+      end else if (load1) begin
+        rdata_valid     <= 1'b1;
+        line_pending    <= 1'b0;
+        next_beat_valid <= 1'b1;
+      end else if (taken) begin
+        if (rdata_last) begin
+          rdata_valid <= 1'b0;
+        end else begin
+          rdata_last      <= 1'b1;
+          next_beat_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_datapath) begin
+    if (load0) begin
+      rdata_data <= beat0_data;
+    end else if (taken && !rdata_last) begin
+      rdata_data <= next_beat_data;
+    end
+    if (load1) begin
+      next_beat_data <= beat1_data;
+    end
+  end
+
+  // ==========================================================================
+  // Result message registers
+  // ==========================================================================
+
+  always_ff @(posedge clk_datapath) begin
+    if (!resetn) begin
+      snp_valid <= 1'b0;
+      snp_kind  <= '0;
+      snp_addr  <= '0;
+      snp_way   <= '0;
+    end else begin
+      snp_valid <= msg_valid;
+      if (msg_valid) begin
+        snp_kind <= msg_kind;
+        snp_addr <= msg_addr;
+        snp_way  <= msg_way;
+      end
+    end
+  end
+
+  assign busy = front_valid | (|slot_valid) | wbeat_valid | rdata_valid | line_pending |
+                next_beat_valid | line_taken | snp_valid;
+
+endmodule

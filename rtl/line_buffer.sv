@@ -1,0 +1,1194 @@
+// ----------------------------------------------------------------------------
+// line_buffer.sv
+// Entry state, writeback match and beat scheduling
+// ----------------------------------------------------------------------------
+
+module line_buffer
+  import davao_scu_pkg::*;
+(
+  input  logic             clk,
+  input  logic             resetn,
+
+  input  logic             s0_valid,
+  input  logic             s0_cleanup,
+  input  logic [1:0]       s0_op,
+  input  logic [33:0]      s0_addr,
+  input  logic [1:0]       s0_way,
+  input  logic [5:0]       s0_entry,
+
+  output logic [3:0]       fill_available,
+  output logic [3:0]       writeback_available,
+  output logic [3:0][3:0]  fill_next,
+  output logic [3:0][3:0]  writeback_next,
+
+  output logic             cleanup_valid,
+  output logic [5:0]       cleanup_entry,
+  output logic [33:0]      cleanup_addr,
+  output logic [1:0]       cleanup_way,
+
+  input  logic             s1_valid,
+  input  logic [33:0]      s1_addr,
+  output logic             s2_buffer_hit,
+  output logic [5:0]       s2_buffer_entry,
+
+  input  logic             decision_valid,
+  input  logic [2:0]       decision_action,
+  input  logic [5:0]       decision_entry,
+  input  logic [1:0]       decision_supplier,
+  input  logic             decision_use_buffer,
+  input  logic [5:0]       decision_buffer_entry,
+
+  input  logic [3:0]       enter_valid,
+  input  logic [3:0][33:0] enter_addr,
+  output logic [3:0]       inflight_hit,
+  output logic [3:0][5:0]  inflight_entry,
+  output logic [63:0]      inflight_end,
+
+  input  logic [3:0]       wbeat_valid,
+  input  logic [3:0]       wbeat_last,
+  input  logic [3:0]       wbeat_dirty,
+  output logic [3:0]       wbeat_taken,
+
+  output logic [3:0]       load0,
+  output logic [3:0]       load1,
+  output logic [3:0]       load_err,
+  output logic [3:0][6:0]  load_set,
+  output logic [3:0][1:0]  load_way,
+  input  logic [3:0]       line_taken,
+
+  input  logic             ar_free,
+  output logic             ar_load,
+  output logic [5:0]       ar_id,
+  output logic [33:0]      ar_addr,
+  input  logic             aw_free,
+  output logic             aw_load,
+  output logic [5:0]       aw_id,
+  output logic [33:0]      aw_addr,
+  input  logic             aw_accepted,
+  input  logic [5:0]       aw_accepted_id,
+  input  logic             r_valid,
+  input  logic [5:0]       r_id,
+  input  logic             r_last,
+  input  logic             r_err,
+  input  logic             hold_valid,
+  input  logic [5:0]       hold_id,
+  input  logic             hold_err,
+  output logic             w_load0,
+  output logic             w_load1,
+  input  logic             w_line_done,
+  input  logic             b_valid,
+  input  logic [5:0]       b_id,
+  input  logic             b_err,
+  output logic             write_error_event,
+  output logic [33:0]      write_error_address,
+
+  output logic             direct,
+  output logic             ram0_from_memory,
+  output logic             ram1_from_memory,
+  output logic [1:0]       wbeat_core,
+  input  logic [255:0]     ram0_write_data,
+  input  logic [255:0]     ram1_write_data,
+  output logic [255:0]     ram0_read_data,
+  output logic [255:0]     ram1_read_data,
+
+  output logic             busy
+);
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic [2:0] first_of_8(input logic [7:0] request);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (request[i]) begin
+        index = 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // Lowest request, in two levels of eight to keep the depth down
+  function automatic logic [5:0] first_of_64(input logic [63:0] request);
+    logic [7:0] group_any;
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |request[8 * g +: 8];
+    end
+    group = first_of_8(group_any);
+    return {group, first_of_8(request[8 * group +: 8])};
+  endfunction
+
+  // One-hot of an entry number, through two 3-bit predecodes
+  function automatic logic [63:0] decode_entry(input logic [5:0] index);
+    logic [7:0]  high;
+    logic [7:0]  low;
+    logic [63:0] onehot;
+    high = 8'b0000_0001 << index[5:3];
+    low  = 8'b0000_0001 << index[2:0];
+    for (int i = 0; i < 64; i++) begin
+      onehot[i] = high[i / 8] & low[i % 8];
+    end
+    return onehot;
+  endfunction
+
+  // Index of the only set bit
+  function automatic logic [5:0] onehot_index(input logic [63:0] onehot);
+    logic [5:0] index;
+    index = '0;
+    for (int i = 0; i < 64; i++) begin
+      index = index | (onehot[i] ? 6'(i) : 6'd0);
+    end
+    return index;
+  endfunction
+
+  function automatic logic [3:0] first_of_16(input logic [15:0] request);
+    logic [3:0] group_any;
+    logic [1:0] group;
+    logic [3:0] member;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |request[4 * g +: 4];
+    end
+    group  = 2'(first_of_8({4'b0000, group_any}));
+    member = request[4 * group +: 4];
+    return {group, 2'(first_of_8({4'b0000, member}))};
+  endfunction
+
+  // One-hot of the first request at or after start, in rotation
+  function automatic logic [3:0] rotate_first(input logic [3:0] request, input logic [1:0] start);
+    logic [3:0] rotated;
+    logic [3:0] picked;
+    rotated = 4'({request, request} >> start);
+    picked  = 4'b0000;
+    for (int i = 3; i >= 0; i--) begin
+      if (rotated[i]) begin
+        picked = 4'b0001 << i;
+      end
+    end
+    return 4'({picked, picked} >> (3'd4 - {1'b0, start}));
+  endfunction
+
+  function automatic logic [1:0] index_of_4(input logic [3:0] onehot);
+    logic [1:0] index;
+    index = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (onehot[i]) begin
+        index = 2'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic is_writeback(input logic [3:0] index);
+    return (32'(index) < WB_ENTRIES);
+  endfunction
+
+  // ==========================================================================
+  // Entry registers
+  // ==========================================================================
+
+  logic [63:0][2:0]  txn;
+  logic [63:0][33:0] entry_addr;
+  logic [63:0][1:0]  entry_way;
+  logic [63:0]       read_shared;
+  logic [63:0][5:0]  data_entry;
+  logic [63:0]       beat0_in;
+  logic [63:0]       beat1_in;
+  logic [63:0]       line_err;
+  logic [63:0]       wb_valid;
+  logic [63:0]       write_needed;
+  logic [63:0]       pinned;
+  logic [63:0]       data_pending;
+  logic [63:0]       flight;
+  logic [63:0]       candidate;
+  logic [63:0][1:0]  write_count;
+
+  logic [63:0][2:0]  txn_next;
+  logic [63:0][5:0]  data_entry_next;
+  logic [63:0]       beat0_in_next;
+  logic [63:0]       beat1_in_next;
+  logic [63:0]       line_err_next;
+  logic [63:0]       wb_valid_next;
+  logic [63:0]       write_needed_next;
+  logic [63:0]       pinned_next;
+  logic [63:0]       data_pending_next;
+  logic [63:0]       flight_next;
+  logic [63:0]       candidate_next;
+  logic [63:0][1:0]  write_count_next;
+  logic [63:0]       busy_next;
+
+  logic              allocate;
+
+  assign allocate = s0_valid & ~s0_cleanup;
+
+  // ==========================================================================
+  // Writeback match (S1)
+  // ==========================================================================
+
+  logic [63:0] buffer_match;
+
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      buffer_match[e] = s1_valid & wb_valid[e] & (entry_addr[e] == s1_addr);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      s2_buffer_hit   <= 1'b0;
+      s2_buffer_entry <= '0;
+    end else begin
+      s2_buffer_hit   <= |buffer_match;
+      s2_buffer_entry <= onehot_index(buffer_match);
+    end
+  end
+
+  // ==========================================================================
+  // Lines in flight, compared with requests entering the queues
+  // ==========================================================================
+
+  // A line has at most one transaction in flight; one that ends in this
+  // cycle no longer blocks
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [63:0] match;
+      for (int e = 0; e < 64; e++) begin
+        match[e] = enter_valid[j] & flight[e] & ~inflight_end[e] & (entry_addr[e] == enter_addr[j]);
+      end
+      inflight_hit[j]   = |match;
+      inflight_entry[j] = onehot_index(match);
+    end
+  end
+
+  // ==========================================================================
+  // Fill entry select, shared by AR and the clean-up request
+  // ==========================================================================
+
+  localparam int FILL_BITS = $clog2(FILL_ENTRIES);
+  localparam int FILL_SLOTS = 4 << FILL_BITS;
+
+  function automatic logic [FILL_BITS+1:0] fill_slot(input logic [5:0] entry);
+    return {entry[5:4], FILL_BITS'(entry[3:0] - 4'(WB_ENTRIES))};
+  endfunction
+
+  logic [FILL_SLOTS-1:0][33:0] fill_addr;
+  logic [FILL_SLOTS-1:0][1:0]  fill_way;
+  logic [FILL_SLOTS-1:0]       fill_waiting;
+  logic [FILL_BITS+1:0]        fill_select;
+  logic [FILL_BITS+1:0]        waiting_slot;
+  logic [5:0]                  waiting_entry;
+
+  always_comb begin
+    for (int i = 0; i < FILL_SLOTS; i++) begin
+      fill_addr[i]    = '0;
+      fill_way[i]     = '0;
+      fill_waiting[i] = 1'b0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < FILL_ENTRIES; k++) begin
+        fill_addr[(c << FILL_BITS) + k]    = entry_addr[16 * c + WB_ENTRIES + k];
+        fill_way[(c << FILL_BITS) + k]     = entry_way[16 * c + WB_ENTRIES + k];
+        fill_waiting[(c << FILL_BITS) + k] = (txn[16 * c + WB_ENTRIES + k] == TXN_CLEANUP_WAIT);
+      end
+    end
+    waiting_slot = '0;
+    for (int i = FILL_SLOTS - 1; i >= 0; i--) begin
+      if (fill_waiting[i]) begin
+        waiting_slot = (FILL_BITS + 2)'(i);
+      end
+    end
+    waiting_entry = {waiting_slot[FILL_BITS+1:FILL_BITS], 4'(WB_ENTRIES) + 4'(waiting_slot[FILL_BITS-1:0])};
+  end
+
+  // ==========================================================================
+  // Memory read beats
+  // ==========================================================================
+
+  logic       r_beat1;
+  logic       pair;
+  logic [1:0] direct_core;
+  logic [6:0]  direct_set;
+  logic [1:0]  direct_way;
+  logic       land_hold;
+  logic       land_r1;
+  logic [3:0] deliver_busy;
+  logic       bus0_busy;
+  logic       bus1_busy;
+
+  assign r_beat1     = r_valid & r_last;
+  assign pair        = hold_valid & r_beat1 & (r_id == hold_id);
+  assign direct_core = hold_id[5:4];
+  assign direct_set  = fill_addr[fill_slot(hold_id)][6:0];
+  assign direct_way  = fill_way[fill_slot(hold_id)];
+
+  // A memory line goes straight to its core when both beats are known and
+  // the core's read-data stage and both beat buses are free
+  assign direct    = pair & ~deliver_busy[direct_core] & ~bus0_busy & ~bus1_busy;
+  assign land_hold = hold_valid & ~direct;
+  assign land_r1   = r_beat1 & ~direct;
+
+  // ==========================================================================
+  // Write-data expectations, one queue per supplying core
+  // ==========================================================================
+
+  localparam int EXPECT_POINTER = $clog2(EXPECT_DEPTH);
+
+  logic [3:0][EXPECT_DEPTH-1:0][5:0] expect_entry;
+  logic [3:0][EXPECT_POINTER-1:0]    expect_head;
+  logic [3:0][EXPECT_POINTER-1:0]    expect_tail;
+  logic [3:0][EXPECT_POINTER:0]      expect_count;
+  logic [3:0]                        expect_push;
+  logic [3:0]                        expect_pop;
+  logic [3:0][5:0]                   expect_txn;
+  logic [3:0][5:0]                   expect_target;
+  logic [3:0]                        expect_some;
+  logic [3:0]                        dirty_beat0;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      expect_some[c]   = (expect_count[c] != '0);
+      expect_txn[c]    = expect_entry[c][expect_head[c]];
+      expect_target[c] = data_entry[expect_txn[c]];
+      if (candidate[expect_txn[c]] && !wbeat_dirty[c]) begin
+        expect_target[c] = expect_txn[c];
+      end
+      expect_push[c]   = decision_valid & (decision_supplier == 2'(c)) &
+                         ((decision_action == ACTION_SUPPLY) | (decision_action == ACTION_EVICT));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < EXPECT_DEPTH; i++) begin
+        if (expect_push[c] && (32'(expect_tail[c]) == i)) begin
+          expect_entry[c][i] <= decision_entry;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      expect_head  <= '0;
+      expect_tail  <= '0;
+      expect_count <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (expect_push[c]) begin
+          if (32'(expect_tail[c]) == EXPECT_DEPTH - 1) begin
+            expect_tail[c] <= '0;
+          end else begin
+            expect_tail[c] <= expect_tail[c] + 1'b1;
+          end
+        end
+        if (expect_pop[c]) begin
+          if (32'(expect_head[c]) == EXPECT_DEPTH - 1) begin
+            expect_head[c] <= '0;
+          end else begin
+            expect_head[c] <= expect_head[c] + 1'b1;
+          end
+        end
+        expect_count[c] <= expect_count[c] + {{EXPECT_POINTER{1'b0}}, expect_push[c]} -
+                           {{EXPECT_POINTER{1'b0}}, expect_pop[c]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AR queue, in the order of the broadcasts
+  // ==========================================================================
+
+  localparam int AR_POINTER = $clog2(AR_DEPTH);
+
+  logic [AR_DEPTH-1:0][5:0] ar_queue;
+  logic [AR_POINTER-1:0]    ar_head;
+  logic [AR_POINTER-1:0]    ar_tail;
+  logic [AR_POINTER:0]      ar_count;
+  logic                     ar_push;
+  logic                     ar_pending;
+  logic                     cleanup_capture;
+
+  // A failed fill takes the select for one cycle to read its address for
+  // the clean-up request, and AR waits that cycle
+  assign cleanup_capture = ~cleanup_valid & (|fill_waiting);
+  assign ar_push         = decision_valid & (decision_action == ACTION_MEMORY);
+  assign ar_pending      = (ar_count != '0);
+  assign ar_load         = ar_pending & ar_free & ~cleanup_capture;
+  assign ar_id           = ar_queue[ar_head];
+  assign fill_select     = cleanup_capture ? waiting_slot : fill_slot(ar_id);
+  assign ar_addr         = fill_addr[fill_select];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < AR_DEPTH; i++) begin
+      if (ar_push && (32'(ar_tail) == i)) begin
+        ar_queue[i] <= decision_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      ar_head  <= '0;
+      ar_tail  <= '0;
+      ar_count <= '0;
+    end else begin
+      if (ar_push) begin
+        if (32'(ar_tail) == AR_DEPTH - 1) begin
+          ar_tail <= '0;
+        end else begin
+          ar_tail <= ar_tail + 1'b1;
+        end
+      end
+      if (ar_load) begin
+        if (32'(ar_head) == AR_DEPTH - 1) begin
+          ar_head <= '0;
+        end else begin
+          ar_head <= ar_head + 1'b1;
+        end
+      end
+      ar_count <= ar_count + {{AR_POINTER{1'b0}}, ar_push} - {{AR_POINTER{1'b0}}, ar_load};
+    end
+  end
+
+  // ==========================================================================
+  // Clean-up request
+  // ==========================================================================
+
+  // The failed entry stays in CLEANUP_WAIT until its slot
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      cleanup_valid <= 1'b0;
+      cleanup_entry <= '0;
+      cleanup_addr  <= '0;
+      cleanup_way   <= '0;
+    end else if (cleanup_valid) begin
+      if (s0_valid && s0_cleanup) begin
+        cleanup_valid <= 1'b0;
+      end
+    end else if (cleanup_capture) begin
+      cleanup_valid <= 1'b1;
+      cleanup_entry <= waiting_entry;
+      cleanup_addr  <= fill_addr[fill_select];
+      cleanup_way   <= fill_way[fill_select];
+    end
+  end
+
+  // ==========================================================================
+  // AW selection and W queue in AW order
+  // ==========================================================================
+
+  localparam int W_POINTER = $clog2(W_DEPTH);
+
+  logic [63:0]             aw_candidate;
+  logic [5:0]              aw_select;
+  logic                    error_pending;
+  logic [5:0]              error_entry;
+  logic [W_DEPTH-1:0][5:0] w_queue;
+  logic [W_POINTER-1:0]    w_head;
+  logic [W_POINTER-1:0]    w_tail;
+  logic [W_POINTER:0]      w_count;
+  logic [W_POINTER:0]      w_ready;
+  logic                    w_start;
+  logic                    w_busy;
+  logic [5:0]              w_entry;
+  logic                    w_beat1_pending;
+  logic                    grant0_w;
+  logic                    grant1_w;
+
+  // A write waits while a landing into its entry is under way, so that one
+  // AW carries every line handed over before it
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      aw_candidate[e] = write_needed[e] & ~data_pending[e] & (write_count[e] != 2'd3);
+    end
+  end
+
+  // A write error takes the AW address select for one cycle to read the
+  // failing line address
+  // Round robin from the entry after the last AW, so that busy low entries
+  // cannot starve a waiting write
+  logic [63:0] aw_above_last;
+  logic [63:0] aw_after_last;
+
+  assign aw_after_last = aw_candidate & aw_above_last;
+  assign aw_id         = (|aw_after_last) ? first_of_64(aw_after_last) : first_of_64(aw_candidate);
+  assign aw_select = error_pending ? error_entry : aw_id;
+  assign aw_addr   = entry_addr[aw_select];
+  assign aw_load   = (|aw_candidate) & aw_free & ~error_pending & (32'(w_count) < W_DEPTH);
+  assign w_start   = ~w_busy & (w_ready != '0);
+
+  // W beats of a write start only after its AW handshake; w_count holds
+  // the places taken at AW load, w_ready the entries accepted on AW
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < W_DEPTH; i++) begin
+      if (aw_accepted && (32'(w_tail) == i)) begin
+        w_queue[i] <= aw_accepted_id;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      aw_above_last <= '1;
+    end else if (aw_load) begin
+      for (int e = 0; e < 64; e++) begin
+        aw_above_last[e] <= (6'(e) > aw_id);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      w_head  <= '0;
+      w_tail  <= '0;
+      w_count <= '0;
+      w_ready <= '0;
+    end else begin
+      if (aw_accepted) begin
+        w_tail <= w_tail + 1'b1;
+      end
+      if (grant0_w) begin
+        w_head <= w_head + 1'b1;
+      end
+      w_count <= w_count + {{W_POINTER{1'b0}}, aw_load} - {{W_POINTER{1'b0}}, grant0_w};
+      w_ready <= w_ready + {{W_POINTER{1'b0}}, aw_accepted} - {{W_POINTER{1'b0}}, grant0_w};
+    end
+  end
+
+  // ==========================================================================
+  // Delivery candidates
+  // ==========================================================================
+
+  logic [3:0][5:0]  deliver_entry;
+  logic [3:0][5:0]  deliver_source;
+  logic [3:0]       deliver_beat1_pending;
+  logic [3:0]       candidate_valid;
+  logic [3:0][5:0]  candidate_entry;
+  logic [3:0]       want_beat0;
+  logic             suppress;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [15:0] ready_entries;
+      for (int k = 0; k < 16; k++) begin
+        ready_entries[k] = (k >= WB_ENTRIES) & (txn[16 * c + k] == TXN_READY);
+      end
+      candidate_valid[c] = |ready_entries;
+      candidate_entry[c] = {2'(c), first_of_16(ready_entries)};
+      want_beat0[c]      = candidate_valid[c] & ~data_pending[data_entry[candidate_entry[c]]] &
+                           ~deliver_busy[c] & ~(direct & (direct_core == 2'(c)));
+    end
+  end
+
+  // A beat 0 in the R register makes a direct line likely next cycle, so
+  // delivery reads wait to keep the beat buses free for it
+  assign suppress = r_valid & ~r_last;
+
+  // ==========================================================================
+  // Macro port arbitration
+  // ==========================================================================
+
+  logic [1:0] rotation;
+  logic       prefer_read;
+
+  logic [3:0] wdata_request;
+  logic [3:0] deliver0_request;
+  logic [3:0] deliver1_request;
+  logic [3:0] wdata_pick;
+  logic [3:0] deliver0_pick;
+  logic [3:0] deliver1_pick;
+  logic       ram0_free;
+  logic       ram1_free;
+  logic       read0_first;
+  logic       read1_first;
+  logic [3:0] grant0_wdata;
+  logic [3:0] grant1_wdata;
+  logic [3:0] grant0_deliver;
+  logic [3:0] grant1_deliver;
+  logic [3:0] drop_beat;
+
+  logic       ram0_enable;
+  logic       ram0_write;
+  logic [5:0] ram0_address;
+  logic       ram1_enable;
+  logic       ram1_write;
+  logic [5:0] ram1_address;
+
+  // Memory landings and W come first on each macro. Write data and delivery
+  // then take turns, and one core's write-data beat lands a cycle.
+  assign ram0_free   = ~land_hold & ~w_start;
+  assign ram1_free   = ~land_r1 & ~w_beat1_pending;
+  assign read0_first = prefer_read & (|deliver0_request);
+  assign read1_first = prefer_read & (|deliver1_request);
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      wdata_request[c]    = wbeat_valid[c] & expect_some[c] &
+                            (wbeat_last[c] ? (ram1_free & ~read1_first) : (ram0_free & ~read0_first));
+      deliver0_request[c] = want_beat0[c] & ~suppress;
+      deliver1_request[c] = deliver_beat1_pending[c] & ~suppress;
+      drop_beat[c]        = wbeat_valid[c] & ~expect_some[c];
+    end
+  end
+
+  assign wdata_pick    = rotate_first(wdata_request, rotation);
+  assign deliver0_pick = rotate_first(deliver0_request, rotation);
+  assign deliver1_pick = rotate_first(deliver1_request, rotation);
+  assign grant0_wdata  = wdata_pick & ~wbeat_last;
+  assign grant1_wdata  = wdata_pick & wbeat_last;
+  assign wbeat_core    = index_of_4(wdata_pick);
+
+  assign grant0_w       = ~land_hold & w_start;
+  assign grant1_w       = ~land_r1 & w_beat1_pending;
+  assign grant0_deliver = (ram0_free & ~(|grant0_wdata)) ? deliver0_pick : 4'b0000;
+  assign grant1_deliver = (ram1_free & ~(|grant1_wdata)) ? deliver1_pick : 4'b0000;
+
+  assign wbeat_taken = wdata_pick | drop_beat;
+
+  always_comb begin
+    logic [1:0] core0;
+    logic [1:0] core1;
+    core0 = index_of_4(grant0_deliver);
+    core1 = index_of_4(grant1_deliver);
+
+    ram0_from_memory = land_hold;
+    ram0_enable      = land_hold | grant0_w | (|grant0_wdata) | (|grant0_deliver);
+    ram0_write       = land_hold | (|grant0_wdata);
+    if (land_hold) begin
+      ram0_address = hold_id;
+    end else if (grant0_w) begin
+      ram0_address = w_queue[w_head];
+    end else if (|grant0_wdata) begin
+      ram0_address = expect_target[wbeat_core];
+    end else begin
+      ram0_address = data_entry[candidate_entry[core0]];
+    end
+
+    ram1_from_memory = land_r1;
+    ram1_enable      = land_r1 | grant1_w | (|grant1_wdata) | (|grant1_deliver);
+    ram1_write       = land_r1 | (|grant1_wdata);
+    if (land_r1) begin
+      ram1_address = r_id;
+    end else if (grant1_w) begin
+      ram1_address = w_entry;
+    end else if (|grant1_wdata) begin
+      ram1_address = expect_target[wbeat_core];
+    end else begin
+      ram1_address = deliver_source[core1];
+    end
+  end
+
+  lbuf_ram u_lbuf_ram0 (
+    .clk          (clk),
+    .enable       (ram0_enable),
+    .write_enable (ram0_write),
+    .address      (ram0_address),
+    .write_data   (ram0_write_data),
+    .read_data    (ram0_read_data)
+  );
+
+  lbuf_ram u_lbuf_ram1 (
+    .clk          (clk),
+    .enable       (ram1_enable),
+    .write_enable (ram1_write),
+    .address      (ram1_address),
+    .write_data   (ram1_write_data),
+    .read_data    (ram1_read_data)
+  );
+
+  // ==========================================================================
+  // Write-data landing
+  // ==========================================================================
+
+  // The bookkeeping of a landed beat follows one cycle after its macro
+  // write, out of the arbitration path. A core's next beat cannot land
+  // before then, since its front register refills only in the cycle after.
+  logic       landed0_valid;
+  logic [5:0] landed0_txn;
+  logic       landed0_dirty;
+  logic       landed1_valid;
+  logic [1:0] landed1_core;
+  logic [5:0] landed1_txn;
+  logic [5:0] landed1_target;
+  logic       land_done;
+  logic [5:0] land_txn;
+  logic [5:0] land_target;
+  logic       land_dirty;
+  logic       land_writeback;
+  logic       land_dirty_share;
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      landed0_valid  <= 1'b0;
+      landed0_txn    <= '0;
+      landed0_dirty  <= 1'b0;
+      landed1_valid  <= 1'b0;
+      landed1_core   <= '0;
+      landed1_txn    <= '0;
+      landed1_target <= '0;
+    end else begin
+      landed0_valid  <= |grant0_wdata;
+      landed0_txn    <= expect_txn[wbeat_core];
+      landed0_dirty  <= wbeat_dirty[wbeat_core];
+      landed1_valid  <= |grant1_wdata;
+      landed1_core   <= wbeat_core;
+      landed1_txn    <= expect_txn[wbeat_core];
+      landed1_target <= expect_target[wbeat_core];
+    end
+  end
+
+  assign land_done   = landed1_valid;
+  assign land_txn    = landed1_txn;
+  assign land_target = landed1_target;
+  assign land_dirty  = dirty_beat0[landed1_core];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      expect_pop[c] = landed1_valid & (landed1_core == 2'(c));
+    end
+  end
+
+  // An Evict is no longer in flight once its beat 1 is in the front
+  // register. Its target is matched from S2 on and delivers nothing until
+  // the beat has landed.
+  logic [63:0] hit_evict_sent;
+
+  always_comb begin
+    hit_evict_sent = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (wbeat_valid[c] && wbeat_last[c] && expect_some[c] && is_writeback(expect_txn[c][3:0])) begin
+        hit_evict_sent = hit_evict_sent | decode_entry(expect_txn[c]);
+      end
+    end
+  end
+
+  // Beat 0 of a supplied ReadShared line decides between the requester's
+  // fill entry (clean) and the line's writeback entry (dirty), which must
+  // then be written again with its own ID
+  logic [63:0] hit_choose_fill;
+  logic [63:0] hit_choose_buffer;
+  logic [63:0] hit_drop_candidate;
+  logic [63:0] hit_candidate_done;
+
+  always_comb begin
+    hit_choose_fill    = '0;
+    hit_choose_buffer  = '0;
+    hit_drop_candidate = '0;
+    hit_candidate_done = '0;
+    if (landed0_valid && candidate[landed0_txn]) begin
+      hit_candidate_done = decode_entry(landed0_txn);
+      if (landed0_dirty) begin
+        hit_choose_buffer = decode_entry(data_entry[landed0_txn]);
+      end else begin
+        hit_choose_fill    = decode_entry(landed0_txn);
+        hit_drop_candidate = decode_entry(data_entry[landed0_txn]);
+      end
+    end
+  end
+
+  // An Evict fills its writeback entry; dirty data supplied for a ReadShared
+  // is also written to memory
+  assign land_writeback   = is_writeback(land_txn[3:0]);
+  assign land_dirty_share = read_shared[land_txn] & land_dirty;
+
+  // ==========================================================================
+  // Next entry state
+  // ==========================================================================
+
+  // Every event names its entry once, as a one-hot vector
+  logic [63:0] hit_issue;
+  logic [63:0] hit_answer;
+  logic [63:0] hit_matched;
+  logic [63:0] hit_allocate;
+  logic [63:0] hit_cleanup;
+  logic [63:0] hit_decision;
+  logic [63:0] hit_pin;
+  logic [63:0] hit_hold;
+  logic [63:0] hit_r;
+  logic [63:0] hit_direct;
+  logic [63:0] hit_deliver;
+  logic [63:0] hit_taken;
+  logic [63:0] hit_unpin;
+  logic [63:0] hit_land_target;
+  logic [63:0] hit_land_txn;
+
+  always_comb begin
+    logic [63:0] hold_onehot;
+    hold_onehot     = decode_entry(hold_id);
+    hit_issue       = aw_load ? decode_entry(aw_id) : '0;
+    hit_answer      = b_valid ? decode_entry(b_id) : '0;
+    hit_matched     = buffer_match | (s2_buffer_hit ? decode_entry(s2_buffer_entry) : '0);
+    hit_allocate    = allocate ? decode_entry(s0_entry) : '0;
+    hit_cleanup     = (s0_valid & s0_cleanup) ? decode_entry(s0_entry) : '0;
+    hit_decision    = decision_valid ? decode_entry(decision_entry) : '0;
+    hit_pin         = (decision_valid & decision_use_buffer &
+                       ((decision_action == ACTION_FROM_BUFFER) | (decision_action == ACTION_SUPPLY) |
+                        (decision_action == ACTION_EVICT))) ? decode_entry(decision_buffer_entry) : '0;
+    hit_hold        = land_hold ? hold_onehot : '0;
+    hit_r           = land_r1 ? decode_entry(r_id) : '0;
+    hit_direct      = direct ? hold_onehot : '0;
+    hit_land_target = land_done ? decode_entry(land_target) : '0;
+    hit_land_txn    = land_done ? decode_entry(land_txn) : '0;
+    hit_deliver     = '0;
+    hit_taken       = '0;
+    hit_unpin       = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (grant0_deliver[c]) begin
+        hit_deliver = hit_deliver | decode_entry(candidate_entry[c]);
+      end
+      if (line_taken[c]) begin
+        hit_taken = hit_taken | decode_entry(deliver_entry[c]);
+      end
+      if (line_taken[c] && (deliver_source[c] != deliver_entry[c])) begin
+        hit_unpin = hit_unpin | decode_entry(deliver_source[c]);
+      end
+    end
+  end
+
+  // Writeback entries kept after this cycle. An entry is released with its
+  // last response unless a broadcast in S1 or S2 has just matched it. Only
+  // registered flags decide, since every event that could keep an entry
+  // needs a pin, a pending landing or a match first.
+  logic [63:0] wb_kept;
+
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      wb_kept[e] = wb_valid[e] &
+                            (write_needed[e] | pinned[e] | data_pending[e] | hit_matched[e] |
+                             ((write_count[e] != 2'd0) & ~((write_count[e] == 2'd1) & hit_answer[e])));
+    end
+  end
+
+  // Later statements win
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      txn_next[e]          = txn[e];
+      data_entry_next[e]   = data_entry[e];
+      beat0_in_next[e]     = beat0_in[e];
+      beat1_in_next[e]     = beat1_in[e];
+      line_err_next[e]     = line_err[e];
+      wb_valid_next[e]     = wb_kept[e];
+      write_needed_next[e] = write_needed[e];
+      pinned_next[e]       = pinned[e];
+      data_pending_next[e] = data_pending[e];
+      flight_next[e]       = flight[e] & ~inflight_end[e];
+      candidate_next[e]    = candidate[e];
+
+      // Writes issued and answered
+      write_count_next[e] = write_count[e] + {1'b0, hit_issue[e]} - {1'b0, hit_answer[e]};
+      if (hit_issue[e]) begin
+        write_needed_next[e] = 1'b0;
+      end
+
+      // Grant and clean-up slot
+      if (hit_allocate[e]) begin
+        flight_next[e]     = 1'b1;
+        candidate_next[e]  = 1'b0;
+        txn_next[e]        = TXN_GRANTED;
+        data_entry_next[e] = 6'(e);
+        beat0_in_next[e]   = 1'b0;
+        beat1_in_next[e]   = 1'b0;
+        line_err_next[e]   = 1'b0;
+      end
+      if (hit_cleanup[e]) begin
+        txn_next[e] = TXN_CLEANUP_SENT;
+      end
+
+      // Broadcast outcome
+      if (hit_decision[e]) begin
+        case (decision_action)
+          ACTION_MEMORY: begin
+            txn_next[e] = TXN_MEMORY;
+          end
+          ACTION_FROM_BUFFER: begin
+            txn_next[e]        = TXN_READY;
+            data_entry_next[e] = decision_buffer_entry;
+          end
+          ACTION_SUPPLY, ACTION_EVICT: begin
+            txn_next[e] = TXN_LANDING;
+            if (decision_use_buffer) begin
+              data_entry_next[e] = decision_buffer_entry;
+              candidate_next[e]  = (decision_action == ACTION_SUPPLY);
+            end else begin
+              data_pending_next[e] = 1'b1;
+              if (decision_action == ACTION_EVICT) begin
+                wb_valid_next[e] = 1'b1;
+              end
+            end
+          end
+          default: begin
+            txn_next[e] = TXN_FREE;
+          end
+        endcase
+      end
+      // A writeback entry that serves a fill is pinned until delivery; one
+      // that may take a landing waits for the data
+      if (hit_pin[e] && (decision_action == ACTION_FROM_BUFFER)) begin
+        pinned_next[e] = 1'b1;
+      end
+      if (hit_pin[e] && (decision_action != ACTION_FROM_BUFFER)) begin
+        data_pending_next[e] = 1'b1;
+      end
+
+      // Landing target chosen by beat 0
+      if (hit_choose_fill[e]) begin
+        data_entry_next[e] = 6'(e);
+      end
+      if (hit_drop_candidate[e]) begin
+        data_pending_next[e] = 1'b0;
+      end
+      if (hit_choose_buffer[e]) begin
+        pinned_next[e] = 1'b1;
+      end
+      if (hit_candidate_done[e]) begin
+        candidate_next[e] = 1'b0;
+      end
+
+      // Memory beats
+      if (hit_hold[e]) begin
+        beat0_in_next[e] = 1'b1;
+        line_err_next[e] = line_err_next[e] | hold_err;
+      end
+      if (hit_r[e]) begin
+        beat1_in_next[e] = 1'b1;
+        line_err_next[e] = line_err_next[e] | r_err;
+      end
+      if (hit_direct[e]) begin
+        txn_next[e]      = TXN_DELIVER;
+        line_err_next[e] = hold_err | r_err;
+      end
+      if ((txn_next[e] == TXN_MEMORY) && beat0_in_next[e] && beat1_in_next[e]) begin
+        txn_next[e] = TXN_READY;
+      end
+
+      // Delivery start and end
+      if (hit_deliver[e]) begin
+        txn_next[e] = TXN_DELIVER;
+      end
+      if (hit_taken[e]) begin
+        txn_next[e] = line_err[e] ? TXN_CLEANUP_WAIT : TXN_FREE;
+      end
+      if (hit_unpin[e]) begin
+        pinned_next[e] = 1'b0;
+      end
+
+      // Supplied or evicted line complete
+      if (hit_land_target[e]) begin
+        data_pending_next[e] = 1'b0;
+        if (land_writeback || land_dirty_share) begin
+          wb_valid_next[e]     = 1'b1;
+          write_needed_next[e] = 1'b1;
+        end
+      end
+      if (hit_land_txn[e]) begin
+        txn_next[e] = land_writeback ? TXN_FREE : TXN_READY;
+      end
+
+
+    end
+  end
+
+  // Occupancy for the arbiter, from the shallow events only: grants,
+  // outcomes in S2, delivered lines and released writeback entries. Landings
+  // and deliveries move entries between busy states, except that a landing
+  // that frees an Evict reservation shows one cycle later.
+  always_comb begin
+    logic release_action;
+    release_action = (decision_action != ACTION_MEMORY) & (decision_action != ACTION_FROM_BUFFER) &
+                     (decision_action != ACTION_SUPPLY) & (decision_action != ACTION_EVICT);
+    for (int e = 0; e < 64; e++) begin
+      busy_next[e] = ((txn[e] != TXN_FREE) & ~(release_action & hit_decision[e]) & ~(hit_taken[e] & ~line_err[e])) |
+                     hit_allocate[e] | wb_kept[e] |
+                     (hit_decision[e] & (decision_action == ACTION_EVICT) & ~decision_use_buffer);
+    end
+  end
+
+  // Transactions that end in this cycle
+  always_comb begin
+    logic release_action;
+    release_action = (decision_action != ACTION_MEMORY) & (decision_action != ACTION_FROM_BUFFER) &
+                     (decision_action != ACTION_SUPPLY) & (decision_action != ACTION_EVICT);
+    inflight_end = flight & ((hit_taken & ~line_err) | hit_evict_sent | (release_action ? hit_decision : '0));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      txn          <= '0;
+      data_entry   <= '0;
+      beat0_in     <= '0;
+      beat1_in     <= '0;
+      line_err     <= '0;
+      wb_valid     <= '0;
+      write_needed <= '0;
+      pinned       <= '0;
+      data_pending <= '0;
+      flight       <= '0;
+      candidate    <= '0;
+      write_count  <= '0;
+    end else begin
+      txn          <= txn_next;
+      data_entry   <= data_entry_next;
+      beat0_in     <= beat0_in_next;
+      beat1_in     <= beat1_in_next;
+      line_err     <= line_err_next;
+      wb_valid     <= wb_valid_next;
+      write_needed <= write_needed_next;
+      pinned       <= pinned_next;
+      data_pending <= data_pending_next;
+      flight       <= flight_next;
+      candidate    <= candidate_next;
+      write_count  <= write_count_next;
+    end
+  end
+
+  // Line address, way and kind, written at the grant
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 64; e++) begin
+      if (hit_allocate[e]) begin
+        entry_addr[e]  <= s0_addr;
+        entry_way[e]   <= s0_way;
+        read_shared[e] <= (s0_op == OP_READ_SHARED);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Free entries for the arbiter
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      fill_available      <= '0;
+      writeback_available <= '0;
+      fill_next           <= '0;
+      writeback_next      <= '0;
+      busy                <= 1'b0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        logic [15:0] free_fill;
+        logic [15:0] free_writeback;
+        for (int k = 0; k < 16; k++) begin
+          free_fill[k]      = (k >= WB_ENTRIES) & ~busy_next[16 * c + k];
+          free_writeback[k] = (k < WB_ENTRIES) & ~busy_next[16 * c + k];
+        end
+        fill_available[c]      <= |free_fill;
+        writeback_available[c] <= |free_writeback;
+        fill_next[c]           <= first_of_16(free_fill);
+        writeback_next[c]      <= first_of_16(free_writeback);
+      end
+      busy <= (|busy_next) | (b_valid & b_err) | error_pending;
+    end
+  end
+
+  // ==========================================================================
+  // Delivery and W engines
+  // ==========================================================================
+
+  logic [3:0]      deliver_load0;
+  logic [3:0]      deliver_load1;
+  logic [3:0]      deliver_err;
+  logic [3:0][6:0] deliver_set;
+  logic [3:0][1:0] deliver_way;
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      deliver_busy          <= '0;
+      deliver_entry         <= '0;
+      deliver_source        <= '0;
+      deliver_beat1_pending <= '0;
+      deliver_load0         <= '0;
+      deliver_load1         <= '0;
+      deliver_err           <= '0;
+      deliver_set           <= '0;
+      deliver_way           <= '0;
+      dirty_beat0           <= '0;
+      w_busy                <= 1'b0;
+      w_entry               <= '0;
+      w_beat1_pending       <= 1'b0;
+      w_load0               <= 1'b0;
+      w_load1               <= 1'b0;
+      rotation              <= '0;
+      prefer_read           <= 1'b0;
+    end else begin
+      rotation      <= rotation + 2'd1;
+      prefer_read   <= ~prefer_read;
+      deliver_load0 <= grant0_deliver;
+      deliver_load1 <= grant1_deliver;
+      w_load0       <= grant0_w;
+      w_load1       <= grant1_w;
+      for (int c = 0; c < 4; c++) begin
+        if (grant0_wdata[c]) begin
+          dirty_beat0[c] <= wbeat_dirty[c];
+        end
+        if (grant0_deliver[c]) begin
+          deliver_busy[c]          <= 1'b1;
+          deliver_entry[c]         <= candidate_entry[c];
+          deliver_source[c]        <= data_entry[candidate_entry[c]];
+          deliver_beat1_pending[c] <= 1'b1;
+          deliver_err[c]           <= line_err[candidate_entry[c]];
+          deliver_set[c]           <= entry_addr[candidate_entry[c]][6:0];
+          deliver_way[c]           <= entry_way[candidate_entry[c]];
+        end
+        if (direct && (direct_core == 2'(c))) begin
+          deliver_busy[c]   <= 1'b1;
+          deliver_entry[c]  <= hold_id;
+          deliver_source[c] <= hold_id;
+        end
+        if (grant1_deliver[c]) begin
+          deliver_beat1_pending[c] <= 1'b0;
+        end
+        if (line_taken[c]) begin
+          deliver_busy[c] <= 1'b0;
+        end
+      end
+      if (grant0_w) begin
+        w_busy          <= 1'b1;
+        w_entry         <= w_queue[w_head];
+        w_beat1_pending <= 1'b1;
+      end
+      if (grant1_w) begin
+        w_beat1_pending <= 1'b0;
+      end
+      if (w_line_done) begin
+        w_busy <= 1'b0;
+      end
+    end
+  end
+
+  assign bus0_busy = |deliver_load0;
+  assign bus1_busy = |deliver_load1;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic direct_here;
+      direct_here = direct & (direct_core == 2'(c));
+      load0[c]    = deliver_load0[c] | direct_here;
+      load1[c]    = deliver_load1[c] | direct_here;
+      load_err[c] = direct_here ? (hold_err | r_err) : deliver_err[c];
+      load_set[c] = direct_here ? direct_set : deliver_set[c];
+      load_way[c] = direct_here ? direct_way : deliver_way[c];
+    end
+  end
+
+  // ==========================================================================
+  // Write responses
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      error_pending       <= 1'b0;
+      error_entry         <= '0;
+      write_error_event   <= 1'b0;
+      write_error_address <= '0;
+    end else begin
+      error_pending     <= b_valid & b_err;
+      error_entry       <= b_id;
+      write_error_event <= error_pending;
+      if (error_pending) begin
+        write_error_address <= aw_addr;
+      end
+    end
+  end
+
+endmodule

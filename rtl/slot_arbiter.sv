@@ -1,0 +1,392 @@
+// ----------------------------------------------------------------------------
+// slot_arbiter.sv
+// Slot frame, grant, sweep, commit and clock enables
+// ----------------------------------------------------------------------------
+
+module slot_arbiter
+  import davao_scu_pkg::*;
+(
+  input  logic             clk,
+  input  logic             resetn,
+
+  input  logic [3:0]       head_ready,
+  input  logic [3:0]       head_evict_wait,
+  input  logic [3:0]       slice_hit_s1,
+  input  logic [3:0][1:0]  head_op,
+  input  logic [3:0][33:0] head_addr,
+  input  logic [3:0][1:0]  head_way,
+
+  input  logic [3:0]       fill_available,
+  input  logic [3:0]       writeback_available,
+  input  logic [3:0][3:0]  fill_next,
+  input  logic [3:0][3:0]  writeback_next,
+
+  input  logic             cleanup_valid,
+  input  logic [5:0]       cleanup_entry,
+  input  logic [33:0]      cleanup_addr,
+  input  logic [1:0]       cleanup_way,
+
+  output logic [3:0]       grant,
+  output logic             s0_valid,
+  output logic             s0_cleanup,
+  output logic [1:0]       s0_core,
+  output logic [1:0]       s0_op,
+  output logic [33:0]      s0_addr,
+  output logic [1:0]       s0_way,
+  output logic [5:0]       s0_entry,
+  output logic [3:0]       s0_slice_read,
+
+  output logic             s1_valid,
+  output logic             s1_cleanup,
+  output logic [1:0]       s1_core,
+  output logic [1:0]       s1_op,
+  output logic [33:0]      s1_addr,
+  output logic [1:0]       s1_way,
+  output logic [5:0]       s1_entry,
+
+  output logic             sweep_valid,
+  output logic [6:0]       sweep_set,
+  output logic             bclk_ready,
+
+  input  logic             commit_request,
+  input  logic [31:0]      shadow_table,
+  output logic             commit_done,
+  output logic             commit_accepted,
+
+  input  logic             datapath_busy,
+  output logic [3:0]       slice_enable,
+  output logic             datapath_enable,
+
+  output logic [3:0]       grant_event,
+  output logic             fill_wait_event
+);
+
+  localparam logic [31:0] RESET_TABLE = 32'hE4E4_E4E4;
+
+  logic [3:0]      slot;
+  logic [31:0]     active_table;
+  logic [31:0]     table_next;
+  logic [1:0]      owner;
+  logic [3:0]      slot_next;
+
+  logic [3:0]      needs_fill;
+  logic [3:0]      can_issue;
+  logic [3:0]      rotated;
+  logic [3:0]      rotated_pick;
+  logic [3:0]      pick;
+  logic            cleanup_wins;
+  logic            any_issue;
+  logic [1:0]      cleanup_core;
+  logic [1:0]      grant_core;
+  logic            grant_any;
+
+  logic            s2_valid;
+  logic            evict_dropped;
+  logic            s3_valid;
+  logic [3:0]      s1_slice;
+
+  logic            sweep_active;
+
+  // ==========================================================================
+  // Slot counter and owner
+  // ==========================================================================
+
+  assign slot_next = slot + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      slot  <= '0;
+      owner <= RESET_TABLE[1:0];
+    end else begin
+      slot  <= slot_next;
+      owner <= table_next[2 * slot_next +: 2];
+    end
+  end
+
+  // ==========================================================================
+  // Grant
+  // ==========================================================================
+
+  // An Evict found missing in S1 ends in S2, and the heads that waited only
+  // for it may take this slot. The requester's S1 hit is registered here so
+  // that the grant sees one flop.
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      needs_fill[c] = (head_op[c] != OP_EVICT);
+      can_issue[c]  = (head_ready[c] | (head_evict_wait[c] & evict_dropped)) &
+                      (needs_fill[c] ? fill_available[c] : writeback_available[c]);
+    end
+  end
+
+  // Rotate so that bit 0 is the owner, take the first, rotate back
+  assign rotated = 4'({can_issue, can_issue} >> owner);
+
+  always_comb begin
+    rotated_pick = 4'b0000;
+    for (int i = 3; i >= 0; i--) begin
+      if (rotated[i]) begin
+        rotated_pick = 4'b0001 << i;
+      end
+    end
+  end
+
+  assign pick = 4'({rotated_pick, rotated_pick} >> (3'd4 - {1'b0, owner}));
+
+  // A clean-up takes a slot with no grant, or a slot of the failed requester
+  assign cleanup_core  = cleanup_entry[5:4];
+  assign cleanup_wins  = cleanup_valid & ((owner == cleanup_core) | ~(|can_issue));
+  assign grant         = cleanup_wins ? 4'b0000 : pick;
+  assign grant_any     = |grant;
+
+  always_comb begin
+    grant_core = 2'd0;
+    for (int c = 0; c < 4; c++) begin
+      if (grant[c]) begin
+        grant_core = 2'(c);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // S0 broadcast
+  // ==========================================================================
+
+  always_comb begin
+    s0_valid   = grant_any | cleanup_wins;
+    s0_cleanup = cleanup_wins;
+    s0_core    = cleanup_wins ? cleanup_core : grant_core;
+    s0_op      = '0;
+    s0_addr    = cleanup_wins ? cleanup_addr : '0;
+    s0_way     = cleanup_wins ? cleanup_way : '0;
+    s0_entry   = cleanup_wins ? cleanup_entry : '0;
+    for (int c = 0; c < 4; c++) begin
+      if (grant[c]) begin
+        s0_op    = head_op[c];
+        s0_addr  = head_addr[c];
+        s0_way   = head_way[c];
+        s0_entry = {2'(c), needs_fill[c] ? fill_next[c] : writeback_next[c]};
+      end
+    end
+  end
+
+  // Evicts and clean-ups read only the requester's slice
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      s0_slice_read[k] = s0_valid & ((s0_core == 2'(k)) | (~s0_cleanup & (s0_op != OP_EVICT)));
+    end
+  end
+
+  // ==========================================================================
+  // S1 to S3
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      s1_valid      <= 1'b0;
+      s1_cleanup    <= 1'b0;
+      s1_core       <= '0;
+      s1_op         <= '0;
+      s1_addr       <= '0;
+      s1_way        <= '0;
+      s1_entry      <= '0;
+      s2_valid      <= 1'b0;
+      evict_dropped <= 1'b0;
+      s3_valid      <= 1'b0;
+    end else begin
+      s1_valid      <= s0_valid;
+      s1_cleanup    <= s0_cleanup;
+      s1_core       <= s0_core;
+      s1_op         <= s0_op;
+      s1_addr       <= s0_addr;
+      s1_way        <= s0_way;
+      s1_entry      <= s0_entry;
+      s2_valid      <= s1_valid;
+      evict_dropped <= s1_valid & ~s1_cleanup & (s1_op == OP_EVICT) & ~slice_hit_s1[s1_core];
+      s3_valid      <= s2_valid;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      s1_slice[k] = s1_valid & ((s1_core == 2'(k)) | (~s1_cleanup & (s1_op != OP_EVICT)));
+    end
+  end
+
+  // ==========================================================================
+  // Initialization sweep
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      sweep_active <= 1'b1;
+      sweep_set    <= '0;
+      bclk_ready   <= 1'b0;
+    end else begin
+      if (sweep_active) begin
+        sweep_set <= sweep_set + 7'd1;
+      end
+      if (sweep_active && (sweep_set == 7'd127)) begin
+        sweep_active <= 1'b0;
+      end
+      bclk_ready <= ~sweep_active;
+    end
+  end
+
+  assign sweep_valid = sweep_active;
+
+  // ==========================================================================
+  // Clock enables
+  // ==========================================================================
+
+  // The enables take any head that can issue in place of the grant itself,
+  // to keep the rotation out of the path to the gates. An Evict therefore
+  // opens every slice gate for its S0 edge, and the other slices stay idle.
+  assign any_issue = |can_issue;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      slice_enable[k] = any_issue | (cleanup_valid & (cleanup_core == 2'(k))) | s1_slice[k] |
+                        sweep_active | ~resetn;
+    end
+  end
+
+  assign datapath_enable = any_issue | cleanup_valid | s1_valid | s2_valid | s3_valid | datapath_busy |
+                           sweep_active | ~resetn;
+
+  // ==========================================================================
+  // Commit endpoint
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    COMMIT_IDLE,
+    COMMIT_SETTLE,
+    COMMIT_CHECK,
+    COMMIT_WAIT,
+    COMMIT_DONE
+  } commit_state_t;
+
+  commit_state_t commit_state;
+  logic [31:0]   shadow_copy;
+  logic [1:0]    settle_count;
+  logic          rules_ok;
+  logic          commit_ok;
+  logic          frame_end;
+
+  assign frame_end = (slot == 4'd15);
+
+  // Rule check on the copy: every core owns a slot, and no core's first
+  // slot in the new table comes after its last slot in the active table
+  always_comb begin
+    logic [3:0]      present;
+    logic [3:0][3:0] first_new;
+    logic [3:0][3:0] last_active;
+    present     = '0;
+    first_new   = '0;
+    last_active = '0;
+    for (int i = 15; i >= 0; i--) begin
+      for (int c = 0; c < 4; c++) begin
+        if (shadow_copy[2 * i +: 2] == 2'(c)) begin
+          present[c]   = 1'b1;
+          first_new[c] = 4'(i);
+        end
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (active_table[2 * i +: 2] == 2'(c)) begin
+          last_active[c] = 4'(i);
+        end
+      end
+    end
+    rules_ok = &present;
+    for (int c = 0; c < 4; c++) begin
+      if (first_new[c] > last_active[c]) begin
+        rules_ok = 1'b0;
+      end
+    end
+  end
+
+  // The copy is used only if the request stays high for three cycles after
+  // it was taken, since an hclk reset changes the shadow and drops the
+  // request at the same hclk edge. A request that falls before the answer
+  // is abandoned, so that a late done cannot answer the next request.
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      commit_state    <= COMMIT_IDLE;
+      shadow_copy     <= RESET_TABLE;
+      settle_count    <= '0;
+      commit_ok       <= 1'b0;
+      commit_done     <= 1'b0;
+      commit_accepted <= 1'b0;
+    end else begin
+      case (commit_state)
+        COMMIT_IDLE: begin
+          if (commit_request && bclk_ready) begin
+            shadow_copy  <= shadow_table;
+            settle_count <= '0;
+            commit_state <= COMMIT_SETTLE;
+          end
+        end
+        COMMIT_SETTLE: begin
+          settle_count <= settle_count + 2'd1;
+          if (!commit_request) begin
+            commit_state <= COMMIT_IDLE;
+          end else if (settle_count == 2'd2) begin
+            commit_state <= COMMIT_CHECK;
+          end
+        end
+        COMMIT_CHECK: begin
+          commit_ok    <= rules_ok;
+          commit_state <= commit_request ? COMMIT_WAIT : COMMIT_IDLE;
+        end
+        COMMIT_WAIT: begin
+          if (!commit_request) begin
+            commit_state <= COMMIT_IDLE;
+          end else if (frame_end) begin
+            commit_done     <= 1'b1;
+            commit_accepted <= commit_ok;
+            commit_state    <= COMMIT_DONE;
+          end
+        end
+        default: begin
+          if (!commit_request) begin
+            commit_done  <= 1'b0;
+            commit_state <= COMMIT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Active table, replaced at the edge that starts a frame
+  always_comb begin
+    table_next = active_table;
+    if ((commit_state == COMMIT_WAIT) && frame_end && commit_ok && commit_request) begin
+      table_next = shadow_copy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      active_table <= RESET_TABLE;
+    end else begin
+      active_table <= table_next;
+    end
+  end
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      grant_event     <= '0;
+      fill_wait_event <= 1'b0;
+    end else begin
+      grant_event     <= grant;
+      fill_wait_event <= |(head_ready & needs_fill & ~fill_available);
+    end
+  end
+
+endmodule

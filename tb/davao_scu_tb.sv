@@ -1,0 +1,1752 @@
+// ----------------------------------------------------------------------------
+// davao_scu_tb.sv
+// Self-checking top-level testbench of Davao-SCU
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module davao_scu_tb;
+
+  import scu_tb_pkg::*;
+  import scu_reference_pkg::*;
+  import scu_memory_pkg::*;
+  import scu_core_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+
+  real  period_ns;
+  logic bclk;
+  logic hclk;
+  logic sclk;
+  logic bresetn;
+  logic hresetn;
+
+  initial begin
+    period_ns = 1.25;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    bclk = 0;
+    forever #(period_ns / 2.0) bclk = ~bclk;
+  end
+
+  // hclk at an unrelated phase
+  initial begin
+    hclk = 0;
+    #0.83;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  initial sclk = 0;
+
+  // --------------------------------------------------------------------------
+  // Ports
+  // --------------------------------------------------------------------------
+
+  logic          req_valid   [CORES];
+  logic          req_ready   [CORES];
+  logic [1:0]    req_op      [CORES];
+  logic [33:0]   req_addr    [CORES];
+  logic [1:0]    req_way     [CORES];
+  logic          wdata_valid [CORES];
+  logic          wdata_ready [CORES];
+  logic [255:0]  wdata_data  [CORES];
+  logic          wdata_last  [CORES];
+  logic          wdata_dirty [CORES];
+  logic          rdata_valid [CORES];
+  logic          rdata_ready [CORES];
+  logic [255:0]  rdata_data  [CORES];
+  logic          rdata_last  [CORES];
+  logic          rdata_err   [CORES];
+  logic [6:0]    rdata_set   [CORES];
+  logic [1:0]    rdata_way   [CORES];
+  logic          snp_valid   [CORES];
+  logic [2:0]    snp_kind    [CORES];
+  logic [33:0]   snp_addr    [CORES];
+  logic [1:0]    snp_way     [CORES];
+
+  logic          axi_arvalid;
+  logic          axi_arready;
+  logic [5:0]    axi_arid;
+  logic [39:0]   axi_araddr;
+  logic [7:0]    axi_arlen;
+  logic [2:0]    axi_arsize;
+  logic [1:0]    axi_arburst;
+  logic          axi_rvalid;
+  logic          axi_rready;
+  logic [5:0]    axi_rid;
+  logic [255:0]  axi_rdata;
+  logic [1:0]    axi_rresp;
+  logic          axi_rlast;
+  logic          axi_awvalid;
+  logic          axi_awready;
+  logic [5:0]    axi_awid;
+  logic [39:0]   axi_awaddr;
+  logic [7:0]    axi_awlen;
+  logic [2:0]    axi_awsize;
+  logic [1:0]    axi_awburst;
+  logic          axi_wvalid;
+  logic          axi_wready;
+  logic [255:0]  axi_wdata;
+  logic [31:0]   axi_wstrb;
+  logic          axi_wlast;
+  logic          axi_bvalid;
+  logic          axi_bready;
+  logic [5:0]    axi_bid;
+  logic [1:0]    axi_bresp;
+
+  logic          ahb_hsel;
+  logic [5:0]    ahb_haddr;
+  logic [1:0]    ahb_htrans;
+  logic          ahb_hwrite;
+  logic [2:0]    ahb_hsize;
+  logic [31:0]   ahb_hwdata;
+  logic          ahb_hready;
+  logic          ahb_hreadyout;
+  logic          ahb_hresp;
+  logic [31:0]   ahb_hrdata;
+
+  logic          scan_mode;
+  logic          scan_en;
+  logic [7:0]    scan_in;
+  logic [7:0]    scan_out;
+
+  // one subordinate on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  // --------------------------------------------------------------------------
+  // Design
+  // --------------------------------------------------------------------------
+
+  davao_scu dut (
+    .bclk              (bclk),
+    .hclk              (hclk),
+    .sclk              (sclk),
+    .bresetn           (bresetn),
+    .hresetn           (hresetn),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .core0_req_valid   (req_valid[0]),
+    .core0_req_ready   (req_ready[0]),
+    .core0_req_op      (req_op[0]),
+    .core0_req_addr    (req_addr[0]),
+    .core0_req_way     (req_way[0]),
+    .core0_wdata_valid (wdata_valid[0]),
+    .core0_wdata_ready (wdata_ready[0]),
+    .core0_wdata_data  (wdata_data[0]),
+    .core0_wdata_last  (wdata_last[0]),
+    .core0_wdata_dirty (wdata_dirty[0]),
+    .core0_rdata_valid (rdata_valid[0]),
+    .core0_rdata_ready (rdata_ready[0]),
+    .core0_rdata_data  (rdata_data[0]),
+    .core0_rdata_last  (rdata_last[0]),
+    .core0_rdata_err   (rdata_err[0]),
+    .core0_rdata_set   (rdata_set[0]),
+    .core0_rdata_way   (rdata_way[0]),
+    .core0_snp_valid   (snp_valid[0]),
+    .core0_snp_kind    (snp_kind[0]),
+    .core0_snp_addr    (snp_addr[0]),
+    .core0_snp_way     (snp_way[0]),
+    .core1_req_valid   (req_valid[1]),
+    .core1_req_ready   (req_ready[1]),
+    .core1_req_op      (req_op[1]),
+    .core1_req_addr    (req_addr[1]),
+    .core1_req_way     (req_way[1]),
+    .core1_wdata_valid (wdata_valid[1]),
+    .core1_wdata_ready (wdata_ready[1]),
+    .core1_wdata_data  (wdata_data[1]),
+    .core1_wdata_last  (wdata_last[1]),
+    .core1_wdata_dirty (wdata_dirty[1]),
+    .core1_rdata_valid (rdata_valid[1]),
+    .core1_rdata_ready (rdata_ready[1]),
+    .core1_rdata_data  (rdata_data[1]),
+    .core1_rdata_last  (rdata_last[1]),
+    .core1_rdata_err   (rdata_err[1]),
+    .core1_rdata_set   (rdata_set[1]),
+    .core1_rdata_way   (rdata_way[1]),
+    .core1_snp_valid   (snp_valid[1]),
+    .core1_snp_kind    (snp_kind[1]),
+    .core1_snp_addr    (snp_addr[1]),
+    .core1_snp_way     (snp_way[1]),
+    .core2_req_valid   (req_valid[2]),
+    .core2_req_ready   (req_ready[2]),
+    .core2_req_op      (req_op[2]),
+    .core2_req_addr    (req_addr[2]),
+    .core2_req_way     (req_way[2]),
+    .core2_wdata_valid (wdata_valid[2]),
+    .core2_wdata_ready (wdata_ready[2]),
+    .core2_wdata_data  (wdata_data[2]),
+    .core2_wdata_last  (wdata_last[2]),
+    .core2_wdata_dirty (wdata_dirty[2]),
+    .core2_rdata_valid (rdata_valid[2]),
+    .core2_rdata_ready (rdata_ready[2]),
+    .core2_rdata_data  (rdata_data[2]),
+    .core2_rdata_last  (rdata_last[2]),
+    .core2_rdata_err   (rdata_err[2]),
+    .core2_rdata_set   (rdata_set[2]),
+    .core2_rdata_way   (rdata_way[2]),
+    .core2_snp_valid   (snp_valid[2]),
+    .core2_snp_kind    (snp_kind[2]),
+    .core2_snp_addr    (snp_addr[2]),
+    .core2_snp_way     (snp_way[2]),
+    .core3_req_valid   (req_valid[3]),
+    .core3_req_ready   (req_ready[3]),
+    .core3_req_op      (req_op[3]),
+    .core3_req_addr    (req_addr[3]),
+    .core3_req_way     (req_way[3]),
+    .core3_wdata_valid (wdata_valid[3]),
+    .core3_wdata_ready (wdata_ready[3]),
+    .core3_wdata_data  (wdata_data[3]),
+    .core3_wdata_last  (wdata_last[3]),
+    .core3_wdata_dirty (wdata_dirty[3]),
+    .core3_rdata_valid (rdata_valid[3]),
+    .core3_rdata_ready (rdata_ready[3]),
+    .core3_rdata_data  (rdata_data[3]),
+    .core3_rdata_last  (rdata_last[3]),
+    .core3_rdata_err   (rdata_err[3]),
+    .core3_rdata_set   (rdata_set[3]),
+    .core3_rdata_way   (rdata_way[3]),
+    .core3_snp_valid   (snp_valid[3]),
+    .core3_snp_kind    (snp_kind[3]),
+    .core3_snp_addr    (snp_addr[3]),
+    .core3_snp_way     (snp_way[3]),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_arid          (axi_arid),
+    .axi_araddr        (axi_araddr),
+    .axi_arlen         (axi_arlen),
+    .axi_arsize        (axi_arsize),
+    .axi_arburst       (axi_arburst),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .axi_rid           (axi_rid),
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp),
+    .axi_rlast         (axi_rlast),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_awid          (axi_awid),
+    .axi_awaddr        (axi_awaddr),
+    .axi_awlen         (axi_awlen),
+    .axi_awsize        (axi_awsize),
+    .axi_awburst       (axi_awburst),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_wdata         (axi_wdata),
+    .axi_wstrb         (axi_wstrb),
+    .axi_wlast         (axi_wlast),
+    .axi_bvalid        (axi_bvalid),
+    .axi_bready        (axi_bready),
+    .axi_bid           (axi_bid),
+    .axi_bresp         (axi_bresp),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_hrdata        (ahb_hrdata)
+  );
+
+  scu_ahb_manager ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Models
+  // --------------------------------------------------------------------------
+
+  coherence_reference reference;
+  arbiter_check       arbiter;
+  axi_memory          memory;
+  core_model          cores [CORES];
+  random_source       random;
+
+  string   test_name;
+  int      seed;
+  bit      started;
+  bit      stopping;
+  longint  stop_at;
+  longint  cycle_limit;
+  longint  bclk_reset_edges;
+  longint  release_cycle;
+  bit      ready_seen;
+  longint  last_axi_progress;
+  slot_table_t active_table;
+  bit      keep_going;
+
+  localparam longint LIVENESS = 3000;
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  localparam bit [5:0] REG_CTRL     = 6'h00;
+  localparam bit [5:0] REG_STATUS   = 6'h04;
+  localparam bit [5:0] REG_SHADOW   = 6'h08;
+  localparam bit [5:0] REG_ACTIVE   = 6'h0C;
+  localparam bit [5:0] REG_WERR_LO  = 6'h10;
+  localparam bit [5:0] REG_WERR_HI  = 6'h14;
+  localparam bit [5:0] REG_COUNTER0 = 6'h20;
+
+  localparam bit [31:0] RESET_TABLE = 32'hE4E4_E4E4;
+
+  localparam int COMMIT_PENDING   = 0;
+  localparam int SNAPSHOT_PENDING = 1;
+  localparam int COMMIT_REFUSED   = 2;
+  localparam int WRITE_ERROR      = 3;
+  localparam int BCLK_READY       = 4;
+
+  localparam int OKAY  = 0;
+  localparam int ERROR = 1;
+  localparam int ANY   = 2;
+
+  // ==========================================================================
+  // Per-cycle step
+  // ==========================================================================
+
+  always @(posedge bclk) begin
+    cycle++;
+    if (!bresetn)
+      bclk_reset_edges++;
+    else
+      bclk_reset_edges = 0;
+  end
+
+  always @(negedge bclk) begin
+    if (started)
+      step();
+  end
+
+  function automatic void step();
+    block_side_t   seen [CORES];
+    manager_side_t axi_seen;
+    request        broadcast;
+    bit            valid [CORES];
+    bit [2:0]      kind  [CORES];
+    line_t         addr  [CORES];
+    bit [1:0]      way   [CORES];
+
+    sample(seen, axi_seen);
+
+    if (!bresetn) begin
+      in_reset_checks(seen, axi_seen);
+      drive_idle();
+    end
+    else begin
+      after_reset_checks(seen);
+
+      // inputs of this cycle
+      for (int core = 0; core < CORES; core++)
+        cores[core].choose();
+      memory.choose();
+      drive_inputs();
+
+      // result messages of this cycle
+      for (int core = 0; core < CORES; core++) begin
+        valid[core] = seen[core].snp_valid;
+        kind[core]  = seen[core].snp_kind;
+        addr[core]  = seen[core].snp_addr;
+        way[core]   = seen[core].snp_way;
+      end
+      broadcast = reference.result_cycle(valid, kind, addr, way);
+      if (broadcast != null)
+        check_fill_entries(broadcast);
+      for (int core = 0; core < CORES; core++)
+        cores[core].message(seen[core], broadcast);
+
+      // handshakes of this cycle
+      for (int core = 0; core < CORES; core++)
+        cores[core].handshakes(seen[core]);
+      memory.handshakes(axi_seen);
+      if (axi_seen.arvalid && memory.drive.arready || axi_seen.rready && memory.drive.rvalid ||
+          axi_seen.awvalid && memory.drive.awready || axi_seen.wvalid && memory.drive.wready ||
+          axi_seen.bready && memory.drive.bvalid)
+        last_axi_progress = cycle;
+
+      check_request_ready(seen);
+      deferred_read_checks();
+      arbiter.check_slot(cycle - 3);
+      liveness();
+
+      for (int core = 0; core < CORES; core++)
+        cores[core].work();
+
+      if (cycle % 32 == 0)
+        single_writer();
+      reference.prune(cycle);
+    end
+
+    if (cycle_limit > 0 && cycle > cycle_limit && !stopping)
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+    if (fail_count > 0 && !stopping) begin
+      stopping = 1;
+      stop_at  = cycle + (keep_going ? 2000 : 4);
+    end
+    if (stopping && cycle >= stop_at) begin
+      $display("BENCH FAIL %0d failure(s) in test %s", fail_count, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void sample(output block_side_t seen [CORES], output manager_side_t axi_seen);
+    for (int core = 0; core < CORES; core++) begin
+      seen[core].req_ready   = req_ready[core];
+      seen[core].wdata_ready = wdata_ready[core];
+      seen[core].rdata_valid = rdata_valid[core];
+      seen[core].rdata_data  = rdata_data[core];
+      seen[core].rdata_last  = rdata_last[core];
+      seen[core].rdata_err   = rdata_err[core];
+      seen[core].rdata_set   = rdata_set[core];
+      seen[core].rdata_way   = rdata_way[core];
+      seen[core].snp_valid   = snp_valid[core];
+      seen[core].snp_kind    = snp_kind[core];
+      seen[core].snp_addr    = snp_addr[core];
+      seen[core].snp_way     = snp_way[core];
+    end
+    axi_seen.arvalid = axi_arvalid;
+    axi_seen.arid    = axi_arid;
+    axi_seen.araddr  = axi_araddr;
+    axi_seen.arlen   = axi_arlen;
+    axi_seen.arsize  = axi_arsize;
+    axi_seen.arburst = axi_arburst;
+    axi_seen.rready  = axi_rready;
+    axi_seen.awvalid = axi_awvalid;
+    axi_seen.awid    = axi_awid;
+    axi_seen.awaddr  = axi_awaddr;
+    axi_seen.awlen   = axi_awlen;
+    axi_seen.awsize  = axi_awsize;
+    axi_seen.awburst = axi_awburst;
+    axi_seen.wvalid  = axi_wvalid;
+    axi_seen.wdata   = axi_wdata;
+    axi_seen.wstrb   = axi_wstrb;
+    axi_seen.wlast   = axi_wlast;
+    axi_seen.bready  = axi_bready;
+  endfunction
+
+  function automatic void drive_inputs();
+    for (int core = 0; core < CORES; core++) begin
+      req_valid[core]   = cores[core].drive.req_valid;
+      req_op[core]      = cores[core].drive.req_op;
+      req_addr[core]    = cores[core].drive.req_addr;
+      req_way[core]     = cores[core].drive.req_way;
+      wdata_valid[core] = cores[core].drive.wdata_valid;
+      wdata_data[core]  = cores[core].drive.wdata_data;
+      wdata_last[core]  = cores[core].drive.wdata_last;
+      wdata_dirty[core] = cores[core].drive.wdata_dirty;
+      rdata_ready[core] = cores[core].drive.rdata_ready;
+    end
+    axi_arready = memory.drive.arready;
+    axi_rvalid  = memory.drive.rvalid;
+    axi_rid     = memory.drive.rid;
+    axi_rdata   = memory.drive.rdata;
+    axi_rresp   = memory.drive.rresp;
+    axi_rlast   = memory.drive.rlast;
+    axi_awready = memory.drive.awready;
+    axi_wready  = memory.drive.wready;
+    axi_bvalid  = memory.drive.bvalid;
+    axi_bid     = memory.drive.bid;
+    axi_bresp   = memory.drive.bresp;
+  endfunction
+
+  function automatic void drive_idle();
+    for (int core = 0; core < CORES; core++) begin
+      req_valid[core]   = 0;
+      req_op[core]      = '0;
+      req_addr[core]    = '0;
+      req_way[core]     = '0;
+      wdata_valid[core] = 0;
+      wdata_data[core]  = '0;
+      wdata_last[core]  = 0;
+      wdata_dirty[core] = 0;
+      rdata_ready[core] = 0;
+    end
+    axi_arready = 0;
+    axi_rvalid  = 0;
+    axi_rid     = '0;
+    axi_rdata   = '0;
+    axi_rresp   = '0;
+    axi_rlast   = 0;
+    axi_awready = 0;
+    axi_wready  = 0;
+    axi_bvalid  = 0;
+    axi_bid     = '0;
+    axi_bresp   = '0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reset checks
+  // --------------------------------------------------------------------------
+
+  // Ports quiet in bclk reset
+  function automatic void in_reset_checks(block_side_t seen [CORES], manager_side_t axi_seen);
+    if (bclk_reset_edges < 2)
+      return;
+    for (int core = 0; core < CORES; core++)
+      if (seen[core].req_ready || seen[core].wdata_ready || seen[core].rdata_valid || seen[core].snp_valid)
+        fail($sformatf("core %0d port active in bclk reset (req_ready %0d wdata_ready %0d rdata_valid %0d snp_valid %0d)",
+                       core, seen[core].req_ready, seen[core].wdata_ready, seen[core].rdata_valid,
+                       seen[core].snp_valid));
+    if (axi_seen.arvalid || axi_seen.awvalid || axi_seen.wvalid || axi_seen.rready || axi_seen.bready)
+      fail($sformatf("AXI4 port active in bclk reset (arvalid %0d awvalid %0d wvalid %0d rready %0d bready %0d)",
+                     axi_seen.arvalid, axi_seen.awvalid, axi_seen.wvalid, axi_seen.rready, axi_seen.bready));
+  endfunction
+
+  // Initialization sweep and known outputs
+  function automatic void after_reset_checks(block_side_t seen [CORES]);
+    bit any_ready = 0;
+    for (int core = 0; core < CORES; core++)
+      any_ready |= seen[core].req_ready;
+    if (!ready_seen) begin
+      if (any_ready) begin
+        ready_seen = 1;
+        if (cycle < release_cycle + 129)
+          fail($sformatf("req_ready rises %0d cycles after bresetn rises, before the 128-cycle sweep",
+                         cycle - release_cycle));
+      end
+      else if (cycle > release_cycle + 140)
+        fail($sformatf("req_ready still 0 %0d cycles after bresetn rises", cycle - release_cycle));
+    end
+    if (ready_seen && $isunknown({req_ready[0], req_ready[1], req_ready[2], req_ready[3], snp_valid[0],
+                                  snp_valid[1], snp_valid[2], snp_valid[3], rdata_valid[0], rdata_valid[1],
+                                  rdata_valid[2], rdata_valid[3], wdata_ready[0], wdata_ready[1],
+                                  wdata_ready[2], wdata_ready[3], axi_arvalid, axi_awvalid, axi_wvalid,
+                                  axi_rready, axi_bready}))
+      fail("control output unknown after reset");
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Cross checks
+  // --------------------------------------------------------------------------
+
+  // DR-6: fills per core within its own entries
+  function automatic void check_fill_entries(request item);
+    int busy = 0;
+    if (!item.fill)
+      return;
+    foreach (reference.fill_holders[item.core][index]) begin
+      request other = reference.fill_holders[item.core][index];
+      if (other.fill && other.ended < 0)
+        busy++;
+    end
+    if (busy > FILL_ENTRIES)
+      fail($sformatf("core %0d has %0d fills in flight with %0d fill entries", item.core, busy, FILL_ENTRIES));
+  endfunction
+
+  // req_ready falls only with the queue full, and the queue holds at most the
+  // requests accepted less those whose grant is already known
+  function automatic void check_request_ready(block_side_t seen [CORES]);
+    if (!ready_seen)
+      return;
+    for (int core = 0; core < CORES; core++) begin
+      int waiting = 0;
+      foreach (reference.queued[core][index])
+        if (reference.queued[core][index].granted < 0 && reference.queued[core][index].accepted < cycle)
+          waiting++;
+      if (!seen[core].req_ready && waiting <= QUEUE_DEPTH - 2)
+        fail($sformatf("core %0d req_ready is 0 with at most %0d requests queued", core, waiting));
+    end
+  endfunction
+
+  function automatic void deferred_read_checks();
+    while (memory.ar_cycle.size() > 0 && memory.ar_cycle[0] + 3 <= cycle)
+      reference.check_read(memory.ar_line.pop_front(), memory.ar_id.pop_front(), memory.ar_cycle.pop_front());
+  endfunction
+
+  function automatic void liveness();
+    longint newest = last_axi_progress;
+    bit     busy   = !memory.idle();
+    for (int core = 0; core < CORES; core++) begin
+      foreach (reference.queued[core][index]) begin
+        request item = reference.queued[core][index];
+        if (item.granted < 0 && cycle - item.accepted == LIVENESS)
+          fail($sformatf("%s accepted in cycle %0d is not granted after %0d cycles", item.describe(),
+                         item.accepted, LIVENESS));
+      end
+      if (cores[core].last_progress > newest)
+        newest = cores[core].last_progress;
+      busy |= !cores[core].idle();
+    end
+    if (busy && cycle - newest == LIVENESS)
+      fail($sformatf("no handshake for %0d cycles with work outstanding", LIVENESS));
+  endfunction
+
+  // Single owner of Exclusive and Modified lines
+  function automatic void single_writer();
+    int owners [line_t];
+    int holders [line_t];
+    foreach (cores[core]) begin
+      for (int set = 0; set < SETS; set++)
+        for (int way = 0; way < WAYS; way++) begin
+          line_t line = cores[core].line_of[set][way];
+          if (cores[core].state[set][way] == ST_I)
+            continue;
+          holders[line] = holders.exists(line) ? holders[line] + 1 : 1;
+          if (cores[core].state[set][way] >= ST_E)
+            owners[line] = owners.exists(line) ? owners[line] + 1 : 1;
+        end
+    end
+    foreach (owners[line])
+      if (holders[line] > 1)
+        fail($sformatf("line %09h held Exclusive or Modified by one core and held by %0d cores", line,
+                       holders[line]));
+  endfunction
+
+  // ==========================================================================
+  // Helpers for the tests
+  // ==========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge bclk);
+  endtask
+
+  task automatic hclk_cycles(int count);
+    repeat (count) @(negedge hclk);
+  endtask
+
+  // Tags are spread over all 27 bits by an odd multiplier, which keeps
+  // distinct numbers distinct and sets every address bit somewhere
+  function automatic line_t line_at(int tag, int set);
+    bit [26:0] spread = 27'(tag) * 27'h5A3_C2F1 + 27'h2B1_D3E7;
+    return {spread, 7'(set)};
+  endfunction
+
+  function automatic bit all_idle();
+    if (!memory.idle())
+      return 0;
+    for (int core = 0; core < CORES; core++)
+      if (!cores[core].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_idle(int limit = 40000);
+    int     quiet = 0;
+    longint start = cycle;
+    while (quiet < 24) begin
+      @(negedge bclk);
+      quiet = all_idle() ? quiet + 1 : 0;
+      if (cycle - start > limit) begin
+        fail($sformatf("work still outstanding after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Cores idle while memory may still owe write answers
+  task automatic wait_cores_idle(int limit = 20000);
+    longint start = cycle;
+    int     quiet = 0;
+    while (quiet < 4) begin
+      bit busy = 0;
+      @(negedge bclk);
+      for (int core = 0; core < CORES; core++)
+        busy |= !cores[core].idle();
+      quiet = busy ? 0 : quiet + 1;
+      if (cycle - start > limit) begin
+        fail($sformatf("cores still busy after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_cores_drained(int limit = 60000);
+    longint start = cycle;
+    forever begin
+      bit drained = 1;
+      @(negedge bclk);
+      for (int core = 0; core < CORES; core++)
+        if (cores[core].operations.size() > 0)
+          drained = 0;
+      if (drained)
+        return;
+      if (cycle - start > limit) begin
+        fail($sformatf("cores still have work after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Final flush and memory compare
+  task automatic final_check();
+    int lines = 0;
+    for (int core = 0; core < CORES; core++)
+      cores[core].flush();
+    wait_idle();
+    for (int core = 0; core < CORES; core++)
+      if (cores[core].modified_lines() != 0)
+        fail($sformatf("core %0d keeps %0d Modified lines after the flush", core, cores[core].modified_lines()));
+    foreach (reference.latest[line]) begin
+      lines++;
+      if (memory.content(line) != reference.latest[line])
+        fail($sformatf("memory line %09h ends as %s, latest is %s", line, short_data(memory.content(line)),
+                       short_data(reference.latest[line])));
+    end
+    foreach (memory.image[line])
+      if (memory.image[line] != reference.value(line))
+        fail($sformatf("memory line %09h ends as %s, latest is %s", line, short_data(memory.image[line]),
+                       short_data(reference.value(line))));
+    $display("final check: %0d written lines compared, %0d stores, %0d broadcasts", lines, reference.stores,
+             reference.broadcasts);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register access
+  // --------------------------------------------------------------------------
+
+  task automatic reg_read(bit [5:0] addr, output bit [31:0] value, input int expect_response = OKAY,
+                          input string what = "");
+    bit error;
+    ahb.read(addr, value, error);
+    check_response(addr, 0, error, expect_response, what);
+  endtask
+
+  task automatic reg_write(bit [5:0] addr, bit [31:0] value, input int expect_response = OKAY,
+                           input string what = "");
+    bit error;
+    ahb.write(addr, value, error);
+    check_response(addr, 1, error, expect_response, what);
+  endtask
+
+  function automatic void check_response(bit [5:0] addr, bit write, bit error, int expect_response, string what);
+    if (expect_response == ANY)
+      return;
+    if (error != (expect_response == ERROR))
+      fail($sformatf("AHB %s of 0x%02h %s gets %s, expected %s", write ? "write" : "read", addr, what,
+                     error ? "ERROR" : "OKAY", expect_response == ERROR ? "ERROR" : "OKAY"));
+  endfunction
+
+  task automatic reg_expect(bit [5:0] addr, bit [31:0] expected, input bit [31:0] mask = '1,
+                            input string what = "");
+    bit [31:0] value;
+    reg_read(addr, value, OKAY, what);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register 0x%02h %s reads %08h, expected %08h (mask %08h)", addr, what, value, expected,
+                     mask));
+  endtask
+
+  task automatic poll_status(int bit_index, bit level, int limit = 400);
+    bit [31:0] value;
+    for (int tries = 0; tries < limit; tries++) begin
+      reg_read(REG_STATUS, value);
+      if (value[bit_index] == level)
+        return;
+    end
+    fail($sformatf("STATUS bit %0d never reaches %0d", bit_index, level));
+  endtask
+
+  function automatic bit [31:0] pack_table(slot_table_t table_value);
+    bit [31:0] packed_value;
+    for (int slot = 0; slot < FRAME; slot++)
+      packed_value[2*slot +: 2] = table_value[slot];
+    return packed_value;
+  endfunction
+
+  function automatic slot_table_t unpack_table(bit [31:0] packed_value);
+    slot_table_t table_value;
+    for (int slot = 0; slot < FRAME; slot++)
+      table_value[slot] = packed_value[2*slot +: 2];
+    return table_value;
+  endfunction
+
+  function automatic slot_table_t reset_table();
+    return unpack_table(RESET_TABLE);
+  endfunction
+
+  // Commit rules
+  function automatic bit commit_allowed(slot_table_t from, slot_table_t to);
+    for (int core = 0; core < CORES; core++) begin
+      int first = -1;
+      int last  = -1;
+      for (int slot = 0; slot < FRAME; slot++) begin
+        if (to[slot] == 2'(core) && first < 0)
+          first = slot;
+        if (from[slot] == 2'(core))
+          last = slot;
+      end
+      if (first < 0 || first > last)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic commit_table(slot_table_t next_table, input string what = "");
+    bit apply = commit_allowed(active_table, next_table);
+    bit [31:0] value;
+    reg_write(REG_SHADOW, pack_table(next_table), OKAY, what);
+    arbiter.commit_started(next_table);
+    reg_write(REG_CTRL, 32'h1, OKAY, what);
+    poll_status(COMMIT_PENDING, 0);
+    reg_read(REG_STATUS, value, OKAY, what);
+    if (value[COMMIT_REFUSED] != !apply)
+      fail($sformatf("commit of %08h %s: COMMIT_REFUSED is %0d, expected %0d", pack_table(next_table), what,
+                     value[COMMIT_REFUSED], !apply));
+    arbiter.commit_answered(apply);
+    if (apply)
+      active_table = next_table;
+    reg_expect(REG_ACTIVE, pack_table(active_table), '1, $sformatf("after commit %s", what));
+    if (value[COMMIT_REFUSED]) begin
+      reg_write(REG_STATUS, 32'h1 << COMMIT_REFUSED);
+      reg_expect(REG_STATUS, 32'h0, 32'h1 << COMMIT_REFUSED, "after clearing COMMIT_REFUSED");
+    end
+  endtask
+
+  task automatic snapshot();
+    reg_write(REG_CTRL, 32'h2);
+    poll_status(SNAPSHOT_PENDING, 0);
+  endtask
+
+  // Counters of an idle block
+  task automatic check_counters(input bit expect_no_fill_wait = 0);
+    bit [31:0] value;
+    snapshot();
+    for (int core = 0; core < CORES; core++)
+      reg_expect(REG_COUNTER0 + 6'(4 * core), 32'(reference.granted_count[core]), '1,
+                 $sformatf("(requests granted to core %0d)", core));
+    reg_expect(REG_COUNTER0 + 6'h10, 32'(reference.supply_count), '1, "(lines supplied cache to cache)");
+    reg_expect(REG_COUNTER0 + 6'h14, 32'(reference.read_bursts), '1, "(AXI4 read bursts)");
+    reg_expect(REG_COUNTER0 + 6'h18, 32'(reference.write_bursts), '1, "(AXI4 write bursts)");
+    reg_read(REG_COUNTER0 + 6'h1C, value);
+    if (expect_no_fill_wait && value != 0)
+      fail($sformatf("COUNTER7 reads %0d cycles waiting for a fill entry with no fill entry ever full", value));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // Cores and memory controller reset with the bclk domain
+  task automatic assert_bclk_reset();
+    @(negedge bclk);
+    bresetn = 0;
+    for (int core = 0; core < CORES; core++)
+      cores[core].reset();
+    memory.clear();
+    reference.reset();
+    foreach (memory.image[line])
+      reference.latest[line] = memory.image[line];
+    arbiter.reset();
+    active_table = reset_table();
+    drive_idle();
+  endtask
+
+  task automatic release_bclk_reset();
+    @(negedge bclk);
+    bresetn       = 1;
+    release_cycle = cycle;
+    ready_seen    = 0;
+  endtask
+
+  task automatic wait_bclk_ready();
+    longint start = cycle;
+    while (!ready_seen) begin
+      @(negedge bclk);
+      if (cycle - start > 400) begin
+        fail("req_ready never rises after the bclk reset");
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  // Random loads and stores
+  task automatic random_traffic(int operations, int pool_sets, int pool_tags, int private_percent,
+                                int store_percent);
+    for (int index = 0; index < operations; index++)
+      for (int core = 0; core < CORES; core++) begin
+        line_t line;
+        if (random.chance(private_percent))
+          line = line_at(4000 + 64 * core + random.below(24), random.below(SETS));
+        else
+          line = line_at(100 + random.below(pool_tags), 3 + 17 * random.below(pool_sets));
+        if (random.chance(store_percent))
+          cores[core].store(line);
+        else
+          cores[core].load(line);
+      end
+  endtask
+
+  // Read and write errors in the pool
+  function automatic void poison_some(int count);
+    for (int index = 0; index < count; index++) begin
+      line_t line = line_at(100 + random.below(8), 3 + 17 * random.below(5));
+      if (index % 4 == 3)
+        memory.write_poison[line] = random.chance(50) ? RESP_SLVERR : RESP_DECERR;
+      else
+        memory.read_poison[line] = 2'(random.range(1, 3));
+    end
+  endfunction
+
+  function automatic void set_core_pace(int ready_percent, int wdata_gap, int request_gap);
+    for (int core = 0; core < CORES; core++) begin
+      cores[core].rdata_ready_percent = ready_percent;
+      cores[core].wdata_gap_percent   = wdata_gap;
+      cores[core].request_gap_percent = request_gap;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // workload: four cores streaming, memory round trip of 40 cycles (DR-12)
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    real    mbps;
+    longint start;
+    bit [31:0] waiting;
+    memory.read_latency    = 40;
+    memory.write_delay_min = 4;
+    memory.write_delay_max = 12;
+    for (int core = 0; core < CORES; core++)
+      cores[core].max_outstanding = 24;
+
+    for (int index = 0; index < 1536; index++)
+      for (int core = 0; core < CORES; core++) begin
+        line_t line = line_at(16 * core + 1 + index / SETS, index % SETS);
+        if (index % 32 == 31)
+          line = line_at(900 + (index / 32) % 4, (index / 32) % 8);
+        if (mix64({32'(core), 32'(index)}) % 2 == 0)
+          cores[core].store(line);
+        else
+          cores[core].load(line);
+      end
+
+    start = cycle;
+    memory.measuring = 1;
+    wait_cores_drained();
+    wait_idle();
+    memory.measuring = 0;
+    mbps = memory.megabytes_per_second(period_ns);
+    $display("workload: %0d data beats (%0d read, %0d write) from cycle %0d to %0d", memory.beats,
+             memory.read_beats, memory.write_beats, memory.first_beat, memory.last_beat);
+    $display("FIGURE mem_mbps %0d", longint'(mbps));
+    $display("FIGURE cycles %0d", cycle - start);
+    check_counters();
+    reg_read(REG_COUNTER0 + 6'h1C, waiting);
+    $display("workload: %0d cycles with a head waiting for a fill entry", waiting);
+    final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // collide: line collisions, same-set broadcasts, held-request order
+  // --------------------------------------------------------------------------
+
+  task automatic test_collide();
+    memory.read_latency   = 8;
+    memory.latency_spread = 6;
+
+    // DR-7: few lines of two sets, several transfer times
+    for (int round = 0; round < 4; round++) begin
+      memory.read_latency = 8 + round;
+      for (int index = 0; index < 60; index++)
+        for (int core = 0; core < CORES; core++) begin
+          line_t line = line_at(20 + random.below(5), random.chance(50) ? 9 : 10);
+          if (random.chance(60))
+            cores[core].store(line);
+          else
+            cores[core].load(line);
+        end
+      wait_idle();
+    end
+
+    // DR-7: lock line of cores 1 and 2
+    for (int index = 0; index < 80; index++) begin
+      cores[1].store(line_at(30, 11));
+      cores[2].store(line_at(30, 11));
+      if (index % 4 == 0)
+        cores[3].load(line_at(30, 11));
+    end
+    wait_idle();
+
+    // same-set broadcasts back to back
+    for (int index = 0; index < 48; index++)
+      for (int core = 0; core < CORES; core++)
+        cores[core].store(line_at(200 + 4 * index + core, 12));
+    wait_idle();
+
+    // DR-13: ReadShared with and without a holder, one set
+    for (int index = 0; index < 24; index++) begin
+      line_t held = line_at(300 + index, 13);
+      line_t cold = line_at(400 + index, 13);
+      cores[1].load(held);
+      if (index % 2 == 0)
+        cores[1].store(held);
+      wait_idle();
+      cores[0].load(held);
+      cores[2].load(cold);
+      if (index % 3 == 0)
+        cores[3].load(held);
+      wait_idle();
+    end
+
+    // DR-16: request queued behind a held head
+    for (int index = 0; index < 12; index++) begin
+      line_t first  = line_at(500 + index, 20);
+      line_t second = line_at(600 + index, 21);
+      memory.read_latency = 100;
+      cores[3].load(first);
+      cycles(6);
+      cores[0].load(first);
+      cores[0].store(second);
+      cycles(20);
+      cores[1].load(second);
+      wait_idle();
+    end
+
+    // DR-16: request entering with its line in flight
+    memory.read_latency = 60;
+    for (int index = 0; index < 16; index++) begin
+      line_t line = line_at(650 + index, 23 + index);
+      int    holder = index % 4;
+      int    late   = (index / 4 + holder + 1) % 4;
+      if (late == holder)
+        late = (late + 1) % 4;
+      cores[holder].load(line);
+      cycles(10 + index % 5);
+      if (index % 2 == 0)
+        cores[late].load(line);
+      else
+        cores[late].store(line);
+      wait_idle();
+    end
+
+    // DR-16: requests entering near a grant of their line
+    memory.read_latency = 4;
+    for (int index = 0; index < 24; index++) begin
+      line_t line = line_at(700 + index, 22 + index % 4);
+      cores[index % 4].store(line);
+      cycles(index % 8);
+      cores[(index + 1) % 4].store(line);
+      cores[(index + 2) % 4].load(line);
+      cycles(index % 3);
+      cores[(index + 3) % 4].load(line);
+      wait_idle();
+    end
+
+    final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // share: silent E-to-M stores, victim window, isolated Upgrades and Evicts
+  // --------------------------------------------------------------------------
+
+  task automatic test_share();
+    memory.read_latency = 12;
+
+    // DR-1: silent store, then a cold read while the write is unanswered
+    memory.write_delay_min = 150;
+    memory.write_delay_max = 250;
+    for (int index = 0; index < 32; index++) begin
+      line_t line      = line_at(100 + index, index);
+      int    owner     = index % 4;
+      int    requester = (index + 1 + index / 4) % 4;
+      int    reader    = (requester + 1) % 4;
+      if (requester == owner)
+        requester = (requester + 1) % 4;
+      if (reader == owner)
+        reader = (reader + 1) % 4;
+      cores[owner].load(line);
+      cores[owner].store(line);
+      wait_cores_idle();
+      cores[requester].load(line);
+      wait_cores_idle();
+      for (int tag = 0; tag < WAYS; tag++) begin
+        cores[owner].load(line_at(1000 + tag, index));
+        cores[requester].load(line_at(1000 + tag, index));
+      end
+      wait_cores_idle();
+      cores[reader].load(line);
+      wait_cores_idle();
+    end
+    wait_idle();
+    memory.write_delay_min = 1;
+    memory.write_delay_max = 1;
+
+    // DR-2: victim window with slow memory and an Upgrade inside it
+    for (int index = 0; index < 16; index++) begin
+      line_t victim = line_at(200 + index, 40 + index);
+      line_t slow   = line_at(300 + index, 40 + index);
+      int    way;
+      memory.read_latency = 12;
+      cores[0].load(victim);
+      cores[2].load(victim);
+      wait_idle();
+      way = cores[0].find(victim);
+      memory.read_latency = 150;
+      cores[0].load(slow, way);
+      cycles(index % 6);
+      cores[2].store(victim);
+      for (int load = 0; load < 4; load++) begin
+        cores[0].load(victim);
+        cores[2].load(victim);
+      end
+      wait_idle();
+    end
+    memory.read_latency = 12;
+
+    // DR-15: isolated Upgrades on an idle block
+    for (int index = 0; index < 12; index++) begin
+      line_t line = line_at(400 + index, 70 + index);
+      cores[index % 4].load(line);
+      cores[(index + 1) % 4].load(line);
+      wait_idle();
+      cycles(60);
+      cores[(index + 1) % 4].store(line);
+      wait_idle();
+      cycles(60);
+    end
+
+    final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // axi_order: delayed and reordered responses, interleaved reads
+  // --------------------------------------------------------------------------
+
+  task automatic test_axi_order();
+    memory.read_latency    = 20;
+    memory.latency_spread  = 40;
+    memory.read_order      = ORDER_NEWEST;
+    memory.interleave      = 1;
+    memory.write_delay_min = 60;
+    memory.write_delay_max = 220;
+    memory.write_order     = ORDER_NEWEST;
+
+    // DR-3: ping-pong writebacks
+    for (int index = 0; index < 12; index++) begin
+      line_t line = line_at(100 + index, 10 + index);
+      for (int turn = 0; turn < 4; turn++) begin
+        int core = (turn + index) % 2;
+        cores[core].store(line);
+        cores[core].flush();
+        wait_cores_drained();
+        while (!cores[core].idle())
+          cycles(1);
+      end
+      wait_idle();
+      cores[2].load(line);
+      wait_idle();
+    end
+
+    // DR-3: writeback into an entry still writing
+    for (int index = 0; index < 24; index++) begin
+      line_t line      = line_at(1200 + index, 40 + index);
+      int    requester = index % 4;
+      int    owner     = (index + 1) % 4;
+      int    writer    = (index + 2 + index / 8) % 4;
+      if (writer == requester)
+        writer = (writer + 1) % 4;
+      cores[owner].store(line);
+      wait_cores_idle();
+      cores[requester].load(line);
+      wait_cores_idle();
+      cores[writer].store(line);
+      wait_cores_idle();
+      cores[writer].flush();
+      wait_cores_idle();
+      cores[owner].load(line);
+      wait_cores_idle();
+    end
+    wait_idle();
+
+    // DR-4: cache-to-cache fill racing memory fills
+    memory.write_delay_min = 5;
+    memory.write_delay_max = 40;
+    memory.read_order      = ORDER_RANDOM;
+    for (int index = 0; index < 16; index++) begin
+      line_t held = line_at(200 + index, 30 + index);
+      cores[1].store(held);
+      wait_idle();
+      memory.read_latency = 60;
+      for (int other = 0; other < 3; other++)
+        cores[0].load(line_at(300 + index + 16 * other, 30 + index));
+      cores[0].load(held);
+      cores[2].load(line_at(400 + index, 31 + index));
+      cores[3].load(line_at(401 + index, 31 + index));
+      wait_idle();
+    end
+
+    // many fills from every core at once
+    memory.read_latency   = 10;
+    memory.latency_spread = 60;
+    random_traffic(300, 8, 12, 60, 40);
+    wait_idle();
+    final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // axi_error: read and write errors
+  // --------------------------------------------------------------------------
+
+  task automatic test_axi_error();
+    memory.read_latency = 10;
+
+    // DR-5 and DR-21: read errors, then another core reads
+    for (int index = 0; index < 18; index++) begin
+      line_t line = line_at(100 + index, 5 + index);
+      memory.read_poison[line] = 2'(1 + index % 3);
+      if (index % 2 == 0)
+        cores[0].load(line);
+      else
+        cores[0].store(line);
+      wait_idle();
+      if (cores[0].find(line) >= 0)
+        fail($sformatf("core 0 installed %09h after a read error", line));
+      cores[1].load(line);
+      cores[0].load(line);
+      wait_idle();
+    end
+
+    // read errors, then fills from the line buffer into the same entries
+    memory.write_delay_min = 150;
+    memory.write_delay_max = 200;
+    for (int index = 0; index < 24; index++) begin
+      int    core    = index % 4;
+      int    writer  = (core + 1 + index / 8) % 4;
+      line_t failed  = line_at(2500 + index, 70 + index);
+      line_t written = line_at(2600 + index, 70 + index);
+      if (writer == core)
+        writer = (writer + 1) % 4;
+      memory.read_poison[failed] = 2'(1 + index % 3);
+      cores[core].load(failed);
+      cores[writer].store(written);
+      wait_cores_idle();
+      cores[writer].flush();
+      wait_cores_idle();
+      cores[core].load(written);
+      wait_cores_idle();
+    end
+    wait_idle();
+    memory.write_delay_min = 1;
+    memory.write_delay_max = 1;
+
+    // write errors from every core
+    for (int core = 0; core < CORES; core++) begin
+      line_t first_failure = line_at(200 + 2 * core, 50 + core);
+      for (int index = 0; index < 2; index++) begin
+        line_t line = line_at(200 + 2 * core + index, 50 + core);
+        cores[core].store(line);
+        wait_idle();
+        memory.write_poison[line] = index == 1 ? RESP_DECERR : RESP_SLVERR;
+        cores[core].flush();
+        wait_idle();
+      end
+      snapshot();
+      reg_expect(REG_STATUS, 32'h1 << WRITE_ERROR, 32'h1 << WRITE_ERROR, "(write error seen)");
+      reg_expect(REG_WERR_LO, first_failure[31:0], '1, "(first failing line)");
+      reg_expect(REG_WERR_HI, 32'(first_failure[33:32]), '1, "(first failing line)");
+    end
+    snapshot();
+    reg_expect(REG_STATUS, 32'h0, 32'h1 << WRITE_ERROR, "(no write error since the last snapshot)");
+    reg_expect(REG_WERR_LO, 32'h0, '1, "(cleared by the snapshot)");
+    reg_expect(REG_WERR_HI, 32'h0, '1, "(cleared by the snapshot)");
+
+    // DR-18: clean-up with a newer line in the way
+    begin
+      slot_table_t busy_table;
+      for (int slot = 0; slot < FRAME; slot++)
+        busy_table[slot] = slot == 0 ? 2'd0 : 2'(slot % 3 == 1 ? 3 : slot % 3 == 2 ? 1 : 2);
+      commit_table(busy_table, "(core 0 at slot 0 only)");
+      memory.read_latency = 6;
+      for (int index = 0; index < 16; index++) begin
+        line_t failed = line_at(300 + index, 60 + index);
+        line_t newer  = line_at(400 + index, 60 + index);
+        for (int load = 0; load < 12; load++) begin
+          cores[1].store(line_at(2000 + load + 16 * index, 100 + load % 8));
+          cores[2].store(line_at(3000 + load + 16 * index, 110 + load % 8));
+        end
+        cycles(10);
+        memory.read_poison[failed] = 2'(1 + index % 3);
+        cores[0].load(failed, 2);
+        cores[0].store(newer, 2);
+        wait_idle();
+        cores[1].load(newer);
+        cores[3].load(failed);
+        wait_idle();
+      end
+      commit_table(reset_table(), "(back to the reset table)");
+    end
+
+    final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // backpressure: random ready everywhere, cores that owe each other lines
+  // --------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    memory.read_latency     = 15;
+    memory.latency_spread   = 20;
+    memory.interleave       = 1;
+    memory.read_order       = ORDER_RANDOM;
+    memory.ar_ready_percent = 55;
+    memory.aw_ready_percent = 55;
+    memory.w_ready_percent  = 55;
+    memory.r_gap_percent    = 30;
+    memory.b_gap_percent    = 30;
+    memory.write_delay_min  = 1;
+    memory.write_delay_max  = 30;
+    memory.write_order      = ORDER_RANDOM;
+    set_core_pace(50, 30, 30);
+    random_traffic(250, 6, 8, 30, 50);
+    poison_some(6);
+    wait_idle();
+
+    // DR-19: rdata_ready after own wdata
+    for (int core = 0; core < CORES; core++)
+      cores[core].ready_after_wdata = 1;
+    for (int index = 0; index < 24; index++) begin
+      line_t first  = line_at(500 + index, 20 + index);
+      line_t second = line_at(600 + index, 20 + index);
+      cores[0].store(first);
+      cores[1].store(second);
+      wait_idle();
+      if (index % 2 == 0) begin
+        cores[0].load(second);
+        cores[1].load(first);
+      end
+      else begin
+        cores[0].store(second);
+        cores[1].store(first);
+      end
+      wait_idle();
+    end
+    random_traffic(150, 4, 6, 20, 60);
+    wait_idle();
+    for (int core = 0; core < CORES; core++)
+      cores[core].ready_after_wdata = 0;
+
+    // DR-17: Evict alone on an idle block
+    set_core_pace(100, 0, 0);
+    for (int index = 0; index < 8; index++) begin
+      line_t line = line_at(800 + index, 90 + index);
+      cores[index % 4].store(line);
+      wait_idle();
+      cycles(80);
+      cores[index % 4].flush();
+      wait_idle();
+      if (memory.content(line) != reference.value(line))
+        fail($sformatf("Evict of %09h on an idle block did not reach memory", line));
+      cycles(80);
+    end
+    final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // regs: slot tables, commits, counters and snapshots
+  // --------------------------------------------------------------------------
+
+  task automatic test_regs();
+    bit [31:0]   value;
+    slot_table_t sparse;
+    slot_table_t no_core_three;
+    slot_table_t late_core_two;
+    slot_table_t back;
+    int          serial [4];
+    bit          error;
+
+    // reset values
+    reg_expect(REG_SHADOW, RESET_TABLE, '1, "(reset value)");
+    reg_expect(REG_ACTIVE, RESET_TABLE, '1, "(reset table)");
+    reg_expect(REG_STATUS, 32'h1 << BCLK_READY, '1, "(after reset)");
+    for (int index = 0; index < 8; index++)
+      reg_expect(REG_COUNTER0 + 6'(4 * index), 32'h0, '1, "(no snapshot yet)");
+    reg_expect(REG_WERR_LO, 32'h0);
+    reg_expect(REG_WERR_HI, 32'h0);
+
+    // transfers that get ERROR
+    serial[0] = ahb.post(REG_STATUS, 0, 0, 3'd1);
+    serial[1] = ahb.post(REG_SHADOW, 1, 32'h1234_5678, 3'd0);
+    serial[2] = ahb.post(6'h18, 0, 0);
+    serial[3] = ahb.post(6'h1C, 1, 32'h0);
+    for (int index = 0; index < 4; index++) begin
+      ahb.collect(serial[index], value, error);
+      if (!error)
+        fail($sformatf("AHB transfer %0d of the bad-transfer group gets OKAY", index));
+    end
+    reg_write(REG_ACTIVE, 32'h0, ERROR, "(read-only)");
+    reg_write(REG_COUNTER0, 32'h0, ERROR, "(read-only)");
+    reg_write(REG_WERR_LO, 32'h0, ERROR, "(read-only)");
+    reg_write(6'h06, 32'h0, ERROR, "(not a word address)");
+    reg_read(6'h3E, value, ERROR, "(not a word address)");
+    reg_expect(REG_SHADOW, RESET_TABLE, '1, "(after refused writes)");
+    reg_expect(REG_ACTIVE, RESET_TABLE, '1, "(after refused writes)");
+
+    // ones written to STATUS
+    reg_write(REG_STATUS, 32'hFFFF_FFFB);
+    reg_expect(REG_STATUS, 32'h1 << BCLK_READY, '1, "(after writing ones)");
+
+    // light traffic and exact counters
+    for (int core = 0; core < CORES; core++)
+      cores[core].max_outstanding = 4;
+    random_traffic(40, 6, 6, 40, 50);
+    wait_idle();
+    check_counters(1);
+
+    // DR-17: snapshot of an idle block
+    cycles(400);
+    check_counters(1);
+    for (int core = 0; core < CORES; core++)
+      cores[core].max_outstanding = 12;
+
+    // counter read with a snapshot pending
+    serial[0] = ahb.post(REG_CTRL, 1, 32'h2);
+    serial[1] = ahb.post(REG_COUNTER0, 0, 0);
+    ahb.collect(serial[0], value, error);
+    if (error)
+      fail("CTRL.SNAPSHOT write gets ERROR");
+    ahb.collect(serial[1], value, error);
+    if (!error)
+      fail("counter read while SNAPSHOT_PENDING is 1 gets OKAY");
+    poll_status(SNAPSHOT_PENDING, 0);
+
+    // core 2 at slot 0 only
+    for (int slot = 0; slot < FRAME; slot++)
+      sparse[slot] = slot == 0 ? 2'd2 : 2'(slot % 3 == 1 ? 0 : slot % 3 == 2 ? 1 : 3);
+    commit_table(sparse, "(core 2 at slot 0 only)");
+    random_traffic(200, 8, 8, 50, 50);
+    wait_idle();
+
+    // DR-20: core 2 at slot 15 only
+    for (int slot = 0; slot < FRAME; slot++)
+      late_core_two[slot] = slot == 15 ? 2'd2 : 2'(slot % 3 == 0 ? 0 : slot % 3 == 1 ? 1 : 3);
+    commit_table(late_core_two, "(core 2 at slot 15 only, refused)");
+
+    // DR-8: core 3 without a slot
+    for (int slot = 0; slot < FRAME; slot++)
+      no_core_three[slot] = 2'(slot % 3);
+    commit_table(no_core_three, "(core 3 without a slot, refused)");
+
+    // DR-14: shadow write with a commit pending
+    for (int slot = 0; slot < FRAME; slot++)
+      back[slot] = 2'((slot + 2) % 4);
+    reg_write(REG_SHADOW, pack_table(back));
+    arbiter.commit_started(back);
+    serial[0] = ahb.post(REG_CTRL, 1, 32'h1);
+    serial[1] = ahb.post(REG_SHADOW, 1, pack_table(no_core_three));
+    serial[2] = ahb.post(REG_CTRL, 1, 32'h1);
+    ahb.collect(serial[0], value, error);
+    if (error)
+      fail("CTRL.COMMIT write gets ERROR");
+    ahb.collect(serial[1], value, error);
+    if (!error)
+      fail("SLOT_SHADOW write while COMMIT_PENDING is 1 gets OKAY");
+    ahb.collect(serial[2], value, error);
+    if (error)
+      fail("CTRL.COMMIT write while COMMIT_PENDING is 1 gets ERROR instead of being ignored");
+    poll_status(COMMIT_PENDING, 0);
+    reg_expect(REG_SHADOW, pack_table(back), '1, "(kept during the pending commit)");
+    reg_expect(REG_STATUS, 32'h0, 32'h1 << COMMIT_REFUSED, "(commit from core 2 slot 0 table)");
+    arbiter.commit_answered(commit_allowed(active_table, back));
+    if (commit_allowed(active_table, back))
+      active_table = back;
+    reg_expect(REG_ACTIVE, pack_table(active_table), '1, "(after the pending-commit test)");
+    random_traffic(120, 8, 8, 50, 50);
+    wait_idle();
+
+    commit_table(reset_table(), "(reset table again)");
+    random_traffic(120, 8, 8, 50, 50);
+    wait_idle();
+    check_counters();
+    final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_b: bclk reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_b();
+    bit [31:0]   value;
+    slot_table_t next_table;
+    int          serial [3];
+    bit          error;
+    memory.read_latency    = 30;
+    memory.write_delay_min = 20;
+    memory.write_delay_max = 60;
+
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(200, 6, 8, 50, 50);
+      cycles(300 + 97 * round);
+
+      // commit or snapshot pending
+      for (int slot = 0; slot < FRAME; slot++)
+        next_table[slot] = 2'((slot + round + 1) % 4);
+      reg_write(REG_SHADOW, pack_table(next_table));
+      if (round != 1)
+        arbiter.commit_started(next_table);
+      reg_write(REG_CTRL, round == 1 ? 32'h2 : 32'h1);
+      assert_bclk_reset();
+      hclk_cycles(4);
+      reg_expect(REG_STATUS, 32'h0, (32'h1 << BCLK_READY) | 32'h3, "(bclk in reset)");
+      // DR-14: counter read in bclk reset
+      reg_read(REG_COUNTER0, value, ERROR, "(bclk in reset)");
+      reg_read(REG_ACTIVE, value, ERROR, "(bclk in reset)");
+      reg_write(REG_CTRL, 32'h1, ERROR, "(bclk in reset)");
+      reg_expect(REG_SHADOW, pack_table(next_table), '1, "(kept through the bclk reset)");
+      cycles(12);
+
+      // request and access in the first cycle after
+      release_bclk_reset();
+      cores[round % 4].load(line_at(700 + round, 3));
+      @(negedge hclk);
+      serial[0] = ahb.post(REG_COUNTER0, 0, 0);
+      serial[1] = ahb.post(REG_STATUS, 0, 0);
+      ahb.collect(serial[0], value, error);
+      if (!error)
+        fail("counter read in the initialization sweep gets OKAY");
+      ahb.collect(serial[1], value, error);
+      if (error || value[BCLK_READY])
+        fail($sformatf("STATUS in the initialization sweep reads %08h (error %0d)", value, error));
+      wait_bclk_ready();
+      poll_status(BCLK_READY, 1);
+      reg_expect(REG_ACTIVE, RESET_TABLE, '1, "(reset table after the bclk reset)");
+      reg_expect(REG_STATUS, 32'h1 << BCLK_READY, '1, "(pending work dropped by the bclk reset)");
+      random_traffic(100, 6, 8, 50, 50);
+      wait_idle();
+      check_counters();
+    end
+    final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_h: hclk reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_h();
+    bit [31:0]   value;
+    slot_table_t next_table;
+    int          serial;
+    bit          error;
+    memory.read_latency = 20;
+
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(300, 8, 8, 40, 50);
+      cycles(200);
+
+      for (int slot = 0; slot < FRAME; slot++)
+        next_table[slot] = 2'((slot + 3 * round + 1) % 4);
+      reg_write(REG_SHADOW, pack_table(next_table));
+      if (round != 1)
+        arbiter.commit_started(next_table);
+      reg_write(REG_CTRL, round == 1 ? 32'h2 : 32'h1);
+
+      // handshake cut
+      @(negedge hclk);
+      hresetn = 0;
+      hclk_cycles(5 + round);
+      hresetn = 1;
+      serial = ahb.post(REG_SHADOW, 0, 0);
+      ahb.collect(serial, value, error);
+      if (error || value != RESET_TABLE)
+        fail($sformatf("SLOT_SHADOW read right after the hclk reset gives %08h (error %0d)", value, error));
+      poll_status(BCLK_READY, 1);
+      poll_status(COMMIT_PENDING, 0);
+      reg_expect(REG_STATUS, 32'h1 << BCLK_READY, '1, "(cleared by the hclk reset)");
+      for (int index = 0; index < 8; index++)
+        reg_expect(REG_COUNTER0 + 6'(4 * index), 32'h0, '1, "(snapshot cleared by the hclk reset)");
+
+      // cut commit applied or not
+      reg_read(REG_ACTIVE, value);
+      if (round != 1) begin
+        if (value == pack_table(next_table) && commit_allowed(active_table, next_table)) begin
+          arbiter.commit_answered(1);
+          active_table = next_table;
+        end
+        else if (value == pack_table(active_table))
+          arbiter.commit_answered(0);
+        else
+          fail($sformatf("SLOT_ACTIVE reads %08h after a cut commit, neither %08h nor %08h", value,
+                         pack_table(active_table), pack_table(next_table)));
+      end
+      else if (value != pack_table(active_table))
+        fail($sformatf("SLOT_ACTIVE reads %08h after a cut snapshot, expected %08h", value,
+                       pack_table(active_table)));
+      wait_cores_drained();
+    end
+    wait_idle();
+    check_counters();
+    final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // saturate: every fill entry busy, frame bound per core (DR-6)
+  // --------------------------------------------------------------------------
+
+  task automatic test_saturate();
+    bit [31:0] waiting;
+    memory.read_latency = 110;
+    for (int core = 0; core < CORES; core++)
+      cores[core].max_outstanding = 32;
+    for (int index = 0; index < 320; index++)
+      for (int core = 0; core < CORES; core++) begin
+        line_t line = line_at(10 + 8 * core + index / SETS, index % SETS);
+        if (index % 5 == 4)
+          cores[core].store(line);
+        else
+          cores[core].load(line);
+      end
+    wait_cores_drained();
+    wait_idle();
+    check_counters();
+    reg_read(REG_COUNTER0 + 6'h1C, waiting);
+    if (waiting == 0)
+      fail("COUNTER7 shows no cycle waiting for a fill entry with every fill entry busy");
+    final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // random: everything at random, with commits and snapshots alongside
+  // --------------------------------------------------------------------------
+
+  task automatic test_random();
+    bit done = 0;
+    memory.read_latency     = random.range(2, 60);
+    memory.latency_spread   = random.range(0, 30);
+    memory.read_order       = random.below(3);
+    memory.interleave       = random.chance(50);
+    memory.ar_ready_percent = random.range(60, 100);
+    memory.aw_ready_percent = random.range(60, 100);
+    memory.w_ready_percent  = random.range(60, 100);
+    memory.r_gap_percent    = random.range(0, 20);
+    memory.b_gap_percent    = random.range(0, 20);
+    memory.write_delay_min  = random.range(1, 10);
+    memory.write_delay_max  = memory.write_delay_min + random.range(20, 200);
+    memory.write_order      = random.below(3);
+    set_core_pace(random.range(60, 100), random.range(0, 20), random.range(0, 20));
+    $display("random: latency %0d+%0d order %0d interleave %0d", memory.read_latency, memory.latency_spread,
+             memory.read_order, memory.interleave);
+
+    for (int batch = 0; batch < 10; batch++) begin
+      random_traffic(150, 5, 8, 25, 50);
+      poison_some(8);
+      if (batch % 2 == 1)
+        for (int core = 0; core < CORES; core++)
+          if (random.chance(50))
+            cores[core].flush();
+    end
+
+    fork
+      begin
+        wait_cores_drained();
+        wait_idle();
+        done = 1;
+      end
+      begin
+        while (!done) begin
+          slot_table_t next_table;
+          for (int slot = 0; slot < FRAME; slot++)
+            next_table[slot] = 2'(random.below(4));
+          if (random.chance(50))
+            for (int core = 0; core < CORES; core++)
+              next_table[random.below(FRAME)] = 2'(core);
+          commit_table(next_table, "(random)");
+          if (random.chance(50)) begin
+            reg_write(REG_CTRL, 32'h2);
+            poll_status(SNAPSHOT_PENDING, 0);
+          end
+          hclk_cycles(random.range(20, 200));
+        end
+      end
+    join
+    memory.r_gap_percent    = 0;
+    memory.ar_ready_percent = 100;
+    wait_idle();
+    check_counters();
+    final_check();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    fail_count  = 0;
+    cycle       = 0;
+    started     = 0;
+    stopping    = 0;
+    stop_at     = 0;
+    ready_seen  = 0;
+    last_axi_progress = 0;
+    bclk_reset_edges  = 0;
+    release_cycle     = 0;
+    bresetn   = 0;
+    hresetn   = 0;
+    scan_mode = 0;
+    scan_en   = 0;
+    scan_in   = '0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose    = $test$plusargs("verbose");
+    keep_going = $test$plusargs("keep_going");
+    random    = new(64'(seed) * 64'h1_0000 + 64'(test_name.len()));
+    reference = new();
+    arbiter   = new(reference);
+    memory    = new(reference, 64'(seed) + 64'h100);
+    for (int core = 0; core < CORES; core++)
+      cores[core] = new(core, reference, 64'(seed) * 64'h10 + 64'(core));
+    active_table = reset_table();
+    cycle_limit  = 400000;
+    drive_idle();
+    $display("test %s seed %0d bclk period %0.3f ns", test_name, seed, period_ns);
+
+    // both domains start in reset
+    repeat (20) @(negedge bclk);
+    started = 1;
+    hresetn = 1;
+    repeat (3) @(negedge bclk);
+    release_bclk_reset();
+    wait_bclk_ready();
+    poll_status(BCLK_READY, 1);
+
+    case (test_name)
+      "workload":     test_workload();
+      "collide":      test_collide();
+      "share":        test_share();
+      "axi_order":    test_axi_order();
+      "axi_error":    test_axi_error();
+      "backpressure": test_backpressure();
+      "regs":         test_regs();
+      "reset_b":      test_reset_b();
+      "reset_h":      test_reset_h();
+      "saturate":     test_saturate();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    cycles(8);
+    $display("test %s: %0d cycles, %0d broadcasts, %0d slot checks (%0d grants), %0d stores, %0d read and %0d write error beats",
+             test_name, cycle, reference.broadcasts, arbiter.checked_cycles, arbiter.grant_checks, reference.stores,
+             memory.read_errors_sent, memory.write_errors_sent);
+    if (fail_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failure(s) in test %s", fail_count, test_name);
+    $finish;
+  end
+
+endmodule
