@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# Flow settings of Davao-SCU for ORFS
+# ----------------------------------------------------------------------------
+
+PROJECT_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_RTL    ?= $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv) \
+               $(filter-out %_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export DESIGN_NAME     = davao_scu
+export DESIGN_NICKNAME = davao_scu
+export PLATFORM        = asap7
+
+export VERILOG_FILES   = $(FLOW_RTL)
+export SDC_FILE        = $(PROJECT_DIR)/constraints/davao_scu_func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# RVT comes first, so flops, ties and hold buffers are RVT. LVT and SLVT are
+# kept out of synthesis and of placement buffering by mk/flow.mk, and reach
+# the netlist only through timing repair, where slack needs them.
+export CORNER                 = WC
+export ASAP7_USE_VT           = RVT LVT SLVT
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Flat synthesis. The paths that set the clock cross unit boundaries (AXI4
+# read ID into the line buffer and the core ports, grant to the tag read
+# address, hit exchange between slices), so ABC has to see them whole. Cells
+# keep their unit in the instance name all the same.
+export SYNTH_HIERARCHICAL     = 0
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Core at 53% starting utilization, 1.6:1, from the first full synthesis
+# (99,266 cells with 11,556 flops, WB_ENTRIES = 8):
+#   standard cells after the scan swap            13,103 um2
+#   8 x fakeregfile_128x64 (8.36 x 33.6 um)        2,247 um2
+#   2 x fakeram7_64x256 (33.25 x 46.8 um)          3,112 um2
+#   core = (13,103 + 5,359) / 0.53              = 34,834 um2
+#   width = sqrt(1.6 x 34,834) = 236.1 um, height = 147.6 um
+# Snapped to 4,372 sites of 0.054 um and 546 rows of 0.27 um, the core is
+# 236.088 x 147.42 um (53.0%, 1.60:1). A margin of 2.16 um (8 rows) on each
+# side leaves room for the pins.
+export DIE_AREA  = 0 0 240.408 151.74
+export CORE_AREA = 2.16 2.16 238.248 149.58
+
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan_pre.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+export POST_TAPCELL_TCL    = $(PROJECT_DIR)/flow/clock_cells.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_DIR)/flow/m7_reserve.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PRE_IO_PLACEMENT_TCL   = $(PROJECT_DIR)/flow/pins.tcl
+export PLACE_DENSITY          = 0.62
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_post.tcl
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Port budgets count from the built tree, so the constraints are read again
+# after it and timing is repaired there instead of inside the CTS step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
+export DAVAO_SDC              = $(SDC_FILE)
