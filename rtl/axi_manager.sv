@@ -52,6 +52,9 @@ module axi_manager (
   output logic         aw_accepted,
   output logic [5:0]   aw_accepted_id,
 
+  output logic         edge_valid,
+  output logic [5:0]   edge_id,
+  output logic         edge_last,
   output logic         r_valid,
   output logic [5:0]   r_id,
   output logic         r_last,
@@ -130,11 +133,21 @@ module axi_manager (
   // Read data and write response registers
   // ==========================================================================
 
-  // R and B are always taken outside reset; every beat has a place to go
+  // R and B are always taken outside reset; every beat has a place to go.
+  // An R beat passes the edge register, then a second register beside the
+  // line buffer, so that the wire from the east edge has a cycle of its own
+  // and the line buffer decides on registered beats.
+  logic         edge_err;
+  logic [255:0] edge_data;
+
   always_ff @(posedge clk) begin
     if (!resetn) begin
       axi_rready <= 1'b0;
       axi_bready <= 1'b0;
+      edge_valid <= 1'b0;
+      edge_id    <= '0;
+      edge_last  <= 1'b0;
+      edge_err   <= 1'b0;
       r_valid    <= 1'b0;
       r_id       <= '0;
       r_last     <= 1'b0;
@@ -148,12 +161,16 @@ module axi_manager (
     end else begin
       axi_rready <= 1'b1;
       axi_bready <= 1'b1;
-      r_valid    <= axi_rvalid & axi_rready;
+      edge_valid <= axi_rvalid & axi_rready;
       if (axi_rvalid && axi_rready) begin
-        r_id   <= axi_rid;
-        r_last <= axi_rlast;
-        r_err  <= (axi_rresp >= 2'd2);
+        edge_id   <= axi_rid;
+        edge_last <= axi_rlast;
+        edge_err  <= (axi_rresp >= 2'd2);
       end
+      r_valid    <= edge_valid;
+      r_id       <= edge_id;
+      r_last     <= edge_last;
+      r_err      <= edge_err;
       hold_valid <= r_valid & ~r_last;
       hold_id    <= r_id;
       hold_err   <= r_err;
@@ -167,7 +184,8 @@ module axi_manager (
 
   // Beat data is taken every cycle, since the valid flags qualify it
   always_ff @(posedge clk) begin
-    r_data    <= axi_rdata;
+    edge_data <= axi_rdata;
+    r_data    <= edge_data;
     hold_data <= r_data;
   end
 

@@ -181,7 +181,11 @@ module core_port
     end
   end
 
-  // Entering request: lines in flight, this grant, other queues and fronts
+  // Entering request: lines in flight, this grant, other queues and fronts.
+  // Held requests on one line are granted in the order in which they
+  // entered the queues, lower core first within a cycle (older bits). Order
+  // by entry rather than by becoming a head keeps the order of hold times,
+  // and two queues never wait on each other.
   always_comb begin
     front_grant_match = front_valid & grant_other & (front_addr == s0_addr);
     front_blocked     = inflight_hit | front_grant_match;
@@ -266,20 +270,22 @@ module core_port
 
   always_ff @(posedge clk_datapath) begin
     if (!resetn) begin
-      slot_valid   <= '0;
-      slot_held    <= '0;
-      slot_blocked <= '0;
-      slot_blocker <= '0;
-      slot_older   <= '0;
-      head_ready   <= 1'b0;
+      slot_valid      <= '0;
+      slot_held       <= '0;
+      slot_blocked    <= '0;
+      slot_blocker    <= '0;
+      slot_older      <= '0;
+      head_ready      <= 1'b0;
       head_evict_wait <= 1'b0;
     end else begin
-      slot_valid   <= next_valid;
-      slot_held    <= next_held;
-      slot_blocked <= next_blocked;
-      slot_blocker <= next_blocker;
-      slot_older   <= next_older;
-      head_ready   <= next_valid[0] & ~next_blocked[0] & (~next_held[0] | ~(|next_older[0]));
+      slot_valid      <= next_valid;
+      slot_held       <= next_held;
+      slot_blocked    <= next_blocked;
+      slot_blocker    <= next_blocker;
+      slot_older      <= next_older;
+      head_ready      <= next_valid[0] & ~next_blocked[0] & (~next_held[0] | ~(|next_older[0]));
+      // A head held only by the Evict in S1 may issue in S2 if that Evict
+      // is dropped; the arbiter decides with the requester slice's hit
       head_evict_wait <= next_valid[0] & next_blocked[0] & s1_evict & (next_blocker[0] == s1_entry) &
                          (~next_held[0] | ~(|next_older[0]));
     end
@@ -291,8 +297,6 @@ module core_port
     slot_way  <= next_way;
   end
 
-  // A head held only by the Evict in S1 may issue in S2 if that Evict is
-  // dropped; the arbiter decides with the requester slice's hit
   assign head_op   = slot_op[0];
   assign head_addr = slot_addr[0];
   assign head_way  = slot_way[0];

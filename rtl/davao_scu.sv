@@ -231,6 +231,7 @@ module davao_scu
   logic [3:0][1:0]   msg_way;
   logic [33:0]       msg_addr;
   logic              decision_valid;
+  logic              decision_release;
   logic [2:0]        decision_action;
   logic [5:0]        decision_entry;
   logic [1:0]        decision_supplier;
@@ -248,6 +249,9 @@ module davao_scu
   logic [33:0]       aw_addr;
   logic              aw_accepted;
   logic [5:0]        aw_accepted_id;
+  logic              edge_valid;
+  logic [5:0]        edge_id;
+  logic              edge_last;
   logic              r_valid;
   logic [5:0]        r_id;
   logic              r_last;
@@ -745,13 +749,11 @@ module davao_scu
     .clk              (slice_clk[0]),
     .resetn           (bresetn_sync),
     .read_enable      (s0_slice_read[0]),
-    .read_set         (s0_addr[6:0]),
-    .s1_valid         (s1_valid),
-    .s1_cleanup       (s1_cleanup),
-    .s1_core          (s1_core),
-    .s1_op            (s1_op),
-    .s1_addr          (s1_addr),
-    .s1_way           (s1_way),
+    .s0_cleanup       (s0_cleanup),
+    .s0_core          (s0_core),
+    .s0_op            (s0_op),
+    .s0_addr          (s0_addr),
+    .s0_way           (s0_way),
     .hit_all          (slice_hit_s1),
     .hit              (slice_hit_s1[0]),
     .sweep_valid      (sweep_valid),
@@ -767,13 +769,11 @@ module davao_scu
     .clk              (slice_clk[1]),
     .resetn           (bresetn_sync),
     .read_enable      (s0_slice_read[1]),
-    .read_set         (s0_addr[6:0]),
-    .s1_valid         (s1_valid),
-    .s1_cleanup       (s1_cleanup),
-    .s1_core          (s1_core),
-    .s1_op            (s1_op),
-    .s1_addr          (s1_addr),
-    .s1_way           (s1_way),
+    .s0_cleanup       (s0_cleanup),
+    .s0_core          (s0_core),
+    .s0_op            (s0_op),
+    .s0_addr          (s0_addr),
+    .s0_way           (s0_way),
     .hit_all          (slice_hit_s1),
     .hit              (slice_hit_s1[1]),
     .sweep_valid      (sweep_valid),
@@ -789,13 +789,11 @@ module davao_scu
     .clk              (slice_clk[2]),
     .resetn           (bresetn_sync),
     .read_enable      (s0_slice_read[2]),
-    .read_set         (s0_addr[6:0]),
-    .s1_valid         (s1_valid),
-    .s1_cleanup       (s1_cleanup),
-    .s1_core          (s1_core),
-    .s1_op            (s1_op),
-    .s1_addr          (s1_addr),
-    .s1_way           (s1_way),
+    .s0_cleanup       (s0_cleanup),
+    .s0_core          (s0_core),
+    .s0_op            (s0_op),
+    .s0_addr          (s0_addr),
+    .s0_way           (s0_way),
     .hit_all          (slice_hit_s1),
     .hit              (slice_hit_s1[2]),
     .sweep_valid      (sweep_valid),
@@ -811,13 +809,11 @@ module davao_scu
     .clk              (slice_clk[3]),
     .resetn           (bresetn_sync),
     .read_enable      (s0_slice_read[3]),
-    .read_set         (s0_addr[6:0]),
-    .s1_valid         (s1_valid),
-    .s1_cleanup       (s1_cleanup),
-    .s1_core          (s1_core),
-    .s1_op            (s1_op),
-    .s1_addr          (s1_addr),
-    .s1_way           (s1_way),
+    .s0_cleanup       (s0_cleanup),
+    .s0_core          (s0_core),
+    .s0_op            (s0_op),
+    .s0_addr          (s0_addr),
+    .s0_way           (s0_way),
     .hit_all          (slice_hit_s1),
     .hit              (slice_hit_s1[3]),
     .sweep_valid      (sweep_valid),
@@ -847,6 +843,7 @@ module davao_scu
     .msg_way               (msg_way),
     .msg_addr              (msg_addr),
     .decision_valid        (decision_valid),
+    .decision_release      (decision_release),
     .decision_action       (decision_action),
     .decision_entry        (decision_entry),
     .decision_supplier     (decision_supplier),
@@ -881,6 +878,7 @@ module davao_scu
     .s2_buffer_hit         (buffer_hit),
     .s2_buffer_entry       (buffer_entry),
     .decision_valid        (decision_valid),
+    .decision_release      (decision_release),
     .decision_action       (decision_action),
     .decision_entry        (decision_entry),
     .decision_supplier     (decision_supplier),
@@ -911,6 +909,9 @@ module davao_scu
     .aw_addr               (aw_addr),
     .aw_accepted           (aw_accepted),
     .aw_accepted_id        (aw_accepted_id),
+    .edge_valid            (edge_valid),
+    .edge_id               (edge_id),
+    .edge_last             (edge_last),
     .r_valid               (r_valid),
     .r_id                  (r_id),
     .r_last                (r_last),
@@ -997,6 +998,9 @@ module davao_scu
     .aw_addr           (aw_addr),
     .aw_accepted       (aw_accepted),
     .aw_accepted_id    (aw_accepted_id),
+    .edge_valid        (edge_valid),
+    .edge_id           (edge_id),
+    .edge_last         (edge_last),
     .r_valid           (r_valid),
     .r_id              (r_id),
     .r_last            (r_last),

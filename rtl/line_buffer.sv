@@ -32,6 +32,7 @@ module line_buffer
   output logic [5:0]       s2_buffer_entry,
 
   input  logic             decision_valid,
+  input  logic             decision_release,
   input  logic [2:0]       decision_action,
   input  logic [5:0]       decision_entry,
   input  logic [1:0]       decision_supplier,
@@ -66,6 +67,9 @@ module line_buffer
   output logic [33:0]      aw_addr,
   input  logic             aw_accepted,
   input  logic [5:0]       aw_accepted_id,
+  input  logic             edge_valid,
+  input  logic [5:0]       edge_id,
+  input  logic             edge_last,
   input  logic             r_valid,
   input  logic [5:0]       r_id,
   input  logic             r_last,
@@ -201,7 +205,10 @@ module line_buffer
   logic [63:0]       pinned;
   logic [63:0]       data_pending;
   logic [63:0]       flight;
-  logic [63:0]       candidate;
+  logic [63:0]       linked;
+  logic [63:0][5:0]  successor;
+  logic [63:0]       retiring;
+  logic [63:0]       write_wait;
   logic [63:0][1:0]  write_count;
 
   logic [63:0][2:0]  txn_next;
@@ -214,7 +221,10 @@ module line_buffer
   logic [63:0]       pinned_next;
   logic [63:0]       data_pending_next;
   logic [63:0]       flight_next;
-  logic [63:0]       candidate_next;
+  logic [63:0]       linked_next;
+  logic [63:0][5:0]  successor_next;
+  logic [63:0]       retiring_next;
+  logic [63:0]       write_wait_next;
   logic [63:0][1:0]  write_count_next;
   logic [63:0]       busy_next;
 
@@ -313,18 +323,31 @@ module line_buffer
   logic       land_hold;
   logic       land_r1;
   logic [3:0] deliver_busy;
-  logic       bus0_busy;
-  logic       bus1_busy;
 
   assign r_beat1     = r_valid & r_last;
-  assign pair        = hold_valid & r_beat1 & (r_id == hold_id);
   assign direct_core = hold_id[5:4];
   assign direct_set  = fill_addr[fill_slot(hold_id)][6:0];
   assign direct_way  = fill_way[fill_slot(hold_id)];
 
   // A memory line goes straight to its core when both beats are known and
-  // the core's read-data stage and both beat buses are free
-  assign direct    = pair & ~deliver_busy[direct_core] & ~bus0_busy & ~bus1_busy;
+  // the core's read-data stage is free. The pair is seen one register
+  // earlier, so the decision is a flop; delivery reads wait in that cycle
+  // to keep both beat buses free for it.
+  logic [1:0] pair_core;
+  logic       pair_core_busy;
+
+  assign pair           = edge_valid & edge_last & r_valid & ~r_last & (edge_id == r_id);
+  assign pair_core      = r_id[5:4];
+  assign pair_core_busy = (deliver_busy[pair_core] & ~line_taken[pair_core]) | (direct & (direct_core == pair_core));
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      direct <= 1'b0;
+    end else begin
+      direct <= pair & ~pair_core_busy;
+    end
+  end
+
   assign land_hold = hold_valid & ~direct;
   assign land_r1   = r_beat1 & ~direct;
 
@@ -350,9 +373,6 @@ module line_buffer
       expect_some[c]   = (expect_count[c] != '0);
       expect_txn[c]    = expect_entry[c][expect_head[c]];
       expect_target[c] = data_entry[expect_txn[c]];
-      if (candidate[expect_txn[c]] && !wbeat_dirty[c]) begin
-        expect_target[c] = expect_txn[c];
-      end
       expect_push[c]   = decision_valid & (decision_supplier == 2'(c)) &
                          ((decision_action == ACTION_SUPPLY) | (decision_action == ACTION_EVICT));
     end
@@ -497,26 +517,33 @@ module line_buffer
   logic                    grant1_w;
 
   // A write waits while a landing into its entry is under way, so that one
-  // AW carries every line handed over before it
+  // AW carries every line handed over before it, and while a line supplied
+  // for a ReadShared may still replace the entry's data
   always_comb begin
     for (int e = 0; e < 64; e++) begin
-      aw_candidate[e] = write_needed[e] & ~data_pending[e] & (write_count[e] != 2'd3);
+      aw_candidate[e] = write_needed[e] & ~data_pending[e] & ~write_wait[e] & ~(linked[e] & ~retiring[e]) &
+                        (write_count[e] != 2'd3);
     end
   end
 
-  // A write error takes the AW address select for one cycle to read the
-  // failing line address
-  // Round robin from the entry after the last AW, so that busy low entries
-  // cannot starve a waiting write
+  // A write is picked in one cycle and loaded into AW in a later one, so
+  // that the pick and the address select each have a cycle. The pick goes
+  // round robin from the entry after the last one, so that busy low entries
+  // cannot starve a waiting write. A write error takes the address select
+  // for one cycle to read the failing line address.
   logic [63:0] aw_above_last;
   logic [63:0] aw_after_last;
+  logic [5:0]  aw_choice;
+  logic        aw_pick;
+  logic        aw_held;
 
   assign aw_after_last = aw_candidate & aw_above_last;
-  assign aw_id         = (|aw_after_last) ? first_of_64(aw_after_last) : first_of_64(aw_candidate);
-  assign aw_select = error_pending ? error_entry : aw_id;
-  assign aw_addr   = entry_addr[aw_select];
-  assign aw_load   = (|aw_candidate) & aw_free & ~error_pending & (32'(w_count) < W_DEPTH);
-  assign w_start   = ~w_busy & (w_ready != '0);
+  assign aw_choice     = (|aw_after_last) ? first_of_64(aw_after_last) : first_of_64(aw_candidate);
+  assign aw_pick       = (|aw_candidate) & ~aw_held & (32'(w_count) < W_DEPTH);
+  assign aw_select     = error_pending ? error_entry : aw_id;
+  assign aw_addr       = entry_addr[aw_select];
+  assign aw_load       = aw_held & aw_free & ~error_pending;
+  assign w_start       = ~w_busy & (w_ready != '0);
 
   // W beats of a write start only after its AW handshake; w_count holds
   // the places taken at AW load, w_ready the entries accepted on AW
@@ -530,10 +557,18 @@ module line_buffer
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
+      aw_held       <= 1'b0;
+      aw_id         <= '0;
       aw_above_last <= '1;
-    end else if (aw_load) begin
-      for (int e = 0; e < 64; e++) begin
-        aw_above_last[e] <= (6'(e) > aw_id);
+    end else begin
+      if (aw_pick) begin
+        aw_held <= 1'b1;
+        aw_id   <= aw_choice;
+        for (int e = 0; e < 64; e++) begin
+          aw_above_last[e] <= (6'(e) > aw_choice);
+        end
+      end else if (aw_load) begin
+        aw_held <= 1'b0;
       end
     end
   end
@@ -551,7 +586,7 @@ module line_buffer
       if (grant0_w) begin
         w_head <= w_head + 1'b1;
       end
-      w_count <= w_count + {{W_POINTER{1'b0}}, aw_load} - {{W_POINTER{1'b0}}, grant0_w};
+      w_count <= w_count + {{W_POINTER{1'b0}}, aw_pick} - {{W_POINTER{1'b0}}, grant0_w};
       w_ready <= w_ready + {{W_POINTER{1'b0}}, aw_accepted} - {{W_POINTER{1'b0}}, grant0_w};
     end
   end
@@ -581,9 +616,7 @@ module line_buffer
     end
   end
 
-  // A beat 0 in the R register makes a direct line likely next cycle, so
-  // delivery reads wait to keep the beat buses free for it
-  assign suppress = r_valid & ~r_last;
+  assign suppress = pair;
 
   // ==========================================================================
   // Macro port arbitration
@@ -704,9 +737,6 @@ module line_buffer
   // The bookkeeping of a landed beat follows one cycle after its macro
   // write, out of the arbitration path. A core's next beat cannot land
   // before then, since its front register refills only in the cycle after.
-  logic       landed0_valid;
-  logic [5:0] landed0_txn;
-  logic       landed0_dirty;
   logic       landed1_valid;
   logic [1:0] landed1_core;
   logic [5:0] landed1_txn;
@@ -720,17 +750,11 @@ module line_buffer
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
-      landed0_valid  <= 1'b0;
-      landed0_txn    <= '0;
-      landed0_dirty  <= 1'b0;
       landed1_valid  <= 1'b0;
       landed1_core   <= '0;
       landed1_txn    <= '0;
       landed1_target <= '0;
     end else begin
-      landed0_valid  <= |grant0_wdata;
-      landed0_txn    <= expect_txn[wbeat_core];
-      landed0_dirty  <= wbeat_dirty[wbeat_core];
       landed1_valid  <= |grant1_wdata;
       landed1_core   <= wbeat_core;
       landed1_txn    <= expect_txn[wbeat_core];
@@ -749,6 +773,11 @@ module line_buffer
     end
   end
 
+  // An Evict fills its writeback entry; dirty data supplied for a ReadShared
+  // is also written to memory
+  assign land_writeback   = is_writeback(land_txn[3:0]);
+  assign land_dirty_share = read_shared[land_txn] & land_dirty;
+
   // An Evict is no longer in flight once its beat 1 is in the front
   // register. Its target is matched from S2 on and delivers nothing until
   // the beat has landed.
@@ -763,34 +792,48 @@ module line_buffer
     end
   end
 
-  // Beat 0 of a supplied ReadShared line decides between the requester's
-  // fill entry (clean) and the line's writeback entry (dirty), which must
-  // then be written again with its own ID
-  logic [63:0] hit_choose_fill;
-  logic [63:0] hit_choose_buffer;
-  logic [63:0] hit_drop_candidate;
-  logic [63:0] hit_candidate_done;
+  // Dirty data supplied for a ReadShared lands in the requester's fill
+  // entry, which becomes the line's writeback entry. A writeback entry that
+  // still writes the line retires: it no longer matches, stays busy until
+  // its last response, and the fill entry's write waits for that response,
+  // so that two IDs never write one line at once. The link from the old
+  // entry to the fill is set at S2 and dropped when the supplied line lands
+  // or the old entry is freed.
+  logic [63:0] link_hit;
+  logic [63:0] link_match;
+  logic [63:0] hit_retire;
+  logic        retire_wait;
+  logic        retire_done;
+  logic [63:0] hit_wait_done;
 
   always_comb begin
-    hit_choose_fill    = '0;
-    hit_choose_buffer  = '0;
-    hit_drop_candidate = '0;
-    hit_candidate_done = '0;
-    if (landed0_valid && candidate[landed0_txn]) begin
-      hit_candidate_done = decode_entry(landed0_txn);
-      if (landed0_dirty) begin
-        hit_choose_buffer = decode_entry(data_entry[landed0_txn]);
-      end else begin
-        hit_choose_fill    = decode_entry(landed0_txn);
-        hit_drop_candidate = decode_entry(data_entry[landed0_txn]);
-      end
+    retire_wait = 1'b0;
+    for (int e = 0; e < 64; e++) begin
+      link_hit[e]   = land_done & linked[e] & ~retiring[e] & (successor[e] == land_txn);
+      link_match[e] = link_hit[e] & wb_valid[e];
+      retire_wait   = retire_wait | (link_match[e] & ((write_count_next[e] != 2'd0) | write_wait[e]));
+    end
+    hit_retire = (land_done & land_dirty_share) ? link_match : '0;
+  end
+
+  // A retiring entry is done once it has no write left and waits for no
+  // older entry; one entry finishes a cycle, and a chain of retiring
+  // entries of one line resolves from the oldest
+  logic [63:0] retire_ready;
+  logic [5:0]  retire_entry;
+  logic [63:0] hit_retire_done;
+
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      retire_ready[e] = retiring[e] & ~write_wait[e] & (write_count[e] == 2'd0);
     end
   end
 
-  // An Evict fills its writeback entry; dirty data supplied for a ReadShared
-  // is also written to memory
-  assign land_writeback   = is_writeback(land_txn[3:0]);
-  assign land_dirty_share = read_shared[land_txn] & land_dirty;
+  assign retire_done     = |retire_ready;
+  assign retire_entry    = first_of_64(retire_ready);
+  assign hit_retire_done = retire_done ? decode_entry(retire_entry) : '0;
+  assign hit_wait_done   = retire_done ? decode_entry(successor[retire_entry]) : '0;
+
 
   // ==========================================================================
   // Next entry state
@@ -816,7 +859,7 @@ module line_buffer
   always_comb begin
     logic [63:0] hold_onehot;
     hold_onehot     = decode_entry(hold_id);
-    hit_issue       = aw_load ? decode_entry(aw_id) : '0;
+    hit_issue       = aw_pick ? decode_entry(aw_choice) : '0;
     hit_answer      = b_valid ? decode_entry(b_id) : '0;
     hit_matched     = buffer_match | (s2_buffer_hit ? decode_entry(s2_buffer_entry) : '0);
     hit_allocate    = allocate ? decode_entry(s0_entry) : '0;
@@ -846,6 +889,13 @@ module line_buffer
     end
   end
 
+  // Writes issued and answered
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      write_count_next[e] = write_count[e] + {1'b0, hit_issue[e]} - {1'b0, hit_answer[e]};
+    end
+  end
+
   // Writeback entries kept after this cycle. An entry is released with its
   // last response unless a broadcast in S1 or S2 has just matched it. Only
   // registered flags decide, since every event that could keep an entry
@@ -855,8 +905,8 @@ module line_buffer
   always_comb begin
     for (int e = 0; e < 64; e++) begin
       wb_kept[e] = wb_valid[e] &
-                            (write_needed[e] | pinned[e] | data_pending[e] | hit_matched[e] |
-                             ((write_count[e] != 2'd0) & ~((write_count[e] == 2'd1) & hit_answer[e])));
+                   (write_needed[e] | pinned[e] | data_pending[e] | hit_matched[e] |
+                    ((write_count[e] != 2'd0) & ~((write_count[e] == 2'd1) & hit_answer[e])));
     end
   end
 
@@ -873,10 +923,12 @@ module line_buffer
       pinned_next[e]       = pinned[e];
       data_pending_next[e] = data_pending[e];
       flight_next[e]       = flight[e] & ~inflight_end[e];
-      candidate_next[e]    = candidate[e];
+      linked_next[e]       = linked[e];
+      successor_next[e]    = successor[e];
+      retiring_next[e]     = retiring[e];
+      write_wait_next[e]   = write_wait[e];
 
-      // Writes issued and answered
-      write_count_next[e] = write_count[e] + {1'b0, hit_issue[e]} - {1'b0, hit_answer[e]};
+      // Write issued
       if (hit_issue[e]) begin
         write_needed_next[e] = 1'b0;
       end
@@ -884,7 +936,9 @@ module line_buffer
       // Grant and clean-up slot
       if (hit_allocate[e]) begin
         flight_next[e]     = 1'b1;
-        candidate_next[e]  = 1'b0;
+        linked_next[e]     = 1'b0;
+        retiring_next[e]   = 1'b0;
+        write_wait_next[e] = 1'b0;
         txn_next[e]        = TXN_GRANTED;
         data_entry_next[e] = 6'(e);
         beat0_in_next[e]   = 1'b0;
@@ -905,16 +959,17 @@ module line_buffer
             txn_next[e]        = TXN_READY;
             data_entry_next[e] = decision_buffer_entry;
           end
-          ACTION_SUPPLY, ACTION_EVICT: begin
+          ACTION_SUPPLY: begin
+            txn_next[e]          = TXN_LANDING;
+            data_pending_next[e] = 1'b1;
+          end
+          ACTION_EVICT: begin
             txn_next[e] = TXN_LANDING;
             if (decision_use_buffer) begin
               data_entry_next[e] = decision_buffer_entry;
-              candidate_next[e]  = (decision_action == ACTION_SUPPLY);
             end else begin
               data_pending_next[e] = 1'b1;
-              if (decision_action == ACTION_EVICT) begin
-                wb_valid_next[e] = 1'b1;
-              end
+              wb_valid_next[e]     = 1'b1;
             end
           end
           default: begin
@@ -922,27 +977,42 @@ module line_buffer
           end
         endcase
       end
-      // A writeback entry that serves a fill is pinned until delivery; one
-      // that may take a landing waits for the data
+      // A writeback entry that serves a fill is pinned until delivery, one
+      // that takes an Evict's line waits for the data, and one whose line
+      // is supplied for a ReadShared is linked to the requester's entry
       if (hit_pin[e] && (decision_action == ACTION_FROM_BUFFER)) begin
         pinned_next[e] = 1'b1;
       end
-      if (hit_pin[e] && (decision_action != ACTION_FROM_BUFFER)) begin
+      if (hit_pin[e] && (decision_action == ACTION_EVICT)) begin
         data_pending_next[e] = 1'b1;
       end
+      if (hit_pin[e] && (decision_action == ACTION_SUPPLY)) begin
+        linked_next[e]    = 1'b1;
+        successor_next[e] = decision_entry;
+      end
+      if (!wb_kept[e] && !retiring[e]) begin
+        linked_next[e] = 1'b0;
+      end
 
-      // Landing target chosen by beat 0
-      if (hit_choose_fill[e]) begin
-        data_entry_next[e] = 6'(e);
+      // Retirement of the old writeback entry of a dirty shared line. The
+      // link ends with the supplied line's landing in any case.
+      if (link_hit[e]) begin
+        linked_next[e] = 1'b0;
       end
-      if (hit_drop_candidate[e]) begin
-        data_pending_next[e] = 1'b0;
+      // A write not yet issued is dropped, since the fill entry writes newer
+      // data after the issued ones
+      if (hit_retire[e]) begin
+        wb_valid_next[e]     = 1'b0;
+        write_needed_next[e] = 1'b0;
+        retiring_next[e]     = (write_count_next[e] != 2'd0) | write_wait[e];
+        linked_next[e]       = (write_count_next[e] != 2'd0) | write_wait[e];
       end
-      if (hit_choose_buffer[e]) begin
-        pinned_next[e] = 1'b1;
+      if (hit_retire_done[e]) begin
+        retiring_next[e] = 1'b0;
+        linked_next[e]   = 1'b0;
       end
-      if (hit_candidate_done[e]) begin
-        candidate_next[e] = 1'b0;
+      if (hit_wait_done[e]) begin
+        write_wait_next[e] = 1'b0;
       end
 
       // Memory beats
@@ -980,12 +1050,13 @@ module line_buffer
           wb_valid_next[e]     = 1'b1;
           write_needed_next[e] = 1'b1;
         end
+        if (land_dirty_share && retire_wait) begin
+          write_wait_next[e] = 1'b1;
+        end
       end
       if (hit_land_txn[e]) begin
         txn_next[e] = land_writeback ? TXN_FREE : TXN_READY;
       end
-
-
     end
   end
 
@@ -994,23 +1065,15 @@ module line_buffer
   // and deliveries move entries between busy states, except that a landing
   // that frees an Evict reservation shows one cycle later.
   always_comb begin
-    logic release_action;
-    release_action = (decision_action != ACTION_MEMORY) & (decision_action != ACTION_FROM_BUFFER) &
-                     (decision_action != ACTION_SUPPLY) & (decision_action != ACTION_EVICT);
     for (int e = 0; e < 64; e++) begin
-      busy_next[e] = ((txn[e] != TXN_FREE) & ~(release_action & hit_decision[e]) & ~(hit_taken[e] & ~line_err[e])) |
-                     hit_allocate[e] | wb_kept[e] |
-                     (hit_decision[e] & (decision_action == ACTION_EVICT) & ~decision_use_buffer);
+      busy_next[e] = ((txn[e] != TXN_FREE) & ~(decision_release & hit_decision[e]) &
+                      ~(hit_taken[e] & ~line_err[e])) | hit_allocate[e] | wb_kept[e] |
+                     (retiring[e] & ~hit_retire_done[e]);
     end
   end
 
   // Transactions that end in this cycle
-  always_comb begin
-    logic release_action;
-    release_action = (decision_action != ACTION_MEMORY) & (decision_action != ACTION_FROM_BUFFER) &
-                     (decision_action != ACTION_SUPPLY) & (decision_action != ACTION_EVICT);
-    inflight_end = flight & ((hit_taken & ~line_err) | hit_evict_sent | (release_action ? hit_decision : '0));
-  end
+  assign inflight_end = flight & ((hit_taken & ~line_err) | hit_evict_sent | (decision_release ? hit_decision : '0));
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
@@ -1024,7 +1087,10 @@ module line_buffer
       pinned       <= '0;
       data_pending <= '0;
       flight       <= '0;
-      candidate    <= '0;
+      linked       <= '0;
+      successor    <= '0;
+      retiring     <= '0;
+      write_wait   <= '0;
       write_count  <= '0;
     end else begin
       txn          <= txn_next;
@@ -1037,7 +1103,10 @@ module line_buffer
       pinned       <= pinned_next;
       data_pending <= data_pending_next;
       flight       <= flight_next;
-      candidate    <= candidate_next;
+      linked       <= linked_next;
+      successor    <= successor_next;
+      retiring     <= retiring_next;
+      write_wait   <= write_wait_next;
       write_count  <= write_count_next;
     end
   end
@@ -1156,8 +1225,6 @@ module line_buffer
     end
   end
 
-  assign bus0_busy = |deliver_load0;
-  assign bus1_busy = |deliver_load1;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin

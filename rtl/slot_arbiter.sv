@@ -70,6 +70,7 @@ module slot_arbiter
   logic [3:0]      slot_next;
 
   logic [3:0]      needs_fill;
+  logic [3:0]      head_free;
   logic [3:0]      can_issue;
   logic [3:0]      rotated;
   logic [3:0]      rotated_pick;
@@ -108,14 +109,13 @@ module slot_arbiter
   // ==========================================================================
 
   // An Evict found missing in S1 ends in S2, and the heads that waited only
-  // for it may take this slot. The requester's S1 hit is registered here so
+  // for it may take this slot. The requester's S1 hit is registered below so
   // that the grant sees one flop.
-
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       needs_fill[c] = (head_op[c] != OP_EVICT);
-      can_issue[c]  = (head_ready[c] | (head_evict_wait[c] & evict_dropped)) &
-                      (needs_fill[c] ? fill_available[c] : writeback_available[c]);
+      head_free[c]  = head_ready[c] | (head_evict_wait[c] & evict_dropped);
+      can_issue[c]  = head_free[c] & (needs_fill[c] ? fill_available[c] : writeback_available[c]);
     end
   end
 
@@ -385,7 +385,7 @@ module slot_arbiter
       fill_wait_event <= 1'b0;
     end else begin
       grant_event     <= grant;
-      fill_wait_event <= |(head_ready & needs_fill & ~fill_available);
+      fill_wait_event <= |(head_free & needs_fill & ~fill_available);
     end
   end
 

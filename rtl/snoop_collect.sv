@@ -29,6 +29,7 @@ module snoop_collect
   output logic [33:0]     msg_addr,
 
   output logic            decision_valid,
+  output logic            decision_release,
   output logic [2:0]      decision_action,
   output logic [5:0]      decision_entry,
   output logic [1:0]      decision_supplier,
@@ -176,6 +177,8 @@ module snoop_collect
     end
   end
 
+  // Outcomes that end the transaction at once, without the action decode
+  assign decision_release      = s2_valid & (s2_cleanup | upgrade_done | ((s2_op == OP_EVICT) & ~requester_hit));
   assign decision_valid        = s2_valid;
   assign decision_entry        = s2_entry;
   assign decision_buffer_entry = buffer_entry;

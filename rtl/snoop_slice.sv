@@ -12,14 +12,11 @@ module snoop_slice
   input  logic        resetn,
 
   input  logic        read_enable,
-  input  logic [6:0]  read_set,
-
-  input  logic        s1_valid,
-  input  logic        s1_cleanup,
-  input  logic [1:0]  s1_core,
-  input  logic [1:0]  s1_op,
-  input  logic [33:0] s1_addr,
-  input  logic [1:0]  s1_way,
+  input  logic        s0_cleanup,
+  input  logic [1:0]  s0_core,
+  input  logic [1:0]  s0_op,
+  input  logic [33:0] s0_addr,
+  input  logic [1:0]  s0_way,
 
   input  logic [3:0]  hit_all,
   output logic        hit,
@@ -38,6 +35,12 @@ module snoop_slice
   logic [63:0]      read_data1;
   logic [3:0][31:0] raw_word;
 
+  logic             s1_active;
+  logic             s1_cleanup;
+  logic [1:0]       s1_core;
+  logic [1:0]       s1_op;
+  logic [33:0]      s1_addr;
+  logic [1:0]       s1_way;
   logic [6:0]       s1_set;
   logic [26:0]      s1_tag;
   logic             active;
@@ -67,12 +70,35 @@ module snoop_slice
   logic [3:0][31:0] write_word;
   logic [3:0][31:0] write_word_mask;
 
+  // --------------------------------------------------------------------------
+  // S1 broadcast
+  // --------------------------------------------------------------------------
+
+  // Each slice keeps its own copy beside its macros. A gated edge leaves the
+  // copy unchanged, but the edge after an active cycle is always open, so a
+  // stale copy is never active.
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      s1_active <= 1'b0;
+    end else begin
+      s1_active <= read_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      s1_cleanup <= s0_cleanup;
+      s1_core    <= s0_core;
+      s1_op      <= s0_op;
+      s1_addr    <= s0_addr;
+      s1_way     <= s0_way;
+    end
+  end
+
   assign s1_set    = s1_addr[6:0];
   assign s1_tag    = s1_addr[33:7];
   assign requester = (s1_core == SLICE);
-
-  // Evicts and clean-ups need only the requester's slice
-  assign active = s1_valid & (requester | (~s1_cleanup & (s1_op != OP_EVICT)));
+  assign active    = s1_active;
 
   // --------------------------------------------------------------------------
   // Tag macros
@@ -81,7 +107,7 @@ module snoop_slice
   dtag_ram u_dtag_ram0 (
     .clk          (clk),
     .read_enable  (read_enable),
-    .read_set     (read_set),
+    .read_set     (s0_addr[6:0]),
     .read_data    (read_data0),
     .write_enable (write_any & (sweep_valid | (|state_write[1:0]))),
     .write_set    (write_set),
@@ -92,7 +118,7 @@ module snoop_slice
   dtag_ram u_dtag_ram1 (
     .clk          (clk),
     .read_enable  (read_enable),
-    .read_set     (read_set),
+    .read_set     (s0_addr[6:0]),
     .read_data    (read_data1),
     .write_enable (write_any & (sweep_valid | (|state_write[3:2]))),
     .write_set    (write_set),

@@ -35,3 +35,50 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Port budgets in scan shift
+# ----------------------------------------------------------------------------
+
+# The locked budgets hold in func only. In shift the same outside delays
+# are kept against sclk, and the chain ends get half of the sclk period.
+
+[[timing.port]]
+name      = "core*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.69]
+output_ns = [0.0, 0.69]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10

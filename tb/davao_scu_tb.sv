@@ -1171,6 +1171,62 @@ module davao_scu_tb;
     end
     wait_idle();
 
+    // every writeback entry serves a fill and takes a second writeback while its write is unanswered
+    memory.read_latency    = 10;
+    memory.latency_spread  = 0;
+    memory.write_delay_min = 500;
+    memory.write_delay_max = 550;
+    for (int core = 0; core < CORES; core++) begin
+      int next = (core + 1) % 4;
+      for (int index = 0; index < WB_ENTRIES; index++)
+        cores[core].store(line_at(3000 + 8 * core + index, 8 * core + index));
+      wait_cores_idle();
+      cores[core].flush();
+      wait_cores_idle();
+      for (int index = 0; index < WB_ENTRIES; index++)
+        cores[next].store(line_at(3000 + 8 * core + index, 8 * core + index));
+      wait_cores_idle();
+      cores[next].flush();
+      wait_cores_idle();
+      for (int index = 0; index < WB_ENTRIES; index++)
+        cores[(core + 2) % 4].load(line_at(3000 + 8 * core + index, 8 * core + index));
+      wait_cores_idle();
+    end
+    wait_idle();
+
+    // every fill entry holds dirty ReadShared data that serves a later fill
+    for (int core = 0; core < CORES; core++)
+      for (int half = 0; half < 2; half++) begin
+        int owner  = (core + 1) % 4;
+        int reader = (core + 2) % 4;
+        int base   = 3100 + 16 * core + 8 * half;
+        memory.read_latency = 10;
+        for (int index = 0; index < 4; index++)
+          cores[owner].store(line_at(base + index, 40 + index));
+        wait_cores_idle();
+        if (half == 1) begin
+          memory.read_latency = 250;
+          for (int index = 0; index < 4; index++)
+            cores[core].load(line_at(base + 4 + index, 50 + index));
+          cycles(12);
+        end
+        for (int index = 0; index < 4; index++)
+          cores[core].load(line_at(base + index, 40 + index));
+        wait_cores_idle();
+        memory.read_latency = 10;
+        for (int index = 0; index < 4; index++)
+          for (int tag = 0; tag < WAYS; tag++) begin
+            cores[owner].load(line_at(3300 + tag, 40 + index));
+            cores[core].load(line_at(3300 + tag, 40 + index));
+          end
+        wait_cores_idle();
+        for (int index = 0; index < 4; index++)
+          cores[reader].load(line_at(base + index, 40 + index));
+        wait_cores_idle();
+      end
+    wait_idle();
+    memory.latency_spread = 40;
+
     // DR-4: cache-to-cache fill racing memory fills
     memory.write_delay_min = 5;
     memory.write_delay_max = 40;
@@ -1742,6 +1798,10 @@ module davao_scu_tb;
     $display("test %s: %0d cycles, %0d broadcasts, %0d slot checks (%0d grants), %0d stores, %0d read and %0d write error beats",
              test_name, cycle, reference.broadcasts, arbiter.checked_cycles, arbiter.grant_checks, reference.stores,
              memory.read_errors_sent, memory.write_errors_sent);
+    for (int core = 0; core < CORES; core++)
+      $display("core %0d: %0d loads, %0d stores, %0d fills (%0d failed), %0d lines supplied, %0d Evicts", core,
+               cores[core].loads, cores[core].stores, cores[core].fills, cores[core].failed_fills,
+               cores[core].supplies, cores[core].evicts);
     if (fail_count == 0)
       $display("BENCH PASS");
     else

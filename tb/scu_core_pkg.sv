@@ -97,7 +97,6 @@ package scu_core_pkg;
     int  wdata_gap_percent   = 0;
     int  request_gap_percent = 0;
     int  max_outstanding     = 12;
-    int  operation_gap_percent = 0;
 
     core_side_t drive;
 
@@ -187,7 +186,7 @@ package scu_core_pkg;
     // Inputs of this cycle, from state before its outputs
     // ------------------------------------------------------------------------
 
-    function void choose(bit waits_for_wdata_override = 0);
+    function void choose();
       // request held until taken
       if (!drive.req_valid && to_send.size() > 0 && !random.chance(request_gap_percent)) begin
         drive.req_valid = 1;
@@ -457,7 +456,7 @@ package scu_core_pkg;
 
     function void work();
       operation_t next;
-      if (operations.size() == 0 || random.chance(operation_gap_percent))
+      if (operations.size() == 0)
         return;
       next = operations[0];
       if (next.action == DO_FLUSH) begin

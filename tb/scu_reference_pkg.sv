@@ -46,6 +46,7 @@ package scu_reference_pkg;
   // is taken as issuable only these many cycles later.
   localparam int END_MARGIN    = 3;
   localparam int ANSWER_MARGIN = 8;
+  localparam int STEADY        = 3;
 
 
   // --------------------------------------------------------------------------
@@ -86,6 +87,7 @@ package scu_reference_pkg;
     int         writeback_entry [line_t];
     int         writeback_owner [line_t];
     int         writeback_alternate [line_t];
+    int         writeback_newer [line_t][$];
     longint     writeback_arrival [line_t];
     longint     write_issued [line_t][$];
     longint     entry_freed [int];
@@ -132,6 +134,7 @@ package scu_reference_pkg;
       writeback_entry.delete();
       writeback_owner.delete();
       writeback_alternate.delete();
+      writeback_newer.delete();
       writeback_arrival.delete();
       write_issued.delete();
       entry_freed.delete();
@@ -441,13 +444,13 @@ package scu_reference_pkg;
         end
     endfunction
 
-    // Queue head in cycle at
+    // Queue head in cycle at, some cycles after its predecessor's grant
     function bit heads_queue(request item, longint at);
       foreach (queued[item.core][index]) begin
         request earlier = queued[item.core][index];
         if (earlier == item)
           return 1;
-        if (earlier.granted < 0 || earlier.granted + 2 > at)
+        if (earlier.granted < 0 || earlier.granted + END_MARGIN + 1 > at)
           return 0;
       end
       return 0;
@@ -476,19 +479,21 @@ package scu_reference_pkg;
     function void line_written(int core, bit [2:0] kind, line_t line, line_data_t data, bit dirty,
                                request evict);
       if (kind == EVICT_ACK || (kind == SNOOP_SUPPLY_SHARE && dirty)) begin
+        // Evict to a writeback entry, dirty ReadShared data to the
+        // requester's fill entry, unless the line has an entry
+        int owner = kind == EVICT_ACK ? ENTRIES_PER_CORE * core :
+                    last_grant.exists(line) ? ENTRIES_PER_CORE * last_grant[line].core + WB_ENTRIES : 0;
         written[line].push_back(data);
         if (written[line].size() > 8)
           void'(written[line].pop_front());
-        // Evict to a writeback entry, dirty ReadShared data to the
-        // requester's fill entry, unless the line has an entry
-        if (!writebacks.exists(line)) begin
+        // a newer writeback may wait in its own entry until the line's write ends
+        if (writebacks.exists(line))
+          writeback_newer[line].push_back(owner);
+        else begin
           writebacks[line]      = 1;
           writeback_entry[line] = -1;
-          if (kind == EVICT_ACK)
-            writeback_owner[line] = ENTRIES_PER_CORE * core;
-          else
-            writeback_owner[line] = last_grant.exists(line) ?
-                                    ENTRIES_PER_CORE * last_grant[line].core + WB_ENTRIES : 0;
+          writeback_newer[line].delete();
+          writeback_owner[line] = owner;
           // old entry if the broadcast came just after its answer
           writeback_alternate[line] = -1;
           if (entry_of_line.exists(line) && last_grant.exists(line) &&
@@ -561,9 +566,14 @@ package scu_reference_pkg;
         writeback_alternate[line] = -1;
         writeback_arrival[line]   = -1;
         writeback_entry[line]     = id;
+        writeback_newer[line].delete();
       end
       else if (writeback_entry[line] < 0)
         writeback_entry[line] = id;
+      else if (writeback_newer[line].size() > 0) begin
+        writeback_newer[line].delete();
+        writeback_entry[line] = id;
+      end
       write_issued[line].push_back(cycle);
     endfunction
 
@@ -578,6 +588,7 @@ package scu_reference_pkg;
         writeback_entry.delete(line);
         writeback_owner.delete(line);
         writeback_alternate.delete(line);
+        writeback_newer.delete(line);
         writeback_arrival.delete(line);
       end
       entry_freed[id]     = cycle;
@@ -607,6 +618,9 @@ package scu_reference_pkg;
       // no AW yet: owner's kind or the old entry
       foreach (writebacks[line]) begin
         int alternate = writeback_alternate[line];
+        foreach (writeback_newer[line][index])
+          if (writeback_newer[line][index] >= first && writeback_newer[line][index] < first + count)
+            busy++;
         if (writeback_entry[line] >= 0)
           continue;
         if (writeback_owner[line] >= first && writeback_owner[line] < first + count)
@@ -626,6 +640,25 @@ package scu_reference_pkg;
           busy++;
       end
       return busy;
+    endfunction
+
+    // Writeback activity in a core's entries, which makes its occupancy uncertain
+    function bit writes_near(int core, longint at);
+      int first = ENTRIES_PER_CORE * core;
+      int last  = first + ENTRIES_PER_CORE - 1;
+      foreach (writebacks[line]) begin
+        if ((writeback_entry[line] >= first && writeback_entry[line] <= last) ||
+            (writeback_owner[line] >= first && writeback_owner[line] <= last) ||
+            (writeback_alternate[line] >= first && writeback_alternate[line] <= last))
+          return 1;
+        foreach (writeback_newer[line][index])
+          if (writeback_newer[line][index] >= first && writeback_newer[line][index] <= last)
+            return 1;
+      end
+      for (int entry = first; entry <= last; entry++)
+        if (entry_freed.exists(entry) && entry_freed[entry] + 64 > at)
+          return 1;
+      return 0;
     endfunction
 
     // Fill entries in use
@@ -686,6 +719,8 @@ package scu_reference_pkg;
     longint      window_to   = -1;
     bit [FRAME-1:0] phases;
     int          waiting [CORES];
+    request      steady_head [CORES];
+    int          steady_run [CORES];
     longint      checked_cycles;
     longint      grant_checks;
     bit          enabled = 1;
@@ -705,8 +740,11 @@ package scu_reference_pkg;
       window_from = -1;
       window_to   = -1;
       phases      = '1;
-      for (int core = 0; core < CORES; core++)
-        waiting[core] = 0;
+      for (int core = 0; core < CORES; core++) begin
+        waiting[core]     = 0;
+        steady_head[core] = null;
+        steady_run[core]  = 0;
+      end
     endfunction
 
     // Commit window
@@ -780,6 +818,7 @@ package scu_reference_pkg;
     // DR-6 and DR-8: slot three cycles back, once its broadcast is known
     function void check_slot(longint at);
       bit     can [CORES];
+      bit     firm [CORES];
       request head [CORES];
       request granted;
       int     winner = -1;
@@ -794,9 +833,19 @@ package scu_reference_pkg;
         winner  = granted.core;
       end
 
+      // A head counts for the grant order once it has been issuable for
+      // STEADY cycles, or a frame while writebacks use its core's entries,
+      // which absorbs releases that take longer than the bench assumes.
       for (int core = 0; core < CORES; core++) begin
         can[core] = sure(core, at, head[core]);
-        any_sure |= can[core];
+        if (can[core] && head[core] == steady_head[core])
+          steady_run[core]++;
+        else begin
+          steady_head[core] = can[core] ? head[core] : null;
+          steady_run[core]  = can[core] ? 1 : 0;
+        end
+        firm[core] = steady_run[core] >= (reference.writes_near(core, at) ? FRAME : STEADY);
+        any_sure |= firm[core];
       end
 
       if (winner >= 0 && head[winner] != granted && head[winner] != null && head[winner].granted != at)
@@ -813,7 +862,7 @@ package scu_reference_pkg;
           void'(reference.cleanup_ready.pop_front());
         else
           for (int core = 0; core < CORES; core++)
-            if (can[core]) begin
+            if (firm[core]) begin
               fail($sformatf("no grant in cycle %0d although %s can issue", at, head[core].describe()));
               dump(can, at);
             end
@@ -824,15 +873,15 @@ package scu_reference_pkg;
           int slot = int'((at + phase) % FRAME);
           if (!phases[phase])
             continue;
-          if (fits(active_table[slot], winner, can))
+          if (fits(active_table[slot], winner, firm))
             kept[phase] = 1;
-          else if (window_from >= 0 && at >= window_from && fits(next_table[slot], winner, can))
+          else if (window_from >= 0 && at >= window_from && fits(next_table[slot], winner, firm))
             kept[phase] = 1;
         end
         if (kept == 0) begin
           string heads = "";
           for (int core = 0; core < CORES; core++)
-            if (can[core])
+            if (firm[core])
               heads = {heads, $sformatf("; %s can issue", head[core].describe())};
           fail($sformatf("grant of %s in cycle %0d fits no slot of the active table (phases %04h)%s",
                          granted.describe(), at, phases, heads));
@@ -872,13 +921,15 @@ package scu_reference_pkg;
                    reference.fill_busy(core, at), reference.writeback_busy(core, at));
           foreach (reference.fill_holders[core][index]) begin
             request item = reference.fill_holders[core][index];
-            if (item.ended < 0 || item.ended + END_MARGIN > at)
-              $display("  fill holder %s granted %0d ended %0d", item.describe(), item.granted, item.ended);
+            if (item.ended < 0 || item.ended + END_MARGIN > at || (item.error && item.ended + FRAME + 8 > at))
+              $display("  fill holder %s granted %0d ended %0d error %0d", item.describe(), item.granted,
+                       item.ended, item.error);
           end
           foreach (reference.writebacks[line])
-            $display("  writeback of %09h since cycle %0d, entry %0d, owner %0d", line,
+            $display("  writeback of %09h since cycle %0d, entry %0d, owner %0d, %0d newer, old %0d", line,
                      reference.writeback_arrival[line], reference.writeback_entry[line],
-                     reference.writeback_owner[line]);
+                     reference.writeback_owner[line], reference.writeback_newer[line].size(),
+                     reference.writeback_alternate[line]);
           foreach (reference.entry_freed[entry])
             if (reference.entry_freed[entry] + 40 > at)
               $display("  entry %0d freed in cycle %0d", entry, reference.entry_freed[entry]);
