@@ -258,7 +258,8 @@ each other lines cannot block each other.
 ---------------------
 
 Each FILL_S and FILL_E is followed by exactly one line on ``rdata``, tagged
-with the set and way that it fills. Lines may arrive in any order relative
+with the set and way that it fills. Beat 0 never comes before the result
+message, and may come in the same cycle. Lines may arrive in any order relative
 to each other and to later result messages, because fills complete out of
 order. The two beats of a line are never separated by a beat of another
 line: beat 1 follows beat 0 at once when ``rdata_ready`` stays 1. A line
@@ -276,8 +277,10 @@ failed line. The line stays in flight until that broadcast.
 
 A transaction is in flight from its grant until its data is delivered: for a
 fill, until the requester has taken beat 1 on ``rdata``; for an Evict, until
-the line is in its writeback entry; for an Upgrade that is not converted,
-until its result message. A request whose line has a transaction in flight
+the line is in its writeback entry; for an Upgrade that is not converted and
+for an Evict that is dropped, until its result message. The order is free
+between the end of a transaction and the first cycle in which a request
+held on its line can issue, and the bench allows a few cycles for it. A request whose line has a transaction in flight
 is held at its port and takes no slot. Held requests for one line are
 granted in the order in which they were held. A request at the head of a
 queue behind a held request waits with it, because each core's requests are
@@ -377,7 +380,7 @@ Offset  Name          Acc.  B    Function
 0x30    COUNTER4      R     yes  snapshot of lines supplied cache to cache
 0x34    COUNTER5      R     yes  snapshot of AXI4 read bursts
 0x38    COUNTER6      R     yes  snapshot of AXI4 write bursts
-0x3C    COUNTER7      R     yes  snapshot of cycles with a head waiting for a fill entry
+0x3C    COUNTER7      R     yes  snapshot of cycles in which a head waits only for a fill entry
 ======  ============  ====  ===  ===================================================
 
 The STATUS bits are listed in the following table.
@@ -396,7 +399,8 @@ SLOT_SHADOW resets to 0xE4E4E4E4. A write to it while COMMIT_PENDING is 1
 gets an ERROR response and changes nothing. A write of 1 to CTRL.COMMIT while
 COMMIT_PENDING is 1, or to CTRL.SNAPSHOT while SNAPSHOT_PENDING is 1, is
 ignored. SLOT_ACTIVE shows the active table after the last commit was
-answered. Counters are 32 bits and wrap. A snapshot copies all eight
+answered. COUNTER0 to COUNTER3 count core requests only, not the internal
+broadcasts after read errors. Counters are 32 bits and wrap. A snapshot copies all eight
 counters, the write-error flag and its address at once, and then clears the
 write-error flag and address in the bclk domain. A read of a counter or a
 WERR register while SNAPSHOT_PENDING is 1 gets an ERROR response.
@@ -416,7 +420,8 @@ bclk reset
   block writes every duplicate-tag set invalid in 128 cycles, and only then
   sets ``req_ready``. No core or AXI4 channel accepts a transfer while the
   domain is in reset (``req_ready``, ``wdata_ready``, ``axi_rready`` and
-  ``axi_bready`` are 0). In the hclk domain, BCLK_READY falls within three
+  ``axi_bready`` are 0), and every valid output of the core and AXI4 ports
+  is 0 from the first bclk edge in reset. In the hclk domain, BCLK_READY falls within three
   hclk cycles after ``bresetn`` falls, and any pending commit or snapshot is
   dropped (COMMIT_PENDING and SNAPSHOT_PENDING clear, SLOT_ACTIVE shows the
   reset table). The snapshot copies, WERR_ADDR and STATUS.WRITE_ERROR
