@@ -278,9 +278,9 @@ failed line. The line stays in flight until that broadcast.
 A transaction is in flight from its grant until its data is delivered: for a
 fill, until the requester has taken beat 1 on ``rdata``; for an Evict, until
 the line is in its writeback entry; for an Upgrade that is not converted and
-for an Evict that is dropped, until its result message. The order is free
-between the end of a transaction and the first cycle in which a request
-held on its line can issue, and the bench allows a few cycles for it. A request whose line has a transaction in flight
+for an Evict that is dropped, until its result message. The delay from
+the end of a transaction to the first cycle in which a request held on its
+line can issue is a few cycles and is not specified further. A request whose line has a transaction in flight
 is held at its port and takes no slot. Held requests for one line are
 granted in the order in which they were held. A request at the head of a
 queue behind a held request waits with it, because each core's requests are
