@@ -227,16 +227,29 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 for {set band 0} {$band < $chain_count} {incr band} {
   set chain [lindex $ports $band]
   set order [scan_out_and_back [lindex $bands $band] $column_width]
-  set net   [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set wire  0
   set hclk_count 0
+  set segment {}
+  if {$band == $hclk_band} {
+    set segment [scan_out_and_back $hclk_flops $column_width]
+  }
+
+  # Chain head
+  # buffer_ports found scan_in without a load, so a buffer beside the first
+  # register takes the port. It also gives the port its hold margin.
+  set head [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$head findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [odb::dbNet_create $block scan_in_${chain}_buffered]
+  [$head findITerm Y] connect $net
+  lassign [scan_location [lindex [concat $segment $order] 0]] x y
+  $head setLocation $x $y
+  $head setPlacementStatus PLACED
 
   # hclk segment and lockup latch
   # The latch is open while the hclk tree is low, so the first bclk register
   # takes the last hclk bit half a shift cycle late, whatever the skew
   # between the two trees.
-  if {$band == $hclk_band} {
-    set segment    [scan_out_and_back $hclk_flops $column_width]
+  if {[llength $segment]} {
     set hclk_count [llength $segment]
     lassign [scan_link $block $chain $net $segment] net wire
     set last  [lindex $segment end]

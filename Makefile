@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Davao-SCU build, check and sign-off targets
+# ----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+CONFIG       := signoff/davao_scu.toml
+NUM_CORES    ?= 4
+export NUM_CORES
+
+.PHONY: all ci bench early floorplan-check signoff signoff-record clean
+
+all: place
+
+include mk/flow.mk
+include mk/model.mk
+include mk/scan.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off groups
+# ----------------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+early: place
+	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+floorplan-check: place
+	$(PYTHON_EXE) scripts/check_floorplan.py $(PLACED_ODB)
+
+signoff:
+	signoff run $(CONFIG) --out build/signoff/full
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci_checks.sh
+
+clean:
+	rm -rf build/flow build/signoff
