@@ -294,10 +294,10 @@ each grant is compared with every queued request of the other cores, so the
 bit is set in the cycle after the conflict arises. The bit is cleared when
 the transaction that blocked it ends. A line whose transaction ends while
 requests are held on it stays reserved for them: a request that arrives
-later for that line is held behind them. Two requests held in the same cycle
-are granted lower core number first. A request joins this order when it
-becomes a blocked queue head, not while it waits behind another request of
-its core.
+later for that line is held behind them. Held requests for one line are
+granted in the order in which they entered their queues, lower core number
+first for requests that entered in the same cycle. Because every queue is
+served in order, this order cannot make two queues wait for each other.
 
 2.7 Line buffer and memory
 --------------------------

@@ -133,7 +133,7 @@ module axi_manager (
   // Read data and write response registers
   // ==========================================================================
 
-  // R and B are always taken outside reset; every beat has a place to go.
+  // R and B are always taken outside reset, since every beat has a place.
   // An R beat passes the edge register, then a second register beside the
   // line buffer, so that the wire from the east edge has a cycle of its own
   // and the line buffer decides on registered beats.

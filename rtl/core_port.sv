@@ -39,7 +39,6 @@ module core_port
   output logic [1:0]       snp_way,
 
   output logic             head_ready,
-  output logic             head_evict_wait,
   output logic [1:0]       head_op,
   output logic [33:0]      head_addr,
   output logic [1:0]       head_way,
@@ -50,8 +49,6 @@ module core_port
   input  logic [1:0]       s0_core,
   input  logic [33:0]      s0_addr,
   input  logic [5:0]       s0_entry,
-  input  logic             s1_evict,
-  input  logic [5:0]       s1_entry,
 
   output logic             enter_valid,
   output logic [33:0]      enter_addr,
@@ -270,24 +267,19 @@ module core_port
 
   always_ff @(posedge clk_datapath) begin
     if (!resetn) begin
-      slot_valid      <= '0;
-      slot_held       <= '0;
-      slot_blocked    <= '0;
-      slot_blocker    <= '0;
-      slot_older      <= '0;
-      head_ready      <= 1'b0;
-      head_evict_wait <= 1'b0;
+      slot_valid   <= '0;
+      slot_held    <= '0;
+      slot_blocked <= '0;
+      slot_blocker <= '0;
+      slot_older   <= '0;
+      head_ready   <= 1'b0;
     end else begin
-      slot_valid      <= next_valid;
-      slot_held       <= next_held;
-      slot_blocked    <= next_blocked;
-      slot_blocker    <= next_blocker;
-      slot_older      <= next_older;
-      head_ready      <= next_valid[0] & ~next_blocked[0] & (~next_held[0] | ~(|next_older[0]));
-      // A head held only by the Evict in S1 may issue in S2 if that Evict
-      // is dropped; the arbiter decides with the requester slice's hit
-      head_evict_wait <= next_valid[0] & next_blocked[0] & s1_evict & (next_blocker[0] == s1_entry) &
-                         (~next_held[0] | ~(|next_older[0]));
+      slot_valid   <= next_valid;
+      slot_held    <= next_held;
+      slot_blocked <= next_blocked;
+      slot_blocker <= next_blocker;
+      slot_older   <= next_older;
+      head_ready   <= next_valid[0] & ~next_blocked[0] & (~next_held[0] | ~(|next_older[0]));
     end
   end
 

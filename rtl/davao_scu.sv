@@ -161,8 +161,6 @@ module davao_scu
   logic              datapath_busy;
 
   logic [3:0]        head_ready;
-  logic [3:0]        head_evict_wait;
-  logic              s1_evict;
   logic [3:0][1:0]   head_op;
   logic [3:0][33:0]  head_addr;
   logic [3:0][1:0]   head_way;
@@ -368,7 +366,6 @@ module davao_scu
   );
 
   assign datapath_busy = lb_busy | (|port_busy) | snapshot_pending;
-  assign s1_evict      = s1_valid & ~s1_cleanup & (s1_op == OP_EVICT);
 
   // ==========================================================================
   // Handshake synchronizers
@@ -394,8 +391,6 @@ module davao_scu
     .clk                 (bclk_tree),
     .resetn              (bresetn_sync),
     .head_ready          (head_ready),
-    .head_evict_wait     (head_evict_wait),
-    .slice_hit_s1        (slice_hit_s1),
     .head_op             (head_op),
     .head_addr           (head_addr),
     .head_way            (head_way),
@@ -480,7 +475,6 @@ module davao_scu
     .snp_addr            (core0_snp_addr),
     .snp_way             (core0_snp_way),
     .head_ready          (head_ready[0]),
-    .head_evict_wait     (head_evict_wait[0]),
     .head_op             (head_op[0]),
     .head_addr           (head_addr[0]),
     .head_way            (head_way[0]),
@@ -490,8 +484,6 @@ module davao_scu
     .s0_core             (s0_core),
     .s0_addr             (s0_addr),
     .s0_entry            (s0_entry),
-    .s1_evict            (s1_evict),
-    .s1_entry            (s1_entry),
     .enter_valid         (enter_valid[0]),
     .enter_addr          (enter_addr[0]),
     .enter_valid_all     (enter_valid),
@@ -552,7 +544,6 @@ module davao_scu
     .snp_addr            (core1_snp_addr),
     .snp_way             (core1_snp_way),
     .head_ready          (head_ready[1]),
-    .head_evict_wait     (head_evict_wait[1]),
     .head_op             (head_op[1]),
     .head_addr           (head_addr[1]),
     .head_way            (head_way[1]),
@@ -562,8 +553,6 @@ module davao_scu
     .s0_core             (s0_core),
     .s0_addr             (s0_addr),
     .s0_entry            (s0_entry),
-    .s1_evict            (s1_evict),
-    .s1_entry            (s1_entry),
     .enter_valid         (enter_valid[1]),
     .enter_addr          (enter_addr[1]),
     .enter_valid_all     (enter_valid),
@@ -624,7 +613,6 @@ module davao_scu
     .snp_addr            (core2_snp_addr),
     .snp_way             (core2_snp_way),
     .head_ready          (head_ready[2]),
-    .head_evict_wait     (head_evict_wait[2]),
     .head_op             (head_op[2]),
     .head_addr           (head_addr[2]),
     .head_way            (head_way[2]),
@@ -634,8 +622,6 @@ module davao_scu
     .s0_core             (s0_core),
     .s0_addr             (s0_addr),
     .s0_entry            (s0_entry),
-    .s1_evict            (s1_evict),
-    .s1_entry            (s1_entry),
     .enter_valid         (enter_valid[2]),
     .enter_addr          (enter_addr[2]),
     .enter_valid_all     (enter_valid),
@@ -696,7 +682,6 @@ module davao_scu
     .snp_addr            (core3_snp_addr),
     .snp_way             (core3_snp_way),
     .head_ready          (head_ready[3]),
-    .head_evict_wait     (head_evict_wait[3]),
     .head_op             (head_op[3]),
     .head_addr           (head_addr[3]),
     .head_way            (head_way[3]),
@@ -706,8 +691,6 @@ module davao_scu
     .s0_core             (s0_core),
     .s0_addr             (s0_addr),
     .s0_entry            (s0_entry),
-    .s1_evict            (s1_evict),
-    .s1_entry            (s1_entry),
     .enter_valid         (enter_valid[3]),
     .enter_addr          (enter_addr[3]),
     .enter_valid_all     (enter_valid),
@@ -1026,8 +1009,8 @@ module davao_scu
   // Counters and registers
   // ==========================================================================
 
-  // Requests seen before the sweep ends are ignored; the hclk side drops
-  // them when it sees the ready level low
+  // Snapshot requests are ignored until the sweep ends. The hclk side drops
+  // them when it sees the ready level low.
   perf_counters u_perf_counters (
     .clk                    (datapath_clk),
     .resetn                 (bresetn_sync),

@@ -258,8 +258,8 @@ module line_buffer
   // Lines in flight, compared with requests entering the queues
   // ==========================================================================
 
-  // A line has at most one transaction in flight; one that ends in this
-  // cycle no longer blocks
+  // A line has at most one transaction in flight. One that ends in this
+  // cycle no longer blocks.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [63:0] match;
@@ -331,8 +331,8 @@ module line_buffer
 
   // A memory line goes straight to its core when both beats are known and
   // the core's read-data stage is free. The pair is seen one register
-  // earlier, so the decision is a flop; delivery reads wait in that cycle
-  // to keep both beat buses free for it.
+  // earlier, so the decision is a flop, and delivery reads wait in that
+  // cycle to keep both beat buses free for it.
   logic [1:0] pair_core;
   logic       pair_core_busy;
 
@@ -545,8 +545,8 @@ module line_buffer
   assign aw_load       = aw_held & aw_free & ~error_pending;
   assign w_start       = ~w_busy & (w_ready != '0);
 
-  // W beats of a write start only after its AW handshake; w_count holds
-  // the places taken at AW load, w_ready the entries accepted on AW
+  // W beats of a write start only after its AW handshake. w_count holds
+  // the places taken at the pick, w_ready the entries accepted on AW.
   always_ff @(posedge clk) begin
     for (int i = 0; i < W_DEPTH; i++) begin
       if (aw_accepted && (32'(w_tail) == i)) begin
@@ -773,8 +773,8 @@ module line_buffer
     end
   end
 
-  // An Evict fills its writeback entry; dirty data supplied for a ReadShared
-  // is also written to memory
+  // An Evict fills its writeback entry, and dirty data supplied for a
+  // ReadShared is also written to memory
   assign land_writeback   = is_writeback(land_txn[3:0]);
   assign land_dirty_share = read_shared[land_txn] & land_dirty;
 
@@ -817,8 +817,8 @@ module line_buffer
   end
 
   // A retiring entry is done once it has no write left and waits for no
-  // older entry; one entry finishes a cycle, and a chain of retiring
-  // entries of one line resolves from the oldest
+  // older entry. One entry finishes a cycle, and a chain of retiring
+  // entries of one line resolves from the oldest.
   logic [63:0] retire_ready;
   logic [5:0]  retire_entry;
   logic [63:0] hit_retire_done;

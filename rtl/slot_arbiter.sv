@@ -10,8 +10,6 @@ module slot_arbiter
   input  logic             resetn,
 
   input  logic [3:0]       head_ready,
-  input  logic [3:0]       head_evict_wait,
-  input  logic [3:0]       slice_hit_s1,
   input  logic [3:0][1:0]  head_op,
   input  logic [3:0][33:0] head_addr,
   input  logic [3:0][1:0]  head_way,
@@ -70,7 +68,6 @@ module slot_arbiter
   logic [3:0]      slot_next;
 
   logic [3:0]      needs_fill;
-  logic [3:0]      head_free;
   logic [3:0]      can_issue;
   logic [3:0]      rotated;
   logic [3:0]      rotated_pick;
@@ -82,7 +79,6 @@ module slot_arbiter
   logic            grant_any;
 
   logic            s2_valid;
-  logic            evict_dropped;
   logic            s3_valid;
   logic [3:0]      s1_slice;
 
@@ -108,14 +104,10 @@ module slot_arbiter
   // Grant
   // ==========================================================================
 
-  // An Evict found missing in S1 ends in S2, and the heads that waited only
-  // for it may take this slot. The requester's S1 hit is registered below so
-  // that the grant sees one flop.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       needs_fill[c] = (head_op[c] != OP_EVICT);
-      head_free[c]  = head_ready[c] | (head_evict_wait[c] & evict_dropped);
-      can_issue[c]  = head_free[c] & (needs_fill[c] ? fill_available[c] : writeback_available[c]);
+      can_issue[c]  = head_ready[c] & (needs_fill[c] ? fill_available[c] : writeback_available[c]);
     end
   end
 
@@ -183,27 +175,25 @@ module slot_arbiter
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
-      s1_valid      <= 1'b0;
-      s1_cleanup    <= 1'b0;
-      s1_core       <= '0;
-      s1_op         <= '0;
-      s1_addr       <= '0;
-      s1_way        <= '0;
-      s1_entry      <= '0;
-      s2_valid      <= 1'b0;
-      evict_dropped <= 1'b0;
-      s3_valid      <= 1'b0;
+      s1_valid   <= 1'b0;
+      s1_cleanup <= 1'b0;
+      s1_core    <= '0;
+      s1_op      <= '0;
+      s1_addr    <= '0;
+      s1_way     <= '0;
+      s1_entry   <= '0;
+      s2_valid   <= 1'b0;
+      s3_valid   <= 1'b0;
     end else begin
-      s1_valid      <= s0_valid;
-      s1_cleanup    <= s0_cleanup;
-      s1_core       <= s0_core;
-      s1_op         <= s0_op;
-      s1_addr       <= s0_addr;
-      s1_way        <= s0_way;
-      s1_entry      <= s0_entry;
-      s2_valid      <= s1_valid;
-      evict_dropped <= s1_valid & ~s1_cleanup & (s1_op == OP_EVICT) & ~slice_hit_s1[s1_core];
-      s3_valid      <= s2_valid;
+      s1_valid   <= s0_valid;
+      s1_cleanup <= s0_cleanup;
+      s1_core    <= s0_core;
+      s1_op      <= s0_op;
+      s1_addr    <= s0_addr;
+      s1_way     <= s0_way;
+      s1_entry   <= s0_entry;
+      s2_valid   <= s1_valid;
+      s3_valid   <= s2_valid;
     end
   end
 
@@ -385,7 +375,7 @@ module slot_arbiter
       fill_wait_event <= 1'b0;
     end else begin
       grant_event     <= grant;
-      fill_wait_event <= |(head_free & needs_fill & ~fill_available);
+      fill_wait_event <= |(head_ready & needs_fill & ~fill_available);
     end
   end
 

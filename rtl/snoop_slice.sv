@@ -224,7 +224,7 @@ module snoop_slice
   end
 
   // Last write record, taken in every active cycle so that its enable does
-  // not wait for the compare; a record with no write bits forwards nothing
+  // not wait for the compare. A record with no write bits forwards nothing.
   always_ff @(posedge clk) begin
     if (!resetn) begin
       last_valid       <= 1'b0;

@@ -82,3 +82,18 @@ input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at floorplan and the eight chains are stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch between the hclk flops and the bclk flops of one scan chain"
