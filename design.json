@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/davao_scu_func.sdc",
-      "constraints/davao_scu_shift.sdc"
+      "constraints/davao_scu_func.sdc"
     ]
   },
   "goal": {
