@@ -12,9 +12,9 @@ checked in two Murphi models before its RTL is trusted, and a Python
 reference model carries the same rules at full size for the testbench. The
 MESI transitions and the rule that a cache answers before memory follow the
 thesis "Projeto e implementação de multiprocessador embarcado em dispositivos
-lógicos programáveis", sections 2.3 and 4.2. ``make model`` runs all three
-(Debian package ``rumur``, C compiled with ``-O2 -mcx16``, four threads, five
-minutes per model). It is not part of CI.
+lógicos programáveis", sections 2.3 and 4.2. ``make model`` runs them all
+(Debian package ``rumur``, C compiled with ``-O2 -mcx16``, four threads unless
+``MODEL_THREADS`` is given, five minutes per model). It is not part of CI.
 
 1 Models
 ========
@@ -64,13 +64,32 @@ tag RAM that returns its contents before the write of the same edge. S1
 forwards the previous cycle's write to the same set, computes the next state
 and writes it. S2 collects and S3 presents the result, after which the
 transaction may end. The tables are the tag RAM with its read register and
-last write, the request queues with blocked bits, the lines in flight and the
-held order of each line.
+last write, the request queues, the lines in flight and the entry order of
+each line.
+
+Held requests for one line are granted in the order in which they entered
+their queues, lower core first for requests that entered in the same cycle.
+The model keeps this order as the RTL does. Every queued request carries a
+blocked bit, a held bit and an older bit for each other core. The held bit is
+set when a grant names the request's line, or at entry when the line is in
+flight or another queue holds a held request for it. An older bit is set at
+entry for every other core that already has a request for the line queued, or
+that enters one in the same cycle with a lower number, and it is cleared by
+that core's grant. A head can issue when it is not blocked and, if held, has
+no older bit set. The check compares each grant with a separate list per line
+of the queued requests in entry order, in which a request is marked held while
+its line is in flight or when it enters behind a held request. A grant ahead
+of an earlier held request is an error.
 
 The model has 3 cores, 2 lines in one set with one way per core, queues of 2
 and a frame of 3 slots with slot i owned by core i. ReadShared and ReadUnique
 are the only ops, since the Upgrade and Evict next states add no case to the
 bypass. The op is chosen at the grant because the arbiter never reads it.
+
+The tags multiply the state count by about 25 and never steer a grant, so the
+liveness proof runs on a copy of the model with ``WITH_TAGS`` set to false
+(``scu_holds``), which ``make model`` writes into the build folder. The copy
+keeps every other check of the hold rules.
 
 1.3 Reference model
 -------------------
@@ -81,7 +100,8 @@ entries). Its input is a list of accepted requests and silent stores per
 core with their cycles, and its output gives each broadcast's slot, the
 message kind and way for every core, the data source and the duplicate-tag
 state after the broadcast. A core model inside it keeps the request rules of
-section 2.1 and checks every message and fill. The datapath timing is the
+section 2.1 and checks every message and fill. The hold rules are those of the
+pipeline model, with the entry cycle and core number as the entry order. The datapath timing is the
 model's own and is set in ``Timing``. A memory read completes 42 cycles after
 the slot (AR two cycles after the slot, then the 40-cycle memory of the
 Davao-SCU interface, section 5), a supplier's first beat comes one cycle after
@@ -89,8 +109,8 @@ its message, and a write
 response comes 20 cycles after the write. Slots of requests that waited
 on a line depend on these figures, so the bench should compare those slots by
 order and the others by cycle. ``--self-test`` runs the directed cases DR-1,
-DR-2, DR-5, DR-7 and the clean-up case of finding M4, then 8 random runs of
-20,000 cycles with read errors, in about 4 s.
+DR-2, DR-5, DR-7, the clean-up case of finding M4 and scenario S11, then 8
+random runs of 20,000 cycles with read errors, in about 7 s.
 
 2 Checks
 ========
@@ -118,19 +138,20 @@ every transaction completes (liveness)     messages  supplied ``wdata`` taken on
 S1 sees the previous write                 pipeline  bypass removed
 no two transactions on one line            pipeline  grant sets only head blocked bits,
                                                      entry ignores the grant of its cycle
-held requests granted in held order        pipeline  all held requests released at once,
-                                                     no reservation after release
+held requests granted in entry order       pipeline  older bits ignored, same-cycle tie
+                                                     given to the higher core, no
+                                                     reservation after the end
 slot owner that can issue is granted       pipeline  fixed priority instead of the slot owner
 result at S3                               pipeline  S2 skipped
-every queued request is granted            pipeline  oldest held request never released
-                                                     (run with queues of 1)
+every queued request is granted            pipeline  older bit not cleared by the grant
+                                                     (liveness copy)
 =========================================  ========  ==============================================
 
 The reference model checks the same properties at full size, and its
 self-test failed once each on a scratch copy with the clean-up clearing
-unconditionally, dirty ReadShared data not written, all held requests
-released at once, every ReadShared filled E, and no reservation after
-release.
+unconditionally, dirty ReadShared data not written, held requests released
+without regard to entry order, every ReadShared filled E, and no reservation
+after the end.
 
 3 Left out
 ==========
@@ -150,17 +171,22 @@ model only.
 4 Runs
 ======
 
-The figures below are from ``make model`` on this machine.
+The figures below are from ``make model`` on this machine. The pipeline
+models were run with ``MODEL_THREADS=2`` while the machine was shared with
+other jobs.
 
 =============  ============  ==========  ============  ===========  =======
 Model          State (bits)  States      Rules fired   Threads      Time
 =============  ============  ==========  ============  ===========  =======
 scu_messages   364           3,435,443   15,094,512    4            118 s
-scu_pipeline   149           651,435     7,102,494     4            164 s
-reference      n/a           n/a         n/a           1            4 s
+scu_pipeline   205           857,589     7,855,706     2            126 s
+scu_holds      205           33,614      315,278       2            14 s
+reference      n/a           n/a         n/a           1            7 s
 =============  ============  ==========  ============  ===========  =======
 
-About three quarters of each Murphi run is the liveness proof.
+About three quarters of the message model run is the liveness proof. With
+the tags and the liveness proof in one model the pipeline run takes more
+than five minutes, because Rumur proves liveness in a single thread.
 
 5 Decisions
 ===========
@@ -174,8 +200,6 @@ stated here.
 * A core accepts EVICT_ACK for a line that it now holds Shared (finding M3).
 * The clean-up broadcast may take its slot before or after the error line is
   delivered. The line leaves flight when both have happened.
-* Two requests blocked in the same cycle join the held order lowest core
-  first.
 * A read error of its own may take the failed requester's slot, so that
   core's head can wait up to two frames once. The reference model allows it.
 
@@ -183,7 +207,8 @@ stated here.
 ==========
 
 The models found the following faults in the contract. Each is reported for
-a change of the interface. The models already use the proposed rule.
+a change of the interface. The models already use the proposed rule, and P4
+records the rule that the interface adopted.
 
 M1 Writeback entry promised twice
   A writeback entry is taken when the Evict's line arrives, so one free entry
@@ -236,15 +261,20 @@ P3 New request overtaking a held one
   Proposed rule: the line stays reserved for its oldest held request until
   that request is granted, and a request entering meanwhile is blocked.
 
-P4 Held order of requests behind a queue head
-  If a request joins the held order when it is blocked anywhere in its queue,
-  two cores can wait on each other across two lines. Core 1 queues A then B,
-  core 2 queues B then A, core 0 holds A and B in flight, and the orders come
-  out as core 2 first on A and core 1 first on B. Each released request then
-  sits behind the other core's blocked head. This needs a head to wait several
-  slots, which the 3-slot frame of the pipeline model does not allow, so it
-  was derived by hand. Proposed rule: a request joins the held order of its
-  line when it is a blocked queue head.
+P4 Held order across two queues
+  A held order can make two cores wait on each other across two lines. Core 1
+  queues A then B, core 2 queues B then A, and core 0 holds A and B in
+  flight. An order with core 2 first on A and core 1 first on B leaves each
+  released request behind the other core's blocked head. The design grants
+  held requests in the order in which they entered their queues, lower core
+  first within a cycle (section 2.6). That order is one total order over all
+  queued requests and agrees with the order of every queue. A request
+  therefore waits only for requests that entered before it, either ahead in
+  its own queue or ahead of it on its line, and no cycle of waits can form.
+  The liveness copy of the pipeline model reaches this case with queues of 2
+  and proves that every request is granted. The earlier proposal, which
+  ordered requests by the cycle in which they became blocked heads, was not
+  adopted.
 
 7 Testbench scenarios
 =====================
@@ -281,8 +311,9 @@ S9  Core 1 queues A then L. Core 2 is granted L.                            core
                                                                             L, never granted beside it
 S10 Core 2's request for L is accepted in the cycle in which core 1's L is  core 2's L waits for core 1's transaction
     granted.
-S11 Core 1 queues A then B, core 2 queues B then A, core 0 holds A and B    every request is granted (P4)
-    in flight, and the slot table keeps core 2's head waiting.
+S11 Core 0 holds B and A in flight, and B ends first. Core 1 queues A       A and B are each granted to core 1
+    then B, and core 2 then queues B then A.                                before core 2, and every request is
+                                                                            granted (P4)
 S12 Cores 1 and 2 hammer lock line L with ReadUnique, transfer time a       grants alternate 1, 2, 1, 2 (DR-7)
     multiple of 4 cycles.
 S13 Core 0 ReadUnique X gets SLVERR. Core 1 then ReadShared X.              the clean-up comes first, core 1 gets

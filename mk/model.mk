@@ -5,7 +5,7 @@
 
 MODEL_DIR     := model
 MODEL_BUILD   := build/model
-MODEL_NAMES   := scu_messages scu_pipeline
+MODEL_NAMES   := scu_messages scu_pipeline scu_holds
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 RUMUR         ?= rumur
@@ -23,6 +23,17 @@ model-ref:
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found, install the Debian package rumur"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
+
+# The liveness copy of the pipeline model, without tags
+$(MODEL_BUILD)/scu_holds.m: $(MODEL_DIR)/scu_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^  WITH_TAGS: *true;/  WITH_TAGS:    false;/' $< > $@.tmp
+	@grep -q "^  WITH_TAGS: *false;" $@.tmp || { echo "model: WITH_TAGS not found in $<"; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found, install the Debian package rumur"; exit 1; }
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
@@ -45,7 +56,9 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 	echo "$*: passed in $$seconds s"; \
 	mv $@.run $@
 
-.SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c) $(MODEL_NAMES:%=$(MODEL_BUILD)/%.bin)
+.SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c) $(MODEL_NAMES:%=$(MODEL_BUILD)/%.bin) \
+             $(MODEL_BUILD)/scu_holds.m
 
 # one verifier at a time keeps the run within its thread count
 $(MODEL_BUILD)/scu_pipeline.log: | $(MODEL_BUILD)/scu_messages.log
+$(MODEL_BUILD)/scu_holds.log: | $(MODEL_BUILD)/scu_pipeline.log

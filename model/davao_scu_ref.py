@@ -59,6 +59,8 @@ class Request:
     way: int
     accepted: int
     blocked: bool = False
+    held: bool = False
+    entered: tuple = ()
 
 
 @dataclass
@@ -235,8 +237,6 @@ class Scu:
         self.entries = [Entry(core, core * 16 + index, index >= WB_ENTRIES)
                         for core in range(CORES) for index in range(16)]
         self.in_flight = {}
-        self.held = {}
-        self.released = set()
         self.cleanups = []
         self.events = {}
         self.pipe = []
@@ -313,11 +313,16 @@ class Scu:
             if not entry.busy:
                 entry.line = -1
 
+    def earlier(self, request, held_only=False):
+        return [queued for queue in self.queues for queued in queue
+                if queued.line == request.line and queued.entered < request.entered
+                and (queued.held or not held_only)]
+
     def can_issue(self, core):
         if not self.queues[core]:
             return False
         head = self.queues[core][0]
-        if head.blocked:
+        if head.blocked or (head.held and self.earlier(head)):
             return False
         return self.free_entry(core, head.op != "Evict") is not None
 
@@ -465,16 +470,10 @@ class Scu:
         line = transaction.line
         check(self.in_flight.get(line) is transaction, "ending a line not in flight")
         del self.in_flight[line]
-        order = self.held.get(line, [])
-        if order:
-            # the oldest held request goes next and the line stays reserved
-            self.released.add(line)
-            self.queues[order[0]][0].blocked = False
-        else:
-            for queue in self.queues:
-                for request in queue:
-                    if request.line == line:
-                        request.blocked = False
+        for queue in self.queues:
+            for request in queue:
+                if request.line == line:
+                    request.blocked = False
 
     def cleanup(self, transaction):
         record = Broadcast(self.cycle, transaction.requester, "cleanup",
@@ -533,36 +532,28 @@ class Scu:
         if grantee is not None:
             request = self.queues[grantee].pop(0)
             line = request.line
-            order = self.held.get(line, [])
-            check(not order or (line in self.released and order[0] == grantee),
-                  f"core {grantee} granted ahead of a held request")
-            if order:
-                order.pop(0)
-                self.released.discard(line)
-                if not order:
-                    del self.held[line]
+            check(not self.earlier(request, held_only=True),
+                  f"core {grantee} granted ahead of an earlier held request")
             self.broadcast(request)
             for queue in self.queues:
                 for queued in queue:
                     if queued.line == line:
                         queued.blocked = True
+                        queued.held = True
 
-        # requests accepted last cycle enter the queues
+        # Requests accepted last cycle enter the queues in entry order. A line
+        # with held requests stays reserved, so a new request is held behind them.
         still = []
+        reserved = {queued.line for queue in self.queues for queued in queue if queued.held}
         for request in self.entering:
             if request.accepted < self.cycle:
-                request.blocked = request.line in self.in_flight or request.line in self.held
+                request.entered = (self.cycle, request.core)
+                request.blocked = request.line in self.in_flight
+                request.held = request.blocked or request.line in reserved
                 self.queues[request.core].append(request)
             else:
                 still.append(request)
         self.entering = still
-
-        # a blocked queue head joins the held order of its line
-        for core in range(CORES):
-            if self.queues[core] and self.queues[core][0].blocked:
-                order = self.held.setdefault(self.queues[core][0].line, [])
-                if core not in order:
-                    order.append(core)
 
         self.check_tags()
         self.cycle += 1
@@ -721,6 +712,18 @@ def test_held_order():
           f"DR-7 order {grants}")
 
 
+def test_crossed_queues():
+    # S11: cores 1 and 2 queue A and B in opposite orders behind core 0
+    a, b = 0x40, 0x80
+    # Core 1's B entered first, so core 2's blocked head B waits behind it.
+    model = run([(0, 0, "ReadUnique", b, 1), (1, 0, "ReadUnique", a, 0),
+                 (5, 1, "ReadShared", a, 0), (6, 1, "ReadShared", b, 1),
+                 (7, 2, "ReadShared", b, 1), (8, 2, "ReadShared", a, 0)])
+    for line in (a, b):
+        grants = [record.requester for record in model.broadcasts if record.line == line]
+        check(grants == [0, 1, 2], f"S11 order on {line:#x}: {grants}")
+
+
 def test_random():
     for seed in range(1, 9):
         random_run(seed, 20000)
@@ -778,7 +781,8 @@ def random_request(model, number, rng, lines):
 
 def self_test():
     tests = [test_silent_store, test_victim_window, test_read_error,
-             test_cleanup_keeps_new_line, test_held_order, test_random]
+             test_cleanup_keeps_new_line, test_held_order, test_crossed_queues,
+             test_random]
     failed = 0
     for test in tests:
         try:

@@ -9,6 +9,10 @@ const
   QUEUE_DEPTH:  2;
   FRAME:        CORES;
 
+  -- Nothing in the arbitration reads the tags, so make model proves liveness
+  -- on a copy with WITH_TAGS false, where it takes seconds instead of minutes.
+  WITH_TAGS:    true;
+
 type
   Core:     0..CORES - 1;
   Line:     0..LINES - 1;
@@ -28,9 +32,12 @@ type
   -- one set, one way per core
   TagSet:   array [Core] of DupTag;
 
+  -- older: cores whose queued request for the line entered first
   Request: record
     line:     Line;
     blocked:  boolean;
+    held:     boolean;
+    older:    array [Core] of boolean;
   end;
 
   RequestQueue: record
@@ -52,10 +59,11 @@ type
     answered: boolean;
   end;
 
-  HeldOrder: record
+  -- queued requests for one line in entry order, with the held ones marked
+  EntryOrder: record
     cores:    array [0..CORES - 1] of Core;
+    held:     array [0..CORES - 1] of boolean;
     count:    0..CORES;
-    released: boolean;
   end;
 
 var
@@ -75,26 +83,37 @@ var
   s2:         Stage;
   s3:         Stage;
   inFlight:   array [Line] of Transaction;
-  held:       array [Line] of HeldOrder;
+
+  -- reference order of the contract
+  entered:    array [Line] of EntryOrder;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
 -- ----------------------------------------------------------------------------
 
-function canIssue(c: Core): boolean;
+function hasOlder(r: Request): boolean;
 begin
-  return queues[c].count > 0 & !queues[c].items[0].blocked;
+  return exists k: Core do r.older[k] end;
 end;
 
-function inHeld(x: Line; c: Core): boolean;
+function canIssue(c: Core): boolean;
 begin
-  return exists i: 0..CORES - 1 do i < held[x].count & held[x].cores[i] = c end;
+  return queues[c].count > 0 &
+         !queues[c].items[0].blocked &
+         !(queues[c].items[0].held & hasOlder(queues[c].items[0]));
 end;
 
 function queued(c: Core; x: Line): boolean;
 begin
   return exists i: 0..QUEUE_DEPTH - 1 do
     i < queues[c].count & queues[c].items[i].line = x
+  end;
+end;
+
+function heldQueued(c: Core; x: Line): boolean;
+begin
+  return exists i: 0..QUEUE_DEPTH - 1 do
+    i < queues[c].count & queues[c].items[i].line = x & queues[c].items[i].held
   end;
 end;
 
@@ -111,25 +130,37 @@ begin
          !(inFlight[x].busy & inFlight[x].owner = c);
 end;
 
-procedure holdAppend(x: Line; c: Core);
+function entryIndex(x: Line; c: Core): 0..CORES;
+var n: 0..CORES;
 begin
-  if !inHeld(x, c) then
-    held[x].cores[held[x].count] := c;
-    held[x].count := held[x].count + 1;
-  end;
-end;
-
-procedure holdPop(x: Line);
-begin
-  for i := 0 to CORES - 1 do
-    if i + 1 < held[x].count then
-      held[x].cores[i] := held[x].cores[i + 1];
-    else
-      undefine held[x].cores[i];
+  n := CORES;
+  for i := CORES - 1 to 0 by -1 do
+    if i < entered[x].count & entered[x].cores[i] = c then
+      n := i;
     end;
   end;
-  held[x].count := held[x].count - 1;
-  held[x].released := false;
+  return n;
+end;
+
+procedure entryAppend(x: Line; c: Core; h: boolean);
+begin
+  entered[x].cores[entered[x].count] := c;
+  entered[x].held[entered[x].count] := h;
+  entered[x].count := entered[x].count + 1;
+end;
+
+procedure entryRemove(x: Line; n: 0..CORES - 1);
+begin
+  for i := 0 to CORES - 1 do
+    if i >= n & i + 1 < entered[x].count then
+      entered[x].cores[i] := entered[x].cores[i + 1];
+      entered[x].held[i] := entered[x].held[i + 1];
+    elsif i + 1 >= entered[x].count then
+      undefine entered[x].cores[i];
+      undefine entered[x].held[i];
+    end;
+  end;
+  entered[x].count := entered[x].count - 1;
 end;
 
 procedure clearStage(var s: Stage);
@@ -161,6 +192,9 @@ var
   other:  boolean;
 begin
   n := t;
+  if !WITH_TAGS then
+    return n;
+  end;
   other := false;
   for k: Core do
     if k != r & tagHolds(t, k, x) then
@@ -204,9 +238,9 @@ startstate "reset"
     inFlight[x].busy := false;
     undefine inFlight[x].owner;
     inFlight[x].answered := false;
-    undefine held[x].cores;
-    held[x].count := 0;
-    held[x].released := false;
+    undefine entered[x].cores;
+    undefine entered[x].held;
+    entered[x].count := 0;
   end;
 end;
 
@@ -232,7 +266,8 @@ var
   current:    TagSet;
   written:    TagSet;
   sampled:    TagSet;
-  entering:   Request;
+  entering:   array [Core] of Request;
+  position:   0..CORES;
   x:          Line;
 begin
   arrival[0] := a0;
@@ -276,11 +311,11 @@ begin
   if granted then
     g := queues[grantee].items[0];
     assert !inFlight[g.line].busy "two transactions on one line";
-    assert held[g.line].count = 0 | (held[g.line].released & held[g.line].cores[0] = grantee)
-      "granted ahead of a held request";
-    if held[g.line].count > 0 then
-      holdPop(g.line);
-    end;
+    position := entryIndex(g.line, grantee);
+    assert position < CORES "granted request missing from the entry order";
+    assert !exists i: 0..CORES - 1 do i < position & entered[g.line].held[i] end
+      "granted ahead of an earlier held request";
+    entryRemove(g.line, position);
     for i := 0 to QUEUE_DEPTH - 1 do
       if i + 1 < queues[grantee].count then
         queues[grantee].items[i] := queues[grantee].items[i + 1];
@@ -297,32 +332,24 @@ begin
       inFlight[l].busy := false;
       undefine inFlight[l].owner;
       inFlight[l].answered := false;
-      if held[l].count > 0 then
-        -- the oldest held request goes next, the line stays reserved for it
-        held[l].released := true;
-        for c: Core do
-          if queues[c].count > 0 & queues[c].items[0].line = l & c = held[l].cores[0] then
-            queues[c].items[0].blocked := false;
-          end;
-        end;
-      else
-        for c: Core do
-          for i := 0 to QUEUE_DEPTH - 1 do
-            if i < queues[c].count & queues[c].items[i].line = l then
-              queues[c].items[i].blocked := false;
-            end;
+      for c: Core do
+        for i := 0 to QUEUE_DEPTH - 1 do
+          if i < queues[c].count & queues[c].items[i].line = l then
+            queues[c].items[i].blocked := false;
           end;
         end;
       end;
     end;
   end;
 
-  -- blocked bits of queued requests named by this grant
+  -- queued requests named by this grant
   if granted then
     for c: Core do
       for i := 0 to QUEUE_DEPTH - 1 do
         if i < queues[c].count & queues[c].items[i].line = g.line then
           queues[c].items[i].blocked := true;
+          queues[c].items[i].held := true;
+          queues[c].items[i].older[grantee] := false;
         end;
       end;
     end;
@@ -331,21 +358,50 @@ begin
     inFlight[g.line].answered := false;
   end;
 
-  -- new requests, blocked while their line is in flight or reserved
+  -- New requests compare with the queues before any of this cycle's entries.
+  -- A line with held requests stays reserved, so a new request joins them.
   for c: Core do
     if arrival[c] != LINES then
       x := arrival[c];
-      entering.line := x;
-      entering.blocked := inFlight[x].busy | held[x].count > 0;
-      queues[c].items[queues[c].count] := entering;
+      entering[c].line := x;
+      entering[c].blocked := inFlight[x].busy;
+      entering[c].held := inFlight[x].busy;
+      for k: Core do
+        entering[c].older[k] := k != c & (queued(k, x) | (k < c & arrival[k] = x));
+        if k != c & heldQueued(k, x) then
+          entering[c].held := true;
+        end;
+      end;
+    else
+      undefine entering[c];
+    end;
+  end;
+
+  -- reference order, lower core first within a cycle
+  for c: Core do
+    if arrival[c] != LINES then
+      x := arrival[c];
+      entryAppend(x, c, inFlight[x].busy | exists i: 0..CORES - 1 do
+        i < entered[x].count & entered[x].held[i]
+      end);
+    end;
+  end;
+
+  for c: Core do
+    if arrival[c] != LINES then
+      queues[c].items[queues[c].count] := entering[c];
       queues[c].count := queues[c].count + 1;
     end;
   end;
 
-  -- a blocked queue head joins the held order of its line
-  for c: Core do
-    if queues[c].count > 0 & queues[c].items[0].blocked then
-      holdAppend(queues[c].items[0].line, c);
+  -- every request queued while its line is in flight is held
+  for l: Line do
+    if inFlight[l].busy then
+      for i := 0 to CORES - 1 do
+        if i < entered[l].count then
+          entered[l].held[i] := true;
+        end;
+      end;
     end;
   end;
 
@@ -367,12 +423,15 @@ begin
     undefine readData;
   end;
 
-  -- pipeline registers
+  -- Nothing after S1 reads the requester or the op, so S2 and S3 drop them
+  -- to keep the state count down.
   s3 := s2;
   if s3.valid then
     s3.age := s3.age + 1;
   end;
   s2 := s1;
+  undefine s2.requester;
+  undefine s2.op;
   if s2.valid then
     s2.age := s2.age + 1;
   end;
@@ -407,4 +466,4 @@ invariant "single writer in the tags"
   end end;
 
 liveness "every queued request is granted"
-  forall c: Core do queues[c].count = 0 end;
+  WITH_TAGS | forall c: Core do queues[c].count = 0 end;
