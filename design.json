@@ -33,7 +33,7 @@
     },
     {
       "port": "sclk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],

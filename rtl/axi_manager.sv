@@ -224,14 +224,26 @@ module axi_manager (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Both next values of the data register are formed from registers, and
+  // wready, which arrives late, only selects between them
+  logic [255:0] w_open_data;
+  logic [255:0] w_closed_data;
+
+  always_comb begin
     if (w_load0) begin
-      axi_wdata <= w_beat0_data;
-    end else if (w_load1 && (!axi_wvalid || w_taken)) begin
-      axi_wdata <= w_beat1_data;
-    end else if (w_taken && w_next_valid) begin
-      axi_wdata <= w_next_data;
+      w_open_data = w_beat0_data;
+    end else if (w_load1) begin
+      w_open_data = w_beat1_data;
+    end else if (w_next_valid) begin
+      w_open_data = w_next_data;
+    end else begin
+      w_open_data = axi_wdata;
     end
+    w_closed_data = w_load0 ? w_beat0_data : axi_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    axi_wdata <= (!axi_wvalid || axi_wready) ? w_open_data : w_closed_data;
     if (w_load1) begin
       w_next_data <= w_beat1_data;
     end

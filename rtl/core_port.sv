@@ -44,10 +44,8 @@ module core_port
   output logic [1:0]       head_way,
 
   input  logic             grant,
-  input  logic             s0_valid,
-  input  logic             s0_cleanup,
-  input  logic [1:0]       s0_core,
-  input  logic [33:0]      s0_addr,
+  input  logic [3:0]       grant_all,
+  input  logic [3:0][33:0] head_addr_all,
   input  logic [5:0]       s0_entry,
 
   output logic             enter_valid,
@@ -60,7 +58,7 @@ module core_port
   input  logic [3:0]       held_on_line_from,
   input  logic             inflight_hit,
   input  logic [5:0]       inflight_entry,
-  input  logic [63:0]      inflight_end,
+  input  logic [63:0]      inflight_ended,
 
   output logic             wbeat_valid,
   output logic [255:0]     wbeat_data,
@@ -84,8 +82,6 @@ module core_port
 
   output logic             busy
 );
-
-  localparam logic [1:0] SELF = 2'(CORE);
 
   // ==========================================================================
   // Request front register (free-running)
@@ -134,7 +130,8 @@ module core_port
   logic [3:0][5:0]  slot_blocker;
   logic [3:0][3:0]  slot_older;
 
-  logic             grant_other;
+  logic [3:0]       grant_other;
+  logic [3:0][3:0]  grant_line;
   logic [3:0]       grant_match;
   logic [3:0]       update_blocked;
   logic [3:0][5:0]  update_blocker;
@@ -142,6 +139,10 @@ module core_port
   logic [3:0][3:0]  update_older;
 
   logic             front_grant_match;
+  logic [3:0]       new_slot;
+  logic [3:0]       late_hit;
+  logic             head_unblocked;
+  logic [3:0]       front_grant_line;
   logic [3:0]       pair_match;
   logic             front_blocked;
   logic [5:0]       front_blocker;
@@ -161,19 +162,35 @@ module core_port
   logic [2:0]       count_next;
   logic [2:0]       push_index;
 
-  // Another core's grant this cycle
-  assign grant_other = s0_valid & ~s0_cleanup & (s0_core != SELF);
+  // Another core's grant this cycle. Queued lines are compared with the
+  // heads of the other cores alongside the arbitration, which then only
+  // selects the result.
+  assign grant_other = grant_all & ~(4'b0001 << CORE);
 
-  // Queued requests: grant compare, end of blocking transaction
+  // Queued requests: grant compare, end of blocking transaction. The end is
+  // seen a cycle late, from a register, to keep the 64-way select short. An
+  // entry cannot end twice in two cycles, so the late end is never mistaken.
+  //
+  // The line-buffer compare of an entering request with the lines in flight
+  // comes back registered, in the cycle after the request entered its slot
+  // (new_slot), and is applied there as the entry compare would have been.
+  // A new head that it blocks is kept from the arbiter in that cycle.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      grant_match[s]    = slot_valid[s] & grant_other & (slot_addr[s] == s0_addr);
-      update_blocked[s] = grant_match[s] | (slot_blocked[s] & ~inflight_end[slot_blocker[s]]);
-      update_blocker[s] = grant_match[s] ? s0_entry : slot_blocker[s];
-      update_held[s]    = slot_held[s] | grant_match[s];
-      update_older[s]   = slot_older[s];
+      for (int c = 0; c < 4; c++) begin
+        grant_line[s][c] = grant_other[c] & (slot_addr[s] == head_addr_all[c]);
+      end
+      late_hit[s]       = new_slot[s] & inflight_hit;
+      grant_match[s]    = slot_valid[s] & (|grant_line[s]);
+      update_blocked[s] = grant_match[s] | late_hit[s] | (slot_blocked[s] & ~inflight_ended[slot_blocker[s]]);
+      update_held[s]    = slot_held[s] | grant_match[s] | late_hit[s];
+      update_older[s]   = slot_older[s] & ~grant_line[s];
       if (grant_match[s]) begin
-        update_older[s][s0_core] = 1'b0;
+        update_blocker[s] = s0_entry;
+      end else if (late_hit[s]) begin
+        update_blocker[s] = inflight_entry;
+      end else begin
+        update_blocker[s] = slot_blocker[s];
       end
     end
   end
@@ -184,9 +201,12 @@ module core_port
   // by entry rather than by becoming a head keeps the order of hold times,
   // and two queues never wait on each other.
   always_comb begin
-    front_grant_match = front_valid & grant_other & (front_addr == s0_addr);
-    front_blocked     = inflight_hit | front_grant_match;
-    front_blocker     = inflight_hit ? inflight_entry : s0_entry;
+    for (int c = 0; c < 4; c++) begin
+      front_grant_line[c] = grant_other[c] & (front_addr == head_addr_all[c]);
+    end
+    front_grant_match = front_valid & (|front_grant_line);
+    front_blocked     = front_grant_match;
+    front_blocker     = s0_entry;
     front_held        = front_blocked;
     for (int k = 0; k < 4; k++) begin
       pair_match[k]  = (k != CORE) & enter_valid_all[k] & (enter_addr_all[k] == front_addr);
@@ -207,7 +227,7 @@ module core_port
         if ((j != CORE) && slot_valid[s] && !(grant && (s == 0)) && enter_valid_all[j] &&
             (slot_addr[s] == enter_addr_all[j])) begin
           queued_on_line[j] = 1'b1;
-          if (slot_held[s] || grant_match[s]) begin
+          if (slot_held[s] || grant_match[s] || late_hit[s]) begin
             held_on_line[j] = 1'b1;
           end
         end
@@ -267,21 +287,25 @@ module core_port
 
   always_ff @(posedge clk_datapath) begin
     if (!resetn) begin
-      slot_valid   <= '0;
-      slot_held    <= '0;
-      slot_blocked <= '0;
-      slot_blocker <= '0;
-      slot_older   <= '0;
-      head_ready   <= 1'b0;
+      slot_valid     <= '0;
+      slot_held      <= '0;
+      slot_blocked   <= '0;
+      slot_blocker   <= '0;
+      slot_older     <= '0;
+      new_slot       <= '0;
+      head_unblocked <= 1'b0;
     end else begin
-      slot_valid   <= next_valid;
-      slot_held    <= next_held;
-      slot_blocked <= next_blocked;
-      slot_blocker <= next_blocker;
-      slot_older   <= next_older;
-      head_ready   <= next_valid[0] & ~next_blocked[0] & (~next_held[0] | ~(|next_older[0]));
+      slot_valid     <= next_valid;
+      slot_held      <= next_held;
+      slot_blocked   <= next_blocked;
+      slot_blocker   <= next_blocker;
+      slot_older     <= next_older;
+      new_slot       <= front_valid ? (4'b0001 << push_index) : 4'b0000;
+      head_unblocked <= next_valid[0] & ~next_blocked[0] & (~next_held[0] | ~(|next_older[0]));
     end
   end
+
+  assign head_ready = head_unblocked & ~late_hit[0];
 
   always_ff @(posedge clk_datapath) begin
     slot_op   <= next_op;
@@ -401,7 +425,24 @@ module core_port
     end
   end
 
-  assign busy = front_valid | (|slot_valid) | wbeat_valid | rdata_valid | line_pending |
-                next_beat_valid | line_taken | snp_valid;
+  // ==========================================================================
+  // Busy flag for the datapath clock gate
+  // ==========================================================================
+
+  // Registered a cycle ahead from the events that fill the port, so that
+  // the gate enable starts at a flop. It stays set one cycle longer than
+  // the port holds anything.
+  logic busy_now;
+
+  assign busy_now = front_valid | (|slot_valid) | wbeat_valid | rdata_valid | line_pending |
+                    next_beat_valid | line_taken | snp_valid;
+
+  always_ff @(posedge clk_free) begin
+    if (!resetn) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= busy_now | accept | (wdata_valid & wdata_ready) | load0 | load1 | msg_valid;
+    end
+  end
 
 endmodule

@@ -174,6 +174,8 @@ module davao_scu
   logic [1:0]        cleanup_way;
 
   logic [3:0]        grant;
+  logic [3:0]        grant_fill;
+  logic [3:0]        grant_writeback;
   logic              s0_valid;
   logic              s0_cleanup;
   logic [1:0]        s0_core;
@@ -201,7 +203,7 @@ module davao_scu
   logic [3:0][3:0]   held_to;
   logic [3:0]        inflight_hit;
   logic [3:0][5:0]   inflight_entry;
-  logic [63:0]       inflight_end;
+  logic [63:0]       inflight_ended;
   logic [3:0]        port_busy;
 
   logic [3:0]        wbeat_valid;
@@ -270,7 +272,7 @@ module davao_scu
   logic              direct;
   logic              ram0_from_memory;
   logic              ram1_from_memory;
-  logic [1:0]        wbeat_core;
+  logic [3:0]        wbeat_pick;
   logic [255:0]      ram0_write_data;
   logic [255:0]      ram1_write_data;
   logic [255:0]      ram0_read_data;
@@ -403,6 +405,8 @@ module davao_scu
     .cleanup_addr        (cleanup_addr),
     .cleanup_way         (cleanup_way),
     .grant               (grant),
+    .grant_fill          (grant_fill),
+    .grant_writeback     (grant_writeback),
     .s0_valid            (s0_valid),
     .s0_cleanup          (s0_cleanup),
     .s0_core             (s0_core),
@@ -479,10 +483,8 @@ module davao_scu
     .head_addr           (head_addr[0]),
     .head_way            (head_way[0]),
     .grant               (grant[0]),
-    .s0_valid            (s0_valid),
-    .s0_cleanup          (s0_cleanup),
-    .s0_core             (s0_core),
-    .s0_addr             (s0_addr),
+    .grant_all           (grant),
+    .head_addr_all       (head_addr),
     .s0_entry            (s0_entry),
     .enter_valid         (enter_valid[0]),
     .enter_addr          (enter_addr[0]),
@@ -494,7 +496,7 @@ module davao_scu
     .held_on_line_from   (held_to[0]),
     .inflight_hit        (inflight_hit[0]),
     .inflight_entry      (inflight_entry[0]),
-    .inflight_end        (inflight_end),
+    .inflight_ended      (inflight_ended),
     .wbeat_valid         (wbeat_valid[0]),
     .wbeat_data          (wbeat_data[0]),
     .wbeat_last          (wbeat_last[0]),
@@ -548,10 +550,8 @@ module davao_scu
     .head_addr           (head_addr[1]),
     .head_way            (head_way[1]),
     .grant               (grant[1]),
-    .s0_valid            (s0_valid),
-    .s0_cleanup          (s0_cleanup),
-    .s0_core             (s0_core),
-    .s0_addr             (s0_addr),
+    .grant_all           (grant),
+    .head_addr_all       (head_addr),
     .s0_entry            (s0_entry),
     .enter_valid         (enter_valid[1]),
     .enter_addr          (enter_addr[1]),
@@ -563,7 +563,7 @@ module davao_scu
     .held_on_line_from   (held_to[1]),
     .inflight_hit        (inflight_hit[1]),
     .inflight_entry      (inflight_entry[1]),
-    .inflight_end        (inflight_end),
+    .inflight_ended      (inflight_ended),
     .wbeat_valid         (wbeat_valid[1]),
     .wbeat_data          (wbeat_data[1]),
     .wbeat_last          (wbeat_last[1]),
@@ -617,10 +617,8 @@ module davao_scu
     .head_addr           (head_addr[2]),
     .head_way            (head_way[2]),
     .grant               (grant[2]),
-    .s0_valid            (s0_valid),
-    .s0_cleanup          (s0_cleanup),
-    .s0_core             (s0_core),
-    .s0_addr             (s0_addr),
+    .grant_all           (grant),
+    .head_addr_all       (head_addr),
     .s0_entry            (s0_entry),
     .enter_valid         (enter_valid[2]),
     .enter_addr          (enter_addr[2]),
@@ -632,7 +630,7 @@ module davao_scu
     .held_on_line_from   (held_to[2]),
     .inflight_hit        (inflight_hit[2]),
     .inflight_entry      (inflight_entry[2]),
-    .inflight_end        (inflight_end),
+    .inflight_ended      (inflight_ended),
     .wbeat_valid         (wbeat_valid[2]),
     .wbeat_data          (wbeat_data[2]),
     .wbeat_last          (wbeat_last[2]),
@@ -686,10 +684,8 @@ module davao_scu
     .head_addr           (head_addr[3]),
     .head_way            (head_way[3]),
     .grant               (grant[3]),
-    .s0_valid            (s0_valid),
-    .s0_cleanup          (s0_cleanup),
-    .s0_core             (s0_core),
-    .s0_addr             (s0_addr),
+    .grant_all           (grant),
+    .head_addr_all       (head_addr),
     .s0_entry            (s0_entry),
     .enter_valid         (enter_valid[3]),
     .enter_addr          (enter_addr[3]),
@@ -701,7 +697,7 @@ module davao_scu
     .held_on_line_from   (held_to[3]),
     .inflight_hit        (inflight_hit[3]),
     .inflight_entry      (inflight_entry[3]),
-    .inflight_end        (inflight_end),
+    .inflight_ended      (inflight_ended),
     .wbeat_valid         (wbeat_valid[3]),
     .wbeat_data          (wbeat_data[3]),
     .wbeat_last          (wbeat_last[3]),
@@ -844,10 +840,9 @@ module davao_scu
     .resetn                (bresetn_sync),
     .s0_valid              (s0_valid),
     .s0_cleanup            (s0_cleanup),
-    .s0_op                 (s0_op),
-    .s0_addr               (s0_addr),
-    .s0_way                (s0_way),
     .s0_entry              (s0_entry),
+    .grant_fill            (grant_fill),
+    .grant_writeback       (grant_writeback),
     .fill_available        (fill_available),
     .writeback_available   (writeback_available),
     .fill_next             (fill_next),
@@ -857,7 +852,11 @@ module davao_scu
     .cleanup_addr          (cleanup_addr),
     .cleanup_way           (cleanup_way),
     .s1_valid              (s1_valid),
+    .s1_cleanup            (s1_cleanup),
+    .s1_op                 (s1_op),
     .s1_addr               (s1_addr),
+    .s1_way                (s1_way),
+    .s1_entry              (s1_entry),
     .s2_buffer_hit         (buffer_hit),
     .s2_buffer_entry       (buffer_entry),
     .decision_valid        (decision_valid),
@@ -871,7 +870,7 @@ module davao_scu
     .enter_addr            (enter_addr),
     .inflight_hit          (inflight_hit),
     .inflight_entry        (inflight_entry),
-    .inflight_end          (inflight_end),
+    .inflight_ended        (inflight_ended),
     .wbeat_valid           (wbeat_valid),
     .wbeat_last            (wbeat_last),
     .wbeat_dirty           (wbeat_dirty),
@@ -913,7 +912,7 @@ module davao_scu
     .direct                (direct),
     .ram0_from_memory      (ram0_from_memory),
     .ram1_from_memory      (ram1_from_memory),
-    .wbeat_core            (wbeat_core),
+    .wbeat_pick            (wbeat_pick),
     .ram0_write_data       (ram0_write_data),
     .ram1_write_data       (ram1_write_data),
     .ram0_read_data        (ram0_read_data),
@@ -930,7 +929,7 @@ module davao_scu
     .direct           (direct),
     .ram0_from_memory (ram0_from_memory),
     .ram1_from_memory (ram1_from_memory),
-    .wbeat_core       (wbeat_core),
+    .wbeat_pick       (wbeat_pick),
     .ram0_write_data  (ram0_write_data),
     .ram1_write_data  (ram1_write_data),
     .beat0_data       (beat0_data),

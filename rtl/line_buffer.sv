@@ -11,11 +11,10 @@ module line_buffer
 
   input  logic             s0_valid,
   input  logic             s0_cleanup,
-  input  logic [1:0]       s0_op,
-  input  logic [33:0]      s0_addr,
-  input  logic [1:0]       s0_way,
   input  logic [5:0]       s0_entry,
 
+  input  logic [3:0]       grant_fill,
+  input  logic [3:0]       grant_writeback,
   output logic [3:0]       fill_available,
   output logic [3:0]       writeback_available,
   output logic [3:0][3:0]  fill_next,
@@ -27,7 +26,11 @@ module line_buffer
   output logic [1:0]       cleanup_way,
 
   input  logic             s1_valid,
+  input  logic             s1_cleanup,
+  input  logic [1:0]       s1_op,
   input  logic [33:0]      s1_addr,
+  input  logic [1:0]       s1_way,
+  input  logic [5:0]       s1_entry,
   output logic             s2_buffer_hit,
   output logic [5:0]       s2_buffer_entry,
 
@@ -43,7 +46,7 @@ module line_buffer
   input  logic [3:0][33:0] enter_addr,
   output logic [3:0]       inflight_hit,
   output logic [3:0][5:0]  inflight_entry,
-  output logic [63:0]      inflight_end,
+  output logic [63:0]      inflight_ended,
 
   input  logic [3:0]       wbeat_valid,
   input  logic [3:0]       wbeat_last,
@@ -89,7 +92,7 @@ module line_buffer
   output logic             direct,
   output logic             ram0_from_memory,
   output logic             ram1_from_memory,
-  output logic [1:0]       wbeat_core,
+  output logic [3:0]       wbeat_pick,
   input  logic [255:0]     ram0_write_data,
   input  logic [255:0]     ram1_write_data,
   output logic [255:0]     ram0_read_data,
@@ -159,18 +162,20 @@ module line_buffer
     return {group, 2'(first_of_8({4'b0000, member}))};
   endfunction
 
-  // One-hot of the first request at or after start, in rotation
-  function automatic logic [3:0] rotate_first(input logic [3:0] request, input logic [1:0] start);
-    logic [3:0] rotated;
+  // One-hot of the first request at or after the one-hot start, in rotation
+  function automatic logic [3:0] rotate_first(input logic [3:0] request, input logic [3:0] start);
     logic [3:0] picked;
-    rotated = 4'({request, request} >> start);
-    picked  = 4'b0000;
-    for (int i = 3; i >= 0; i--) begin
-      if (rotated[i]) begin
-        picked = 4'b0001 << i;
+    for (int c = 0; c < 4; c++) begin
+      logic clear;
+      clear     = 1'b1;
+      picked[c] = start[c];
+      for (int d = 1; d < 4; d++) begin
+        clear     = clear & ~request[(c + 4 - d) % 4];
+        picked[c] = picked[c] | (start[(c + 4 - d) % 4] & clear);
       end
+      picked[c] = picked[c] & request[c];
     end
-    return 4'({picked, picked} >> (3'd4 - {1'b0, start}));
+    return picked;
   endfunction
 
   function automatic logic [1:0] index_of_4(input logic [3:0] onehot);
@@ -184,8 +189,12 @@ module line_buffer
     return index;
   endfunction
 
+  // Table lookups in place of compares and subtractions, which synthesis
+  // would map to adder chains
+  localparam logic [15:0] WRITEBACK_KINDS = 16'((1 << WB_ENTRIES) - 1);
+
   function automatic logic is_writeback(input logic [3:0] index);
-    return (32'(index) < WB_ENTRIES);
+    return WRITEBACK_KINDS[index];
   endfunction
 
   // ==========================================================================
@@ -226,11 +235,8 @@ module line_buffer
   logic [63:0]       retiring_next;
   logic [63:0]       write_wait_next;
   logic [63:0][1:0]  write_count_next;
-  logic [63:0]       busy_next;
-
-  logic              allocate;
-
-  assign allocate = s0_valid & ~s0_cleanup;
+  logic [63:0]       busy_stay;
+  logic [63:0]       inflight_end;
 
   // ==========================================================================
   // Writeback match (S1)
@@ -259,15 +265,28 @@ module line_buffer
   // ==========================================================================
 
   // A line has at most one transaction in flight. One that ends in this
-  // cycle no longer blocks.
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      logic [63:0] match;
-      for (int e = 0; e < 64; e++) begin
-        match[e] = enter_valid[j] & flight[e] & ~inflight_end[e] & (entry_addr[e] == enter_addr[j]);
+  // cycle no longer blocks. The entry granted in the last cycle is compared
+  // by its S1 address, since its entry address is written at the end of S1.
+  logic [63:0] s1_allocate;
+
+  assign s1_allocate = (s1_valid & ~s1_cleanup) ? decode_entry(s1_entry) : '0;
+
+  // The result is registered here, beside the entry addresses, and the core
+  // port applies it in the cycle after.
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      inflight_hit   <= '0;
+      inflight_entry <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        logic [63:0] match;
+        for (int e = 0; e < 64; e++) begin
+          match[e] = enter_valid[j] & flight[e] & ~inflight_end[e] &
+                     (s1_allocate[e] ? (s1_addr == enter_addr[j]) : (entry_addr[e] == enter_addr[j]));
+        end
+        inflight_hit[j]   <= |match;
+        inflight_entry[j] <= onehot_index(match);
       end
-      inflight_hit[j]   = |match;
-      inflight_entry[j] = onehot_index(match);
     end
   end
 
@@ -279,15 +298,28 @@ module line_buffer
   localparam int FILL_SLOTS = 4 << FILL_BITS;
 
   function automatic logic [FILL_BITS+1:0] fill_slot(input logic [5:0] entry);
-    return {entry[5:4], FILL_BITS'(entry[3:0] - 4'(WB_ENTRIES))};
+    logic [FILL_BITS-1:0] member;
+    member = '0;
+    for (int k = 0; k < FILL_ENTRIES; k++) begin
+      if (entry[3:0] == 4'(WB_ENTRIES + k)) begin
+        member = FILL_BITS'(k);
+      end
+    end
+    return {entry[5:4], member};
   endfunction
 
   logic [FILL_SLOTS-1:0][33:0] fill_addr;
   logic [FILL_SLOTS-1:0][1:0]  fill_way;
   logic [FILL_SLOTS-1:0]       fill_waiting;
   logic [FILL_BITS+1:0]        fill_select;
+  logic [FILL_BITS+1:0]        first_waiting;
+  logic [63:0]                 cleanup_granted;
+  logic                        waiting_any;
   logic [FILL_BITS+1:0]        waiting_slot;
   logic [5:0]                  waiting_entry;
+
+  // A failed entry leaves CLEANUP_WAIT only at its clean-up slot
+  assign cleanup_granted = (s0_valid & s0_cleanup) ? decode_entry(s0_entry) : '0;
 
   always_comb begin
     for (int i = 0; i < FILL_SLOTS; i++) begin
@@ -299,16 +331,29 @@ module line_buffer
       for (int k = 0; k < FILL_ENTRIES; k++) begin
         fill_addr[(c << FILL_BITS) + k]    = entry_addr[16 * c + WB_ENTRIES + k];
         fill_way[(c << FILL_BITS) + k]     = entry_way[16 * c + WB_ENTRIES + k];
-        fill_waiting[(c << FILL_BITS) + k] = (txn[16 * c + WB_ENTRIES + k] == TXN_CLEANUP_WAIT);
+        fill_waiting[(c << FILL_BITS) + k] = (txn[16 * c + WB_ENTRIES + k] == TXN_CLEANUP_WAIT) &
+                                             ~cleanup_granted[16 * c + WB_ENTRIES + k];
       end
     end
-    waiting_slot = '0;
+    first_waiting = '0;
     for (int i = FILL_SLOTS - 1; i >= 0; i--) begin
       if (fill_waiting[i]) begin
-        waiting_slot = (FILL_BITS + 2)'(i);
+        first_waiting = (FILL_BITS + 2)'(i);
       end
     end
-    waiting_entry = {waiting_slot[FILL_BITS+1:FILL_BITS], 4'(WB_ENTRIES) + 4'(waiting_slot[FILL_BITS-1:0])};
+  end
+
+  // The waiting entry is chosen a cycle ahead of its capture
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      waiting_any   <= 1'b0;
+      waiting_slot  <= '0;
+      waiting_entry <= '0;
+    end else begin
+      waiting_any   <= |fill_waiting;
+      waiting_slot  <= first_waiting;
+      waiting_entry <= {first_waiting[FILL_BITS+1:FILL_BITS], 4'(WB_ENTRIES) + 4'(first_waiting[FILL_BITS-1:0])};
+    end
   end
 
   // ==========================================================================
@@ -355,34 +400,52 @@ module line_buffer
   // Write-data expectations, one queue per supplying core
   // ==========================================================================
 
-  localparam int EXPECT_POINTER = $clog2(EXPECT_DEPTH);
-
+  // The queues shift toward place 0, so that every head is a register. The
+  // landing target is stored beside the transaction, since data_entry of a
+  // transaction does not change while it waits for its line.
+  logic [3:0][EXPECT_DEPTH-1:0]      expect_valid;
   logic [3:0][EXPECT_DEPTH-1:0][5:0] expect_entry;
-  logic [3:0][EXPECT_POINTER-1:0]    expect_head;
-  logic [3:0][EXPECT_POINTER-1:0]    expect_tail;
-  logic [3:0][EXPECT_POINTER:0]      expect_count;
+  logic [3:0][EXPECT_DEPTH-1:0][5:0] expect_data;
+  logic [3:0][EXPECT_DEPTH-1:0]      expect_valid_shifted;
+  logic [3:0][EXPECT_DEPTH-1:0][5:0] expect_entry_shifted;
+  logic [3:0][EXPECT_DEPTH-1:0][5:0] expect_data_shifted;
+  logic [3:0][EXPECT_DEPTH-1:0]      expect_place;
   logic [3:0]                        expect_push;
   logic [3:0]                        expect_pop;
   logic [3:0][5:0]                   expect_txn;
   logic [3:0][5:0]                   expect_target;
   logic [3:0]                        expect_some;
+  logic [5:0]                        push_target;
   logic [3:0]                        dirty_beat0;
+
+  assign push_target = ((decision_action == ACTION_EVICT) && decision_use_buffer) ? decision_buffer_entry :
+                                                                                    decision_entry;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      expect_some[c]   = (expect_count[c] != '0);
-      expect_txn[c]    = expect_entry[c][expect_head[c]];
-      expect_target[c] = data_entry[expect_txn[c]];
+      expect_some[c]   = expect_valid[c][0];
+      expect_txn[c]    = expect_entry[c][0];
+      expect_target[c] = expect_data[c][0];
       expect_push[c]   = decision_valid & (decision_supplier == 2'(c)) &
                          ((decision_action == ACTION_SUPPLY) | (decision_action == ACTION_EVICT));
+
+      expect_valid_shifted[c] = expect_pop[c] ? (expect_valid[c] >> 1) : expect_valid[c];
+      expect_entry_shifted[c] = expect_entry[c] >> 6;
+      expect_data_shifted[c]  = expect_data[c] >> 6;
+      expect_place[c]         = expect_push[c] ?
+                                (~expect_valid_shifted[c] & {expect_valid_shifted[c][EXPECT_DEPTH-2:0], 1'b1}) : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       for (int i = 0; i < EXPECT_DEPTH; i++) begin
-        if (expect_push[c] && (32'(expect_tail[c]) == i)) begin
+        if (expect_place[c][i]) begin
           expect_entry[c][i] <= decision_entry;
+          expect_data[c][i]  <= push_target;
+        end else if (expect_pop[c]) begin
+          expect_entry[c][i] <= expect_entry_shifted[c][i];
+          expect_data[c][i]  <= expect_data_shifted[c][i];
         end
       end
     end
@@ -390,27 +453,10 @@ module line_buffer
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
-      expect_head  <= '0;
-      expect_tail  <= '0;
-      expect_count <= '0;
+      expect_valid <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (expect_push[c]) begin
-          if (32'(expect_tail[c]) == EXPECT_DEPTH - 1) begin
-            expect_tail[c] <= '0;
-          end else begin
-            expect_tail[c] <= expect_tail[c] + 1'b1;
-          end
-        end
-        if (expect_pop[c]) begin
-          if (32'(expect_head[c]) == EXPECT_DEPTH - 1) begin
-            expect_head[c] <= '0;
-          end else begin
-            expect_head[c] <= expect_head[c] + 1'b1;
-          end
-        end
-        expect_count[c] <= expect_count[c] + {{EXPECT_POINTER{1'b0}}, expect_push[c]} -
-                           {{EXPECT_POINTER{1'b0}}, expect_pop[c]};
+        expect_valid[c] <= expect_valid_shifted[c] | expect_place[c];
       end
     end
   end
@@ -419,55 +465,43 @@ module line_buffer
   // AR queue, in the order of the broadcasts
   // ==========================================================================
 
-  localparam int AR_POINTER = $clog2(AR_DEPTH);
-
+  logic [AR_DEPTH-1:0]      ar_valid;
   logic [AR_DEPTH-1:0][5:0] ar_queue;
-  logic [AR_POINTER-1:0]    ar_head;
-  logic [AR_POINTER-1:0]    ar_tail;
-  logic [AR_POINTER:0]      ar_count;
+  logic [AR_DEPTH-1:0]      ar_valid_shifted;
+  logic [AR_DEPTH-1:0][5:0] ar_queue_shifted;
+  logic [AR_DEPTH-1:0]      ar_place;
   logic                     ar_push;
   logic                     ar_pending;
   logic                     cleanup_capture;
 
   // A failed fill takes the select for one cycle to read its address for
   // the clean-up request, and AR waits that cycle
-  assign cleanup_capture = ~cleanup_valid & (|fill_waiting);
-  assign ar_push         = decision_valid & (decision_action == ACTION_MEMORY);
-  assign ar_pending      = (ar_count != '0);
-  assign ar_load         = ar_pending & ar_free & ~cleanup_capture;
-  assign ar_id           = ar_queue[ar_head];
-  assign fill_select     = cleanup_capture ? waiting_slot : fill_slot(ar_id);
-  assign ar_addr         = fill_addr[fill_select];
+  assign cleanup_capture  = ~cleanup_valid & waiting_any;
+  assign ar_push          = decision_valid & (decision_action == ACTION_MEMORY);
+  assign ar_pending       = ar_valid[0];
+  assign ar_load          = ar_pending & ar_free & ~cleanup_capture;
+  assign ar_id            = ar_queue[0];
+  assign fill_select      = cleanup_capture ? waiting_slot : fill_slot(ar_id);
+  assign ar_addr          = fill_addr[fill_select];
+  assign ar_valid_shifted = ar_load ? (ar_valid >> 1) : ar_valid;
+  assign ar_queue_shifted = ar_queue >> 6;
+  assign ar_place         = ar_push ? (~ar_valid_shifted & {ar_valid_shifted[AR_DEPTH-2:0], 1'b1}) : '0;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < AR_DEPTH; i++) begin
-      if (ar_push && (32'(ar_tail) == i)) begin
+      if (ar_place[i]) begin
         ar_queue[i] <= decision_entry;
+      end else if (ar_load) begin
+        ar_queue[i] <= ar_queue_shifted[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
-      ar_head  <= '0;
-      ar_tail  <= '0;
-      ar_count <= '0;
+      ar_valid <= '0;
     end else begin
-      if (ar_push) begin
-        if (32'(ar_tail) == AR_DEPTH - 1) begin
-          ar_tail <= '0;
-        end else begin
-          ar_tail <= ar_tail + 1'b1;
-        end
-      end
-      if (ar_load) begin
-        if (32'(ar_head) == AR_DEPTH - 1) begin
-          ar_head <= '0;
-        end else begin
-          ar_head <= ar_head + 1'b1;
-        end
-      end
-      ar_count <= ar_count + {{AR_POINTER{1'b0}}, ar_push} - {{AR_POINTER{1'b0}}, ar_load};
+      ar_valid <= ar_valid_shifted | ar_place;
     end
   end
 
@@ -531,15 +565,20 @@ module line_buffer
   // round robin from the entry after the last one, so that busy low entries
   // cannot starve a waiting write. A write error takes the address select
   // for one cycle to read the failing line address.
+  //
+  // The entry state counts the write in the cycle after the pick, from the
+  // registered choice. Nothing can pick the entry again in that cycle, since
+  // AW is held, and no response or retirement can meet it there.
   logic [63:0] aw_above_last;
   logic [63:0] aw_after_last;
   logic [5:0]  aw_choice;
   logic        aw_pick;
   logic        aw_held;
+  logic        aw_issued;
 
   assign aw_after_last = aw_candidate & aw_above_last;
   assign aw_choice     = (|aw_after_last) ? first_of_64(aw_after_last) : first_of_64(aw_candidate);
-  assign aw_pick       = (|aw_candidate) & ~aw_held & (32'(w_count) < W_DEPTH);
+  assign aw_pick       = (|aw_candidate) & ~aw_held & (w_count != (W_POINTER + 1)'(W_DEPTH));
   assign aw_select     = error_pending ? error_entry : aw_id;
   assign aw_addr       = entry_addr[aw_select];
   assign aw_load       = aw_held & aw_free & ~error_pending;
@@ -558,17 +597,21 @@ module line_buffer
   always_ff @(posedge clk) begin
     if (!resetn) begin
       aw_held       <= 1'b0;
+      aw_issued     <= 1'b0;
       aw_id         <= '0;
       aw_above_last <= '1;
     end else begin
+      aw_issued <= aw_pick;
       if (aw_pick) begin
         aw_held <= 1'b1;
         aw_id   <= aw_choice;
-        for (int e = 0; e < 64; e++) begin
-          aw_above_last[e] <= (6'(e) > aw_choice);
-        end
       end else if (aw_load) begin
         aw_held <= 1'b0;
+      end
+      if (aw_issued) begin
+        for (int e = 0; e < 64; e++) begin
+          aw_above_last[e] <= (6'(e) > aw_id);
+        end
       end
     end
   end
@@ -600,19 +643,47 @@ module line_buffer
   logic [3:0]       deliver_beat1_pending;
   logic [3:0]       candidate_valid;
   logic [3:0][5:0]  candidate_entry;
+  logic [3:0][5:0]  candidate_source;
+  logic [3:0]       candidate_err;
+  logic [3:0][6:0]  candidate_set;
+  logic [3:0][1:0]  candidate_way;
   logic [3:0]       want_beat0;
+  logic [3:0]       may_deliver;
   logic             suppress;
+
+  // The candidate of each core is chosen from the registered states a cycle
+  // ahead. An entry leaves READY only by its own delivery, which sets the
+  // core's delivery flag, so a candidate is never stale when it is used.
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      candidate_valid  <= '0;
+      candidate_entry  <= '0;
+      candidate_source <= '0;
+      candidate_err    <= '0;
+      candidate_set    <= '0;
+      candidate_way    <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        logic [15:0] ready_entries;
+        logic [5:0]  first_ready;
+        for (int k = 0; k < 16; k++) begin
+          ready_entries[k] = (k >= WB_ENTRIES) & (txn[16 * c + k] == TXN_READY);
+        end
+        first_ready         = {2'(c), first_of_16(ready_entries)};
+        candidate_valid[c]  <= |ready_entries;
+        candidate_entry[c]  <= first_ready;
+        candidate_source[c] <= data_entry[first_ready];
+        candidate_err[c]    <= line_err[first_ready];
+        candidate_set[c]    <= entry_addr[first_ready][6:0];
+        candidate_way[c]    <= entry_way[first_ready];
+      end
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [15:0] ready_entries;
-      for (int k = 0; k < 16; k++) begin
-        ready_entries[k] = (k >= WB_ENTRIES) & (txn[16 * c + k] == TXN_READY);
-      end
-      candidate_valid[c] = |ready_entries;
-      candidate_entry[c] = {2'(c), first_of_16(ready_entries)};
-      want_beat0[c]      = candidate_valid[c] & ~data_pending[data_entry[candidate_entry[c]]] &
-                           ~deliver_busy[c] & ~(direct & (direct_core == 2'(c)));
+      may_deliver[c] = candidate_valid[c] & ~deliver_busy[c] & ~(direct & (direct_core == 2'(c)));
+      want_beat0[c]  = may_deliver[c] & ~data_pending[candidate_source[c]];
     end
   end
 
@@ -622,7 +693,8 @@ module line_buffer
   // Macro port arbitration
   // ==========================================================================
 
-  logic [1:0] rotation;
+  logic [3:0] rotation;
+  logic [1:0] wbeat_core;
   logic       prefer_read;
 
   logic [3:0] wdata_request;
@@ -652,7 +724,10 @@ module line_buffer
   // then take turns, and one core's write-data beat lands a cycle.
   assign ram0_free   = ~land_hold & ~w_start;
   assign ram1_free   = ~land_r1 & ~w_beat1_pending;
-  assign read0_first = prefer_read & (|deliver0_request);
+  // A read turn is kept for a candidate whose source still waits for its
+  // line, which costs the write data one cycle and keeps the data_pending
+  // lookup out of the write-data select
+  assign read0_first = prefer_read & ~suppress & (|may_deliver);
   assign read1_first = prefer_read & (|deliver1_request);
 
   always_comb begin
@@ -671,6 +746,7 @@ module line_buffer
   assign grant0_wdata  = wdata_pick & ~wbeat_last;
   assign grant1_wdata  = wdata_pick & wbeat_last;
   assign wbeat_core    = index_of_4(wdata_pick);
+  assign wbeat_pick    = wdata_pick;
 
   assign grant0_w       = ~land_hold & w_start;
   assign grant1_w       = ~land_r1 & w_beat1_pending;
@@ -679,11 +755,23 @@ module line_buffer
 
   assign wbeat_taken = wdata_pick | drop_beat;
 
+  // Picks are one-hot, so the addresses are and-or selects
+  logic [5:0] wdata_txn;
+  logic [5:0] wdata_target;
+
   always_comb begin
-    logic [1:0] core0;
-    logic [1:0] core1;
-    core0 = index_of_4(grant0_deliver);
-    core1 = index_of_4(grant1_deliver);
+    logic [5:0] deliver0_address;
+    logic [5:0] deliver1_address;
+    wdata_txn        = '0;
+    wdata_target     = '0;
+    deliver0_address = '0;
+    deliver1_address = '0;
+    for (int c = 0; c < 4; c++) begin
+      wdata_txn        = wdata_txn | ({6{wdata_pick[c]}} & expect_txn[c]);
+      wdata_target     = wdata_target | ({6{wdata_pick[c]}} & expect_target[c]);
+      deliver0_address = deliver0_address | ({6{deliver0_pick[c]}} & candidate_source[c]);
+      deliver1_address = deliver1_address | ({6{deliver1_pick[c]}} & deliver_source[c]);
+    end
 
     ram0_from_memory = land_hold;
     ram0_enable      = land_hold | grant0_w | (|grant0_wdata) | (|grant0_deliver);
@@ -693,9 +781,9 @@ module line_buffer
     end else if (grant0_w) begin
       ram0_address = w_queue[w_head];
     end else if (|grant0_wdata) begin
-      ram0_address = expect_target[wbeat_core];
+      ram0_address = wdata_target;
     end else begin
-      ram0_address = data_entry[candidate_entry[core0]];
+      ram0_address = deliver0_address;
     end
 
     ram1_from_memory = land_r1;
@@ -706,9 +794,9 @@ module line_buffer
     end else if (grant1_w) begin
       ram1_address = w_entry;
     end else if (|grant1_wdata) begin
-      ram1_address = expect_target[wbeat_core];
+      ram1_address = wdata_target;
     end else begin
-      ram1_address = deliver_source[core1];
+      ram1_address = deliver1_address;
     end
   end
 
@@ -757,8 +845,8 @@ module line_buffer
     end else begin
       landed1_valid  <= |grant1_wdata;
       landed1_core   <= wbeat_core;
-      landed1_txn    <= expect_txn[wbeat_core];
-      landed1_target <= expect_target[wbeat_core];
+      landed1_txn    <= wdata_txn;
+      landed1_target <= wdata_target;
     end
   end
 
@@ -778,20 +866,6 @@ module line_buffer
   assign land_writeback   = is_writeback(land_txn[3:0]);
   assign land_dirty_share = read_shared[land_txn] & land_dirty;
 
-  // An Evict is no longer in flight once its beat 1 is in the front
-  // register. Its target is matched from S2 on and delivers nothing until
-  // the beat has landed.
-  logic [63:0] hit_evict_sent;
-
-  always_comb begin
-    hit_evict_sent = '0;
-    for (int c = 0; c < 4; c++) begin
-      if (wbeat_valid[c] && wbeat_last[c] && expect_some[c] && is_writeback(expect_txn[c][3:0])) begin
-        hit_evict_sent = hit_evict_sent | decode_entry(expect_txn[c]);
-      end
-    end
-  end
-
   // Dirty data supplied for a ReadShared lands in the requester's fill
   // entry, which becomes the line's writeback entry. A writeback entry that
   // still writes the line retires: it no longer matches, stays busy until
@@ -799,8 +873,12 @@ module line_buffer
   // so that two IDs never write one line at once. The link from the old
   // entry to the fill is set at S2 and dropped when the supplied line lands
   // or the old entry is freed.
+  // A linked entry that is not retiring is never an AW candidate, so no
+  // write issues to it in the cycle of its link hit. Its writes left are
+  // counted without the AW pick, which keeps the pick out of this path.
   logic [63:0] link_hit;
   logic [63:0] link_match;
+  logic [63:0] writes_left;
   logic [63:0] hit_retire;
   logic        retire_wait;
   logic        retire_done;
@@ -809,9 +887,10 @@ module line_buffer
   always_comb begin
     retire_wait = 1'b0;
     for (int e = 0; e < 64; e++) begin
-      link_hit[e]   = land_done & linked[e] & ~retiring[e] & (successor[e] == land_txn);
-      link_match[e] = link_hit[e] & wb_valid[e];
-      retire_wait   = retire_wait | (link_match[e] & ((write_count_next[e] != 2'd0) | write_wait[e]));
+      link_hit[e]    = land_done & linked[e] & ~retiring[e] & (successor[e] == land_txn);
+      link_match[e]  = link_hit[e] & wb_valid[e];
+      writes_left[e] = (write_count[e] != 2'd0) & ~((write_count[e] == 2'd1) & b_valid & (b_id == 6'(e)));
+      retire_wait    = retire_wait | (link_match[e] & (writes_left[e] | write_wait[e]));
     end
     hit_retire = (land_done & land_dirty_share) ? link_match : '0;
   end
@@ -859,10 +938,15 @@ module line_buffer
   always_comb begin
     logic [63:0] hold_onehot;
     hold_onehot     = decode_entry(hold_id);
-    hit_issue       = aw_pick ? decode_entry(aw_choice) : '0;
+    hit_issue       = aw_issued ? decode_entry(aw_id) : '0;
     hit_answer      = b_valid ? decode_entry(b_id) : '0;
     hit_matched     = buffer_match | (s2_buffer_hit ? decode_entry(s2_buffer_entry) : '0);
-    hit_allocate    = allocate ? decode_entry(s0_entry) : '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 16; k++) begin
+        hit_allocate[16 * c + k] = (k >= WB_ENTRIES) ? (grant_fill[c] & (fill_next[c] == 4'(k))) :
+                                                      (grant_writeback[c] & (writeback_next[c] == 4'(k)));
+      end
+    end
     hit_cleanup     = (s0_valid & s0_cleanup) ? decode_entry(s0_entry) : '0;
     hit_decision    = decision_valid ? decode_entry(decision_entry) : '0;
     hit_pin         = (decision_valid & decision_use_buffer &
@@ -933,18 +1017,7 @@ module line_buffer
         write_needed_next[e] = 1'b0;
       end
 
-      // Grant and clean-up slot
-      if (hit_allocate[e]) begin
-        flight_next[e]     = 1'b1;
-        linked_next[e]     = 1'b0;
-        retiring_next[e]   = 1'b0;
-        write_wait_next[e] = 1'b0;
-        txn_next[e]        = TXN_GRANTED;
-        data_entry_next[e] = 6'(e);
-        beat0_in_next[e]   = 1'b0;
-        beat1_in_next[e]   = 1'b0;
-        line_err_next[e]   = 1'b0;
-      end
+      // Clean-up slot
       if (hit_cleanup[e]) begin
         txn_next[e] = TXN_CLEANUP_SENT;
       end
@@ -1004,8 +1077,8 @@ module line_buffer
       if (hit_retire[e]) begin
         wb_valid_next[e]     = 1'b0;
         write_needed_next[e] = 1'b0;
-        retiring_next[e]     = (write_count_next[e] != 2'd0) | write_wait[e];
-        linked_next[e]       = (write_count_next[e] != 2'd0) | write_wait[e];
+        retiring_next[e]     = writes_left[e] | write_wait[e];
+        linked_next[e]       = writes_left[e] | write_wait[e];
       end
       if (hit_retire_done[e]) begin
         retiring_next[e] = 1'b0;
@@ -1032,10 +1105,7 @@ module line_buffer
         txn_next[e] = TXN_READY;
       end
 
-      // Delivery start and end
-      if (hit_deliver[e]) begin
-        txn_next[e] = TXN_DELIVER;
-      end
+      // Delivery end
       if (hit_taken[e]) begin
         txn_next[e] = line_err[e] ? TXN_CLEANUP_WAIT : TXN_FREE;
       end
@@ -1057,23 +1127,52 @@ module line_buffer
       if (hit_land_txn[e]) begin
         txn_next[e] = land_writeback ? TXN_FREE : TXN_READY;
       end
+
+      // Delivery start and grant. A delivery takes only a READY entry and a
+      // grant only a free one, which no other event of this cycle touches,
+      // so both come last, next to the register.
+      if (hit_deliver[e]) begin
+        txn_next[e] = TXN_DELIVER;
+      end
+      if (hit_allocate[e]) begin
+        flight_next[e]     = 1'b1;
+        linked_next[e]     = 1'b0;
+        retiring_next[e]   = 1'b0;
+        write_wait_next[e] = 1'b0;
+        txn_next[e]        = TXN_GRANTED;
+        data_entry_next[e] = 6'(e);
+        beat0_in_next[e]   = 1'b0;
+        beat1_in_next[e]   = 1'b0;
+        line_err_next[e]   = 1'b0;
+      end
     end
   end
 
-  // Occupancy for the arbiter, from the shallow events only: grants,
-  // outcomes in S2, delivered lines and released writeback entries. Landings
-  // and deliveries move entries between busy states, except that a landing
-  // that frees an Evict reservation shows one cycle later.
+  // Occupancy for the arbiter, from the shallow events only: outcomes in
+  // S2, delivered lines and released writeback entries. Landings and
+  // deliveries move entries between busy states, except that a landing that
+  // frees an Evict reservation shows one cycle later. The grant of this
+  // cycle is left out here and applied at the free-entry registers.
   always_comb begin
     for (int e = 0; e < 64; e++) begin
-      busy_next[e] = ((txn[e] != TXN_FREE) & ~(decision_release & hit_decision[e]) &
-                      ~(hit_taken[e] & ~line_err[e])) | hit_allocate[e] | wb_kept[e] |
-                     (retiring[e] & ~hit_retire_done[e]);
+      busy_stay[e] = ((txn[e] != TXN_FREE) & ~(decision_release & hit_decision[e]) &
+                      ~(hit_taken[e] & ~line_err[e])) | wb_kept[e] | (retiring[e] & ~hit_retire_done[e]);
     end
   end
 
-  // Transactions that end in this cycle
-  assign inflight_end = flight & ((hit_taken & ~line_err) | hit_evict_sent | (decision_release ? hit_decision : '0));
+  // Transactions that end in this cycle, and a registered copy for the
+  // queued requests. An Evict ends with the landing record of its beat 1,
+  // which comes from registers, one cycle after the macro write.
+  assign inflight_end = flight & ((hit_taken & ~line_err) | (land_writeback ? hit_land_txn : '0) |
+                                  (decision_release ? hit_decision : '0));
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      inflight_ended <= '0;
+    end else begin
+      inflight_ended <= inflight_end;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
@@ -1111,13 +1210,15 @@ module line_buffer
     end
   end
 
-  // Line address, way and kind, written at the grant
+  // Line address, way and kind, written in S1 from the registered grant,
+  // so that the 64 entry registers do not load from the arbitration. The
+  // line compare of entering requests covers the S1 entry separately.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 64; e++) begin
-      if (hit_allocate[e]) begin
-        entry_addr[e]  <= s0_addr;
-        entry_way[e]   <= s0_way;
-        read_shared[e] <= (s0_op == OP_READ_SHARED);
+      if (s1_allocate[e]) begin
+        entry_addr[e]  <= s1_addr;
+        entry_way[e]   <= s1_way;
+        read_shared[e] <= (s1_op == OP_READ_SHARED);
       end
     end
   end
@@ -1126,6 +1227,10 @@ module line_buffer
   // Free entries for the arbiter
   // ==========================================================================
 
+  // A grant takes the entry named by fill_next or writeback_next, so both
+  // the first free entry and the first one after it are ready, and the
+  // grant only selects. The datapath enable covers a granted entry through
+  // S1, so busy leaves the grant out.
   always_ff @(posedge clk) begin
     if (!resetn) begin
       fill_available      <= '0;
@@ -1137,16 +1242,30 @@ module line_buffer
       for (int c = 0; c < 4; c++) begin
         logic [15:0] free_fill;
         logic [15:0] free_writeback;
+        logic [15:0] other_fill;
+        logic [15:0] other_writeback;
         for (int k = 0; k < 16; k++) begin
-          free_fill[k]      = (k >= WB_ENTRIES) & ~busy_next[16 * c + k];
-          free_writeback[k] = (k < WB_ENTRIES) & ~busy_next[16 * c + k];
+          free_fill[k]      = (k >= WB_ENTRIES) & ~busy_stay[16 * c + k];
+          free_writeback[k] = (k < WB_ENTRIES) & ~busy_stay[16 * c + k];
         end
-        fill_available[c]      <= |free_fill;
-        writeback_available[c] <= |free_writeback;
-        fill_next[c]           <= first_of_16(free_fill);
-        writeback_next[c]      <= first_of_16(free_writeback);
+        other_fill      = free_fill & ~(16'd1 << fill_next[c]);
+        other_writeback = free_writeback & ~(16'd1 << writeback_next[c]);
+        if (grant_fill[c]) begin
+          fill_available[c] <= |other_fill;
+          fill_next[c]      <= first_of_16(other_fill);
+        end else begin
+          fill_available[c] <= |free_fill;
+          fill_next[c]      <= first_of_16(free_fill);
+        end
+        if (grant_writeback[c]) begin
+          writeback_available[c] <= |other_writeback;
+          writeback_next[c]      <= first_of_16(other_writeback);
+        end else begin
+          writeback_available[c] <= |free_writeback;
+          writeback_next[c]      <= first_of_16(free_writeback);
+        end
       end
-      busy <= (|busy_next) | (b_valid & b_err) | error_pending;
+      busy <= (|busy_stay) | (b_valid & b_err) | error_pending;
     end
   end
 
@@ -1177,10 +1296,10 @@ module line_buffer
       w_beat1_pending       <= 1'b0;
       w_load0               <= 1'b0;
       w_load1               <= 1'b0;
-      rotation              <= '0;
+      rotation              <= 4'b0001;
       prefer_read           <= 1'b0;
     end else begin
-      rotation      <= rotation + 2'd1;
+      rotation      <= {rotation[2:0], rotation[3]};
       prefer_read   <= ~prefer_read;
       deliver_load0 <= grant0_deliver;
       deliver_load1 <= grant1_deliver;
@@ -1193,11 +1312,11 @@ module line_buffer
         if (grant0_deliver[c]) begin
           deliver_busy[c]          <= 1'b1;
           deliver_entry[c]         <= candidate_entry[c];
-          deliver_source[c]        <= data_entry[candidate_entry[c]];
+          deliver_source[c]        <= candidate_source[c];
           deliver_beat1_pending[c] <= 1'b1;
-          deliver_err[c]           <= line_err[candidate_entry[c]];
-          deliver_set[c]           <= entry_addr[candidate_entry[c]][6:0];
-          deliver_way[c]           <= entry_way[candidate_entry[c]];
+          deliver_err[c]           <= candidate_err[c];
+          deliver_set[c]           <= candidate_set[c];
+          deliver_way[c]           <= candidate_way[c];
         end
         if (direct && (direct_core == 2'(c))) begin
           deliver_busy[c]   <= 1'b1;

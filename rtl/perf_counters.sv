@@ -21,8 +21,19 @@ module perf_counters (
   output logic [33:0]  snapshot_error_address
 );
 
+  // Increment written bit by bit, so that synthesis builds no adder chain
+  function automatic logic [7:0] step_byte(input logic [7:0] value);
+    logic [7:0] result;
+    for (int i = 0; i < 8; i++) begin
+      result[i] = value[i] ^ (&(value | ~8'((1 << i) - 1)));
+    end
+    return result;
+  endfunction
+
   logic [7:0]       count_event;
   logic [7:0][31:0] count;
+  logic [7:0][2:0]  byte_full;
+  logic [7:0][3:0]  byte_carry;
   logic             write_error;
   logic [33:0]      error_address;
   logic             snapshot_take;
@@ -30,13 +41,35 @@ module perf_counters (
   assign count_event = {fill_wait_event, write_burst_event, read_burst_event, supply_event, grant_event};
 
   // Event counters
+  // Each counter steps as four bytes. A byte steps when the event comes and
+  // every byte below it is all ones, which a registered flag per byte tells,
+  // so no carry runs through the 32 bits and the count is exact every cycle.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        byte_carry[k][b] = count_event[k];
+        for (int l = 0; l < b; l++) begin
+          byte_carry[k][b] = byte_carry[k][b] & byte_full[k][l];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!resetn) begin
-      count <= '0;
+      count     <= '0;
+      byte_full <= '0;
     end else begin
       for (int k = 0; k < 8; k++) begin
-        if (count_event[k]) begin
-          count[k] <= count[k] + 32'd1;
+        for (int b = 0; b < 4; b++) begin
+          if (byte_carry[k][b]) begin
+            count[k][8 * b +: 8] <= step_byte(count[k][8 * b +: 8]);
+          end
+        end
+        for (int b = 0; b < 3; b++) begin
+          if (byte_carry[k][b]) begin
+            byte_full[k][b] <= (count[k][8 * b +: 8] == 8'hFE);
+          end
         end
       end
     end

@@ -25,6 +25,8 @@ module slot_arbiter
   input  logic [1:0]       cleanup_way,
 
   output logic [3:0]       grant,
+  output logic [3:0]       grant_fill,
+  output logic [3:0]       grant_writeback,
   output logic             s0_valid,
   output logic             s0_cleanup,
   output logic [1:0]       s0_core,
@@ -64,13 +66,11 @@ module slot_arbiter
   logic [3:0]      slot;
   logic [31:0]     active_table;
   logic [31:0]     table_next;
-  logic [1:0]      owner;
+  logic [3:0]      owner_onehot;
   logic [3:0]      slot_next;
 
   logic [3:0]      needs_fill;
   logic [3:0]      can_issue;
-  logic [3:0]      rotated;
-  logic [3:0]      rotated_pick;
   logic [3:0]      pick;
   logic            cleanup_wins;
   logic            any_issue;
@@ -92,11 +92,11 @@ module slot_arbiter
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
-      slot  <= '0;
-      owner <= RESET_TABLE[1:0];
+      slot         <= '0;
+      owner_onehot <= 4'b0001 << RESET_TABLE[1:0];
     end else begin
-      slot  <= slot_next;
-      owner <= table_next[2 * slot_next +: 2];
+      slot         <= slot_next;
+      owner_onehot <= 4'b0001 << table_next[2 * slot_next +: 2];
     end
   end
 
@@ -111,25 +111,28 @@ module slot_arbiter
     end
   end
 
-  // Rotate so that bit 0 is the owner, take the first, rotate back
-  assign rotated = 4'({can_issue, can_issue} >> owner);
-
+  // A core is granted when it can issue and no core ahead of it in the
+  // rotation that starts at the owner can
   always_comb begin
-    rotated_pick = 4'b0000;
-    for (int i = 3; i >= 0; i--) begin
-      if (rotated[i]) begin
-        rotated_pick = 4'b0001 << i;
+    for (int c = 0; c < 4; c++) begin
+      logic clear;
+      clear   = 1'b1;
+      pick[c] = owner_onehot[c];
+      for (int d = 1; d < 4; d++) begin
+        clear   = clear & ~can_issue[(c + 4 - d) % 4];
+        pick[c] = pick[c] | (owner_onehot[(c + 4 - d) % 4] & clear);
       end
+      pick[c] = pick[c] & can_issue[c];
     end
   end
 
-  assign pick = 4'({rotated_pick, rotated_pick} >> (3'd4 - {1'b0, owner}));
-
   // A clean-up takes a slot with no grant, or a slot of the failed requester
-  assign cleanup_core  = cleanup_entry[5:4];
-  assign cleanup_wins  = cleanup_valid & ((owner == cleanup_core) | ~(|can_issue));
-  assign grant         = cleanup_wins ? 4'b0000 : pick;
-  assign grant_any     = |grant;
+  assign cleanup_core    = cleanup_entry[5:4];
+  assign cleanup_wins    = cleanup_valid & (owner_onehot[cleanup_core] | ~(|can_issue));
+  assign grant           = cleanup_wins ? 4'b0000 : pick;
+  assign grant_any       = |grant;
+  assign grant_fill      = grant & needs_fill;
+  assign grant_writeback = grant & ~needs_fill;
 
   always_comb begin
     grant_core = 2'd0;
@@ -153,12 +156,10 @@ module slot_arbiter
     s0_way     = cleanup_wins ? cleanup_way : '0;
     s0_entry   = cleanup_wins ? cleanup_entry : '0;
     for (int c = 0; c < 4; c++) begin
-      if (grant[c]) begin
-        s0_op    = head_op[c];
-        s0_addr  = head_addr[c];
-        s0_way   = head_way[c];
-        s0_entry = {2'(c), needs_fill[c] ? fill_next[c] : writeback_next[c]};
-      end
+      s0_op    = s0_op | ({2{grant[c]}} & head_op[c]);
+      s0_addr  = s0_addr | ({34{grant[c]}} & head_addr[c]);
+      s0_way   = s0_way | ({2{grant[c]}} & head_way[c]);
+      s0_entry = s0_entry | ({6{grant[c]}} & {2'(c), needs_fill[c] ? fill_next[c] : writeback_next[c]});
     end
   end
 

@@ -45,6 +45,10 @@ module snoop_collect
   logic [33:0] s2_addr;
   logic [1:0]  s2_way;
   logic [5:0]  s2_entry;
+  logic [3:0]  s2_requester;
+  logic        s2_release;
+  logic        s2_release_hit;
+  logic        s2_release_miss;
 
   logic [3:0]  requester;
   logic [3:0]  other_hit;
@@ -62,21 +66,29 @@ module snoop_collect
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
-      s2_valid   <= 1'b0;
-      s2_cleanup <= 1'b0;
-      s2_core    <= '0;
-      s2_op      <= '0;
-      s2_addr    <= '0;
-      s2_way     <= '0;
-      s2_entry   <= '0;
+      s2_valid        <= 1'b0;
+      s2_cleanup      <= 1'b0;
+      s2_core         <= '0;
+      s2_op           <= '0;
+      s2_addr         <= '0;
+      s2_way          <= '0;
+      s2_entry        <= '0;
+      s2_requester    <= '0;
+      s2_release      <= 1'b0;
+      s2_release_hit  <= 1'b0;
+      s2_release_miss <= 1'b0;
     end else begin
-      s2_valid   <= s1_valid;
-      s2_cleanup <= s1_cleanup;
-      s2_core    <= s1_core;
-      s2_op      <= s1_op;
-      s2_addr    <= s1_addr;
-      s2_way     <= s1_way;
-      s2_entry   <= s1_entry;
+      s2_valid        <= s1_valid;
+      s2_cleanup      <= s1_cleanup;
+      s2_core         <= s1_core;
+      s2_op           <= s1_op;
+      s2_addr         <= s1_addr;
+      s2_way          <= s1_way;
+      s2_entry        <= s1_entry;
+      s2_requester    <= 4'b0001 << s1_core;
+      s2_release      <= s1_valid & s1_cleanup;
+      s2_release_hit  <= s1_valid & ~s1_cleanup & (s1_op == OP_UPGRADE);
+      s2_release_miss <= s1_valid & ~s1_cleanup & (s1_op == OP_EVICT);
     end
   end
 
@@ -84,7 +96,7 @@ module snoop_collect
   // Response priority
   // ==========================================================================
 
-  assign requester       = 4'b0001 << s2_core;
+  assign requester       = s2_requester;
   assign other_hit       = slice_hit & ~requester;
   assign other_exclusive = other_hit & slice_hit_exclusive;
   assign requester_hit   = |(slice_hit & requester);
@@ -177,8 +189,9 @@ module snoop_collect
     end
   end
 
-  // Outcomes that end the transaction at once, without the action decode
-  assign decision_release      = s2_valid & (s2_cleanup | upgrade_done | ((s2_op == OP_EVICT) & ~requester_hit));
+  // Outcomes that end the transaction at once, decoded in S1 for either
+  // value of the requester's hit
+  assign decision_release      = s2_release | (requester_hit ? s2_release_hit : s2_release_miss);
   assign decision_valid        = s2_valid;
   assign decision_entry        = s2_entry;
   assign decision_buffer_entry = buffer_entry;

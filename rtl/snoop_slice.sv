@@ -55,9 +55,11 @@ module snoop_slice
   logic [1:0]       last_tag_way;
   logic [26:0]      last_tag;
   logic             bypass;
+  logic             bypass_tag_equal;
+  logic             last_update;
 
   logic [3:0][1:0]  way_state;
-  logic [3:0][26:0] way_tag;
+  logic [3:0]       tag_equal;
   logic [3:0]       way_match;
   logic [1:0]       match_way;
 
@@ -137,20 +139,35 @@ module snoop_slice
 
   // The macro read of a set written at the same edge returns the old word,
   // so the last write is forwarded under its mask. Forwarding an older write
-  // is harmless, since the macro then holds the same bits.
-  assign bypass = last_valid & (last_set == s1_set);
+  // is harmless, since the macro then holds the same bits. The set and tag
+  // of the broadcast are compared with the write record in S0, against the
+  // record that will stand in S1, so S1 compares only the macro words.
+  assign last_update = sweep_valid | active;
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      bypass           <= 1'b0;
+      bypass_tag_equal <= 1'b0;
+    end else if (last_update) begin
+      bypass           <= (write_set == s0_addr[6:0]);
+      bypass_tag_equal <= (s1_tag == s0_addr[33:7]);
+    end else begin
+      bypass           <= last_valid & (last_set == s0_addr[6:0]);
+      bypass_tag_equal <= (last_tag == s0_addr[33:7]);
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       way_state[w] = raw_word[w][28:27];
-      way_tag[w]   = raw_word[w][26:0];
+      tag_equal[w] = (raw_word[w][26:0] == s1_tag);
       if (bypass && last_state_write[w]) begin
         way_state[w] = last_state[w];
       end
       if (bypass && last_tag_write && (last_tag_way == 2'(w))) begin
-        way_tag[w] = last_tag;
+        tag_equal[w] = bypass_tag_equal;
       end
-      way_match[w] = (way_state[w] != STATE_INVALID) & (way_tag[w] == s1_tag);
+      way_match[w] = (way_state[w] != STATE_INVALID) & tag_equal[w];
     end
   end
 
@@ -234,7 +251,7 @@ module snoop_slice
       last_tag_write   <= 1'b0;
       last_tag_way     <= '0;
       last_tag         <= '0;
-    end else if (sweep_valid || active) begin
+    end else if (last_update) begin
       last_valid       <= 1'b1;
       last_set         <= write_set;
       last_state_write <= sweep_valid ? 4'b1111 : state_write;

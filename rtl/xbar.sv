@@ -13,7 +13,7 @@ module xbar (
   input  logic              direct,
   input  logic              ram0_from_memory,
   input  logic              ram1_from_memory,
-  input  logic [1:0]        wbeat_core,
+  input  logic [3:0]        wbeat_pick,
 
   output logic [255:0]      ram0_write_data,
   output logic [255:0]      ram1_write_data,
@@ -25,8 +25,15 @@ module xbar (
 
   logic [255:0] wbeat_selected;
 
-  // Line-buffer writes: memory beats, or one core's write data a cycle
-  assign wbeat_selected  = wbeat_data[wbeat_core];
+  // Line-buffer writes: memory beats, or one core's write data a cycle,
+  // selected by the one-hot pick
+  always_comb begin
+    wbeat_selected = '0;
+    for (int c = 0; c < 4; c++) begin
+      wbeat_selected = wbeat_selected | ({256{wbeat_pick[c]}} & wbeat_data[c]);
+    end
+  end
+
   assign ram0_write_data = ram0_from_memory ? hold_data : wbeat_selected;
   assign ram1_write_data = ram1_from_memory ? r_data : wbeat_selected;
 

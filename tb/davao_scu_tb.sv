@@ -23,22 +23,42 @@ module davao_scu_tb;
   logic bresetn;
   logic hresetn;
 
+  // A parked clock holds its park level instead of toggling
+  bit   bclk_parked     = 0;
+  bit   bclk_park_level = 0;
+  bit   hclk_parked     = 0;
+  bit   hclk_park_level = 0;
+  bit   sclk_running    = 0;
+
   initial begin
     period_ns = 1.25;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
     bclk = 0;
-    forever #(period_ns / 2.0) bclk = ~bclk;
+    forever begin
+      #(period_ns / 2.0);
+      bclk = bclk_parked ? bclk_park_level : ~bclk;
+    end
   end
 
   // hclk at an unrelated phase
   initial begin
     hclk = 0;
     #0.83;
-    forever #1.25 hclk = ~hclk;
+    forever begin
+      #1.25;
+      hclk = hclk_parked ? hclk_park_level : ~hclk;
+    end
   end
 
-  initial sclk = 0;
+  // sclk at 10 ns, only in the scan clock section
+  initial begin
+    sclk = 0;
+    forever begin
+      #5.0;
+      sclk = sclk_running ? ~sclk : 1'b0;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Ports
@@ -111,6 +131,13 @@ module davao_scu_tb;
   logic          scan_en;
   logic [7:0]    scan_in;
   logic [7:0]    scan_out;
+
+  // Clocks of the bench's own models, which follow the design's clock muxes
+  logic          bus_clock;
+  logic          fabric_clock;
+
+  assign bus_clock    = scan_mode ? sclk : bclk;
+  assign fabric_clock = scan_mode ? sclk : hclk;
 
   // one subordinate on the bus
   assign ahb_hready = ahb_hreadyout;
@@ -255,7 +282,7 @@ module davao_scu_tb;
   );
 
   scu_ahb_manager ahb (
-    .hclk      (hclk),
+    .hclk      (fabric_clock),
     .hresetn   (hresetn),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
@@ -321,7 +348,7 @@ module davao_scu_tb;
   // Per-cycle step
   // ==========================================================================
 
-  always @(posedge bclk) begin
+  always @(posedge bus_clock) begin
     cycle++;
     if (!bresetn)
       bclk_reset_edges++;
@@ -329,7 +356,7 @@ module davao_scu_tb;
       bclk_reset_edges = 0;
   end
 
-  always @(negedge bclk) begin
+  always @(negedge bus_clock) begin
     if (started)
       step();
   end
@@ -613,11 +640,11 @@ module davao_scu_tb;
   // ==========================================================================
 
   task automatic cycles(int count);
-    repeat (count) @(negedge bclk);
+    repeat (count) @(negedge bus_clock);
   endtask
 
   task automatic hclk_cycles(int count);
-    repeat (count) @(negedge hclk);
+    repeat (count) @(negedge fabric_clock);
   endtask
 
   // Tags are spread over all 27 bits by an odd multiplier, which keeps
@@ -640,7 +667,7 @@ module davao_scu_tb;
     int     quiet = 0;
     longint start = cycle;
     while (quiet < 24) begin
-      @(negedge bclk);
+      @(negedge bus_clock);
       quiet = all_idle() ? quiet + 1 : 0;
       if (cycle - start > limit) begin
         fail($sformatf("work still outstanding after %0d cycles", limit));
@@ -655,7 +682,7 @@ module davao_scu_tb;
     int     quiet = 0;
     while (quiet < 4) begin
       bit busy = 0;
-      @(negedge bclk);
+      @(negedge bus_clock);
       for (int core = 0; core < CORES; core++)
         busy |= !cores[core].idle();
       quiet = busy ? 0 : quiet + 1;
@@ -670,7 +697,7 @@ module davao_scu_tb;
     longint start = cycle;
     forever begin
       bit drained = 1;
-      @(negedge bclk);
+      @(negedge bus_clock);
       for (int core = 0; core < CORES; core++)
         if (cores[core].operations.size() > 0)
           drained = 0;
@@ -833,7 +860,7 @@ module davao_scu_tb;
 
   // Cores and memory controller reset with the bclk domain
   task automatic assert_bclk_reset();
-    @(negedge bclk);
+    @(negedge bus_clock);
     bresetn = 0;
     for (int core = 0; core < CORES; core++)
       cores[core].reset();
@@ -847,7 +874,7 @@ module davao_scu_tb;
   endtask
 
   task automatic release_bclk_reset();
-    @(negedge bclk);
+    @(negedge bus_clock);
     bresetn       = 1;
     release_cycle = cycle;
     ready_seen    = 0;
@@ -856,12 +883,48 @@ module davao_scu_tb;
   task automatic wait_bclk_ready();
     longint start = cycle;
     while (!ready_seen) begin
-      @(negedge bclk);
+      @(negedge bus_clock);
       if (cycle - start > 400) begin
         fail("req_ready never rises after the bclk reset");
         return;
       end
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scan clock
+  // --------------------------------------------------------------------------
+
+  // With scan_mode at 1 both trees run from sclk. The clock muxes are plain
+  // AND-OR cells, so every clock is parked low for the switch. In between,
+  // bclk and hclk are parked high, which stops the design if a mux still
+  // passes them. scan_en stays 0, so every flop keeps its functional input.
+  task automatic enter_scan_clock();
+    @(negedge bus_clock);
+    bclk_park_level = 0;
+    bclk_parked     = 1;
+    @(negedge hclk);
+    hclk_park_level = 0;
+    hclk_parked     = 1;
+    #2.0;
+    scan_mode = 1;
+    #2.0;
+    bclk_park_level = 1;
+    hclk_park_level = 1;
+    #3.0;
+    sclk_running = 1;
+  endtask
+
+  task automatic leave_scan_clock();
+    @(negedge bus_clock);
+    sclk_running    = 0;
+    bclk_park_level = 0;
+    hclk_park_level = 0;
+    #3.0;
+    scan_mode = 0;
+    #2.0;
+    bclk_parked = 0;
+    hclk_parked = 0;
   endtask
 
   // ==========================================================================
@@ -946,7 +1009,41 @@ module davao_scu_tb;
     check_counters();
     reg_read(REG_COUNTER0 + 6'h1C, waiting);
     $display("workload: %0d cycles with a head waiting for a fill entry", waiting);
+    read_stream();
     final_check();
+  endtask
+
+  // Four cores streaming reads must move one AXI4 beat a cycle. The window
+  // starts once the fill entries have settled and ends while every core
+  // still has loads to issue.
+  task automatic read_stream();
+    localparam int WINDOW = 2000;
+    longint start_beats;
+    longint beats;
+    for (int core = 0; core < CORES; core++)
+      cores[core].flush();
+    wait_idle();
+
+    for (int index = 0; index < 640; index++)
+      for (int core = 0; core < CORES; core++)
+        cores[core].load(line_at(2000 + 16 * core + index / SETS, index % SETS));
+
+    start_beats = memory.read_beats;
+    while (memory.read_beats == start_beats)
+      cycles(1);
+    cycles(300);
+    start_beats = memory.read_beats;
+    cycles(WINDOW);
+    beats = memory.read_beats - start_beats;
+    $display("stream: %0d AXI4 read beats in %0d cycles", beats, WINDOW);
+    for (int core = 0; core < CORES; core++)
+      if (cores[core].operations.size() == 0)
+        fail($sformatf("core %0d ran out of loads inside the stream window", core));
+    if (beats < WINDOW * 99 / 100)
+      fail($sformatf("four cores streaming reads move %0d AXI4 read beats in %0d cycles, below one a cycle",
+                     beats, WINDOW));
+    wait_cores_drained();
+    wait_idle();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1045,6 +1142,86 @@ module davao_scu_tb;
       wait_idle();
     end
 
+    begin
+      longint t0 = cycle;
+      memory.read_latency = 100;
+      for (int index = 0; index < 8; index++)
+        cores[1].load(line_at(9000 + index, 80 + index));
+      wait_idle();
+      for (int index = 0; index < 8; index++) begin
+        request item = reference.last_grant[line_at(9000 + index, 80 + index)];
+        $display("probe k %0d accepted %0d granted %0d", index, item.accepted - t0, item.granted - t0);
+      end
+      t0 = cycle;
+      cores[2].load(line_at(9100, 80));
+      wait_idle();
+      begin
+        request item = reference.last_grant[line_at(9100, 80)];
+        $display("probe single accepted %0d granted %0d", item.accepted - t0, item.granted - t0);
+      end
+    end
+    // DR-16: request entering a few cycles after the grant of its line, for
+    // every pair of cores
+    memory.read_latency   = 20;
+    memory.latency_spread = 0;
+    for (int first = 0; first < CORES; first++)
+      for (int other = 1; other < CORES; other++)
+        for (int delay = 0; delay < 6; delay++) begin
+          line_t line = line_at(800 + 24 * first + 6 * other + delay, 40 + delay);
+          cores[first].load(line);
+          cycles(delay);
+          cores[(first + other) % CORES].load(line);
+          wait_idle();
+        end
+
+    // DR-16: request entering while its line is in flight, for every entry
+    // of every core and every other core. Entries are taken lowest first, so
+    // eight transactions of one core at once hold all of its fill or
+    // writeback entries in grant order. Each other core asks for one of the
+    // lines, as its queue head, so that nothing but the hold stops its grant.
+    for (int core = 0; core < CORES; core++)
+      cores[core].flush();
+    wait_idle();
+    memory.latency_spread = 0;
+    for (int owner = 0; owner < CORES; owner++)
+      for (int round = 0; round < FILL_ENTRIES; round++) begin
+        int base = 5000 + 128 * owner + 16 * round;
+
+        // fills waiting for slow memory
+        memory.read_latency = 100;
+        for (int index = 0; index < FILL_ENTRIES; index++)
+          cores[owner].load(line_at(base + index, 80 + index));
+        cycles(30);
+        for (int other = 1; other < CORES; other++) begin
+          int index = (round + other) % FILL_ENTRIES;
+          cores[(owner + other) % CORES].load(line_at(base + index, 80 + index));
+        end
+        wait_idle();
+
+        // Evicts whose lines the owner holds back
+        memory.read_latency = 8;
+        for (int index = 0; index < WB_ENTRIES; index++)
+          cores[owner].store(line_at(base + 8 + index, 88 + index));
+        wait_idle();
+        cores[owner].hold_wdata = 1;
+        cores[owner].flush();
+        for (int waited = 0; cores[owner].lines_to_write.size() < WB_ENTRIES; waited++) begin
+          if (waited == 400) begin
+            fail($sformatf("core %0d gets %0d of %0d EVICT_ACK", owner, cores[owner].lines_to_write.size(),
+                           WB_ENTRIES));
+            break;
+          end
+          cycles(1);
+        end
+        for (int other = 1; other < CORES; other++) begin
+          int index = (round + other) % WB_ENTRIES;
+          cores[(owner + other) % CORES].load(line_at(base + 8 + index, 88 + index));
+        end
+        cycles(30);
+        cores[owner].hold_wdata = 0;
+        wait_idle();
+      end
+
     final_check();
   endtask
 
@@ -1105,6 +1282,23 @@ module davao_scu_tb;
       wait_idle();
     end
     memory.read_latency = 12;
+
+    // A memory line for an idle, ready core goes straight to its read-data
+    // channel, beat 0 at most three cycles after the last R beat. Each core
+    // takes several lines in a row, so the line before is its own.
+    memory.read_latency = 12;
+    for (int index = 0; index < 16; index++) begin
+      line_t  line = line_at(500 + index, 90 + index);
+      request item;
+      cores[index / 4].load(line);
+      wait_idle();
+      item = reference.last_grant.exists(line) ? reference.last_grant[line] : null;
+      if (item == null || item.rdata_at < 0 || !reference.read_done.exists(line))
+        fail($sformatf("core %0d reads %09h from memory without a line on rdata", index / 4, line));
+      else if (item.rdata_at > reference.read_done[line] + 3)
+        fail($sformatf("core %0d gets %09h on rdata %0d cycles after the last R beat, not straight from memory",
+                       index / 4, line, item.rdata_at - reference.read_done[line]));
+    end
 
     // DR-15: isolated Upgrades on an idle block
     for (int index = 0; index < 12; index++) begin
@@ -1345,6 +1539,41 @@ module davao_scu_tb;
       commit_table(reset_table(), "(back to the reset table)");
     end
 
+    // DR-5: clean-up while every slot is granted. Cores 0 to 2 send Upgrades
+    // back to back, so no slot is left empty, and core 3 reads a failing
+    // line twice. The clean-up must take a slot of core 3, so the second read
+    // is granted within a few frames of the failed delivery.
+    begin
+      line_t  failed = line_at(7900, 120);
+      request first;
+      request second;
+      memory.read_latency = 10;
+      for (int index = 0; index < 96; index++)
+        for (int core = 0; core < 3; core++) begin
+          cores[core].load(line_at(7000 + core, index));
+          cores[3].load(line_at(7000 + core, index));
+        end
+      wait_idle();
+      memory.read_poison[failed] = 2'b11;
+      for (int index = 0; index < 96; index++)
+        for (int core = 0; core < 3; core++)
+          cores[core].store(line_at(7000 + core, index));
+      cycles(40);
+      cores[3].load(failed);
+      cores[3].load(failed);
+      wait_idle();
+      second = reference.last_grant.exists(failed) ? reference.last_grant[failed] : null;
+      first  = second != null ? second.previous : null;
+      if (first == null || !first.error)
+        fail($sformatf("core 3 does not read %09h twice with a failed first read", failed));
+      else
+        $display("clean-up: read of %09h granted %0d cycles after its failed delivery", failed,
+                 second.granted - first.ended);
+      if (first != null && first.error && second.granted > first.ended + 4 * FRAME)
+        fail($sformatf("read of %09h after its failed fill is granted %0d cycles after the failed delivery",
+                       failed, second.granted - first.ended));
+    end
+
     final_check();
   endtask
 
@@ -1461,6 +1690,14 @@ module davao_scu_tb;
     wait_idle();
     check_counters(1);
 
+    // design on sclk in scan mode, with traffic and register reads
+    enter_scan_clock();
+    random_traffic(40, 6, 6, 40, 50);
+    wait_idle();
+    check_counters(1);
+    reg_expect(REG_ACTIVE, RESET_TABLE, '1, "(on sclk)");
+    leave_scan_clock();
+
     // DR-17: snapshot of an idle block
     cycles(400);
     check_counters(1);
@@ -1566,7 +1803,7 @@ module davao_scu_tb;
       // request and access in the first cycle after
       release_bclk_reset();
       cores[round % 4].load(line_at(700 + round, 3));
-      @(negedge hclk);
+      @(negedge fabric_clock);
       serial[0] = ahb.post(REG_COUNTER0, 0, 0);
       serial[1] = ahb.post(REG_STATUS, 0, 0);
       ahb.collect(serial[0], value, error);
@@ -1609,7 +1846,7 @@ module davao_scu_tb;
       reg_write(REG_CTRL, round == 1 ? 32'h2 : 32'h1);
 
       // handshake cut
-      @(negedge hclk);
+      @(negedge fabric_clock);
       hresetn = 0;
       hclk_cycles(5 + round);
       hresetn = 1;
@@ -1771,10 +2008,10 @@ module davao_scu_tb;
     $display("test %s seed %0d bclk period %0.3f ns", test_name, seed, period_ns);
 
     // both domains start in reset
-    repeat (20) @(negedge bclk);
+    repeat (20) @(negedge bus_clock);
     started = 1;
     hresetn = 1;
-    repeat (3) @(negedge bclk);
+    repeat (3) @(negedge bus_clock);
     release_bclk_reset();
     wait_bclk_ready();
     poll_status(BCLK_READY, 1);

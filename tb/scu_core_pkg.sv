@@ -94,6 +94,7 @@ package scu_core_pkg;
     // pace set by the test
     int  rdata_ready_percent = 100;
     bit  ready_after_wdata   = 0;
+    bit  hold_wdata          = 0;
     int  wdata_gap_percent   = 0;
     int  request_gap_percent = 0;
     int  max_outstanding     = 12;
@@ -196,7 +197,7 @@ package scu_core_pkg;
       end
 
       // write data, beat 0 first
-      if (!drive.wdata_valid && lines_to_write.size() > 0 &&
+      if (!drive.wdata_valid && lines_to_write.size() > 0 && (write_beat == 1 || !hold_wdata) &&
           (write_beat == 1 || !random.chance(wdata_gap_percent))) begin
         drive.wdata_valid = 1;
         drive.wdata_data  = lines_to_write[0].data[write_beat*256 +: 256];
@@ -276,6 +277,8 @@ package scu_core_pkg;
         // DR-21: a memory line starts only when both AXI4 beats are known
         else if (reference.read_open.exists(item.line))
           fail($sformatf("%s line %09h starts on rdata before both AXI4 beats arrived", name(), item.line));
+        if (item != null)
+          item.rdata_at = cycle;
       end
 
       previous         = seen;

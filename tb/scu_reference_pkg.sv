@@ -20,6 +20,7 @@ package scu_reference_pkg;
     longint   granted   = -1;
     longint   held      = -1;
     longint   ended     = -1;
+    longint   rdata_at  = -1;
     bit [2:0] kind;
     bit       fill;
     bit       cache_supply;
