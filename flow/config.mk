@@ -72,9 +72,16 @@ export POST_PDN_TCL        = $(PROJECT_DIR)/flow/m7_reserve.tcl
 
 export PRE_IO_PLACEMENT_TCL   = $(PROJECT_DIR)/flow/pins.tcl
 export PLACE_DENSITY          = 0.62
-export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_post.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Chains are stitched in placement order once global placement is done
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# Setup repair follows the buffering of the resize step, and detailed
+# placement legalises both
+export POST_RESIZE_TCL        = $(PROJECT_DIR)/flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_post.tcl
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
@@ -86,5 +93,7 @@ export MAX_ROUTING_LAYER      = M7
 # Port budgets count from the built tree, so the constraints are read again
 # after it and timing is repaired there instead of inside the CTS step.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 export DAVAO_SDC              = $(SDC_FILE)
+export DAVAO_FLOW             = $(PROJECT_DIR)/flow

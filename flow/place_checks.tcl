@@ -168,9 +168,17 @@ if {$mode eq "func"} {
   report_worst_slack -min
   report_tns
 
+  # Registers are clocked about 210 ps after the regional gates once the
+  # tree is built (gate 45 ps and regional tree 165 ps at SS), so the
+  # enables are shown with that taken off as well.
+  set gate_margin 210
   utl::report "\nWorst setup slack by group"
   foreach gate [lsort [lmap cell [get_cells u_clock_gate_*] {get_full_name $cell}]] {
-    utl::report [format "  %-44s %s" "$gate/ENA" [worst_slack -to [get_pins $gate/ENA]]]
+    set slack [worst_slack -to [get_pins $gate/ENA]]
+    if {[string is double -strict [lindex $slack 0]]} {
+      append slack [format ", %8.1f ps after the tree" [expr {[lindex $slack 0] - $gate_margin}]]
+    }
+    utl::report [format "  %-44s %s" "$gate/ENA" $slack]
   }
   foreach macro [lsort [lmap cell [get_cells *u_dtag_ram*u_macro] {get_full_name $cell}]] {
     utl::report [format "  %-44s %s" "$macro/raddr_in" [worst_slack -to [get_pins $macro/raddr_in*]]]

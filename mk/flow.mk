@@ -13,7 +13,9 @@ FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/davao_scu/base
 FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/davao_scu/base
 SYNTH_ODB     := $(FLOW_WORK)/synth.odb
 FLOORPLAN_ODB := $(FLOW_WORK)/floorplan.odb
+PLACE_GP_ODB  := $(FLOW_WORK)/place_gp.odb
 PLACED_ODB    := $(FLOW_WORK)/placed.odb
+CTS_ODB       := $(FLOW_WORK)/cts.odb
 FUNC_SDC      := constraints/davao_scu_func.sdc
 SHIFT_SDC     := constraints/davao_scu_shift.sdc
 
@@ -30,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        FLOW_RTL="$(abspath $(FLOW_RTL))" \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place floorplan-cases FORCE
+.PHONY: synth floorplan place cts place-image clock-report floorplan-cases FORCE
 
 # ============================================================================
 # Stages
@@ -39,6 +41,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_ODB)
+cts: $(CTS_ODB)
 
 # Only the design and synthesis sections of flow/config.mk restart
 # synthesis. They are copied to a stamp that changes with them alone.
@@ -56,13 +59,36 @@ $(FLOORPLAN_ODB): $(SYNTH_ODB) flow/config.mk flow/floorplan_pre.tcl flow/macro_
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
 	ln -f $(FLOW_RESULTS)/2_floorplan.odb $@
 
-$(PLACED_ODB): $(FLOORPLAN_ODB) flow/config.mk $(SHIFT_SDC) flow/pins.tcl flow/place_post.tcl flow/place_checks.tcl
-	$(ORFS) DONT_USE_CELLS="$(RVT_DONT_USE)" do-place
+# Global placement is kept apart, so that a change to the repair or the
+# checks restarts from its database.
+$(PLACE_GP_ODB): $(FLOORPLAN_ODB) flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
+	$(ORFS) DONT_USE_CELLS="$(RVT_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	ln -f $(FLOW_RESULTS)/3_3_place_gp.odb $@
+
+$(PLACED_ODB): $(PLACE_GP_ODB) flow/config.mk $(SHIFT_SDC) flow/place_repair.tcl flow/place_post.tcl flow/place_checks.tcl
+	DAVAO_DONT_USE="$(FLOW_DONT_USE)" $(ORFS) DONT_USE_CELLS="$(RVT_DONT_USE)" \
+	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	CHECK_MODE=func CHECK_SDC=$(abspath $(FUNC_SDC)) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    run RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=3_6_checks_func
 	CHECK_MODE=shift CHECK_SDC=$(abspath $(SHIFT_SDC)) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    run RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=3_6_checks_shift
 	ln -f $(FLOW_RESULTS)/3_place.odb $@
+
+# The tree step builds the trunk and the trees, pads the short trees and
+# repairs timing on the built tree.
+$(CTS_ODB): $(PLACED_ODB) flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_sinks.tcl
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
+	ln -f $(FLOW_RESULTS)/4_cts.odb $@
+
+# Insertion, skew and gate arrivals of bclk at SS on the built tree
+clock-report: $(CTS_ODB)
+	CLOCK_ODB=$(abspath $(CTS_ODB)) CLOCK_SDC=$(abspath $(FUNC_SDC)) DAVAO_FLOW=$(abspath flow) \
+	    $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=4_clock_report
+
+# Picture of the placed design for the run records
+place-image: $(PLACED_ODB)
+	IMAGE_ODB=$(abspath $(PLACED_ODB)) IMAGE_PNG=$(abspath runs/placed.png) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads 1 flow/place_image.tcl
 
 # ============================================================================
 # Floorplan check cases
@@ -76,3 +102,37 @@ floorplan-cases: $(PLACED_ODB)
 	! $(PYTHON_EXE) scripts/check_floorplan.py $(FLOW_WORK)/cases/pin_wrong_edge.def \
 	    --floorplan $(FLOORPLAN_ODB) > $(FLOW_WORK)/cases/pin_wrong_edge.log 2>&1
 	grep -q "^FAIL pins: .*core0_req_valid on east" $(FLOW_WORK)/cases/pin_wrong_edge.log
+
+# ============================================================================
+# Quick timing
+# ============================================================================
+
+# Synthesis of a copy of rtl/ with the flow's settings, then a rough
+# placement and timing at SS in one OpenROAD session. The copy keeps edits
+# in progress out of the run. QUICK_DIR names an earlier copy to time again
+# without synthesis.
+QUICK_WORK  ?= build/quick
+QUICK_STAMP := $(shell date +%m%d_%H%M)
+QUICK_DIR   ?= $(QUICK_WORK)/$(QUICK_STAMP)
+
+.PHONY: quick-timing quick-synth
+
+quick-synth:
+	@mkdir -p $(QUICK_DIR)/rtl
+	@test -e $(QUICK_DIR)/synth.done || cp -p rtl/*.sv $(QUICK_DIR)/rtl/
+	@test -e $(QUICK_DIR)/synth.done || { \
+	    files="$$(echo $(abspath $(QUICK_DIR))/rtl/*_pkg.sv) $$(ls $(abspath $(QUICK_DIR))/rtl/*.sv | grep -v '_pkg\.sv$$' | tr '\n' ' ')"; \
+	    $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	        DESIGN_CONFIG=$(abspath flow/config.mk) \
+	        WORK_HOME=$(abspath $(QUICK_DIR)) \
+	        FLOW_RTL="$$files" NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(RVT_DONT_USE)" \
+	        do-yosys-canonicalize do-yosys > $(QUICK_DIR)/synth.log 2>&1 \
+	    && touch $(QUICK_DIR)/synth.done; }
+
+quick-timing: quick-synth
+	DAVAO_QUICK_DIR=$(abspath $(QUICK_DIR)) DAVAO_FLOW=$(abspath flow) DAVAO_DONT_USE="$(FLOW_DONT_USE)" \
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(QUICK_DIR)) \
+	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(RVT_DONT_USE)" \
+	    run RUN_SCRIPT=$(abspath flow/quick_timing.tcl) RUN_LOG_NAME_STEM=quick_timing > $(QUICK_DIR)/timing.log 2>&1
+	cat $(QUICK_DIR)/summary.md

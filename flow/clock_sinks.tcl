@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# clock_sinks.tcl
+# Clock sinks below a net, through buffers
+# ----------------------------------------------------------------------------
+
+# Returns the input pins that a clock net reaches through buffers and
+# inverters: register and macro clock pins, and clock gate inputs.
+proc clock_sinks {net} {
+  set sinks {}
+  set nets  [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach pin [get_pins -of_objects $current -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} {
+        # Dummy loads of the tree builder drive nothing
+        set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {[llength $next]} {
+          lappend nets $next
+        }
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}

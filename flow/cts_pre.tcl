@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# cts_pre.tcl
+# bclk trunk, free branch and regional tree roots
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# Clock wires are estimated with M5, where the trunk and the upper tree
+# levels run, instead of the platform's mix of lower layers.
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# Cells
+# ============================================================================
+
+# Every clock cell is SLVT and named here, so that the tree builder picks no
+# other flavour.
+set trunk_cell BUFx12f_ASAP7_75t_SL
+set free_cell  BUFx16f_ASAP7_75t_SL
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# ============================================================================
+# Sinks by region
+# ============================================================================
+
+# The trunk net leaves the clock mux and reaches the five regional gates and
+# the free-running registers.
+set gate_pins [get_pins u_clock_gate_*/CLK]
+set free_pins {}
+foreach pin [get_pins -of_objects [get_nets bclk_tree] -filter "direction == input"] {
+  if {![string match u_clock_gate_* [get_full_name $pin]]} {
+    lappend free_pins $pin
+  }
+}
+if {[llength $gate_pins] != 5} {
+  utl::error FLW 970 "Found [llength $gate_pins] regional gates, not 5."
+}
+set gates [lmap pin $gate_pins {$block findInst [get_full_name [get_cells -of_objects $pin]]}]
+
+# Macros come off their nets for the tree builder, which would otherwise
+# give them a tree of their own. Each is noted with the register nearest to
+# it on the same net, and joins that register's leaf net once the tree is
+# built (cts_post.tcl), so that it is clocked with its region.
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set ::clock_macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
+    }
+    lassign [centre [$iterm getBBox]] x y
+    set nearest  ""
+    set distance inf
+    foreach sink [$net getITerms] {
+      set other [$sink getInst]
+      if {[$sink isOutputSignal] || [[$other getMaster] isBlock] || ![[$other getMaster] isSequential]} {
+        continue
+      }
+      lassign [centre [$sink getBBox]] sink_x sink_y
+      set span [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$span < $distance} {
+        set distance $span
+        set nearest  [$other getName]
+      }
+    }
+    if {$nearest eq ""} {
+      utl::error FLW 973 "No register shares the clock net of [$inst getName]/[[$iterm getMTerm] getName]."
+    }
+    lappend ::clock_macro_pins [list [$inst getName] [[$iterm getMTerm] getName] $nearest]
+    $iterm disconnect
+  }
+}
+utl::info FLW 971 "[llength $::clock_macro_pins] macro clock pins taken off for the tree builder."
+
+# ============================================================================
+# Trunk
+# ============================================================================
+
+# Gate cluster as the floorplan fixed it
+set gate_x [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap gate $gates {[$gate getBBox] xMin}]]]
+set gate_y [ord::dbu_to_microns [[[lindex $gates 0] getBBox] yMin]]
+set row    [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# Free branch
+# One buffer just south of the gates takes every free-running register, so
+# that the free tree starts where the regional trees start. The buffer and
+# net names get a number appended, so they are read back.
+set free_root [get_full_name [insert_buffer -net bclk_tree -load_pins $free_pins -buffer_cell $free_cell \
+  -location [list [expr {$gate_x + 2.0}] [expr {$gate_y - 2 * $row}]] \
+  -buffer_name clock_free_root -net_name clock_free]]
+set ::clock_free_net [get_full_name [get_nets -of_objects [get_pins $free_root/Y]]]
+
+# Trunk buffers
+# Two buffers split the run from the mux to the gates, one at the gates and
+# one half way, each driving about 55 um of M6.
+set trunk_end [get_full_name [insert_buffer -net bclk_tree -load_pins [concat $gate_pins [get_pins $free_root/A]] \
+  -buffer_cell $trunk_cell -location [list [expr {$gate_x - 4.0}] $gate_y] \
+  -buffer_name clock_trunk_end -net_name clock_trunk_end]]
+set trunk_middle [get_full_name [insert_buffer -net bclk_tree -load_pins [get_pins $trunk_end/A] \
+  -buffer_cell $trunk_cell -location [list [expr {($gate_x + 5.0) / 2.0}] $gate_y] \
+  -buffer_name clock_trunk_middle -net_name clock_trunk_middle]]
+
+foreach name [list $trunk_middle $trunk_end $free_root] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# ============================================================================
+# Tree builder
+# ============================================================================
+
+# Only the regional nets, the free branch and hclk get trees, so the trunk
+# is kept as built above.
+set tree_nets [list $::clock_free_net hclk_tree]
+foreach gate $gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $tree_cells -root_buf $trunk_cell \
+  -sink_clustering_enable -repair_clock_nets -balance_levels]
+utl::info FLW 972 "Trees on [join $tree_nets {, }]."
