@@ -44,18 +44,19 @@ export SYNTH_HIERARCHICAL     = 0
 # Floorplan
 # ============================================================================
 
-# Core at 53% starting utilization, 1.6:1, from the first full synthesis
-# (99,266 cells with 11,556 flops, WB_ENTRIES = 8):
-#   standard cells after the scan swap            13,103 um2
+# Core at 53% starting utilization, 1.6:1, from the synthesis of the
+# re-pipelined RTL (107,726 cells with 13,100 flops, WB_ENTRIES = 8):
+#   standard cells after the scan swap            14,300 um2
 #   8 x fakeregfile_128x64 (8.36 x 33.6 um)        2,247 um2
 #   2 x fakeram7_64x256 (33.25 x 46.8 um)          3,112 um2
-#   core = (13,103 + 5,359) / 0.53              = 34,834 um2
-#   width = sqrt(1.6 x 34,834) = 236.1 um, height = 147.6 um
-# Snapped to 4,372 sites of 0.054 um and 546 rows of 0.27 um, the core is
-# 236.088 x 147.42 um (53.0%, 1.60:1). A margin of 2.16 um (8 rows) on each
-# side leaves room for the pins.
-export DIE_AREA  = 0 0 240.408 151.74
-export CORE_AREA = 2.16 2.16 238.248 149.58
+#   core = (14,300 + 5,359) / 0.53              = 37,092 um2
+#   width = sqrt(1.6 x 37,092) = 243.6 um, height = 152.3 um
+# Snapped to 4,512 sites of 0.054 um and 564 rows of 0.27 um, the core is
+# 243.648 x 152.28 um (1.60:1), and the floorplan step measured 52.9%
+# (14,279 um2 of cells). A margin of 2.16 um (8 rows) on each side leaves
+# room for the pins.
+export DIE_AREA  = 0 0 247.968 156.6
+export CORE_AREA = 2.16 2.16 245.808 154.44
 
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan_pre.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl

@@ -400,38 +400,29 @@ module line_buffer
   // Write-data expectations, one queue per supplying core
   // ==========================================================================
 
-  // The queues shift toward place 0, so that every head is a register. The
-  // landing target is stored beside the transaction, since data_entry of a
-  // transaction does not change while it waits for its line.
+  // The queues shift toward place 0, so that every head is a register
   logic [3:0][EXPECT_DEPTH-1:0]      expect_valid;
   logic [3:0][EXPECT_DEPTH-1:0][5:0] expect_entry;
-  logic [3:0][EXPECT_DEPTH-1:0][5:0] expect_data;
   logic [3:0][EXPECT_DEPTH-1:0]      expect_valid_shifted;
   logic [3:0][EXPECT_DEPTH-1:0][5:0] expect_entry_shifted;
-  logic [3:0][EXPECT_DEPTH-1:0][5:0] expect_data_shifted;
   logic [3:0][EXPECT_DEPTH-1:0]      expect_place;
   logic [3:0]                        expect_push;
   logic [3:0]                        expect_pop;
   logic [3:0][5:0]                   expect_txn;
   logic [3:0][5:0]                   expect_target;
   logic [3:0]                        expect_some;
-  logic [5:0]                        push_target;
   logic [3:0]                        dirty_beat0;
-
-  assign push_target = ((decision_action == ACTION_EVICT) && decision_use_buffer) ? decision_buffer_entry :
-                                                                                    decision_entry;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       expect_some[c]   = expect_valid[c][0];
       expect_txn[c]    = expect_entry[c][0];
-      expect_target[c] = expect_data[c][0];
+      expect_target[c] = data_entry[expect_txn[c]];
       expect_push[c]   = decision_valid & (decision_supplier == 2'(c)) &
                          ((decision_action == ACTION_SUPPLY) | (decision_action == ACTION_EVICT));
 
       expect_valid_shifted[c] = expect_pop[c] ? (expect_valid[c] >> 1) : expect_valid[c];
       expect_entry_shifted[c] = expect_entry[c] >> 6;
-      expect_data_shifted[c]  = expect_data[c] >> 6;
       expect_place[c]         = expect_push[c] ?
                                 (~expect_valid_shifted[c] & {expect_valid_shifted[c][EXPECT_DEPTH-2:0], 1'b1}) : '0;
     end
@@ -442,10 +433,8 @@ module line_buffer
       for (int i = 0; i < EXPECT_DEPTH; i++) begin
         if (expect_place[c][i]) begin
           expect_entry[c][i] <= decision_entry;
-          expect_data[c][i]  <= push_target;
         end else if (expect_pop[c]) begin
           expect_entry[c][i] <= expect_entry_shifted[c][i];
-          expect_data[c][i]  <= expect_data_shifted[c][i];
         end
       end
     end
@@ -897,19 +886,29 @@ module line_buffer
 
   // A retiring entry is done once it has no write left and waits for no
   // older entry. One entry finishes a cycle, and a chain of retiring
-  // entries of one line resolves from the oldest.
+  // entries of one line resolves from the oldest. The entry is chosen a
+  // cycle ahead. A ready entry stays ready, since it takes no write and no
+  // landing, and the one finishing now is left out of the next choice.
   logic [63:0] retire_ready;
   logic [5:0]  retire_entry;
   logic [63:0] hit_retire_done;
 
   always_comb begin
     for (int e = 0; e < 64; e++) begin
-      retire_ready[e] = retiring[e] & ~write_wait[e] & (write_count[e] == 2'd0);
+      retire_ready[e] = retiring[e] & ~write_wait[e] & (write_count[e] == 2'd0) & ~hit_retire_done[e];
     end
   end
 
-  assign retire_done     = |retire_ready;
-  assign retire_entry    = first_of_64(retire_ready);
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      retire_done  <= 1'b0;
+      retire_entry <= '0;
+    end else begin
+      retire_done  <= |retire_ready;
+      retire_entry <= first_of_64(retire_ready);
+    end
+  end
+
   assign hit_retire_done = retire_done ? decode_entry(retire_entry) : '0;
   assign hit_wait_done   = retire_done ? decode_entry(successor[retire_entry]) : '0;
 

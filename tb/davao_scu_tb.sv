@@ -1050,6 +1050,64 @@ module davao_scu_tb;
   // collide: line collisions, same-set broadcasts, held-request order
   // --------------------------------------------------------------------------
 
+  int aligned;
+
+  // Lines of the entry sweep, also with every address bit inverted, so that
+  // each compare sees every bit at 0 and at 1
+  function automatic line_t sweep_line(int base, int first_set, int index, bit invert);
+    line_t line = line_at(base + index, first_set + index);
+    return invert ? ~line : line;
+  endfunction
+
+  // The owner starts eight transactions, one a cycle, on eight lines in
+  // consecutive sets. An idle block grants each in the second cycle after it
+  // is accepted, and a request is accepted in the cycle after the call, so a
+  // call two cycles after the owner's call for line k enters in the cycle
+  // after the grant of line k. Evicted lines are held back until the other
+  // requests have entered.
+  task automatic entering_requests(int owner, int round, bit late, bit invert, int base, int first_set,
+                                   bit evicts);
+    request owned [FILL_ENTRIES];
+    request asked [CORES];
+    int     target [CORES];
+    for (int other = 1; other < CORES; other++) begin
+      target[other] = (round + 3 * other) % FILL_ENTRIES;
+      asked[other]  = null;
+    end
+    cores[owner].hold_wdata = evicts;
+    for (int index = 0; index < FILL_ENTRIES; index++) begin
+      owned[index] = null;
+      if (evicts)
+        cores[owner].evict(sweep_line(base, first_set, index, invert));
+      else
+        cores[owner].load(sweep_line(base, first_set, index, invert));
+    end
+
+    for (int step = 0; step < (late ? 32 : 12); step++) begin
+      for (int other = 1; other < CORES; other++)
+        if (late ? step == 24 : step == 2 + target[other])
+          cores[(owner + other) % CORES].load(sweep_line(base, first_set, target[other], invert));
+      cycles(1);
+      for (int index = 0; index < FILL_ENTRIES; index++) begin
+        line_t line = sweep_line(base, first_set, index, invert);
+        if (owned[index] == null && cores[owner].by_line.exists(line))
+          owned[index] = cores[owner].by_line[line];
+      end
+      for (int other = 1; other < CORES; other++) begin
+        line_t line = sweep_line(base, first_set, target[other], invert);
+        if (asked[other] == null && cores[(owner + other) % CORES].by_line.exists(line))
+          asked[other] = cores[(owner + other) % CORES].by_line[line];
+      end
+    end
+    cores[owner].hold_wdata = 0;
+    wait_idle();
+
+    for (int other = 1; other < CORES; other++)
+      if (!late && asked[other] != null && owned[target[other]] != null &&
+          asked[other].accepted == owned[target[other]].granted)
+        aligned++;
+  endtask
+
   task automatic test_collide();
     memory.read_latency   = 8;
     memory.latency_spread = 6;
@@ -1142,24 +1200,6 @@ module davao_scu_tb;
       wait_idle();
     end
 
-    begin
-      longint t0 = cycle;
-      memory.read_latency = 100;
-      for (int index = 0; index < 8; index++)
-        cores[1].load(line_at(9000 + index, 80 + index));
-      wait_idle();
-      for (int index = 0; index < 8; index++) begin
-        request item = reference.last_grant[line_at(9000 + index, 80 + index)];
-        $display("probe k %0d accepted %0d granted %0d", index, item.accepted - t0, item.granted - t0);
-      end
-      t0 = cycle;
-      cores[2].load(line_at(9100, 80));
-      wait_idle();
-      begin
-        request item = reference.last_grant[line_at(9100, 80)];
-        $display("probe single accepted %0d granted %0d", item.accepted - t0, item.granted - t0);
-      end
-    end
     // DR-16: request entering a few cycles after the grant of its line, for
     // every pair of cores
     memory.read_latency   = 20;
@@ -1174,53 +1214,66 @@ module davao_scu_tb;
           wait_idle();
         end
 
+    // DR-7: requests held on one line are granted in the order in which they
+    // entered their queues, also when the later one enters in the cycle of
+    // a grant of the line and behind another request of its own core. The
+    // writer holds its Evict's data back while two cores ask for the line,
+    // and the late core asks for another line and then this one at a range
+    // of times around the grant that follows the Evict.
+    memory.read_latency   = 8;
+    memory.latency_spread = 0;
+    for (int late = 0; late < CORES; late++)
+      for (int delay = 0; delay < 12; delay++) begin
+        int    writer = (late + 1) % CORES;
+        int    first  = (late + 2) % CORES;
+        int    second = (late + 3) % CORES;
+        line_t line   = line_at(6000 + 16 * late + delay, 100);
+        cores[writer].store(line);
+        wait_idle();
+        cores[writer].hold_wdata = 1;
+        cores[writer].evict(line);
+        cycles(8);
+        cores[first].load(line);
+        cycles(4);
+        cores[second].load(line);
+        cycles(4);
+        cores[writer].hold_wdata = 0;
+        cycles(delay);
+        cores[late].load(line_at(6100 + 16 * late + delay, 101));
+        cores[late].load(line);
+        wait_idle();
+      end
+
     // DR-16: request entering while its line is in flight, for every entry
     // of every core and every other core. Entries are taken lowest first, so
-    // eight transactions of one core at once hold all of its fill or
+    // eight transactions that one core starts at once hold all of its fill or
     // writeback entries in grant order. Each other core asks for one of the
-    // lines, as its queue head, so that nothing but the hold stops its grant.
+    // lines as its queue head, once timed to enter in the cycle after that
+    // line's grant and once later, so that only the hold stops its grant.
     for (int core = 0; core < CORES; core++)
       cores[core].flush();
     wait_idle();
     memory.latency_spread = 0;
+    aligned = 0;
     for (int owner = 0; owner < CORES; owner++)
       for (int round = 0; round < FILL_ENTRIES; round++) begin
-        int base = 5000 + 128 * owner + 16 * round;
-
-        // fills waiting for slow memory
-        memory.read_latency = 100;
-        for (int index = 0; index < FILL_ENTRIES; index++)
-          cores[owner].load(line_at(base + index, 80 + index));
-        cycles(30);
-        for (int other = 1; other < CORES; other++) begin
-          int index = (round + other) % FILL_ENTRIES;
-          cores[(owner + other) % CORES].load(line_at(base + index, 80 + index));
+        int base = 5000 + 512 * owner + 64 * round;
+        for (int pass = 0; pass < 4; pass++) begin
+          bit late   = pass[1];
+          bit invert = pass[0];
+          int tag    = base + 16 * pass;
+          memory.read_latency = 40;
+          entering_requests(owner, round, late, invert, tag, 80, 0);
+          memory.read_latency = 8;
+          for (int index = 0; index < WB_ENTRIES; index++)
+            cores[owner].store(sweep_line(tag + 8, 88, index, invert));
+          wait_idle();
+          entering_requests(owner, round, late, invert, tag + 8, 88, 1);
         end
-        wait_idle();
-
-        // Evicts whose lines the owner holds back
-        memory.read_latency = 8;
-        for (int index = 0; index < WB_ENTRIES; index++)
-          cores[owner].store(line_at(base + 8 + index, 88 + index));
-        wait_idle();
-        cores[owner].hold_wdata = 1;
-        cores[owner].flush();
-        for (int waited = 0; cores[owner].lines_to_write.size() < WB_ENTRIES; waited++) begin
-          if (waited == 400) begin
-            fail($sformatf("core %0d gets %0d of %0d EVICT_ACK", owner, cores[owner].lines_to_write.size(),
-                           WB_ENTRIES));
-            break;
-          end
-          cycles(1);
-        end
-        for (int other = 1; other < CORES; other++) begin
-          int index = (round + other) % WB_ENTRIES;
-          cores[(owner + other) % CORES].load(line_at(base + 8 + index, 88 + index));
-        end
-        cycles(30);
-        cores[owner].hold_wdata = 0;
-        wait_idle();
       end
+    if (aligned < 4 * CORES * FILL_ENTRIES * (CORES - 1))
+      note($sformatf("%0d of %0d requests entered in the cycle after the grant of their line", aligned,
+                     4 * CORES * FILL_ENTRIES * (CORES - 1)));
 
     final_check();
   endtask

@@ -40,6 +40,7 @@ package scu_core_pkg;
   localparam int DO_LOAD  = 0;
   localparam int DO_STORE = 1;
   localparam int DO_FLUSH = 2;
+  localparam int DO_EVICT = 3;
 
   typedef struct {
     int    action;
@@ -181,6 +182,11 @@ package scu_core_pkg;
 
     function void flush();
       operations.push_back('{DO_FLUSH, '0, -1});
+    endfunction
+
+    // Evict of one line if it is Modified
+    function void evict(line_t line);
+      operations.push_back('{DO_EVICT, line, -1});
     endfunction
 
     // ------------------------------------------------------------------------
@@ -467,6 +473,11 @@ package scu_core_pkg;
           void'(operations.pop_front());
         return;
       end
+      if (next.action == DO_EVICT) begin
+        if (evict_step(next.line))
+          void'(operations.pop_front());
+        return;
+      end
       if (perform(next))
         void'(operations.pop_front());
     endfunction
@@ -573,6 +584,17 @@ package scu_core_pkg;
         return 1;
       end
       return 0;
+    endfunction
+
+    function bit evict_step(line_t line);
+      bit [6:0] set = set_of(line);
+      int       way = find(line);
+      if (way < 0 || state[set][way] != ST_M)
+        return 1;
+      if (way_users[set][way] > 0 || by_line.exists(line) || !room(1))
+        return 0;
+      void'(make(OP_EVICT, line, 2'(way)));
+      return 1;
     endfunction
 
     function int modified_lines();
