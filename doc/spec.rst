@@ -163,14 +163,15 @@ Cycle   Work
 ======  ======================================================================
 A       ``req`` handshake. The front register (free-running) takes the request.
 Q       The request enters its queue. Its line is compared with the lines in
-        flight and with this cycle's grant, and the result is registered as
-        its blocked bit.
+        flight and with this cycle's grant. The result is registered and
+        becomes its blocked bit in the next cycle.
 S0      The slot counter selects the owner from the active table. The owner's
         queue head is granted if it can issue, else the first of owner+1,
         owner+2 and owner+3 (modulo 4) whose head can. The granted set index
         goes to the read ports of the eight tag macros, the slice and datapath
         enables are formed, and the grant is compared with every queued
-        request.
+        request. The set and tag of the write that will stand in S1 are
+        compared with the granted line here, for the bypass.
 S1      Tag read data, compare of four ways in each slice, bypass of the
         previous cycle's write, hit exchange between slices and next-state
         decision. The new state is written through the masked write port at
@@ -192,21 +193,26 @@ ReadShared, ReadUnique and Upgrade and a writeback entry for Evict. Both
 conditions are held in registers.
 
 The lines in flight are those of fill entries between grant and delivery (a
-failed read until its clean-up) and of Evicts between grant and the arrival of
-their line. A blocked bit is set for the next cycle in two cases. A request that
-enters a queue is compared with the lines in flight and with the grant of that
-cycle. Every grant is compared with every queued request, not only with the
-heads, because a request queued behind another head becomes a head without a
-comparison of its own.
+failed read until its clean-up) and of Evicts between grant and the landing of
+their beat 1 in the writeback entry. A blocked bit is set for the next cycle in
+two cases. A request that enters a queue is compared with the lines in flight
+beside the line-buffer entry addresses, and the registered result is applied
+to its queue place in the next cycle, in which the arbiter does not offer it.
+Every grant is compared with every queued request, not only with the heads,
+because a request queued behind another head becomes a head without a
+comparison of its own. These comparisons run in parallel with the
+arbitration, and the grant only selects their result. A blocked bit clears one
+cycle after the transaction that set it ends.
 
-At most three requests are held on one line, because a core has at most one
-request outstanding per line and the transaction in flight is the fourth core's.
-Each held request records how many requests were already held on its line,
-and requests held in the same cycle are ordered by core number. When the
-transaction on the line ends, the request with none ahead clears its blocked
-bit and the others count down. The line counts as in
-flight until that request is granted. A request that arrives in between is
-therefore held behind the others.
+Held requests on one line are granted in the order in which they entered
+their queues. Each queued request carries one older bit for each other core,
+set when it enters while that core already has a request for the line queued,
+or enters in the same cycle with a lower core number. The bit clears when
+that core's request for the line is granted. A held head can issue only with
+all its older bits clear. The order is one total order that agrees with the
+order of every queue, so no two queues can wait for each other (Murphi model
+``scu_holds``). A line whose transaction ends while requests are held on it
+stays reserved for them, so a request that arrives later is held behind them.
 
 4.3 Bypass and hit exchange
 ---------------------------

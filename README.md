@@ -20,7 +20,24 @@ after placement is not met, and the open items are listed below and in
 
 ## Targets and measured results
 
-PLACEHOLDER_TABLE
+The table holds each target of the specification against the latest
+figure, with the run and commit that gave it. "Not run" means that the stage
+that measures it has not been reached.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| bclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 1.25 ns | -7.4 ps after placement, ideal clocks | run 003, RTL after 15830b8 |
+| hold at SS and FF | slack >= 0 | +20.5 ps at SS after placement, ideal clocks; FF not run | run 003 |
+| uncertainty, port budgets, drivers, loads | as specified | SDC checks pass (`signoff --early`) | early run on run 003's database |
+| bclk insertion, skew, gate arrivals | 350 ps, 80 ps, 20 ps | not run (clock tree in progress) | |
+| outline | about 1.6:1, 53% starting utilization | core 1.60:1; 57.0% with the RTL of run 003 | run 003 |
+| pin edges and M7 reservation | as in the plan | floorplan check passes both | run 003 |
+| SLVT share | at most 28% of cells | 0.04% (LVT 1.4%) | run 003 |
+| static IR drop | at most 2% per rail | not run on a routed design | |
+| snoop result after the slot | at most 6 cycles | 3 cycles (S3), checked on every broadcast | bench, 7a4ef26 |
+| memory throughput | 25,600 MB/s | 26,690 MB/s (`bench_mem_mbps`) | bench, 7a4ef26 |
+| mutants caught | 85% of 30, 70% of 20 control | 25 of 30 (83%); control passed | 15830b8 |
+| size | about 49,000 placed cells | 112,450 placed cells | run 003 |
 
 ## Using the repository
 
