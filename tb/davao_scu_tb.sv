@@ -1083,9 +1083,9 @@ module davao_scu_tb;
         cores[owner].load(sweep_line(base, first_set, index, invert));
     end
 
-    for (int step = 0; step < (late ? 32 : 12); step++) begin
+    for (int step = 0; step < (late ? 20 : 12); step++) begin
       for (int other = 1; other < CORES; other++)
-        if (late ? step == 24 : step == 2 + target[other])
+        if (late ? step == 16 : step == 2 + target[other])
           cores[(owner + other) % CORES].load(sweep_line(base, first_set, target[other], invert));
       cycles(1);
       for (int index = 0; index < FILL_ENTRIES; index++) begin
@@ -1219,17 +1219,19 @@ module davao_scu_tb;
     // a grant of the line and behind another request of its own core. The
     // writer holds its Evict's data back while two cores ask for the line,
     // and the late core asks for another line and then this one at a range
-    // of times around the grant that follows the Evict.
+    // of times around the grant that follows the Evict. Each case is also
+    // moved against the slot frame, which decides the race at the end.
     memory.read_latency   = 8;
     memory.latency_spread = 0;
     for (int late = 0; late < CORES; late++)
-      for (int delay = 0; delay < 12; delay++) begin
+      for (int delay = 0; delay < 24; delay++) begin
         int    writer = (late + 1) % CORES;
         int    first  = (late + 2) % CORES;
         int    second = (late + 3) % CORES;
-        line_t line   = line_at(6000 + 16 * late + delay, 100);
+        line_t line   = line_at(8000 + 32 * late + delay, 100);
         cores[writer].store(line);
         wait_idle();
+        cycles(delay / 6);
         cores[writer].hold_wdata = 1;
         cores[writer].evict(line);
         cycles(8);
@@ -1238,8 +1240,8 @@ module davao_scu_tb;
         cores[second].load(line);
         cycles(4);
         cores[writer].hold_wdata = 0;
-        cycles(delay);
-        cores[late].load(line_at(6100 + 16 * late + delay, 101));
+        cycles(delay % 6);
+        cores[late].load(line_at(8200 + 32 * late + delay, 101));
         cores[late].load(line);
         wait_idle();
       end
@@ -1262,7 +1264,7 @@ module davao_scu_tb;
           bit late   = pass[1];
           bit invert = pass[0];
           int tag    = base + 16 * pass;
-          memory.read_latency = 40;
+          memory.read_latency = late ? 32 : 20;
           entering_requests(owner, round, late, invert, tag, 80, 0);
           memory.read_latency = 8;
           for (int index = 0; index < WB_ENTRIES; index++)

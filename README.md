@@ -26,18 +26,44 @@ that measures it has not been reached.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| bclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 1.25 ns | -7.4 ps after placement, ideal clocks | run 003, RTL after 15830b8 |
-| hold at SS and FF | slack >= 0 | +20.5 ps at SS after placement, ideal clocks; FF not run | run 003 |
+| bclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 1.25 ns | -6.9 ps after placement, ideal clocks (one endpoint) | run 004, 3e8af3b |
+| hold at SS and FF | slack >= 0 | +20.6 ps at SS after placement, ideal clocks; FF not run | run 004, 3e8af3b |
 | uncertainty, port budgets, drivers, loads | as specified | SDC checks pass (`signoff --early`) | early run on run 003's database |
-| bclk insertion, skew, gate arrivals | 350 ps, 80 ps, 20 ps | not run (clock tree in progress) | |
-| outline | about 1.6:1, 53% starting utilization | core 1.60:1; 57.0% with the RTL of run 003 | run 003 |
-| pin edges and M7 reservation | as in the plan | floorplan check passes both | run 003 |
-| SLVT share | at most 28% of cells | 0.04% (LVT 1.4%) | run 003 |
+| bclk insertion, skew, gate arrivals | 350 ps, 80 ps, 20 ps | not run (no clock tree yet) | |
+| outline | about 1.6:1, 53% starting utilization | core 243.6 x 152.3 um (1.60:1), 52.9% | run 004, 3e8af3b |
+| pin edges and M7 reservation | as in the plan | floorplan check 50 of 50 on the placed design | run 004, 3e8af3b |
+| SLVT share | at most 28% of cells | 0.04% (46 cells; LVT 36 cells) | run 004, 3e8af3b |
 | static IR drop | at most 2% per rail | not run on a routed design | |
-| snoop result after the slot | at most 6 cycles | 3 cycles (S3), checked on every broadcast | bench, 7a4ef26 |
-| memory throughput | 25,600 MB/s | 26,690 MB/s (`bench_mem_mbps`) | bench, 7a4ef26 |
-| mutants caught | 85% of 30, 70% of 20 control | 25 of 30 (83%); control passed | 15830b8 |
-| size | about 49,000 placed cells | 112,450 placed cells | run 003 |
+| snoop result after the slot | at most 6 cycles | 3 cycles (S3), checked on every broadcast | bench, 3e8af3b |
+| memory throughput | 25,600 MB/s | 26,690 MB/s (`bench_mem_mbps`) | bench, 3e8af3b |
+| mutants caught | 85% of 30, 70% of 20 control | 24 of 30 (80%); control passed | CI trial of 2eb1161 |
+| size | about 49,000 placed cells | 108,867 placed cells | run 004, 3e8af3b |
+
+## Open items
+
+The items below are open. Rows of `signoff/pending` carry the figures of
+those that `signoff` judges.
+
+- **Layout after placement.** The clock tree, routing, GDS, parasitics and
+  the full `signoff` run (timing at every corner, power, IR drop, DRC, LVS,
+  equivalence, crossings, gate-level simulation) have not been run. The
+  hand-off views are not built yet.
+- **Placement timing.** One endpoint misses by 6.9 ps with ideal clocks
+  (run 004).
+- **Mutants.** The bench catches 24 of 30 mutants over all modules, against
+  26 needed (listed as pending). Coverage is not yet measured in CI.
+- **Size.** The specification plans about 49,000 placed cells. The design
+  has 108,867 after placement, because every line-buffer entry takes part in
+  the in-flight and writeback comparisons (`runs/wb_entries.rst`). The
+  locked limits give 98,000 cells as the planned size, which does not match
+  the specification's figure.
+- **Own checks.** The floorplan check, the scan shift simulation and the
+  four-state simulation exist. The checks of insertion, skew and gate
+  arrivals and of the M7 reservation on the routed design wait for the
+  clock tree and routing.
+
+The design is one flat level, so no flat-timing script across a hierarchy
+is needed.
 
 ## Using the repository
 
