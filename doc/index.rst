@@ -17,4 +17,6 @@ Davao-SCU specification  design, protocol, pipeline, clocks, resets, sizes and
                          floorplan
 Davao-SCU interface      ports, messages and registers, for the testbench
 Davao-SCU design review  faults found in the plan, their fixes and tests
+Davao-SCU protocol       the Murphi models and the reference model, what they
+models                   check and leave out, and what they found
 =======================  =====================================================
