@@ -264,7 +264,9 @@ to each other and to later result messages, because fills complete out of
 order. The two beats of a line are never separated by a beat of another
 line: beat 1 follows beat 0 at once when ``rdata_ready`` stays 1. A line
 from memory starts on ``rdata`` only when both of its AXI4 beats have
-arrived, so ``rdata_err`` is the same on both beats.
+arrived, so ``rdata_err`` is the same on both beats. A memory line whose
+requester has no other line waiting and holds ``rdata_ready`` at 1 starts on
+``rdata`` at most 3 cycles after its last R beat.
 
 When memory answers a read with an error on either beat, both beats carry
 ``rdata_err`` = 1 and the core installs nothing. The block then clears the
@@ -337,8 +339,9 @@ held ahead of it on that line.
 
 An internal broadcast after a read error takes the next slot in which no
 request is granted, or the next slot owned by the failed requester,
-whichever comes first. Taking the requester's own slot can delay that core's
-queue head by one more frame for each such broadcast.
+whichever comes first, and in every case within four frames of the
+delivery of the failed line. Taking the requester's own slot can delay that
+core's queue head by one more frame for each such broadcast.
 
 The active table changes only at the start of a frame, after a commit. A
 commit is refused, and the active table kept, when the new table leaves a
