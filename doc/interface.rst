@@ -81,34 +81,34 @@ The memory port is an AXI4 manager with 256-bit data on the east edge. Every
 burst is two beats of 32 bytes (INCR, length 1, size 5). The ID is the
 line-buffer entry number.
 
-===============================  =====  =====  =====================================
-Port                             Dir    Width  Value or function
-===============================  =====  =====  =====================================
-``axi_arvalid``, ``axi_arready`` out/in 1      read address handshake
-``axi_arid``                     out    6      fill entry number
-``axi_araddr``                   out    40     line address followed by six zeros
-``axi_arlen``                    out    8      1
-``axi_arsize``                   out    3      5
-``axi_arburst``                  out    2      1 (INCR)
-``axi_rvalid``, ``axi_rready``   in/out 1      read data handshake
-``axi_rid``                      in     6      fill entry number
-``axi_rdata``                    in     256    beat data
-``axi_rresp``                    in     2      OKAY 0; SLVERR 2 and DECERR 3 are errors
-``axi_rlast``                    in     1      1 on beat 1
-``axi_awvalid``, ``axi_awready`` out/in 1      write address handshake
-``axi_awid``                     out    6      writeback entry number
-``axi_awaddr``                   out    40     line address followed by six zeros
-``axi_awlen``                    out    8      1
-``axi_awsize``                   out    3      5
-``axi_awburst``                  out    2      1 (INCR)
-``axi_wvalid``, ``axi_wready``   out/in 1      write data handshake
-``axi_wdata``                    out    256    beat data
-``axi_wstrb``                    out    32     all ones
-``axi_wlast``                    out    1      1 on beat 1
-``axi_bvalid``, ``axi_bready``   in/out 1      write response handshake
-``axi_bid``                      in     6      writeback entry number
-``axi_bresp``                    in     2      OKAY 0; SLVERR and DECERR are errors
-===============================  =====  =====  =====================================
+================================  ======  =====  ========================================
+Port                              Dir     Width  Value or function
+================================  ======  =====  ========================================
+``axi_arvalid``, ``axi_arready``  out/in  1      read address handshake
+``axi_arid``                      out     6      fill entry number
+``axi_araddr``                    out     40     line address followed by six zeros
+``axi_arlen``                     out     8      1
+``axi_arsize``                    out     3      5
+``axi_arburst``                   out     2      1 (INCR)
+``axi_rvalid``, ``axi_rready``    in/out  1      read data handshake
+``axi_rid``                       in      6      fill entry number
+``axi_rdata``                     in      256    beat data
+``axi_rresp``                     in      2      OKAY 0; SLVERR 2 and DECERR 3 are errors
+``axi_rlast``                     in      1      1 on beat 1
+``axi_awvalid``, ``axi_awready``  out/in  1      write address handshake
+``axi_awid``                      out     6      writeback entry number
+``axi_awaddr``                    out     40     line address followed by six zeros
+``axi_awlen``                     out     8      1
+``axi_awsize``                    out     3      5
+``axi_awburst``                   out     2      1 (INCR)
+``axi_wvalid``, ``axi_wready``    out/in  1      write data handshake
+``axi_wdata``                     out     256    beat data
+``axi_wstrb``                     out     32     all ones
+``axi_wlast``                     out     1      1 on beat 1
+``axi_bvalid``, ``axi_bready``    in/out  1      write response handshake
+``axi_bid``                       in      6      writeback entry number
+``axi_bresp``                     in      2      OKAY 0; SLVERR and DECERR are errors
+================================  ======  =====  ========================================
 
 The W beats of writes follow the order of their AW addresses. The block
 accepts R beats of different IDs interleaved and B responses in any order.
@@ -178,18 +178,18 @@ at most one message per cycle, and messages reach every core in slot order.
 The result channel has no ready, so a core must take a message in the cycle
 in which ``snp_valid`` is 1. The kinds are listed in the following table.
 
-=====  =================  =========  ==================================================
-Kind   Name               Sent to    Meaning
-=====  =================  =========  ==================================================
-0      FILL_S             requester  data follows on ``rdata``; install the line Shared
-1      FILL_E             requester  data follows on ``rdata``; install the line Exclusive
-2      UPGRADE_DONE       requester  the Shared line is now Exclusive; no data
-3      EVICT_ACK          requester  send the line on ``wdata``, then drop it
-4      EVICT_DROP         requester  the line was already taken; send nothing
-5      SNOOP_INV          other      invalidate the line; send nothing
-6      SNOOP_SUPPLY_INV   other      send the line on ``wdata``, then invalidate it
-7      SNOOP_SUPPLY_SHARE other      send the line on ``wdata`` and keep it Shared
-=====  =================  =========  ==================================================
+=====  ==================  =========  ==================================================
+Kind   Name                Sent to    Meaning
+=====  ==================  =========  ==================================================
+0      FILL_S              requester  data follows on ``rdata``; install the line Shared
+1      FILL_E              requester  data follows on ``rdata``; install the line Exclusive
+2      UPGRADE_DONE        requester  the Shared line is now Exclusive; no data
+3      EVICT_ACK           requester  send the line on ``wdata``, then drop it
+4      EVICT_DROP          requester  the line was already taken; send nothing
+5      SNOOP_INV           other      invalidate the line; send nothing
+6      SNOOP_SUPPLY_INV    other      send the line on ``wdata``, then invalidate it
+7      SNOOP_SUPPLY_SHARE  other      send the line on ``wdata`` and keep it Shared
+=====  ==================  =========  ==================================================
 
 ``snp_addr`` is the line address and ``snp_way`` the way of the receiving
 core's L1: the request's own way for the requester, and the way in which the
@@ -367,24 +367,24 @@ targets a read-only register, when it names a register that depends on the
 bclk domain (marked B) while that domain is in reset or in its
 initialization sweep, and in the cases given for each register.
 
-======  ============  ====  ===  ===================================================
-Offset  Name          Acc.  B    Function
-======  ============  ====  ===  ===================================================
-0x00    CTRL          W     yes  bit 0 COMMIT, bit 1 SNAPSHOT; writing 1 starts it
-0x04    STATUS        R/W1C no   see below
-0x08    SLOT_SHADOW   R/W   no   slot i's core in bits 2i+1 to 2i
-0x0C    SLOT_ACTIVE   R     yes  active table, same layout
-0x10    WERR_ADDR_LO  R     yes  line address bits 31 to 0 of the first write error
-0x14    WERR_ADDR_HI  R     yes  line address bits 33 to 32 in bits 1 to 0
-0x20    COUNTER0      R     yes  snapshot of requests granted to core 0
-0x24    COUNTER1      R     yes  snapshot of requests granted to core 1
-0x28    COUNTER2      R     yes  snapshot of requests granted to core 2
-0x2C    COUNTER3      R     yes  snapshot of requests granted to core 3
-0x30    COUNTER4      R     yes  snapshot of lines supplied cache to cache
-0x34    COUNTER5      R     yes  snapshot of AXI4 read bursts
-0x38    COUNTER6      R     yes  snapshot of AXI4 write bursts
-0x3C    COUNTER7      R     yes  snapshot of cycles in which a head waits only for a fill entry
-======  ============  ====  ===  ===================================================
+======  ============  =====  ===  ===================================================
+Offset  Name          Acc.   B    Function
+======  ============  =====  ===  ===================================================
+0x00    CTRL          W      yes  bit 0 COMMIT, bit 1 SNAPSHOT; writing 1 starts it
+0x04    STATUS        R/W1C  no   see below
+0x08    SLOT_SHADOW   R/W    no   slot i's core in bits 2i+1 to 2i
+0x0C    SLOT_ACTIVE   R      yes  active table, same layout
+0x10    WERR_ADDR_LO  R      yes  line address bits 31 to 0 of the first write error
+0x14    WERR_ADDR_HI  R      yes  line address bits 33 to 32 in bits 1 to 0
+0x20    COUNTER0      R      yes  snapshot of requests granted to core 0
+0x24    COUNTER1      R      yes  snapshot of requests granted to core 1
+0x28    COUNTER2      R      yes  snapshot of requests granted to core 2
+0x2C    COUNTER3      R      yes  snapshot of requests granted to core 3
+0x30    COUNTER4      R      yes  snapshot of lines supplied cache to cache
+0x34    COUNTER5      R      yes  snapshot of AXI4 read bursts
+0x38    COUNTER6      R      yes  snapshot of AXI4 write bursts
+0x3C    COUNTER7      R      yes  snapshot of cycles in which a head waits only for a fill entry
+======  ============  =====  ===  ===================================================
 
 The STATUS bits are listed in the following table.
 
