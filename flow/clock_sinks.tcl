@@ -15,7 +15,7 @@ proc clock_sinks {net} {
       if {[regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} {
         # Dummy loads of the tree builder drive nothing
         set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-        if {[llength $next]} {
+        if {[llength $next] && $next ne "NULL"} {
           lappend nets $next
         }
       } else {

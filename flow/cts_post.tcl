@@ -9,41 +9,72 @@ set block [ord::get_db_block]
 # Macro clock pins
 # ============================================================================
 
-# Each macro gets a buffer of its own beside its clock pins, driven from the
-# net that feeds the leaf buffer of its nearest register. The macro is then
-# clocked at the depth of that register, and its pins load no register leaf.
-set macro_nets {}
+# Each macro clock pin gets a buffer of its own, driven from the net that
+# feeds the leaf buffer of the register nearest to the macro. The pin is
+# then clocked at the depth of that register. A tag macro's clock pins load
+# about 25 fF each, so the buffer is larger than a leaf buffer.
+set macro_cell    BUFx16f_ASAP7_75t_SL
+set macro_buffers {}
+set added         0
 foreach item $::clock_macro_pins {
   lassign $item inst_name pin register
-  if {![dict exists $macro_nets $inst_name]} {
-    set leaf   [[[$block findInst $register] findITerm CLK] getNet]
-    set driver [[$leaf getFirstOutput] getInst]
-    set input  [$driver findITerm A]
-    if {$input eq "NULL"} {
-      utl::error FLW 977 "The clock of $register comes from [$driver getName], not from a tree buffer."
-    }
-    set name   clock_macro_[dict size $macro_nets]
-    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-    set net    [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$input getNet]
-    [$buffer findITerm Y] connect $net
-    set box   [[[$block findInst $inst_name] findITerm $pin] getBBox]
-    set macro [[$block findInst $inst_name] getBBox]
-    set gap   [ord::microns_to_dbu 3.0]
-    if {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax]} {
-      set x [expr {[$macro xMin] - $gap}]
-    } else {
-      set x [expr {[$macro xMax] + $gap}]
-    }
-    $buffer setLocation $x [$box yMin]
-    $buffer setPlacementStatus PLACED
-    dict set macro_nets $inst_name $net
-    utl::info FLW 974 "$inst_name: clock buffer $name beside [$driver getName], which clocks $register."
+  set leaf   [[[$block findInst $register] findITerm CLK] getNet]
+  set driver [[$leaf getFirstOutput] getInst]
+  set input  [$driver findITerm A]
+  if {$input eq "NULL"} {
+    utl::error FLW 977 "The clock of $register comes from [$driver getName], not from a tree buffer."
   }
-  [[$block findInst $inst_name] findITerm $pin] connect [dict get $macro_nets $inst_name]
+  set name   clock_macro_$added
+  lappend macro_buffers [list $name $inst_name/$pin [$leaf getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_cell] $name]
+  set net    [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  [$buffer findITerm Y] connect $net
+  [[$block findInst $inst_name] findITerm $pin] connect $net
+  incr added
+
+  # Beside the pin, outside the macro and its halo
+  set box   [[[$block findInst $inst_name] findITerm $pin] getBBox]
+  set macro [[$block findInst $inst_name] getBBox]
+  set gap   [ord::microns_to_dbu 3.0]
+  if {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax]} {
+    set x [expr {[$macro xMin] - $gap}]
+  } else {
+    set x [expr {[$macro xMax] + $gap}]
+  }
+  $buffer setLocation $x [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 974 "$inst_name/$pin: $name beside [$driver getName], which clocks $register."
 }
 global_connect
+
+# A macro pin clocked more than half a tree level (20 ps) after the
+# registers of its leaf has its buffer moved up the tree, one level at a
+# time, up to the output of the root buffer.
+source $::env(DAVAO_FLOW)/clock_sinks.tcl
+set_propagated_clock [all_clocks]
+foreach item $macro_buffers {
+  lassign $item name pin leaf
+  set input [[$block findInst $name] findITerm A]
+  while {1} {
+    estimate_parasitics -placement
+    set registers [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
+    set mean      [expr {[::tcl::mathop::+ {*}[lmap register $registers {get_property $register arrival_max_rise}]] / [llength $registers]}]
+    set late      [expr {[get_property [get_pins $pin] arrival_max_rise] - $mean}]
+    set driver    [[[$input getNet] getFirstOutput] getInst]
+    if {$late <= 20.0 || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    if {![regexp {^BUF} [[[[$upper getFirstOutput] getInst] getMaster] getName]]} {
+      break
+    }
+    $input disconnect
+    $input connect $upper
+  }
+  utl::info FLW 978 [format "%-44s %6.1f ps after its leaf, on %s." $pin $late [[$input getNet] getName]]
+}
 
 # ============================================================================
 # Padding
@@ -53,10 +84,7 @@ global_connect
 # Buffers are added at their roots, one at a time, until each mean arrival
 # is within half a buffer of the datapath's, so that skew is set by the
 # spread inside the trees and not by their depth.
-set pad_cell BUFx2_ASAP7_75t_SL
-source $::env(DAVAO_FLOW)/clock_sinks.tcl
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set pad_cell BUFx4_ASAP7_75t_SL
 
 proc mean_arrival {net_name} {
   set pins [clock_sinks [get_nets $net_name]]
@@ -77,13 +105,13 @@ foreach root $roots {
   set net     $root
   set name    clock_pad_[regsub -all {\W} $root _]
   set added   0
-  set step    0.0
+  set step    15.0
   set arrival [mean_arrival $root]
   lassign [[[[$block findNet $root] getFirstOutput] getInst] getLocation] x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
   while {$target - $arrival > $step / 2.0 && $added < 24} {
-    set buffer [get_full_name [insert_buffer -net $net -buffer_cell $pad_cell -location [list $x $y] \
+    set buffer [get_full_name [insert_buffer -buffer_cell $pad_cell -location [list $x $y] \
       -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] -buffer_name $name]]
     set net     [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
     set before  $arrival

@@ -14,10 +14,12 @@ set_wire_rc -clock -layer M5
 # ============================================================================
 
 # Every clock cell is SLVT and named here, so that the tree builder picks no
-# other flavour.
-set trunk_cell BUFx12f_ASAP7_75t_SL
-set free_cell  BUFx16f_ASAP7_75t_SL
-set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# other flavour. The free branch starts at a cell outside the tree list,
+# since the tree builder leaves alone a net that one of its own buffers
+# drives.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set free_cell  BUFx24_ASAP7_75t_SL
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # ============================================================================
 # Sinks by region
@@ -98,17 +100,41 @@ set free_root [get_full_name [insert_buffer -net bclk_tree -load_pins $free_pins
 set ::clock_free_net [get_full_name [get_nets -of_objects [get_pins $free_root/Y]]]
 
 # Trunk buffers
-# Two buffers split the run from the mux to the gates, one at the gates and
-# one half way, each driving about 55 um of M6.
+# The mux is a small AO22, so a buffer right beside it takes the load, and
+# drives the M6 run of about 110 um to a second buffer at the gates.
 set trunk_end [get_full_name [insert_buffer -net bclk_tree -load_pins [concat $gate_pins [get_pins $free_root/A]] \
   -buffer_cell $trunk_cell -location [list [expr {$gate_x - 4.0}] $gate_y] \
   -buffer_name clock_trunk_end -net_name clock_trunk_end]]
-set trunk_middle [get_full_name [insert_buffer -net bclk_tree -load_pins [get_pins $trunk_end/A] \
-  -buffer_cell $trunk_cell -location [list [expr {($gate_x + 5.0) / 2.0}] $gate_y] \
-  -buffer_name clock_trunk_middle -net_name clock_trunk_middle]]
+set mux_x [ord::dbu_to_microns [[[$block findInst u_clock_mux_bclk.u_cell] getBBox] xMax]]
+set trunk_start [get_full_name [insert_buffer -net bclk_tree -load_pins [get_pins $trunk_end/A] \
+  -buffer_cell $trunk_cell -location [list [expr {$mux_x + 2.0}] $gate_y] \
+  -buffer_name clock_trunk_start -net_name clock_trunk]]
 
-foreach name [list $trunk_middle $trunk_end $free_root] {
-  [$block findInst $name] setPlacementStatus FIRM
+
+# ============================================================================
+# Datapath quadrants
+# ============================================================================
+
+# The datapath registers cover the whole die, and one tree over all of them
+# came out six to seven buffers deep. They are split into four quadrants
+# around the gates, each driven by a buffer beside the gates, so that the
+# tree builder works on a quarter of the die at a time.
+set quadrant_cell BUFx24_ASAP7_75t_SL
+set datapath_gate [$block findInst u_clock_gate_datapath.u_cell]
+lassign [centre [$datapath_gate getBBox]] gate_centre_x gate_centre_y
+set quadrant_pins {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_gate_datapath.u_cell/GCLK]] -filter "direction == input"] {
+  lassign [centre [[sta::sta_to_db_pin $pin] getBBox]] x y
+  dict lappend quadrant_pins [expr {($x >= $gate_centre_x) + 2 * ($y >= $gate_centre_y)}] $pin
+}
+set quadrant_nets {}
+foreach quadrant [lsort [dict keys $quadrant_pins]] {
+  set offset_x [expr {$quadrant % 2 ? 3.0 : -3.0}]
+  set offset_y [expr {$quadrant / 2 ? 2 * $row : -2 * $row}]
+  set buffer [get_full_name [insert_buffer -buffer_cell $quadrant_cell -load_pins [dict get $quadrant_pins $quadrant] \
+    -location [list [expr {[ord::dbu_to_microns $gate_centre_x] + $offset_x}] [expr {$gate_y + $offset_y}]] \
+    -buffer_name clock_datapath_$quadrant -net_name clock_datapath_$quadrant]]
+  lappend quadrant_nets [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
 }
 
 # ============================================================================
@@ -117,10 +143,12 @@ foreach name [list $trunk_middle $trunk_end $free_root] {
 
 # Only the regional nets, the free branch and hclk get trees, so the trunk
 # is kept as built above.
-set tree_nets [list $::clock_free_net hclk_tree]
+set tree_nets [list $::clock_free_net hclk_tree {*}$quadrant_nets]
 foreach gate $gates {
-  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+  if {![string match *datapath* [$gate getName]]} {
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
 }
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $tree_cells -root_buf $trunk_cell \
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
   -sink_clustering_enable -repair_clock_nets -balance_levels]
 utl::info FLW 972 "Trees on [join $tree_nets {, }]."

@@ -5,7 +5,6 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 1_2_yosys.v 1_2_yosys.sdc
-set block [ord::get_db_block]
 
 # ============================================================================
 # Floorplan
@@ -34,8 +33,9 @@ write_db $::env(DAVAO_QUICK_DIR)/quick_floorplan.odb
 # ============================================================================
 
 # A coarse placement is enough to rank the paths. It stops at 20% overflow,
-# after two timing-driven rounds. On the netlist of the first complete run
-# the worst path came out 100 ps better than the flow's, in the same order.
+# after two timing-driven rounds. Its worst path read 100 ps better than the
+# flow's on the first complete run and 200 ps better on run 003, with the
+# paths in much the same order.
 global_placement -density $::env(PLACE_DENSITY) -overflow 0.2 -timing_driven \
   -timing_driven_net_reweight_overflow {60 25}
 estimate_parasitics -placement
