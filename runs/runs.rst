@@ -22,4 +22,5 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 002    d97dd80 (05:45)     placement  -175.4   -183.4    +20.5    0.10      n/a    19,703    108,030
 003    15830b8+ (07:40)    placement  -7.4     -0.02     +20.5    0.10      n/a    20,644    112,450
 004    7a4ef26+ (08:17)    placement  -6.9     -0.007    +20.6    0.10      n/a    20,110    108,867
+005    7a4ef26+ (08:17)    cts        +0.2     0.0       -0.3     n/a       n/a    n/a       111,311
 =====  ==================  =========  =======  ========  =======  ========  =====  ========  =======

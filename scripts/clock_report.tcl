@@ -103,6 +103,28 @@ if {[llength $all]} {
   verdict [expr {$skew <= $skew_limit}] [format "bclk skew %.1f ps, limit %.0f" $skew $skew_limit]
 }
 
+# ============================================================================
+# Timing and Vt on the built tree
+# ============================================================================
+
+set cells 0
+set slvt  0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts ""
+puts [format "Setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (placement parasitics)" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts [format "SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
 if {$failures} {
   exit 1
 }

@@ -12,7 +12,7 @@ four snoop slices, issues one coherent request per cycle from a programmable
 and a 256-bit AXI4 manager. It is built in ASAP7 at 800 MHz as one flat
 hardened level, top module `davao_scu`, with ten SRAM macros.
 
-**Status: not signed off.** The block is placed but not yet routed. Timing
+**Status: not signed off.** The block is placed and has a first clock tree, but is not yet routed. Timing
 after placement is not met, and the open items are listed below and in
 `signoff/pending`.
 
@@ -29,7 +29,7 @@ that measures it has not been reached.
 | bclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 1.25 ns | -6.9 ps after placement, ideal clocks (one endpoint) | run 004, 3e8af3b |
 | hold at SS and FF | slack >= 0 | +20.6 ps at SS after placement, ideal clocks; FF not run | run 004, 3e8af3b |
 | uncertainty, port budgets, drivers, loads | as specified | SDC checks pass (`signoff --early`) | early run on run 003's database |
-| bclk insertion, skew, gate arrivals | 350 ps, 80 ps, 20 ps | not run (no clock tree yet) | |
+| bclk insertion, skew, gate arrivals | 350 ps, 80 ps, 20 ps | 371.3 ps (misses), 73.1 ps, 0.6 ps, placement parasitics | run 005 (clock tree), 3e8af3b |
 | outline | about 1.6:1, 53% starting utilization | core 243.6 x 152.3 um (1.60:1), 52.9% | run 004, 3e8af3b |
 | pin edges and M7 reservation | as in the plan | floorplan check 50 of 50 on the placed design | run 004, 3e8af3b |
 | SLVT share | at most 28% of cells | 0.04% (46 cells; LVT 36 cells) | run 004, 3e8af3b |
@@ -44,7 +44,9 @@ that measures it has not been reached.
 The items below are open. Rows of `signoff/pending` carry the figures of
 those that `signoff` judges.
 
-- **Layout after placement.** The clock tree, routing, GDS, parasitics and
+- **Clock tree.** The first tree (run 005) meets skew and the gate
+  arrivals, and misses insertion by 21 ps, in the datapath tree.
+- **Layout after the clock tree.** Routing, GDS, parasitics and
   the full `signoff` run (timing at every corner, power, IR drop, DRC, LVS,
   equivalence, crossings, gate-level simulation) have not been run. The
   hand-off views are not built yet.
@@ -59,8 +61,8 @@ those that `signoff` judges.
   the specification's figure.
 - **Own checks.** The floorplan check, the scan shift simulation and the
   four-state simulation exist. The checks of insertion, skew and gate
-  arrivals and of the M7 reservation on the routed design wait for the
-  clock tree and routing.
+  arrivals run on the built tree (`make clock-report`); the check of the M7
+  reservation on the routed design waits for routing.
 
 The design is one flat level, so no flat-timing script across a hierarchy
 is needed.
