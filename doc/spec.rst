@@ -450,18 +450,21 @@ ends.
 -------
 
 The die follows from 53% starting utilization at about 1.6:1, derived in the
-following table. The cell area is an estimate. The first synthesis sets this
-figure (runs/).
+following table from the synthesis of run 004 (runs/004_die_resized.rst).
+The plan's estimate was 12,000 um2 of cells and macros and a core of about
+190 x 119 um.
 
 =================================  ===============  ==========================
 Item                               Value            Basis
 =================================  ===============  ==========================
 tag macros                         2,247 um2        8 x 8.36 x 33.6 um
 line-buffer macros                 3,112 um2        2 x 33.25 x 46.8 um
-standard cells                     6,640 um2        estimate, 0.14 um2 a cell
-cells and macros                   12,000 um2       estimate
-core area                          22,640 um2       at 53%
-core outline                       190 x 119 um     at 1.6:1
+standard cells                     14,279 um2       run 004, after scan swap
+core area                          37,103 um2       at 52.9%
+core outline                       243.648 x        snapped to sites and rows,
+                                   152.28 um        1.60:1
+die                                247.968 x        2.16 um margin each side
+                                   156.6 um
 =================================  ===============  ==========================
 
 8.2 Pins

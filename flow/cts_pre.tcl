@@ -41,8 +41,8 @@ set gates [lmap pin $gate_pins {$block findInst [get_full_name [get_cells -of_ob
 
 # Macros come off their nets for the tree builder, which would otherwise
 # give them a tree of their own. Each is noted with the register nearest to
-# it on the same net, and joins that register's leaf net once the tree is
-# built (cts_post.tcl), so that it is clocked with its region.
+# it on the same net, and is hung beside that register's leaf once the tree
+# is built (cts_post.tcl), so that it is clocked with its region.
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -94,7 +94,7 @@ set row    [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight
 # One buffer just south of the gates takes every free-running register, so
 # that the free tree starts where the regional trees start. The buffer and
 # net names get a number appended, so they are read back.
-set free_root [get_full_name [insert_buffer -net bclk_tree -load_pins $free_pins -buffer_cell $free_cell \
+set free_root [get_full_name [insert_buffer -load_pins $free_pins -buffer_cell $free_cell \
   -location [list [expr {$gate_x + 2.0}] [expr {$gate_y - 2 * $row}]] \
   -buffer_name clock_free_root -net_name clock_free]]
 set ::clock_free_net [get_full_name [get_nets -of_objects [get_pins $free_root/Y]]]
@@ -102,40 +102,13 @@ set ::clock_free_net [get_full_name [get_nets -of_objects [get_pins $free_root/Y
 # Trunk buffers
 # The mux is a small AO22, so a buffer right beside it takes the load, and
 # drives the M6 run of about 110 um to a second buffer at the gates.
-set trunk_end [get_full_name [insert_buffer -net bclk_tree -load_pins [concat $gate_pins [get_pins $free_root/A]] \
+set trunk_end [get_full_name [insert_buffer -load_pins [concat $gate_pins [get_pins $free_root/A]] \
   -buffer_cell $trunk_cell -location [list [expr {$gate_x - 4.0}] $gate_y] \
   -buffer_name clock_trunk_end -net_name clock_trunk_end]]
 set mux_x [ord::dbu_to_microns [[[$block findInst u_clock_mux_bclk.u_cell] getBBox] xMax]]
-set trunk_start [get_full_name [insert_buffer -net bclk_tree -load_pins [get_pins $trunk_end/A] \
+set trunk_start [get_full_name [insert_buffer -load_pins [get_pins $trunk_end/A] \
   -buffer_cell $trunk_cell -location [list [expr {$mux_x + 2.0}] $gate_y] \
   -buffer_name clock_trunk_start -net_name clock_trunk]]
-
-
-# ============================================================================
-# Datapath quadrants
-# ============================================================================
-
-# The datapath registers cover the whole die, and one tree over all of them
-# came out six to seven buffers deep. They are split into four quadrants
-# around the gates, each driven by a buffer beside the gates, so that the
-# tree builder works on a quarter of the die at a time.
-set quadrant_cell BUFx24_ASAP7_75t_SL
-set datapath_gate [$block findInst u_clock_gate_datapath.u_cell]
-lassign [centre [$datapath_gate getBBox]] gate_centre_x gate_centre_y
-set quadrant_pins {}
-foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_gate_datapath.u_cell/GCLK]] -filter "direction == input"] {
-  lassign [centre [[sta::sta_to_db_pin $pin] getBBox]] x y
-  dict lappend quadrant_pins [expr {($x >= $gate_centre_x) + 2 * ($y >= $gate_centre_y)}] $pin
-}
-set quadrant_nets {}
-foreach quadrant [lsort [dict keys $quadrant_pins]] {
-  set offset_x [expr {$quadrant % 2 ? 3.0 : -3.0}]
-  set offset_y [expr {$quadrant / 2 ? 2 * $row : -2 * $row}]
-  set buffer [get_full_name [insert_buffer -buffer_cell $quadrant_cell -load_pins [dict get $quadrant_pins $quadrant] \
-    -location [list [expr {[ord::dbu_to_microns $gate_centre_x] + $offset_x}] [expr {$gate_y + $offset_y}]] \
-    -buffer_name clock_datapath_$quadrant -net_name clock_datapath_$quadrant]]
-  lappend quadrant_nets [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
-}
 
 # ============================================================================
 # Tree builder
@@ -143,11 +116,9 @@ foreach quadrant [lsort [dict keys $quadrant_pins]] {
 
 # Only the regional nets, the free branch and hclk get trees, so the trunk
 # is kept as built above.
-set tree_nets [list $::clock_free_net hclk_tree {*}$quadrant_nets]
+set tree_nets [list $::clock_free_net hclk_tree]
 foreach gate $gates {
-  if {![string match *datapath* [$gate getName]]} {
-    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
-  }
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
   -sink_clustering_enable -repair_clock_nets -balance_levels]

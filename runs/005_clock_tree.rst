@@ -62,6 +62,10 @@ regional tree       165         243.4
 insertion           300         371.3
 ==================  ==========  =========
 
+The scripts as they now stand, with the quadrant trial of section 3 taken
+out again, gave the same figures to the tenth of a picosecond on a second
+run from the same placement (12 minutes).
+
 With the built tree the gate enables kept their slack: datapath +31.3 ps,
 slices +71.2 to +214.2 ps. The tag macro read addresses had +23.7 ps and the
 ``axi_r*`` inputs +202.8 ps. Setup repair on the built tree fixed 584
@@ -77,8 +81,21 @@ BUFx16f levels of 22 to 27 ps, plus a leaf wire of up to 70 ps to the AXI4
 registers at the east edge. The plan's 165 ps assumed three levels. Two
 trials on the same placement, with clusters of 30 sinks within 60 um and of
 12 within 30 um, both reached 364 ps, and a BUFx24 trunk made the gates
-8 ps later. Run 006 splits the datapath sinks into four quadrants, each
-with its own tree.
+8 ps later. A third trial split the datapath sinks into four quadrants,
+each driven by a BUFx24 beside the gates and given its own tree. The extra
+buffer and the long wires to the quadrant roots cost more than the levels
+saved, and the mean arrival rose from 327.6 to 361.2 ps, so the trial was
+stopped and left out of the scripts. The miss stays open, with this run's
+figure as the best.
+
+::
+
+   [INFO FLW-0975] Datapath tree: mean arrival 361.2 ps.
+
+A tree with fewer, wider levels above the leaves would be needed, which the
+tree builder's binary H-tree does not give. Building the upper levels of
+the datapath tree by hand, with BUFx24 drivers of eight to ten loads, is
+the next step.
 
 4 Not checked
 -------------
