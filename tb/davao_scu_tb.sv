@@ -1108,6 +1108,66 @@ module davao_scu_tb;
         aligned++;
   endtask
 
+  // The core's next request enters in the cycle after the grant of its own
+  // request, for the line that differs in address bit 0 only, and must not
+  // wait for the first transaction. Earlier transactions of the core hold
+  // the lower entries, so the first line takes entry k of its kind. The
+  // core holds its write data back, which keeps an Evict in flight.
+  int own_trials;
+  int own_aligned;
+
+  task automatic own_neighbour(int core, bit writeback, int k, bit odd);
+    int     tag       = 9000 + 16 * own_trials;
+    line_t  line      = line_at(tag, 40 + 2 * k + int'(odd));
+    line_t  neighbour = line ^ line_t'(1);
+    request first     = null;
+    request second    = null;
+    own_trials++;
+
+    if (writeback) begin
+      for (int index = 0; index < k; index++)
+        cores[core].store(line_at(tag + 1 + index, 60 + index));
+      cores[core].store(line);
+    end
+    else
+      cores[core].store(neighbour);
+    wait_idle();
+
+    memory.read_latency    = 40;
+    cores[core].hold_wdata = writeback;
+    for (int index = 0; index < k; index++)
+      if (writeback)
+        cores[core].evict(line_at(tag + 1 + index, 60 + index));
+      else
+        cores[core].load(line_at(tag + 1 + index, 60 + index));
+    if (writeback)
+      cores[core].evict(line);
+    else
+      cores[core].load(line);
+
+    for (int step = 0; step < 400 && (first == null || first.accepted < 0); step++) begin
+      cycles(1);
+      if (first == null && cores[core].by_line.exists(line))
+        first = cores[core].by_line[line];
+    end
+    if (writeback)
+      cores[core].load(neighbour);
+    else
+      cores[core].evict(neighbour);
+    for (int step = 0; step < 40 && second == null; step++) begin
+      cycles(1);
+      if (cores[core].by_line.exists(neighbour))
+        second = cores[core].by_line[neighbour];
+    end
+    cycles(24);
+    cores[core].hold_wdata = 0;
+    wait_idle();
+    memory.read_latency = 8;
+
+    if (first != null && second != null && second.accepted == first.granted)
+      own_aligned++;
+  endtask
+
   task automatic test_collide();
     memory.read_latency   = 8;
     memory.latency_spread = 6;
@@ -1276,6 +1336,20 @@ module davao_scu_tb;
     if (aligned < 4 * CORES * FILL_ENTRIES * (CORES - 1))
       note($sformatf("%0d of %0d requests entered in the cycle after the grant of their line", aligned,
                      4 * CORES * FILL_ENTRIES * (CORES - 1)));
+
+    // DR-16: a core's own next request on the neighbouring line, for every
+    // entry of every core
+    memory.read_latency   = 8;
+    memory.latency_spread = 0;
+    own_trials  = 0;
+    own_aligned = 0;
+    for (int core = 0; core < CORES; core++)
+      for (int k = 0; k < WB_ENTRIES; k++)
+        for (int pass = 0; pass < 4; pass++)
+          own_neighbour(core, pass[1], k, pass[0]);
+    if (own_aligned < own_trials)
+      note($sformatf("%0d of %0d own requests entered in the cycle after the grant of the neighbouring line",
+                     own_aligned, own_trials));
 
     final_check();
   endtask
@@ -1567,6 +1641,43 @@ module davao_scu_tb;
     reg_expect(REG_STATUS, 32'h0, 32'h1 << WRITE_ERROR, "(no write error since the last snapshot)");
     reg_expect(REG_WERR_LO, 32'h0, '1, "(cleared by the snapshot)");
     reg_expect(REG_WERR_HI, 32'h0, '1, "(cleared by the snapshot)");
+
+    // A write error answered around the capture of a snapshot is reported by
+    // exactly one of two snapshots, with its line. Each case moves the error
+    // one bclk cycle against the capture.
+    for (int index = 0; index < 48; index++) begin
+      int        core = index % CORES;
+      line_t     line = line_at(7600 + index, 30 + index);
+      bit [31:0] status [2];
+      bit [31:0] low;
+      bit [31:0] high;
+      line_t     address [2];
+      cores[core].store(line);
+      wait_idle();
+      memory.write_delay_min   = 1 + index % 2;
+      memory.write_delay_max   = 1 + index % 2;
+      memory.write_poison[line] = RESP_SLVERR;
+      cores[core].evict(line);
+      cycles(index / 2);
+      for (int take = 0; take < 2; take++) begin
+        if (take == 1)
+          wait_idle();
+        snapshot();
+        reg_read(REG_STATUS, status[take]);
+        reg_read(REG_WERR_LO, low);
+        reg_read(REG_WERR_HI, high);
+        address[take] = {high[1:0], low};
+      end
+      if (status[0][WRITE_ERROR] == status[1][WRITE_ERROR])
+        fail($sformatf("write error of %09h shown by %0d of two snapshots", line,
+                       status[0][WRITE_ERROR] + status[1][WRITE_ERROR]));
+      for (int take = 0; take < 2; take++)
+        if (address[take] != (status[take][WRITE_ERROR] ? line : line_t'(0)))
+          fail($sformatf("snapshot %0d around the write error of %09h gives WRITE_ERROR %0d and line %09h", take,
+                         line, status[take][WRITE_ERROR], address[take]));
+    end
+    memory.write_delay_min = 1;
+    memory.write_delay_max = 1;
 
     // DR-18: clean-up with a newer line in the way
     begin
@@ -1932,6 +2043,47 @@ module davao_scu_tb;
         fail($sformatf("SLOT_ACTIVE reads %08h after a cut snapshot, expected %08h", value,
                        pack_table(active_table)));
       wait_cores_drained();
+    end
+
+    // Commit cut at each point of its handshake. The table in use may then
+    // differ from SLOT_ACTIVE, so the cores are idle across each commit, and
+    // the next commit settles it with a table that every candidate allows.
+    // Rotations of the reset table give every core a slot among the first
+    // four and among the last four.
+    for (int delay = 0; delay < 12; delay++) begin
+      bit          allowed;
+      slot_table_t settled;
+      wait_idle();
+      for (int slot = 0; slot < FRAME; slot++)
+        next_table[slot] = delay % 3 == 2 ? 2'(slot % 3) : 2'((slot + delay % 4 + 1) % 4);
+      allowed = commit_allowed(active_table, next_table);
+      reg_write(REG_SHADOW, pack_table(next_table));
+      arbiter.commit_started(next_table);
+      if (!allowed)
+        arbiter.commit_answered(0);
+      reg_write(REG_CTRL, 32'h1);
+      hclk_cycles(delay);
+      hresetn = 0;
+      hclk_cycles(3);
+      hresetn = 1;
+      poll_status(BCLK_READY, 1);
+      poll_status(COMMIT_PENDING, 0);
+      reg_expect(REG_SHADOW, RESET_TABLE, '1, "(after a cut commit)");
+      reg_expect(REG_STATUS, 32'h1 << BCLK_READY, '1, "(after a cut commit)");
+      reg_read(REG_ACTIVE, value);
+      if (allowed && value == pack_table(next_table)) begin
+        arbiter.commit_answered(1);
+        active_table = next_table;
+      end
+      else if (value != pack_table(active_table))
+        fail($sformatf("SLOT_ACTIVE reads %08h after a commit cut %0d hclk cycles after its write, expected %08h%s",
+                       value, delay, pack_table(active_table),
+                       allowed ? $sformatf(" or %08h", pack_table(next_table)) : ""));
+      random_traffic(40, 8, 8, 40, 50);
+      wait_idle();
+      for (int slot = 0; slot < FRAME; slot++)
+        settled[slot] = 2'((slot + delay + 3) % 4);
+      commit_table(settled, "(after a cut commit)");
     end
     wait_idle();
     check_counters();
