@@ -13,6 +13,8 @@ export NUM_CORES
 all: place
 
 include mk/flow.mk
+include mk/checks.mk
+include mk/views.mk
 include mk/model.mk
 include mk/scan.mk
 
@@ -29,8 +31,9 @@ early: place
 floorplan-check: place
 	$(PYTHON_EXE) scripts/check_floorplan.py $(PLACED_ODB)
 
+# Every stage to GDS, the full sign-off run and the own checks
 signoff:
-	signoff run $(CONFIG) --out build/signoff/full
+	bash scripts/signoff_checks.sh
 
 # ----------------------------------------------------------------------------
 # CI

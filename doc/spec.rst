@@ -46,7 +46,7 @@ Unit                Count       Clock region    Function
 ``ahb_regs``        1           ``hclk``        AHB-Lite subordinate, slot shadow, handshakes
 ``clock_gate``      5           trunk end       ICG wrapper, four slices and the datapath
 ``clock_mux``       2           west edge       ``sclk`` onto the ``bclk`` and ``hclk`` trees
-``reset_sync``      2           one per domain  reset synchronizer and ready level
+``reset_sync``      2           one per domain  reset synchronizer
 ``sync_cell``       as needed   both domains    two-stage data synchronizer
 ==================  ==========  ==============  ==================================================
 
@@ -398,11 +398,14 @@ copy is used only if the request is still seen high for three ``bclk`` cycles
 after it. An ``hclk`` reset changes the shadow and lowers the request at the
 same ``hclk`` edge, so a copy taken after that edge is always discarded.
 
-The snapshot holding registers in the ``bclk`` domain have no reset, because an
-``hclk`` copy that races a ``bclk`` reset must still find a whole snapshot.
+The snapshot holding registers in the ``bclk`` domain are cleared by the
+``bclk`` reset, at the same edge as the ready level. A snapshot whose copy
+into ``hclk`` races that edge can hold a mix of old values and zeros. The
+``hclk`` side clears its copies as soon as it sees the ready level low, two
+``hclk`` cycles later, and a read inside that window is not defined.
 
-The ready level is a register in ``reset_sync`` that clears at once with
-``bresetn`` and sets when the initialization sweep ends. Synchronized into
+The ready level is a register in ``slot_arbiter`` that clears on the
+synchronized ``bclk`` reset and sets when the initialization sweep ends. Synchronized into
 ``hclk`` it is STATUS.BCLK_READY. While it is low, accesses to ``bclk``
 registers get an ERROR response, and pending commit and snapshot requests are
 cleared and dropped. The ``bclk`` side ignores both requests until its sweep
@@ -614,8 +617,9 @@ the power grid are scripts that find objects by query.
 Signals use M1 to M7. M7 runs vertically with a 64 nm pitch. Every third M7
 track, counted from the die's west edge, is kept free for the top level's
 safety and interrupt routes, for signals, clocks and supply straps alike. The
-track at x = 0.016 um is index 0, and the kept tracks are those whose index is
-a multiple of three. The crossbar's north-south wires and the power straps use
+track at x = 0.016 um is the first, and the kept tracks are the third, the
+sixth and every further third (x = 0.144 um, 0.336 um and so on, index 2
+modulo 3 when the first track is index 0). The crossbar's north-south wires and the power straps use
 the other two tracks of each three.
 
 9.4 Power grid

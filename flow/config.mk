@@ -98,3 +98,25 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 export DAVAO_SDC              = $(SDC_FILE)
 export DAVAO_FLOW             = $(PROJECT_DIR)/flow
+
+# Both corners are loaded from the tree on (mk/flow.mk sets CORNERS), so
+# that repair also meets hold at FF. The macros have a typical view only,
+# which is read at both corners.
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 5
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The platform's layer adjustment (0.25 on M2 to M7) and clock layers (M4
+# to M7) are set at the floorplan. Repair after global routing runs at
+# both corners on global-route parasitics.
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# The tag macros have no layout in the kit
+export GDS_ALLOW_EMPTY = fake.*

@@ -16,6 +16,11 @@ FLOORPLAN_ODB := $(FLOW_WORK)/floorplan.odb
 PLACE_GP_ODB  := $(FLOW_WORK)/place_gp.odb
 PLACED_ODB    := $(FLOW_WORK)/placed.odb
 CTS_ODB       := $(FLOW_WORK)/cts.odb
+GRT_ODB       := $(FLOW_WORK)/grt.odb
+ROUTED_ODB    := $(FLOW_WORK)/routed.odb
+ECO_ODB       := $(FLOW_WORK)/eco.odb
+FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 FUNC_SDC      := constraints/davao_scu_func.sdc
 SHIFT_SDC     := constraints/davao_scu_shift.sdc
 
@@ -32,7 +37,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        FLOW_RTL="$(abspath $(FLOW_RTL))" \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts place-image clock-report floorplan-cases FORCE
+# From the tree on, timing is repaired at both corners, so that hold is
+# also met at FF
+LATE_CORNERS   = CORNERS="slow fast"
+
+.PHONY: synth floorplan place cts grt route eco finish place-image clock-report floorplan-cases FORCE
 
 # ============================================================================
 # Stages
@@ -42,30 +51,42 @@ synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_ODB)
 cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTED_ODB)
+eco: $(ECO_ODB)
+finish: $(FINAL_GDS)
 
-# Only the design and synthesis sections of flow/config.mk restart
-# synthesis. They are copied to a stamp that changes with them alone.
-$(FLOW_WORK)/synth.settings: flow/config.mk FORCE
+# Each stage restarts when the sections of flow/config.mk up to its own
+# change, and not when a later section does. The sections are copied to
+# stamps that change with their text alone.
+SECTION_END_synth     := Floorplan
+SECTION_END_floorplan := Placement
+SECTION_END_place     := Clock tree
+SECTION_END_cts       := Routing
+SECTION_END_route     := Finishing
+SECTION_END_finish    := end of settings
+
+$(FLOW_WORK)/%.settings: flow/config.mk FORCE
 	@mkdir -p $(@D)
-	@sed -n '1,/^# Floorplan/p' flow/config.mk > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); sed -n '1,/^# $(SECTION_END_$*)/p' flow/config.mk > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SYNTH_ODB): $(FLOW_RTL) $(FUNC_SDC) $(FLOW_WORK)/synth.settings
 	$(ORFS) DONT_USE_CELLS="$(RVT_DONT_USE)" clean_synth synth
 	ln -f $(FLOW_RESULTS)/1_synth.odb $@
 
-$(FLOORPLAN_ODB): $(SYNTH_ODB) flow/config.mk flow/floorplan_pre.tcl flow/macro_place.tcl flow/scan_swap.tcl \
+$(FLOORPLAN_ODB): $(SYNTH_ODB) $(FLOW_WORK)/floorplan.settings flow/floorplan_pre.tcl flow/macro_place.tcl flow/scan_swap.tcl \
                   flow/clock_cells.tcl flow/pdn.tcl flow/m7_reserve.tcl
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
 	ln -f $(FLOW_RESULTS)/2_floorplan.odb $@
 
 # Global placement is kept apart, so that a change to the repair or the
 # checks restarts from its database.
-$(PLACE_GP_ODB): $(FLOORPLAN_ODB) flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
+$(PLACE_GP_ODB): $(FLOORPLAN_ODB) $(FLOW_WORK)/place.settings flow/pins.tcl flow/scan_stitch.tcl
 	$(ORFS) DONT_USE_CELLS="$(RVT_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	ln -f $(FLOW_RESULTS)/3_3_place_gp.odb $@
 
-$(PLACED_ODB): $(PLACE_GP_ODB) flow/config.mk $(SHIFT_SDC) flow/place_repair.tcl flow/place_post.tcl flow/place_checks.tcl
+$(PLACED_ODB): $(PLACE_GP_ODB) $(FLOW_WORK)/place.settings $(SHIFT_SDC) flow/place_repair.tcl flow/place_post.tcl flow/place_checks.tcl
 	DAVAO_DONT_USE="$(FLOW_DONT_USE)" $(ORFS) DONT_USE_CELLS="$(RVT_DONT_USE)" \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	CHECK_MODE=func CHECK_SDC=$(abspath $(FUNC_SDC)) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
@@ -76,9 +97,32 @@ $(PLACED_ODB): $(PLACE_GP_ODB) flow/config.mk $(SHIFT_SDC) flow/place_repair.tcl
 
 # The tree step builds the trunk and the trees, pads the short trees and
 # repairs timing on the built tree.
-$(CTS_ODB): $(PLACED_ODB) flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_sinks.tcl
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
+$(CTS_ODB): $(PLACED_ODB) $(FLOW_WORK)/cts.settings flow/cts_pre.tcl flow/cts_post.tcl flow/clock_sinks.tcl
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-cts
 	ln -f $(FLOW_RESULTS)/4_cts.odb $@
+
+# Global routing is kept apart from detailed routing, so that its
+# congestion and timing are judged before the long step starts.
+$(GRT_ODB): $(CTS_ODB) $(FLOW_WORK)/route.settings
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-5_1_grt
+	ln -f $(FLOW_RESULTS)/5_1_grt.odb $@
+
+$(ROUTED_ODB): $(GRT_ODB)
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	ln -f $(FLOW_RESULTS)/5_3_fillcell.odb $@
+
+# The last setup and hold misses are repaired on the routed database with
+# extracted parasitics, and only the nets that the repair touched are
+# routed again. The result is the flow's 5_route.odb.
+$(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
+	    run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	ln -f $(FLOW_RESULTS)/5_route.odb $@
+
+$(FINAL_GDS): $(ECO_ODB) $(FLOW_WORK)/finish.settings
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-finish do-gds
+
+$(FINAL_ODB): $(FINAL_GDS)
 
 # Insertion, skew and gate arrivals of bclk at SS on the built tree
 clock-report: $(CTS_ODB)

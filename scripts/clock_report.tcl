@@ -3,23 +3,13 @@
 # bclk insertion, skew and gate arrivals at SS
 # ----------------------------------------------------------------------------
 
-# Runs under ORFS (make clock-report) on CLOCK_ODB, with the functional SDC
-# read as on the built tree. Exits with 1 when a figure misses its limit or
-# cannot be measured.
+# Runs under ORFS on CLOCK_ODB, with the functional SDC read as on the built
+# tree. CLOCK_EXTRACT=1 times a routed database on parasitics extracted with
+# the platform's RCX rules instead of estimating them from placement. Exits
+# with 1 when a figure misses its limit or cannot be measured.
 set insertion_limit 350.0
 set skew_limit       80.0
 set gate_limit       20.0
-
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(CLOCK_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-source $::env(DAVAO_FLOW)/clock_sinks.tcl
 
 set failures 0
 proc verdict {ok text} {
@@ -29,33 +19,90 @@ proc verdict {ok text} {
   puts "[expr {$ok ? {PASS} : {FAIL}}] $text"
 }
 
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    verdict 0 "no arrival at [get_full_name $pin]"
+    return ""
+  }
+  return $value
+}
+
+proc finish {} {
+  if {$::failures} {
+    puts "clock_report: $::failures failed"
+    exit 1
+  }
+  exit 0
+}
+
 # ============================================================================
-# Regional gates
+# Design and parasitics
 # ============================================================================
 
-set gates [lsort [lmap cell [get_cells u_clock_gate_*] {get_full_name $cell}]]
-puts [format "%-34s %9s" "Gate clock pin" "arrival"]
-set gate_arrivals {}
-foreach gate $gates {
-  set arrival [get_property [get_pins $gate/CLK] arrival_max_rise]
-  lappend gate_arrivals $arrival
-  puts [format "%-34s %6.1f ps" $gate/CLK $arrival]
+if {![file isfile $::env(CLOCK_ODB)]} {
+  verdict 0 "no database at $::env(CLOCK_ODB)"
+  finish
 }
-if {[llength $gates] != 5} {
-  verdict 0 "regional gates: [llength $gates] found, 5 expected"
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CLOCK_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+set extract [expr {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT) eq "1"}]
+puts "Database $::env(CLOCK_ODB)"
+if {$extract} {
+  set unrouted 0
+  set nets     0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    incr nets
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  verdict [expr {$unrouted == 0}] "routing: $unrouted of $nets nets without wires"
+  if {$unrouted} {
+    finish
+  }
+
+  # The SPEF goes through a file because the timer reads parasitics from
+  # SPEF and not from the extraction's own tables.
+  set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$::env(RESULTS_DIR)/clock_report.spef"}]
+  file mkdir [file dirname $spef]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted parasitics"
 } else {
-  set spread [expr {[tcl::mathfunc::max {*}$gate_arrivals] - [tcl::mathfunc::min {*}$gate_arrivals]}]
-  verdict [expr {$spread <= $gate_limit}] [format "gate arrivals within %.1f ps, limit %.0f" $spread $gate_limit]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
 }
+puts "Parasitics: $parasitics"
+puts ""
+
+source $::env(DAVAO_FLOW)/clock_sinks.tcl
 
 # ============================================================================
 # Regions
 # ============================================================================
 
+set gates [lsort [lmap cell [get_cells -quiet u_clock_gate_*] {get_full_name $cell}]]
+if {[llength $gates] != 5} {
+  verdict 0 "regional gates: [llength $gates] found, 5 expected"
+}
+
 set regions {}
 foreach gate $gates {
   dict set regions [regsub {^u_clock_gate_(\w+)\..*$} $gate {\1}] \
-    [clock_sinks [get_nets -of_objects [get_pins $gate/GCLK]]]
+    [list $gate/CLK [clock_sinks [get_nets -of_objects [get_pins $gate/GCLK]]]]
 }
 set free {}
 foreach pin [clock_sinks [get_nets -of_objects [get_pins u_clock_mux_bclk.u_cell/Y]]] {
@@ -63,31 +110,50 @@ foreach pin [clock_sinks [get_nets -of_objects [get_pins u_clock_mux_bclk.u_cell
     lappend free $pin
   }
 }
-dict set regions free $free
+dict set regions free [list "" $free]
 
-puts ""
-puts [format "%-10s %6s %9s %9s %9s" "Region" "sinks" "min" "mean" "max"]
+# ============================================================================
+# Arrivals by region
+# ============================================================================
+
+puts [format "%-10s %-34s %9s %6s %9s %9s %9s %9s" \
+  "Region" "Gate clock pin" "gate" "sinks" "earliest" "mean" "latest" "spread"]
+set gate_arrivals {}
 set all   {}
 set sinks {}
-dict for {region pins} $regions {
+dict for {region entry} $regions {
+  lassign $entry gate_pin pins
+  set gate_text "-"
+  if {$gate_pin ne ""} {
+    set gate_arrival [arrival [get_pins $gate_pin]]
+    if {$gate_arrival ne ""} {
+      lappend gate_arrivals $gate_arrival
+      set gate_text [format "%6.1f ps" $gate_arrival]
+    }
+  }
   if {![llength $pins]} {
     verdict 0 "region $region: no clock sinks"
     continue
   }
-  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-  lappend all {*}$arrivals
-  foreach pin $pins arrival $arrivals {
-    lappend sinks [list [get_full_name $pin] $arrival]
+  set arrivals {}
+  foreach pin $pins {
+    set value [arrival $pin]
+    if {$value ne ""} {
+      lappend arrivals $value
+      lappend sinks [list [get_full_name $pin] $value]
+    }
   }
-  puts [format "%-10s %6d %6.1f ps %6.1f ps %6.1f ps" $region [llength $pins] \
-    [tcl::mathfunc::min {*}$arrivals] [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
-    [tcl::mathfunc::max {*}$arrivals]]
+  if {![llength $arrivals]} {
+    continue
+  }
+  lappend all {*}$arrivals
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest   [tcl::mathfunc::max {*}$arrivals]
+  puts [format "%-10s %-34s %9s %6d %6.1f ps %6.1f ps %6.1f ps %6.1f ps" $region \
+    [expr {$gate_pin eq "" ? "(ungated)" : $gate_pin}] $gate_text [llength $pins] $earliest \
+    [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $latest [expr {$latest - $earliest}]]
 }
 puts ""
-
-# ============================================================================
-# bclk
-# ============================================================================
 
 set sinks [lsort -real -index 1 $sinks]
 puts "Earliest and latest sinks"
@@ -96,11 +162,23 @@ foreach item [concat [lrange $sinks 0 2] [lrange $sinks end-4 end]] {
 }
 puts ""
 
+# ============================================================================
+# Verdicts
+# ============================================================================
+
+if {[llength $gate_arrivals] == 5} {
+  set spread [expr {[tcl::mathfunc::max {*}$gate_arrivals] - [tcl::mathfunc::min {*}$gate_arrivals]}]
+  verdict [expr {$spread <= $gate_limit}] [format "gate arrivals within %.1f ps, limit %.0f" $spread $gate_limit]
+} else {
+  verdict 0 "gate arrivals: [llength $gate_arrivals] of 5 gates timed"
+}
 if {[llength $all]} {
   set insertion [tcl::mathfunc::max {*}$all]
   set skew      [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
   verdict [expr {$insertion <= $insertion_limit}] [format "bclk insertion %.1f ps, limit %.0f" $insertion $insertion_limit]
   verdict [expr {$skew <= $skew_limit}] [format "bclk skew %.1f ps, limit %.0f" $skew $skew_limit]
+} else {
+  verdict 0 "bclk: no sink timed"
 }
 
 # ============================================================================
@@ -120,11 +198,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts ""
-puts [format "Setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (placement parasitics)" \
+puts [format "Setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (%s)" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-  [expr {[sta::worst_slack_cmd min] * 1e12}]]
-puts [format "SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+  [expr {[sta::worst_slack_cmd min] * 1e12}] $parasitics]
+puts [format "SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]]
 
-if {$failures} {
-  exit 1
-}
+finish

@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Layout and clock checks on the routed design
+# ----------------------------------------------------------------------------
+
+CHECKS_WORK      ?= build/checks
+LAYOUT_ODB       ?= $(FINAL_ODB)
+LAYOUT_FLAGS     ?=
+CLOCK_REPORT_ODB ?= $(FINAL_ODB)
+CLOCK_EXTRACT    ?= 1
+PYTHON_EXE       ?= python3
+
+# These targets read the databases as they stand and start no flow stage,
+# so a missing database fails the check instead of starting a long run.
+CHECKS_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+              DESIGN_CONFIG=$(abspath flow/config.mk) \
+              WORK_HOME=$(abspath $(CHECKS_WORK)) \
+              NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: layout-check clock-report-final layout-cases layout-case-m7 layout-case-slvt layout-case-clock
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# M7 kept tracks, SLVT share, outline and pins. LAYOUT_FLAGS=--unrouted
+# lets the placed or clock-tree database through.
+layout-check:
+	$(PYTHON_EXE) scripts/check_layout.py $(LAYOUT_ODB) $(LAYOUT_FLAGS)
+
+# Insertion, skew and gate arrivals of bclk at SS on the routed database,
+# with extracted parasitics unless CLOCK_EXTRACT=0
+clock-report-final:
+	@mkdir -p $(CHECKS_WORK)
+	CLOCK_ODB=$(abspath $(CLOCK_REPORT_ODB)) CLOCK_SDC=$(abspath $(FUNC_SDC)) DAVAO_FLOW=$(abspath flow) \
+	CLOCK_EXTRACT=$(CLOCK_EXTRACT) CLOCK_SPEF=$(abspath $(CHECKS_WORK))/clock_report.spef \
+	    $(CHECKS_ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+# Each case damages a copy of the placed or clock-tree database, and the
+# check must fail on it with the message that the case names.
+CASES_WORK = $(CHECKS_WORK)/cases
+
+layout-cases: layout-case-m7 layout-case-slvt layout-case-clock
+
+layout-case-m7:
+	@mkdir -p $(CASES_WORK)
+	CASE_ODB=$(PLACED_ODB) CASE_OUT=$(CASES_WORK)/m7_wire_on_kept_track.odb \
+	    openroad -exit -no_init -threads 1 tests/cases/m7_wire_on_kept_track.tcl > $(CASES_WORK)/m7_wire_on_kept_track_tcl.log 2>&1
+	! $(PYTHON_EXE) scripts/check_layout.py $(CASES_WORK)/m7_wire_on_kept_track.odb --unrouted \
+	    --floorplan $(FLOORPLAN_ODB) > $(CASES_WORK)/m7_wire_on_kept_track.log 2>&1
+	grep "^FAIL M7 kept tracks, signal and clock wires: .*core0_req_valid wire at" $(CASES_WORK)/m7_wire_on_kept_track.log
+
+layout-case-slvt:
+	@mkdir -p $(CASES_WORK)
+	CASE_ODB=$(PLACED_ODB) CASE_OUT=$(CASES_WORK)/slvt_share_high.odb \
+	    openroad -exit -no_init -threads 1 tests/cases/slvt_share_high.tcl > $(CASES_WORK)/slvt_share_high_tcl.log 2>&1
+	! $(PYTHON_EXE) scripts/check_layout.py $(CASES_WORK)/slvt_share_high.odb --unrouted \
+	    --floorplan $(FLOORPLAN_ODB) > $(CASES_WORK)/slvt_share_high.log 2>&1
+	grep "^FAIL SLVT share: .* limit 28%" $(CASES_WORK)/slvt_share_high.log
+
+layout-case-clock:
+	@mkdir -p $(CASES_WORK)
+	CASE_ODB=$(CTS_ODB) CASE_OUT=$(CASES_WORK)/clock_gate_delayed.odb \
+	    openroad -exit -no_init -threads 1 tests/cases/clock_gate_delayed.tcl > $(CASES_WORK)/clock_gate_delayed_tcl.log 2>&1
+	! CLOCK_ODB=$(abspath $(CASES_WORK))/clock_gate_delayed.odb CLOCK_SDC=$(abspath $(FUNC_SDC)) \
+	CLOCK_EXTRACT=0 DAVAO_FLOW=$(abspath flow) \
+	    $(CHECKS_ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+	    RUN_LOG_NAME_STEM=clock_gate_delayed > $(CASES_WORK)/clock_gate_delayed.log 2>&1
+	grep "^FAIL gate arrivals within .* ps, limit 20" $(CASES_WORK)/clock_gate_delayed.log
+	grep "^slice2 .*u_clock_gate_slice2.u_cell/CLK" $(CASES_WORK)/clock_gate_delayed.log
