@@ -6,6 +6,30 @@
 set block [ord::get_db_block]
 
 # ============================================================================
+# Long tree nets
+# ============================================================================
+
+# Only nets between tree buffers are split. A leaf net drives registers in
+# one cluster and stays as built.
+source $::env(DAVAO_FLOW)/clock_split.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set upper_nets {}
+foreach inst [get_cells clkbuf_*] {
+  set net   [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set tree_loads [llength [lsearch -all [lmap pin $loads {get_full_name [get_cells -of_objects $pin]}] clkbuf_*]]
+  if {$tree_loads > 0 && $tree_loads == [llength $loads]} {
+    lappend upper_nets [get_full_name $net]
+  }
+}
+set split 0
+foreach net $upper_nets {
+  incr split [split_clock_net $net BUFx16f_ASAP7_75t_SL 60.0 4]
+}
+utl::info FLW 982 "$split group buffers on [llength $upper_nets] nets between tree buffers."
+
+# ============================================================================
 # Macro clock pins
 # ============================================================================
 
@@ -26,8 +50,10 @@ foreach item $::clock_macro_pins {
   }
   set name   clock_macro_$added
   lappend macro_buffers [list $name $inst_name/$pin [$leaf getName]]
+
+  # A net named like a cell confuses SPEF readers, so the net has its own
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_cell] $name]
-  set net    [odb::dbNet_create $block $name]
+  set net    [odb::dbNet_create $block clock_macro_net_$added]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [$input getNet]
   [$buffer findITerm Y] connect $net

@@ -17,6 +17,21 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 # ============================================================================
+# Net names
+# ============================================================================
+
+# A net named like a cell confuses SPEF readers, which then lose the
+# parasitics of that net. Such a net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+utl::info FLW 983 "$renamed nets renamed apart from cells."
+
+# ============================================================================
 # Parasitics
 # ============================================================================
 
@@ -64,7 +79,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -sequence unbuffer,sizeup,swap,buffer
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -skip_last_gasp
 detailed_placement
 foreach inst $held {
