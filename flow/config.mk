@@ -114,6 +114,12 @@ export HOLD_SLACK_MARGIN = 5
 # to M7) are set at the floorplan. Repair after global routing runs at
 # both corners on global-route parasitics.
 
+# The technology LEF has no antenna rules and the kit no diode cell, so
+# antenna repair has nothing to do. It still took over 15 minutes after
+# global routing in run 006.
+export SKIP_ANTENNA_REPAIR           = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+
 # ============================================================================
 # Finishing
 # ============================================================================
