@@ -19,4 +19,6 @@ Davao-SCU interface      ports, messages and registers, for the testbench
 Davao-SCU design review  faults found in the plan, their fixes and tests
 Davao-SCU protocol       the Murphi models and the reference model, what they
 models                   check and leave out, and what they found
+Davao-SCU bclk trunk     the trunk's route and cells, and the arrival at each
+plan                     regional gate
 =======================  =====================================================

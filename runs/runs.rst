@@ -6,10 +6,12 @@
 1 Runs
 ======
 
-Every run is timed at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup
-uncertainty on ``bclk`` and ideal clocks, as the placement checks report it.
-Hold is the worst hold slack under the same conditions. Overflow is the last
-figure of global placement, and area counts cells and macros. A run that
+Every run is timed at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup
+uncertainty on ``bclk``. Up to placement the clocks are ideal, as the
+placement checks report it, and hold is taken at SS. From the clock tree on
+the clocks are propagated, both corners are loaded and hold is the worst of
+SS and FF. Overflow is the last figure of global placement, or of global
+routing where the run reached it. Area counts cells and macros. A run that
 restarted from a saved database names the stage that it started from in its
 record.
 
@@ -23,4 +25,11 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 003    15830b8+ (07:40)    placement  -7.4     -0.02     +20.5    0.10      n/a    20,644    112,450
 004    7a4ef26+ (08:17)    placement  -6.9     -0.007    +20.6    0.10      n/a    20,110    108,867
 005    7a4ef26+ (08:17)    cts        +0.2     0.0       -0.3     n/a       n/a    n/a       111,311
+006    3e8af3b             grt        -37.7    -0.18     -6.0     0         n/a    20,914    115,777
+007    3e8af3b             cts        +0.9     0.0       +25.1    n/a       n/a    n/a       113,592
 =====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
+
+Run 006 reached global routing. Its setup and hold figures are the stage's
+closing report after the last incremental route; the repair itself had
+ended at +0.06 ps of setup and +5.0 ps of hold. Run 007 repeated the tree step of run 006 with long tree nets
+split, and its hold figure is at SS with placement parasitics.

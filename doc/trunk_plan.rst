@@ -1,0 +1,95 @@
+.. ----------------------------------------------------------------------------
+.. trunk_plan.rst
+.. bclk trunk, its buffers and the gate arrivals
+.. ----------------------------------------------------------------------------
+
+==========================================
+Davao-SCU bclk trunk plan
+==========================================
+
+1 Route
+=======
+
+``bclk`` enters on the west edge at mid-height (pin at x = 0, y = 78.3 um). The
+clock mux ``u_clock_mux_bclk`` (AO22x2, SLVT) stands beside the pin, and one
+SLVT buffer right after it drives the trunk. The trunk runs east along
+y = 78.3 um for 112 um to a second buffer at the gate cluster, which drives
+the five regional gates and the root of the free-running branch. The gates
+stand in one row beside ``slot_arbiter`` at the die centre, so the trunk end
+reaches all five through stubs of under 11 um. The trunk is routed in the
+layers that the router gives clock nets (M4 to M7), and its RC during tree
+synthesis is estimated with M5, as the clock plan states.
+
+2 Cells
+=======
+
+The following table lists the trunk cells and their places (lower-left
+corner, from the clock-tree database of run 006).
+
+==========================  ===================  ===========  ==========
+Instance                    Cell                 x (um)       y (um)
+==========================  ===================  ===========  ==========
+``u_clock_mux_bclk``        AO22x2, SLVT         2.38         78.30
+``clock_trunk_start``       BUFx16f, SLVT        4.91         78.30
+``clock_trunk_end``         BUFx16f, SLVT        116.86       78.57
+``u_clock_gate_datapath``   ICGx5, SLVT          120.85       78.30
+``u_clock_gate_slice0``     ICGx5, SLVT          122.09       78.30
+``u_clock_gate_slice1``     ICGx5, SLVT          123.34       78.30
+``u_clock_gate_slice2``     ICGx5, SLVT          124.58       78.30
+``u_clock_gate_slice3``     ICGx5, SLVT          127.01       78.30
+``clock_free_root``         BUFx24, SLVT         106.38       78.30
+==========================  ===================  ===========  ==========
+
+The flow appends a number to the names of the inserted buffers.
+
+3 Arrivals
+==========
+
+The following table gives the ``bclk`` arrival at each gate's clock pin and
+the registers behind it, at SS (0.63 V, 100 C) with the 5% derates. The
+figures come from the clock-tree database of run 006 with placement
+parasitics and clock wires estimated on M5 (``make clock-report``). The
+routed database has not yet been measured.
+
+==========  ===========  =======  ==========  ==========  ==========
+Region      Gate (ps)    Sinks    Earliest    Mean        Latest
+==========  ===========  =======  ==========  ==========  ==========
+datapath    104.8        10,979   305.9       327.6       371.3
+slice 0     105.0        102      326.5       331.2       343.6
+slice 1     105.2        102      308.4       321.6       334.0
+slice 2     105.3        102      325.8       332.0       355.3
+slice 3     105.4        102      315.4       320.4       331.5
+free        n/a          1,355    298.1       317.3       332.2
+==========  ===========  =======  ==========  ==========  ==========
+
+The gate arrivals lie within 0.6 ps of each other, against 20 ps. Skew over
+all registers is 73.2 ps, against 80 ps, and insertion 371.3 ps, against
+350 ps. With the long tree nets split (run 007) the latest register comes at
+357.1 ps and skew falls to 65.1 ps, with the same gate arrivals.
+
+At global routing (run 006) the trunk wire took 83.5 ps at FF, against
+18.6 ps at SS in the estimate, with a slew of 251 ps at the trunk end
+buffer. The router gave the trunk the lowest clock layer, M4, and a longer
+path than the straight line, so its capacitance doubled to 41.9 fF. The
+trunk is therefore to be held to M6 with a wider rule before routing.
+
+4 Budget
+========
+
+The following table compares the stages of the latest path of run 006
+(placement parasitics, SS) with the budget of the specification (section
+6.3).
+
+=====================  ==========  =========
+Stage                  Budget ps   Built ps
+=====================  ==========  =========
+clock mux              25          27.6
+trunk to the gates     65          77.2
+regional gate          45          23.1
+regional tree          165         243.4
+insertion              300         371.3
+=====================  ==========  =========
+
+The regional tree is the stage that misses. The tree builder gives the
+datapath region, which spans the whole die, an H-tree of six to seven
+levels, and its last level drove long nets until run 007 split them.
