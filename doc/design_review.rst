@@ -106,7 +106,9 @@ Results are kept in the run records.
      - high
      - SLVT clock cells chosen explicitly, clock wire RC of M5 and M6, a
        budget by stage, and slice and free trees padded to the datapath tree.
-     - CTS run (insertion, skew, gate arrivals)
+     - ``make clock-report`` on the tree, ``make clock-report-final`` on the
+       routed design (runs 005 to 007: skew and gate arrivals met,
+       insertion 357 ps still over 350)
    * - DR-10
      - Comparing each queue head with 64 entries in flight in S0 makes the
        slice enables 130 to 300 ps late at their early gate clock and the tag

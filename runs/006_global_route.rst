@@ -12,7 +12,7 @@ Run 006: tree at both corners and the first global route
 The RTL is the frozen RTL of 3e8af3b. Synthesis, floorplan and placement ran
 from a clean build folder on commit 2054f3f at 8 threads and gave the
 placement of run 004 again to the picosecond (WNS -6.86 ps, hold +20.56 ps,
-108,991 cells), in 38 minutes.
+108,867 cells), in 38 minutes.
 
 From the tree on, both corners are loaded (``CORNERS = slow fast`` from
 ``mk/flow.mk``, with the macros' typical views at both), and repair works on
@@ -83,7 +83,45 @@ global-route wires. The kit has no antenna rules and no diode cell, so
 neither can find anything, but the check ran for more than an hour on
 116,836 nets. Antenna repair is now skipped in ``flow/config.mk``.
 
-5 Not done
+5 Clock tree after global routing
+---------------------------------
+
+The stage's closing report, with global-route parasitics at both corners,
+puts the latest ``bclk`` register at 470.8 ps (``u_slot_arbiter.s3_valid``),
+against 371.3 ps with placement parasitics. Its hold path at FF shows where
+the difference starts.
+
+::
+
+   clock_trunk_start33712/Y (BUFx16f_ASAP7_75t_SL)      41.85 fF             30.64
+   clock_trunk_end33711/A   (BUFx16f_ASAP7_75t_SL)  slew 250.65   83.52     114.15
+
+The trunk wire alone takes 83.5 ps at FF, against 18.6 ps at SS in the tree
+step's estimate, and its load is twice the estimate. The router gave the
+trunk the lowest clock layer (M4) and a path longer than the straight
+112 um. The clock wires of the tree step are estimated on M5 without vias,
+while every register's clock pin is reached through a via stack from M4.
+The fix is to hold the trunk and the upper tree levels to M6 and M7 with a
+wider rule, and to estimate the tree with the layers and vias that it will
+get.
+
+6 Not done
 ----------
 
-ROUTED
+Detailed routing started from this database at 14 threads. Its first
+iteration took 38 minutes and left 55,413 violations, and the second was
+at 10% after 5 minutes with 40 GB in use, out of the machine's 48. It was
+stopped there, since it could not end in time for this pass and the memory
+was needed. No GDS, extraction, routed ECO, own check on the routed design
+or ``signoff`` run beyond the placed database comes from run 006.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 55413.
+   Completing 10% with 55413 violations.
+   elapsed time = 00:04:39, memory = 39653.23 (MB).
+
+A flat design of this size needs most of the machine's memory in detailed
+routing, so nothing else of size can run beside it. The next pass starts
+from run 007's tree with the trunk held to M6 and M7, and routes with the
+machine to itself.

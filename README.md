@@ -36,14 +36,14 @@ that measures it has not been reached.
 | uncertainty, port budgets, drivers, loads | as specified | SDC checks pass (`signoff --early`) | CI on the placed database |
 | bclk insertion, skew, gate arrivals | 350 ps, 80 ps, 20 ps | 357.1 ps (misses), 65.1 ps, 0.6 ps with placement parasitics; up to 471 ps at global route | run 007 (tree), 99467cc; run 006 |
 | outline | about 1.6:1, 53% starting utilization | core 243.6 x 152.3 um (1.60:1), 52.9% | run 006, 2054f3f |
-| pin edges and M7 reservation | as in the plan | floorplan check 50 of 50; layout check 15 of 15 on the tree database | run 006, 2054f3f |
+| pin edges and M7 reservation | as in the plan | floorplan check 50 of 50; layout check 15 of 15 on the tree database, not yet on a routed one | run 006, 2054f3f |
 | SLVT share | at most 28% of cells | 1.2% (1,338 of 114,218 cells) after the tree | run 006, 2054f3f |
 | static IR drop | at most 2% per rail | not run on a routed design | |
 | snoop result after the slot | at most 6 cycles | 3 cycles (S3), checked on every broadcast | bench, 8edefab |
 | memory throughput | 25,600 MB/s | 26,690 MB/s (`bench_mem_mbps`) | bench, 8edefab |
 | coverage | 90% of lines and branches | 100% of 1,357 lines, 100% of 478 branches | `signoff --only coverage`, 8edefab |
 | mutants caught | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, 8edefab |
-| size | about 49,000 placed cells | 108,991 placed cells | run 006, 2054f3f |
+| size | about 49,000 placed cells | 108,867 placed cells | run 006, 2054f3f |
 
 ## Open items
 
@@ -64,7 +64,7 @@ checks.
   clock nets also pay for their via stacks and lower layers. The estimate and
   the routing layers of the clock nets are the next work.
 - **Size.** The specification plans about 49,000 placed cells. The design
-  has 108,991 after placement, because every line-buffer entry takes part in
+  has 108,867 after placement, because every line-buffer entry takes part in
   the in-flight and writeback comparisons (`runs/wb_entries.rst`). The
   locked limits give 98,000 cells as the planned size, which does not match
   the specification's figure.
