@@ -71,7 +71,9 @@ At global routing (run 006) the trunk wire took 83.5 ps at FF, against
 18.6 ps at SS in the estimate, with a slew of 251 ps at the trunk end
 buffer. The router gave the trunk the lowest clock layer, M4, and a longer
 path than the straight line, so its capacitance doubled to 41.9 fF. The
-trunk is therefore to be held to M6 with a wider rule before routing.
+trunk is therefore to be held to M6 with a wider rule before routing. With
+the clock nets held to M5 to M7 at global route, the gates see the clock at
+108.3 ps instead of 121.1 ps (run 008).
 
 4 Budget
 ========

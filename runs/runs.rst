@@ -27,9 +27,12 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 005    7a4ef26+ (08:17)    cts        +0.2     0.0       -0.3     n/a       n/a    n/a       111,311
 006    3e8af3b             grt        -37.7    -0.18     -6.0     0         n/a    20,914    115,777
 007    3e8af3b             cts        +0.9     0.0       +25.1    n/a       n/a    n/a       113,592
+008    3e8af3b             grt trial  n/a      n/a       n/a      n/a       n/a    n/a       113,592
 =====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
-closing report after the last incremental route; the repair itself had
-ended at +0.06 ps of setup and +5.0 ps of hold. Run 007 repeated the tree step of run 006 with long tree nets
-split, and its hold figure is at SS with placement parasitics.
+closing report after the last incremental route; the repair itself had ended
+at +0.06 ps of setup and +5.0 ps of hold. Run 007 repeated the tree step of
+run 006 with long tree nets split, and its hold figure is at SS with
+placement parasitics. Run 008 routed run 007's tree globally in two
+unfinished trials to compare clock layers, and gives clock arrivals only.

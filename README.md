@@ -61,8 +61,10 @@ checks.
   buffers (run 007) and reaches 357.1 ps with placement parasitics, 7 ps over
   the limit. Global-route parasitics put the latest register at 471 ps,
   because the clock wires were estimated on M5 alone, while the routed
-  clock nets also pay for their via stacks and lower layers. The estimate and
-  the routing layers of the clock nets are the next work.
+  clock nets also pay for their via stacks and lower layers. Held to M5 to
+  M7 at global route, the clock nets of run 007's tree reach 375 ps
+  instead of 415 ps (run 008). The estimate and the routing layers of the
+  clock nets are the next work.
 - **Size.** The specification plans about 49,000 placed cells. The design
   has 108,867 after placement, because every line-buffer entry takes part in
   the in-flight and writeback comparisons (`runs/wb_entries.rst`). The
