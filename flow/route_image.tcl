@@ -9,5 +9,4 @@ read_db $::env(IMAGE_ODB)
 save_image -width 540 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Misc/Fills false} \
   $::env(IMAGE_PNG)

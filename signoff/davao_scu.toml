@@ -7,10 +7,14 @@ include = "signoff/davao_scu.limits.toml"
 design  = "design.json"
 patience = 4
 
+# A layout built elsewhere is judged with -D results=FOLDER
+[vars]
+results = "build/flow/results/asap7/davao_scu/base"
+
 [files]
-synth = "build/flow/results/asap7/davao_scu/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/davao_scu/base/6_final.odb"
-gds   = "build/flow/results/asap7/davao_scu/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
