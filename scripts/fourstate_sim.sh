@@ -40,11 +40,27 @@ models=""
 # ============================================================================
 
 if [ -n "$netlist" ]; then
-    # Synthesized netlist on the kit's own cell models, which are RVT only
+    # Netlist on the kit's own cell models
     [ -f "$netlist" ] || fail "$netlist does not exist"
     stdcells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
     models=$(echo "$stdcells"/asap7sc7p5t_*_RVT_TT_*.v)
     [ -f "${models%% *}" ] || fail "no cell models under $stdcells"
+
+    # Repair brings in LVT and SLVT cells, which have no models in the kit.
+    # Their functions equal the RVT cells', so the RVT modules are copied
+    # under their names, less the primitives and the cells of kit_cells.v.
+    defined=$(grep -o '^module [A-Za-z0-9_]*' $kit_cells | cut -d' ' -f2 | tr '\n' ' ')
+    rvt_models=$models
+    for flavour in L SL; do
+        awk -v flavour="$flavour" -v defined="$defined" '
+            BEGIN { print "`timescale 1ns / 1ps"; split(defined, names, " "); for (i in names) skip[names[i]] = 1 }
+            /^module / { name = $2; sub(/[ (;].*/, "", name); sub(/_ASAP7_75t_R$/, "_ASAP7_75t_" flavour, name); copying = !(name in skip) }
+            copying { line = $0; gsub(/_ASAP7_75t_R/, "_ASAP7_75t_" flavour, line); print line }
+            /^endmodule/ { copying = 0 }
+        ' $rvt_models > "$work/cells_$flavour.v"
+        grep -q "^module " "$work/cells_$flavour.v" || fail "no $flavour cell models could be made"
+        models="$models $work/cells_$flavour.v"
+    done
     design=$netlist
 else
     sources=rtl
