@@ -46,26 +46,33 @@ The flow appends a number to the names of the inserted buffers.
 ==========
 
 The following table gives the ``bclk`` arrival at each gate's clock pin and
-the registers behind it, at SS (0.63 V, 100 C) with the 5% derates. The
-figures come from the clock-tree database of run 006 with placement
-parasitics and clock wires estimated on M5 (``make clock-report``). The
-routed database has not yet been measured.
+the registers behind it, at SS (0.63 V, 100 C) with the 5% derates, on the
+routed database of run 009 with extracted parasitics
+(``make clock-report-final``).
 
 ==========  ===========  =======  ==========  ==========  ==========
 Region      Gate (ps)    Sinks    Earliest    Mean        Latest
 ==========  ===========  =======  ==========  ==========  ==========
-datapath    104.8        10,979   305.9       327.6       371.3
-slice 0     105.0        102      326.5       331.2       343.6
-slice 1     105.2        102      308.4       321.6       334.0
-slice 2     105.3        102      325.8       332.0       355.3
-slice 3     105.4        102      315.4       320.4       331.5
-free        n/a          1,355    298.1       317.3       332.2
+datapath    166.4        10,979   372.7       402.3       450.9
+slice 0     166.8        102      384.6       390.5       414.5
+slice 1     167.0        102      370.1       383.7       396.3
+slice 2     167.1        102      381.4       389.2       467.8
+slice 3     167.3        102      375.9       382.6       394.4
+free        n/a          1,355    356.0       390.6       454.9
 ==========  ===========  =======  ==========  ==========  ==========
 
-The gate arrivals lie within 0.6 ps of each other, against 20 ps. Skew over
-all registers is 73.2 ps, against 80 ps, and insertion 371.3 ps, against
-350 ps. With the long tree nets split (run 007) the latest register comes at
-357.1 ps and skew falls to 65.1 ps, with the same gate arrivals.
+The gate arrivals lie within 0.9 ps of each other, against 20 ps. Insertion
+is 467.8 ps, against 350 ps, and skew over all registers 111.7 ps, against
+80 ps. Both miss.
+
+With placement parasitics and clock wires estimated on M5 (the tree
+database of run 006, ``make clock-report``), the gates see the clock at
+104.8 to 105.4 ps, insertion is 371.3 ps and skew 73.2 ps. With the long
+tree nets split (run 007, not yet routed) the latest register comes at
+357.1 ps and skew falls to 65.1 ps, with the same gate arrivals. The routed
+trunk thus costs about 62 ps more than its estimate up to the gates. Below
+the gates the routed trees cost 13 ps more on the datapath mean and 51 ps
+more at the latest register (slice 2).
 
 At global routing (run 006) the trunk wire took 83.5 ps at FF, against
 18.6 ps at SS in the estimate, with a slew of 251 ps at the trunk end

@@ -28,6 +28,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 006    3e8af3b             grt        -37.7    -0.18     -6.0     0         n/a    20,914    115,777
 007    3e8af3b             cts        +0.9     0.0       +25.1    n/a       n/a    n/a       113,592
 008    3e8af3b             grt trial  n/a      n/a       n/a      n/a       n/a    n/a       113,592
+009    3e8af3b             route      -89.7    -10.13    -159.5   0         0      20,914    115,777
 =====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -36,3 +37,9 @@ at +0.06 ps of setup and +5.0 ps of hold. Run 007 repeated the tree step of
 run 006 with long tree nets split, and its hold figure is at SS with
 placement parasitics. Run 008 routed run 007's tree globally in two
 unfinished trials to compare clock layers, and gives clock arrivals only.
+
+Run 009 routed run 006's global-route database in detail and went through
+fill and GDS without the routed ECO. Its figures come from the full
+``signoff`` run on it, with extracted parasitics. Hold is the worst of both
+modes (``shift`` at FF), the DRC count is the router's, and area counts
+cells and macros without fill.

@@ -12,38 +12,47 @@ four snoop slices, issues one coherent request per cycle from a programmable
 and a 256-bit AXI4 manager. It is built in ASAP7 at 800 MHz as one flat
 hardened level, top module `davao_scu`, with ten SRAM macros.
 
-**Status: not signed off.** The block is placed, has its clock tree and
-is globally routed with no overflow. Detailed routing, GDS and the full
-`signoff` run have not been completed, and the open items are listed below
-and in `signoff/pending`.
+**Status: not signed off.** The block is routed with no violation and has a
+GDS (run 009). The first full `signoff` run on it ended every check but
+the timing audit (clocks, sdc, constrained, exceptions), which was still
+running when the run was stopped, so it gave no verdict. Of the checks that
+ended, slack and electrical fail and all others pass.
+Setup misses by 89.7 ps at SS, because the routed ECO stage has not been
+run, and the clock misses its insertion and skew limits. Every miss is
+listed below and in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 3e8af3b. Every later change to
 `rtl/` needs a reason from a report, a review or a failing test, named in
 its commit and in a run record.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 ## Targets and measured results
 
 The table holds each target of the specification against the latest
-figure, with the run and commit that gave it. "Not run" means that the stage
-that measures it has not been reached.
+figure, with the run and commit that gave it. Run 009 is the routed
+database of run 006's global route (flow at 2054f3f), judged by the full
+`signoff` run and the own checks on the commit named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| bclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 1.25 ns | +0.06 ps after repair at global route, -37.7 ps in the stage's closing report (global-route parasitics) | run 006, 2054f3f |
-| hold at SS and FF | slack >= 0 | +5.0 ps at FF after repair at global route | run 006, 2054f3f |
-| uncertainty, port budgets, drivers, loads | as specified | SDC checks pass (`signoff --early`) | CI on the placed database |
-| bclk insertion, skew, gate arrivals | 350 ps, 80 ps, 20 ps | 357.1 ps (misses), 65.1 ps, 0.6 ps with placement parasitics; up to 471 ps at global route | run 007 (tree), 99467cc; run 006 |
-| outline | about 1.6:1, 53% starting utilization | core 243.6 x 152.3 um (1.60:1), 52.9% | run 006, 2054f3f |
-| pin edges and M7 reservation | as in the plan | floorplan check 50 of 50; layout check 15 of 15 on the tree database, not yet on a routed one | run 006, 2054f3f |
-| SLVT share | at most 28% of cells | 1.2% (1,338 of 114,218 cells) after the tree | run 006, 2054f3f |
-| static IR drop | at most 2% per rail | not run on a routed design | |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 1.25 ns | -89.7 ps in `func` (439 endpoints), met in `shift` | run 009, `signoff` on 2c28f69 |
+| hold at SS and FF | slack >= 0 | -16.2 ps in `func` at FF (25 endpoints), -159.5 ps in `shift` at FF (251 endpoints) | run 009, `signoff` on 2c28f69 |
+| regional clock-gate enables | close in both modes at both corners | met at all five gates in both modes at SS, TT and FF: worst setup +10.8 ps (datapath gate, `func` at SS), worst hold +242.8 ps (FF) | run 009, `signoff` on 2c28f69 |
+| uncertainty, port budgets, drivers, loads | as specified | not judged on the routed design (the run was stopped in its timing audit); `signoff --early` passes in CI on the placed database | run 009, `signoff` on 2c28f69 |
+| bclk insertion | at most 350 ps | 467.8 ps (misses), extracted parasitics at SS | run 009, `make clock-report-final` |
+| bclk skew | at most 80 ps | 111.7 ps (misses) | run 009, `make clock-report-final` |
+| trunk arrivals at the five gates | within 20 ps | 166.4 to 167.3 ps, spread 0.9 ps | run 009, `make clock-report-final` |
+| outline | about 1.6:1, 53% starting utilization | core 243.6 x 152.3 um (1.60:1), 52.9% | run 009, `make layout-check` |
+| pin edges and M7 reservation | as in the plan | layout check 16 of 16 on the routed design, no shape on a kept M7 track | run 009, `make layout-check` |
+| SLVT share | at most 28% of cells | 1.48% (1,716 of 115,901 cells) | run 009, `make layout-check` |
+| static IR drop | at most 2% per rail | 0.96% on VDD, 0.63% on VSS (static, fed at the 43 M7 pin shapes of each rail) | run 009, `signoff` on 2c28f69 |
+| DRC and LVS | clean | DRC 3 of 3 items pass (on 80 of 400 windows, with the rule classes that stock blocks break not judged), LVS 7 of 7 pass | run 009, `signoff` on 2c28f69 |
 | snoop result after the slot | at most 6 cycles | 3 cycles (S3), checked on every broadcast | bench, 8edefab |
 | memory throughput | 25,600 MB/s | 26,690 MB/s (`bench_mem_mbps`) | bench, 8edefab |
 | coverage | 90% of lines and branches | 100% of 1,357 lines, 100% of 478 branches | `signoff --only coverage`, 8edefab |
 | mutants caught | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, 8edefab |
-| size | about 49,000 placed cells | 108,867 placed cells | run 006, 2054f3f |
+| size | about 49,000 placed cells | 108,867 placed cells, 115,777 after routing | run 009 |
 
 ## Open items
 
@@ -51,20 +60,28 @@ The items below are open. Rows of `signoff/pending` carry the figures of
 those that `signoff` judges, and the keys without a colon those of the own
 checks.
 
-- **Detailed routing and sign-off.** Detailed routing, the routed ECO
-  stage, GDS, the full `signoff` run (timing at every corner with extracted
-  parasitics, power, IR drop, DRC, LVS, equivalence, crossings, gate-level
-  simulation) and the hand-off views have not been run to completion. The
-  logic checks (crossings, structure, size, equivalence, RTL match and
-  gate-level simulation) pass on the placed database.
-- **Clock insertion.** The tree step now splits long nets between tree
-  buffers (run 007) and reaches 357.1 ps with placement parasitics, 7 ps over
-  the limit. Global-route parasitics put the latest register at 471 ps,
-  because the clock wires were estimated on M5 alone, while the routed
-  clock nets also pay for their via stacks and lower layers. Held to M5 to
-  M7 at global route, the clock nets of run 007's tree reach 375 ps
-  instead of 415 ps (run 008). The estimate and the routing layers of the
-  clock nets are the next work.
+- **Sign-off verdict.** The full `signoff` run on run 009 was stopped
+  while its timing audit (clocks, sdc, constrained, exceptions) was still
+  going through the ports, so it gave no verdict and `runs/signoff.csv` has
+  not been recorded.
+- **Routed ECO.** The ECO stage (`make eco`, `flow/eco.tcl`) has not been
+  run on the routed database. Setup misses by 89.7 ps at SS on 439
+  endpoints, mostly from the line buffer's waiting flags to the AXI4
+  address registers, and hold by 16.2 ps at FF on 25 scan inputs.
+- **scan_en.** The scan enable reaches 13,102 scan inputs as one
+  unbuffered net, so `signoff` finds 13,480 pins over the slew limit in
+  both modes. It needs a buffer tree before the clock tree is built.
+- **Shift-mode hold.** The scan joins from `hclk` flops to `bclk` flops
+  miss hold by up to 159.5 ps at FF, and `ahb_hresp` misses output hold by
+  101.7 ps, since the two trees reach the shift clock at different times.
+- **sclk input buffer.** `sclk` reaches the clock mux with no input buffer.
+- **Clock insertion and skew.** The routed tree reaches 467.8 ps and 111.7
+  ps of skew, against 350 and 80. The trunk was routed on M4 and the tree
+  was estimated on M5 without vias (runs 006 and 008). The long-net split
+  of run 007 (357.1 ps with placement parasitics) has not been routed.
+- **Detailed routing time.** The router needs 4 hours and 42 GB at 12
+  threads on this design, and the stock step's `check_antennas` after it
+  ran for over 40 minutes without antenna rules (run 009).
 - **Size.** The specification plans about 49,000 placed cells. The design
   has 108,867 after placement, because every line-buffer entry takes part in
   the in-flight and writeback comparisons (`runs/wb_entries.rst`). The
