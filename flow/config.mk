@@ -120,9 +120,43 @@ export HOLD_SLACK_MARGIN = 5
 export SKIP_ANTENNA_REPAIR           = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 
+# The stock detailed-route step calls check_antennas after the router with
+# no switch to skip it; it ran single-threaded for over 40 minutes in run
+# 009 on a kit with no antenna rules. The hook stands it down.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_post.tcl
+
 # ============================================================================
 # Finishing
 # ============================================================================
 
 # The tag macros have no layout in the kit
 export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Routed ECO
+# ============================================================================
+
+# Shift delay of the hclk tree, in SLVT BUFx2 stages (flow/shift_clock.tcl).
+# On run 009's routed database with global-route parasitics, the hclk
+# registers see their clock at 98 to 110 ps at FF and 159 to 170 ps at SS,
+# the bclk registers at 277 to 381 ps (mean 315) at FF and 379 to 497 ps
+# (mean 422) at SS. A stage adds 9.7 ps at FF and 17.2 ps at SS (Liberty,
+# one BUFx2 load), and no count matches both corners, since the bclk tree
+# is partly wire. 17 stages (165 and 292 ps) put the hclk registers 46 ps
+# before the bclk mean at FF and 34 ps after it at SS; shift hold repair
+# takes the paths shorter than that.
+export SHIFT_DELAY_STAGES = 17
+export DAVAO_SHIFT_SDC    = $(PROJECT_DIR)/constraints/davao_scu_shift.sdc
+
+# Global-route parasitics read 52 ps less setup slack than the extraction
+# on run 009's database (-37.7 against -89.7 ps at SS), and the nets that
+# the repair changes carry them, so setup is repaired to a margin.
+export ECO_SETUP_MARGIN   = 20
+
+# A register farther than this from its clock driver gets repeaters on its
+# clock wire, one per step (flow/clock_repeaters.tcl). On run 009's tree
+# three registers stand farther: u_snoop_slice2.s2_hit at 104 um, whose
+# clock pin saw 245 ps of slew at TT against 60 ps, and two of slice 0 at
+# 74 um. Ten more stand at 46 to 58 um and are left as they are.
+export CLOCK_REPEATER_DISTANCE = 70
+export CLOCK_REPEATER_STEP     = 35

@@ -107,16 +107,33 @@ $(GRT_ODB): $(CTS_ODB) $(FLOW_WORK)/route.settings
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-5_1_grt
 	ln -f $(FLOW_RESULTS)/5_1_grt.odb $@
 
-$(ROUTED_ODB): $(GRT_ODB)
+$(ROUTED_ODB): $(GRT_ODB) flow/route_post.tcl
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	ln -f $(FLOW_RESULTS)/5_3_fillcell.odb $@
 
-# The last setup and hold misses are repaired on the routed database with
-# extracted parasitics, and only the nets that the repair touched are
-# routed again. The result is the flow's 5_route.odb.
-$(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl
+# Routed ECO, in four sessions on the routed database:
+#   flow/eco.tcl        scan_en buffer tree, sclk input buffer and the shift
+#                       delay of the hclk tree, made in the database with no
+#                       timing loaded
+#   flow/eco_func.tcl   func hold and setup repair, extracted parasitics on
+#                       the routed nets and global-route ones on the rest
+#   flow/eco_shift.tcl  shift hold repair
+#   flow/eco_route.tcl  repeaters to far clock sinks, detailed routing of
+#                       the nets that the ECO took up, fill, and the func
+#                       timing extracted again
+# The result is the flow's 5_route.odb.
+ECO_SCRIPTS := flow/eco.tcl flow/eco_func.tcl flow/eco_shift.tcl flow/eco_route.tcl \
+               flow/eco_util.tcl flow/scan_enable_tree.tcl flow/shift_clock.tcl flow/clock_repeaters.tcl
+
+$(ECO_ODB): $(ROUTED_ODB) $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/finish.settings
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
-	    run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	    run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_structure
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
+	    run RUN_SCRIPT=$(abspath flow/eco_func.tcl) RUN_LOG_NAME_STEM=5_4_eco_func
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
+	    run RUN_SCRIPT=$(abspath flow/eco_shift.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
+	    run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route
 	ln -f $(FLOW_RESULTS)/5_route.odb $@
 
 $(FINAL_GDS): $(ECO_ODB) $(FLOW_WORK)/finish.settings

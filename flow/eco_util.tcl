@@ -1,0 +1,184 @@
+# ----------------------------------------------------------------------------
+# eco_util.tcl
+# Procedures of the routed ECO steps
+# ----------------------------------------------------------------------------
+
+# Constraints of one mode on the built tree, as after the tree step
+proc eco_constraints {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+}
+
+# A net named like a cell confuses SPEF readers, which then lose the
+# parasitics of that net. Such a net takes a suffix.
+proc eco_rename_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  utl::info FLW 983 "$renamed nets renamed apart from cells."
+}
+
+# The kit has one set of extraction rules, so both corners read the same
+# SPEF.
+proc eco_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc eco_report_slack {mode label} {
+  foreach corner {slow fast} {
+    utl::info FLW 980 [format "%-5s %-12s %-4s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps, TNS %9.1f ps" \
+      $mode $label $corner \
+      [sta::worst_slack -corner $corner -max] \
+      [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] \
+      [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+
+# The pins of a net, as a sorted list of instance/pin names
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Before the changes: the place and cell of every instance and the pins of
+# every routed net are kept, the fillers are removed, the placed cells are
+# locked so that detailed placement moves only what the changes add, and
+# incremental global routing starts.
+proc eco_begin {} {
+  set block [ord::get_db_block]
+  set ::eco_places [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::eco_places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set ::eco_nets [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set ::eco_nets [$net getName] [eco_net_pins $net]
+    }
+  }
+  remove_fillers
+  set ::eco_held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::eco_held [$inst getName]
+    }
+  }
+  # The detailed placer places each inserted buffer at once, so its grid
+  # is built here, with every placed cell locked.
+  detailed_placement
+  global_route -start_incremental
+}
+
+# After the changes: the new cells are legalised, the locks released, and
+# the wires of every net whose pins changed, or that reaches a moved,
+# resized or new cell, are taken up so that the router lays them again.
+proc eco_end {congestion} {
+  set block [ord::get_db_block]
+  detailed_placement
+  foreach name $::eco_held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set ripped {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now  [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $::eco_places $name] && [dict get $::eco_places $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set ripped [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::eco_nets $name] || [dict get $::eco_nets $name] ne [eco_net_pins $net]} {
+      dict set ripped $name 1
+    }
+  }
+  set wires 0
+  foreach name [dict keys $ripped] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
+  }
+  utl::info FLW 981 "$changed cells added, moved or resized; $wires routed nets taken up."
+  global_route -end_incremental -congestion_report_file $congestion
+}
+
+# A buffer made in the database itself, at {x y} in microns: its input on
+# in_net, its output on a new net that takes over the given load pins.
+# Editing the database keeps the resizer from estimating the parasitics of
+# the net after each insertion, which on scan_en (13,102 loads) would take
+# hours. Detailed placement legalises the buffer afterwards.
+proc eco_buffer {master_name name x y in_net loads} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 969 "No cell $master_name."
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 970 "Instance $name exists already."
+  }
+  set width  [[$inst getBBox] getDX]
+  set height [[$inst getBBox] getDY]
+  $inst setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($y * $dbu - $height / 2)}]
+  $inst setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${name}_z]
+  $out setSigType [$in_net getSigType]
+  set input  ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      set input $iterm
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      set output $iterm
+    }
+  }
+  $input connect $in_net
+  $output connect $out
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  return $inst
+}
