@@ -17,6 +17,16 @@ eco_constraints $::env(DAVAO_SDC)
 # the timing after routing shows what that does.
 eco_begin
 clock_repeaters $::env(CLOCK_REPEATER_DISTANCE) $::env(CLOCK_REPEATER_STEP)
+eco_end $::env(REPORTS_DIR)/congestion_eco_repeaters.rpt
+
+# The setup repair of the func part can undo some of its hold repair, and
+# the shift part and the repeaters change paths too, so func hold is
+# repaired once more, on global-route parasitics.
+estimate_parasitics -global_routing
+eco_report_slack func routed_eco
+eco_begin
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_report_slack func hold
 eco_end $::env(REPORTS_DIR)/congestion_eco_route.rpt
 
 # Only the nets with no wire are routed; the others keep their wires.
