@@ -153,10 +153,7 @@ export DAVAO_SHIFT_SDC    = $(PROJECT_DIR)/constraints/davao_scu_shift.sdc
 # the repair changes carry them, so setup is repaired to a margin.
 export ECO_SETUP_MARGIN   = 20
 
-# A register farther than this from its clock driver gets repeaters on its
-# clock wire, one per step (flow/clock_repeaters.tcl). On run 009's tree
-# three registers stand farther: u_snoop_slice2.s2_hit at 104 um, whose
-# clock pin saw 245 ps of slew at TT against 60 ps, and two of slice 0 at
-# 74 um. Ten more stand at 46 to 58 um and are left as they are.
-export CLOCK_REPEATER_DISTANCE = 70
-export CLOCK_REPEATER_STEP     = 35
+# Registers whose clock wire gets repeaters (flow/clock_repeaters.tcl):
+# the two clock pins over the clock slew limit in run 009.
+export CLOCK_REPEATER_REGISTERS = u_snoop_slice2.s2_hit u_snoop_slice0.s2_hit_exclusive
+export CLOCK_REPEATER_STEP      = 35

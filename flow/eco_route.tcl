@@ -10,13 +10,14 @@ source $::env(DAVAO_FLOW)/eco_util.tcl
 source $::env(DAVAO_FLOW)/clock_repeaters.tcl
 eco_constraints $::env(DAVAO_SDC)
 
-# Repeaters to a register that stands far from its clock driver, made in
-# the database before any parasitics, like the changes of flow/eco.tcl.
+# Repeaters on the clock wire of the registers whose clock pin was over the
+# slew limit, made in the database before any parasitics, like the changes
+# of flow/eco.tcl.
 # They come after the repair, which therefore did not see them: the
 # repeated register's clock comes earlier by about the wire's delay, and
 # the timing after routing shows what that does.
 eco_begin
-clock_repeaters $::env(CLOCK_REPEATER_DISTANCE) $::env(CLOCK_REPEATER_STEP)
+clock_repeaters $::env(CLOCK_REPEATER_REGISTERS) $::env(CLOCK_REPEATER_STEP)
 eco_end $::env(REPORTS_DIR)/congestion_eco_repeaters.rpt
 
 # The setup repair of the func part can undo some of its hold repair, and
@@ -27,7 +28,9 @@ eco_report_slack func routed_eco
 eco_begin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report_slack func hold
-eco_end $::env(REPORTS_DIR)/congestion_eco_route.rpt
+# The hold buffers can overfill a few global-route cells that the routed
+# wires already fill; the detailed router takes them as they are.
+eco_end $::env(REPORTS_DIR)/congestion_eco_route.rpt -allow_congestion
 
 # Only the nets with no wire are routed; the others keep their wires.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \

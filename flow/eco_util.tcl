@@ -93,7 +93,7 @@ proc eco_begin {} {
 # After the changes: the new cells are legalised, the locks released, and
 # the wires of every net whose pins changed, or that reaches a moved,
 # resized or new cell, are taken up so that the router lays them again.
-proc eco_end {congestion} {
+proc eco_end {congestion args} {
   set block [ord::get_db_block]
   detailed_placement
   foreach name $::eco_held {
@@ -136,7 +136,7 @@ proc eco_end {congestion} {
     }
   }
   utl::info FLW 981 "$changed cells added, moved or resized; $wires routed nets taken up."
-  global_route -end_incremental -congestion_report_file $congestion
+  global_route -end_incremental -congestion_report_file $congestion {*}$args
 }
 
 # A buffer made in the database itself, at {x y} in microns: its input on
