@@ -32,3 +32,7 @@ shift_clock_buffers $::env(SHIFT_DELAY_STAGES)
 eco_end $::env(REPORTS_DIR)/congestion_eco_structure.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_structure.odb
+
+# Parasitics of the routed nets for the repair, extracted after the
+# database is written (flow/eco_util.tcl says why)
+eco_write_spef $::env(RESULTS_DIR)/5_4_eco_structure.spef

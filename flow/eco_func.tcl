@@ -13,12 +13,12 @@ eco_constraints $::env(DAVAO_SDC)
 # ============================================================================
 
 # Global-route parasitics are the source for the nets that the ECO changes;
-# the others take their extracted parasitics. Both are read before
+# the others take the parasitics that the first part extracted. Both are read before
 # incremental global routing starts, which leaves no complete routes to
 # estimate from (EST-0005).
 estimate_parasitics -global_routing
 eco_report_slack func global_route
-eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_structure.spef
 eco_report_slack func before
 
 eco_begin

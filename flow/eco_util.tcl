@@ -27,14 +27,30 @@ proc eco_rename_nets {} {
   utl::info FLW 983 "$renamed nets renamed apart from cells."
 }
 
-# The kit has one set of extraction rules, so both corners read the same
-# SPEF.
-proc eco_extract {spef} {
+# Extraction rewrites the wires of the database in its own order, and the
+# detailed router then finds them broken: in run 010 the wires of nearly
+# every net had changed after an extraction, and the router counted 2.35
+# million violations in the first third of its first pass; on a small
+# stock design, 5,698 after an extraction against 4 without. A database
+# that is to be routed again is therefore never written after an
+# extraction: the SPEF is written at the end of a session, after its
+# database.
+proc eco_write_spef {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+}
+
+# The kit has one set of extraction rules, so both corners read the same
+# SPEF.
+proc eco_read_spef {spef} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+}
+
+proc eco_extract {spef} {
+  eco_write_spef $spef
+  eco_read_spef $spef
 }
 
 proc eco_report_slack {mode label} {
