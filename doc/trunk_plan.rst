@@ -102,3 +102,21 @@ insertion              300         371.3
 The regional tree is the stage that misses. The tree builder gives the
 datapath region, which spans the whole die, an H-tree of six to seven
 levels, and its last level drove long nets until run 007 split them.
+
+5 Shift clock
+=============
+
+In ``shift`` the clock muxes pass ``sclk`` to both trees, so the ``bclk``
+and ``hclk`` registers share one clock and every path between them is timed
+as a same-clock path. The ``bclk`` trunk and regional trees are far longer
+than the ``hclk`` tree in the west region: on run 009's routed tree the
+``hclk`` registers see the clock at 98 to 110 ps at FF and the ``bclk``
+registers at 277 to 381 ps (global-route parasitics, ``func``). Without a
+correction the scan joins and the functional paths between the trees missed
+hold by up to 159.5 ps at FF (run 009).
+
+The routed ECO (``flow/shift_clock.tcl``) therefore puts an SLVT BUFx4 on
+the ``sclk`` pin, driving both muxes, and a chain of 17 SLVT BUFx2 before
+the ``sclk`` input of the ``hclk`` mux. The chain lies in the shift path of
+the ``hclk`` tree only, and adds about 165 ps at FF and 292 ps at SS. The
+functional ``hclk`` path and the ``bclk`` trunk are unchanged.

@@ -13,13 +13,12 @@ and a 256-bit AXI4 manager. It is built in ASAP7 at 800 MHz as one flat
 hardened level, top module `davao_scu`, with ten SRAM macros.
 
 **Status: not signed off.** The block is routed with no violation and has a
-GDS (run 009). The first full `signoff` run on it ended every check but
-the timing audit (clocks, sdc, constrained, exceptions), which was still
-running when the run was stopped, so it gave no verdict. Of the checks that
-ended, slack and electrical fail and all others pass.
-Setup misses by 89.7 ps at SS, because the routed ECO stage has not been
-run, and the clock misses its insertion and skew limits. Every miss is
-listed below and in `signoff/pending`.
+GDS (run 009). The full `signoff` run on it ended with `SIGNOFF FAIL`: 25
+checks pass, `clocks` fails on two register clock pins over the clock slew
+limit, and `slack` and `electrical` fail on the misses listed in
+`signoff/pending` (run 010 record, section 2). The routed ECO stage that
+repairs them is scripted and has run up to detailed routing (run 010).
+Every miss is listed below and in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 3e8af3b. Every later change to
 `rtl/` needs a reason from a report, a review or a failing test, named in
@@ -39,7 +38,8 @@ database of run 006's global route (flow at 2054f3f), judged by the full
 | setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 1.25 ns | -89.7 ps in `func` (439 endpoints), met in `shift` | run 009, `signoff` on 2c28f69 |
 | hold at SS and FF | slack >= 0 | -16.2 ps in `func` at FF (25 endpoints), -159.5 ps in `shift` at FF (251 endpoints) | run 009, `signoff` on 2c28f69 |
 | regional clock-gate enables | close in both modes at both corners | met at all five gates in both modes at SS, TT and FF: worst setup +10.8 ps (datapath gate, `func` at SS), worst hold +242.8 ps (FF) | run 009, `signoff` on 2c28f69 |
-| uncertainty, port budgets, drivers, loads | as specified | not judged on the routed design (the run was stopped in its timing audit); `signoff --early` passes in CI on the placed database | run 009, `signoff` on 2c28f69 |
+| uncertainty, port budgets, drivers, loads | as specified | met: `sdc` 22 of 22, `constrained` 19 of 19, `exceptions` 3 of 3 on the routed design | run 009, `signoff` on 018495a |
+| clock slew | at most 60 ps at register clock pins | 244.7 ps at TT on `u_snoop_slice2.s2_hit`, 74.5 ps on `u_snoop_slice0.s2_hit_exclusive` (2 of 13,101 pins) | run 009, `signoff` on 018495a |
 | bclk insertion | at most 350 ps | 467.8 ps (misses), extracted parasitics at SS | run 009, `make clock-report-final` |
 | bclk skew | at most 80 ps | 111.7 ps (misses) | run 009, `make clock-report-final` |
 | trunk arrivals at the five gates | within 20 ps | 166.4 to 167.3 ps, spread 0.9 ps | run 009, `make clock-report-final` |
