@@ -119,4 +119,7 @@ The routed ECO (``flow/shift_clock.tcl``) therefore puts an SLVT BUFx4 on
 the ``sclk`` pin, driving both muxes, and a chain of 17 SLVT BUFx2 before
 the ``sclk`` input of the ``hclk`` mux. The chain lies in the shift path of
 the ``hclk`` tree only, and adds about 165 ps at FF and 292 ps at SS. The
-functional ``hclk`` path and the ``bclk`` trunk are unchanged.
+functional ``hclk`` path and the ``bclk`` trunk are unchanged. With the
+chain in place, 46 ``shift`` endpoints missed hold before repair, by up to
+60.8 ps at SS, and none after it, on global-route parasitics (run 010,
+whose detailed route was stopped before it ended).

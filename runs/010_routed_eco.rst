@@ -1,17 +1,19 @@
 .. ----------------------------------------------------------------------------
 .. 010_routed_eco.rst
-.. Routed ECO on run 009's database, GDS and the full sign-off run
+.. Full sign-off of run 009, and the routed ECO on its database
 .. ----------------------------------------------------------------------------
 
-Run 010: routed ECO, GDS and the full sign-off run
-==================================================
+Run 010: full sign-off of run 009, and the routed ECO on its database
+=====================================================================
 
 1 Setup
 -------
 
 Run 010 starts from the routed database of run 009 (``5_3_fillcell.odb``,
 RTL 3e8af3b, tree of run 006) and runs the routed ECO stage of the flow
-(``make eco``) on it, then fill, the stock final report and the GDS merge.
+(``make eco``) on it. The stage ran through its three repair sessions and
+into detailed routing, which did not end (section 4.2), so no finished
+database, GDS or sign-off run of the ECO exists.
 The ECO scripts are those of b94f34a; sections 3.4 and 4.1 give the
 tries that led to them. Every session ran through ORFS with both corners
 loaded. The full ``signoff`` run on run 009's finished database, which the
@@ -55,7 +57,7 @@ Script                   What it does                                           
 ``flow/eco.tcl``         ``scan_en`` tree, ``sclk`` input buffer, shift delay        93 s
 ``flow/eco_func.tcl``    func hold and setup repair, extracted parasitics            952 s
 ``flow/eco_shift.tcl``   shift hold repair, global-route parasitics                  179 s
-``flow/eco_route.tcl``   clock repeaters, func hold repair, detailed route, fill     TBD
+``flow/eco_route.tcl``   clock repeaters, func hold repair, detailed route, fill     stopped
 =======================  ==========================================================  ========
 
 The structural changes are made in the database itself, in a session with
@@ -164,14 +166,49 @@ an extraction before the route.
 4.2 Route
 ~~~~~~~~~
 
-TBD
+The second try (b94f34a) started the detailed route at 12 threads. After
+the shift session 4,922 nets had no wires and 115,483 kept those of run
+009; the repeaters and the last hold repair of the route session took up a
+few hundred more. The router did not keep to the changed nets: its first pass
+took 38 minutes over the whole die and ended with 32,444 violations (run
+009's full route: 40,664 after its first pass, in 65 minutes), with a peak
+of 44.0 GB. The second pass started at that count. At that rate the route
+takes about as long as a full one (4 hours in run 009), which the session
+could not give it beside a sign-off run, and it was stopped during its
+second pass.
 
-5 Sign-off run
---------------
+::
 
-TBD
+   [INFO DRT-0199]   Number of violations = 32444.
+   [INFO DRT-0267] cpu time = 06:47:42, elapsed time = 00:38:06, memory = 40319.30 (MB), peak = 44040.96 (MB)
+
+On the small stock design the same steps kept the wires of all but 8 of
+443 nets. Why the router reworks the whole die here is not known; the
+global routes of 27 of 114 sampled nets that kept their wires had changed
+by the time of the route, which may send the router over their wires
+again.
+
+5 Checks on the ECO database
+----------------------------
+
+``make scan-sim`` on the database after the shift session (the
+``scan_en`` tree in place, before the route) passed 9 of 9: eight chains
+shift, and 13,086 of 13,096 scan registers are on chains, the 10 others
+synchronizer stages. No other check ran on the ECO database, since it has
+no routed, finished form.
 
 6 Not done
 ----------
 
-TBD
+* The detailed route of the ECO, and with it fill, GDS, the own checks on
+  the finished database and the full ``signoff`` run. The misses of run
+  009 therefore stand as its sign-off gave them (section 2).
+* The cause of the router's full rework on this design (section 4.2).
+  Building the ``scan_en`` tree and the ``sclk`` buffers before the clock
+  tree, as part of placement, would take them out of the ECO, leaving it
+  the repairs alone.
+* The shift delay stands on the estimate of section 3.2 and on the shift
+  session's figures; the ``shift`` hold of the routed ECO has not been
+  timed with extracted parasitics.
+* The repair figures of section 3.3 for the new nets come from global-route
+  parasitics, which read setup about 50 ps better than extraction at SS.

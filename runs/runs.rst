@@ -29,6 +29,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 007    3e8af3b             cts        +0.9     0.0       +25.1    n/a       n/a    n/a       113,592
 008    3e8af3b             grt trial  n/a      n/a       n/a      n/a       n/a    n/a       113,592
 009    3e8af3b             route      -89.7    -10.13    -159.5   0         0      20,914    115,777
+010    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a    n/a       n/a
 =====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -43,3 +44,13 @@ fill and GDS without the routed ECO. Its figures come from the full
 ``signoff`` run on it, with extracted parasitics. Hold is the worst of both
 modes (``shift`` at FF), the DRC count is the router's, and area counts
 cells and macros without fill.
+
+The full ``signoff`` run on run 009's database was given its whole time
+in run 010 and ended with ``SIGNOFF FAIL``; the figures of run 009 above
+are those it reported, and ``runs/signoff.csv`` holds what it recorded.
+Run 010 ran the routed ECO on run 009's database up to detailed routing,
+which was stopped in its second pass. Its setup figure is the func
+session's after repair, with extracted parasitics on the routed nets and
+global-route parasitics on the rest; its hold figure is the worst of both
+modes after the last hold repair, on global-route parasitics. It has no
+finished database.

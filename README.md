@@ -15,10 +15,12 @@ hardened level, top module `davao_scu`, with ten SRAM macros.
 **Status: not signed off.** The block is routed with no violation and has a
 GDS (run 009). The full `signoff` run on it ended with `SIGNOFF FAIL`: 25
 checks pass, `clocks` fails on two register clock pins over the clock slew
-limit, and `slack` and `electrical` fail on the misses listed in
-`signoff/pending` (run 010 record, section 2). The routed ECO stage that
-repairs them is scripted and has run up to detailed routing (run 010).
-Every miss is listed below and in `signoff/pending`.
+limit, and `slack` and `electrical` fail on the misses that
+`signoff/pending` lists (`runs/signoff.csv`, run 010 record, section 2).
+The routed ECO stage that repairs them is scripted and ran through its
+repair sessions (run 010), but its detailed route, which reworked the
+whole die instead of the changed nets, was stopped before it ended, so the
+misses of run 009 stand.
 
 **RTL freeze.** The RTL is frozen at commit 3e8af3b. Every later change to
 `rtl/` needs a reason from a report, a review or a failing test, named in
@@ -31,12 +33,13 @@ its commit and in a run record.
 The table holds each target of the specification against the latest
 figure, with the run and commit that gave it. Run 009 is the routed
 database of run 006's global route (flow at 2054f3f), judged by the full
-`signoff` run and the own checks on the commit named.
+`signoff` run and the own checks on the commit named; `runs/signoff.csv`
+holds the figures that `signoff run --record` wrote for it on 018495a.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 1.25 ns | -89.7 ps in `func` (439 endpoints), met in `shift` | run 009, `signoff` on 2c28f69 |
-| hold at SS and FF | slack >= 0 | -16.2 ps in `func` at FF (25 endpoints), -159.5 ps in `shift` at FF (251 endpoints) | run 009, `signoff` on 2c28f69 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 1.25 ns | -89.7 ps in `func` (439 endpoints), met in `shift` | run 009, `signoff` on 018495a |
+| hold at SS and FF | slack >= 0 | -16.2 ps in `func` at FF (25 endpoints), -159.5 ps in `shift` at FF (251 endpoints) | run 009, `signoff` on 018495a |
 | regional clock-gate enables | close in both modes at both corners | met at all five gates in both modes at SS, TT and FF: worst setup +10.8 ps (datapath gate, `func` at SS), worst hold +242.8 ps (FF) | run 009, `signoff` on 2c28f69 |
 | uncertainty, port budgets, drivers, loads | as specified | met: `sdc` 22 of 22, `constrained` 19 of 19, `exceptions` 3 of 3 on the routed design | run 009, `signoff` on 018495a |
 | clock slew | at most 60 ps at register clock pins | 244.7 ps at TT on `u_snoop_slice2.s2_hit`, 74.5 ps on `u_snoop_slice0.s2_hit_exclusive` (2 of 13,101 pins) | run 009, `signoff` on 018495a |
@@ -60,28 +63,43 @@ The items below are open. Rows of `signoff/pending` carry the figures of
 those that `signoff` judges, and the keys without a colon those of the own
 checks.
 
-- **Sign-off verdict.** The full `signoff` run on run 009 was stopped
-  while its timing audit (clocks, sdc, constrained, exceptions) was still
-  going through the ports, so it gave no verdict and `runs/signoff.csv` has
-  not been recorded.
-- **Routed ECO.** The ECO stage (`make eco`, `flow/eco.tcl`) has not been
-  run on the routed database. Setup misses by 89.7 ps at SS on 439
-  endpoints, mostly from the line buffer's waiting flags to the AXI4
-  address registers, and hold by 16.2 ps at FF on 25 scan inputs.
+- **Routed ECO.** `make eco` runs four sessions (`flow/eco.tcl`,
+  `eco_func.tcl`, `eco_shift.tcl`, `eco_route.tcl`). On run 009's database
+  (run 010) the func session closed setup at SS to +20.0 ps, with
+  extracted parasitics on the routed nets and global-route parasitics on
+  the rest, and the shift and route sessions closed hold to +5.0 ps or
+  more in both modes on global-route parasitics. The detailed route after them took
+  38 minutes and 44 GB for its first pass and ended it with 32,444
+  violations, as a full route does, and was stopped. Until it ends, setup
+  misses by 89.7 ps at SS on 439 endpoints and hold by 16.2 ps at FF in
+  `func` (run 009).
 - **scan_en.** The scan enable reaches 13,102 scan inputs as one
-  unbuffered net, so `signoff` finds 13,480 pins over the slew limit in
-  both modes. It needs a buffer tree before the clock tree is built.
-- **Shift-mode hold.** The scan joins from `hclk` flops to `bclk` flops
-  miss hold by up to 159.5 ps at FF, and `ahb_hresp` misses output hold by
-  101.7 ps, since the two trees reach the shift clock at different times.
-- **sclk input buffer.** `sclk` reaches the clock mux with no input buffer.
+  unbuffered net in run 009, so `signoff` finds 13,480 pins over the slew
+  limit in both modes. The ECO builds a tree of 684 buffers for it
+  (`flow/scan_enable_tree.tcl`), with which `make scan-sim` passes 9 of 9
+  (run 010, before the route). The tree belongs before the clock tree.
+- **Shift-mode hold.** In run 009 the paths between `hclk` and `bclk`
+  registers miss hold in `shift` by up to 159.5 ps at FF, and `ahb_hresp`
+  misses output hold by 101.7 ps, since the two trees reach the shift clock
+  about 200 ps apart. The ECO delays the shift clock of the `hclk` tree by
+  17 buffer stages (`flow/shift_clock.tcl`, `doc/trunk_plan.rst` section
+  5), after which 46 endpoints missed by up to 60.8 ps before repair and
+  none after it (global-route parasitics).
+- **sclk input buffer.** `sclk` reaches the clock muxes with no input
+  buffer in run 009; the ECO adds one.
+- **Clock slew.** Two register clock pins are over the 60 ps clock slew
+  limit at TT in run 009, the worst `u_snoop_slice2.s2_hit` at 244.7 ps,
+  104 um from its leaf buffer. The ECO puts repeaters on both wires
+  (`flow/clock_repeaters.tcl`).
 - **Clock insertion and skew.** The routed tree reaches 467.8 ps and 111.7
   ps of skew, against 350 and 80. The trunk was routed on M4 and the tree
   was estimated on M5 without vias (runs 006 and 008). The long-net split
   of run 007 (357.1 ps with placement parasitics) has not been routed.
-- **Detailed routing time.** The router needs 4 hours and 42 GB at 12
-  threads on this design, and the stock step's `check_antennas` after it
-  ran for over 40 minutes without antenna rules (run 009).
+- **Detailed routing time.** A full detailed route needs 4 hours and 42 GB
+  at 12 threads on this design (run 009), and the ECO's route reworks the
+  whole die as well (run 010). The stock step's `check_antennas` after it,
+  which ran for over 40 minutes without antenna rules in run 009, is
+  stood down by `flow/route_post.tcl`.
 - **Size.** The specification plans about 49,000 placed cells. The design
   has 108,867 after placement, because every line-buffer entry takes part in
   the in-flight and writeback comparisons (`runs/wb_entries.rst`). The
@@ -101,7 +119,7 @@ is needed.
 | `make ci` | what CI runs on every landing (also `.ci/run`): bench, coverage and mutants, flow through placement, early sign-off, floorplan check |
 | `make bench` | `signoff run` of lock, design and bench |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | clock tree, global route, detailed route, routed ECO, GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | clock tree, global route, detailed route, routed ECO (`scan_en` tree, `sclk` buffers, clock repeaters, func and shift repair, route of the changes), GDS |
 | `make clock-report`, `make clock-report-final` | insertion, skew and gate arrivals on the tree or the routed database |
 | `make layout-check`, `make layout-cases` | M7 kept tracks, SLVT share, outline and pins on the routed database, and its bad inputs |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes |
@@ -129,7 +147,7 @@ that file too.
 | `tb/` | self-checking testbench |
 | `model/` | Murphi protocol models and the Python reference model |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, power grid, placement and scan scripts |
+| `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree and routed ECO scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, protocol models |
 | `runs/` | run table, run records and the layout picture |
