@@ -11,14 +11,14 @@ Run 010: full sign-off of run 009, and the routed ECO on its database
 
 Run 010 starts from the routed database of run 009 (``5_3_fillcell.odb``,
 RTL 3e8af3b, tree of run 006) and runs the routed ECO stage of the flow
-(``make eco``) on it. The stage ran through its three repair sessions and
+on it (the sessions of ``make eco``, started one by one on that database). The stage ran through its three repair sessions and
 into detailed routing, which did not end (section 4.2), so no finished
 database, GDS or sign-off run of the ECO exists.
 The ECO scripts are those of b94f34a; sections 3.4 and 4.1 give the
 tries that led to them. Every session ran through ORFS with both corners
-loaded. The full ``signoff`` run on run 009's finished database, which the
-previous session had stopped in its timing audit, was given its whole time
-first; its verdict is in section 2.
+loaded. The full ``signoff`` run on run 009's finished database, which
+run 009's record left unfinished in its timing audit, was given its whole
+time first; its verdict is in section 2.
 
 2 Sign-off of run 009
 ---------------------
@@ -54,9 +54,9 @@ The stage runs in four OpenROAD sessions, each writing a database.
 =======================  ==========================================================  ========
 Script                   What it does                                                Time
 =======================  ==========================================================  ========
-``flow/eco.tcl``         ``scan_en`` tree, ``sclk`` input buffer, shift delay        93 s
-``flow/eco_func.tcl``    func hold and setup repair, extracted parasitics            952 s
-``flow/eco_shift.tcl``   shift hold repair, global-route parasitics                  179 s
+``flow/eco.tcl``         ``scan_en`` tree, ``sclk`` input buffer, shift delay, SPEF  249 s
+``flow/eco_func.tcl``    func hold and setup repair, extracted parasitics            711 s
+``flow/eco_shift.tcl``   shift hold repair, global-route parasitics                  192 s
 ``flow/eco_route.tcl``   clock repeaters, func hold repair, detailed route, fill     stopped
 =======================  ==========================================================  ========
 
@@ -64,8 +64,8 @@ The structural changes are made in the database itself, in a session with
 no parasitics estimated. Two ways were tried first and failed:
 
 * ``insert_buffer`` estimates the parasitics of the net after each
-  insertion; on ``scan_en`` (13,101 loads) one leaf took minutes, in a
-  Steiner tree of all loads, so the tree would have taken hours.
+  insertion, in a Steiner tree of all its loads; on ``scan_en`` (13,101
+  loads) the first level of leaves had not ended after 10 minutes.
 * Editing the database after ``estimate_parasitics`` leaves the estimator
   in a state that ``repair_timing`` refuses (``EST-0104 inconsistent
   parasitics state``). A small design showed the same, and showed that
@@ -73,9 +73,9 @@ no parasitics estimated. Two ways were tried first and failed:
 
 Once incremental global routing has started, the estimator finds no
 complete routes (``EST-0005``), so the func session reads both parasitic
-sources first. The detailed router keeps the wires of every net that the
-ECO left alone and routes the nets with no wire; a small design showed
-that only the changed nets' wires differ after it.
+sources first. On a small design the detailed router kept the wires of
+every net that the ECO left alone and routed only the nets with no wire;
+on this design it did not (section 4.2).
 
 3.2 scan_en tree and sclk
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,7 +117,7 @@ func, after the structural changes    -88.7        -9.50 ns     -8.9        -28.
 func, after hold and setup repair     +20.0        0            +17.9       -13.1
 shift, before repair                  met          0            -60.8       -16.4
 shift, after hold repair              met          0            +6.1        +5.1
-func, after repeaters (global route)  +132.2       0            -31.2       -25.7
+route session start, global route   +132.2       0            -31.2       -25.7
 func, after the last hold repair      +108.5       0            +26.3       +5.0
 ====================================  ===========  ===========  ==========  ==========
 
@@ -127,8 +127,8 @@ the write-beat data registers of the core ports; the setup repair resized
 size), inserted 46 buffers and swapped pins on 10 cells, against a target
 of 20 ps. The shift repair inserted 47 hold buffers on 46 endpoints.
 With the shift delay, the worst shift hold miss before repair was 60.8 ps
-at SS on ``bclk``-to-``hclk`` scan joins, against 159.5 ps at FF without
-it (run 009).
+at SS, at the scan input of ``u_ahb_regs.shadow_table[26]``, against 159.5
+ps at FF without it (run 009).
 
 3.4 Clock repeaters
 ~~~~~~~~~~~~~~~~~~~
@@ -183,10 +183,13 @@ second pass.
    [INFO DRT-0267] cpu time = 06:47:42, elapsed time = 00:38:06, memory = 40319.30 (MB), peak = 44040.96 (MB)
 
 On the small stock design the same steps kept the wires of all but 8 of
-443 nets. Why the router reworks the whole die here is not known; the
-global routes of 27 of 114 sampled nets that kept their wires had changed
-by the time of the route, which may send the router over their wires
-again.
+443 nets, with or without the supply pins of new cells connected first.
+Why the router reworks the whole die here is not known. The global routes
+of 27 of 114 sampled nets that kept their wires had changed by the time of
+the route (none after the first session, which global-routes only its own
+new nets), so the incremental global routes of the repair sessions moved
+the guides of about a quarter of the routed nets, and a wire outside its
+guides may send the router over the net again.
 
 5 Checks on the ECO database
 ----------------------------
@@ -203,10 +206,12 @@ no routed, finished form.
 * The detailed route of the ECO, and with it fill, GDS, the own checks on
   the finished database and the full ``signoff`` run. The misses of run
   009 therefore stand as its sign-off gave them (section 2).
-* The cause of the router's full rework on this design (section 4.2).
-  Building the ``scan_en`` tree and the ``sclk`` buffers before the clock
-  tree, as part of placement, would take them out of the ECO, leaving it
-  the repairs alone.
+* The cause of the router's full rework on this design (section 4.2). The
+  next try is to keep the guides of every net that keeps its wire as they
+  were before the ECO, and to see whether the router then leaves those
+  nets alone. Building the ``scan_en`` tree and the ``sclk`` buffers before
+  the clock tree, as part of placement, would take them out of the ECO,
+  leaving it the repairs alone.
 * The shift delay stands on the estimate of section 3.2 and on the shift
   session's figures; the ``shift`` hold of the routed ECO has not been
   timed with extracted parasitics.
