@@ -122,4 +122,4 @@ the ``hclk`` tree only, and adds about 165 ps at FF and 292 ps at SS. The
 functional ``hclk`` path and the ``bclk`` trunk are unchanged. With the
 chain in place, 46 ``shift`` endpoints missed hold before repair, by up to
 60.8 ps at SS, and none after it, on global-route parasitics (run 010,
-whose detailed route was stopped before it ended).
+whose detailed route stopped with an error before it ended).

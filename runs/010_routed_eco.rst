@@ -12,8 +12,9 @@ Run 010: full sign-off of run 009, and the routed ECO on its database
 Run 010 starts from the routed database of run 009 (``5_3_fillcell.odb``,
 RTL 3e8af3b, tree of run 006) and runs the routed ECO stage of the flow
 on it (the sessions of ``make eco``, started one by one on that database). The stage ran through its three repair sessions and
-into detailed routing, which did not end (section 4.2), so no finished
-database, GDS or sign-off run of the ECO exists.
+into detailed routing, which stopped with an error in its third pass
+(section 4.2), so no finished database, GDS or sign-off run of the ECO
+exists.
 The ECO scripts are those of b94f34a; sections 3.4 and 4.1 give the
 tries that led to them. Every session ran through ORFS with both corners
 loaded. The full ``signoff`` run on run 009's finished database, which
@@ -57,7 +58,7 @@ Script                   What it does                                           
 ``flow/eco.tcl``         ``scan_en`` tree, ``sclk`` input buffer, shift delay, SPEF  249 s
 ``flow/eco_func.tcl``    func hold and setup repair, extracted parasitics            711 s
 ``flow/eco_shift.tcl``   shift hold repair, global-route parasitics                  192 s
-``flow/eco_route.tcl``   clock repeaters, func hold repair, detailed route, fill     stopped
+``flow/eco_route.tcl``   clock repeaters, func hold repair, detailed route, fill     error
 =======================  ==========================================================  ========
 
 The structural changes are made in the database itself, in a session with
@@ -171,16 +172,28 @@ the shift session 4,922 nets had no wires and 115,483 kept those of run
 009; the repeaters and the last hold repair of the route session took up a
 few hundred more. The router did not keep to the changed nets: its first pass
 took 38 minutes over the whole die and ended with 32,444 violations (run
-009's full route: 40,664 after its first pass, in 65 minutes), with a peak
-of 44.0 GB. The second pass started at that count. At that rate the route
-takes about as long as a full one (4 hours in run 009), which the session
-could not give it beside a sign-off run, and it was stopped during its
-second pass.
+009's full route: 40,664 after its first pass, in 65 minutes). The table
+gives the passes.
+
+=========  ==========  ==========  ========
+Pass       Violations  Time        Peak
+=========  ==========  ==========  ========
+0          32,444      38 min      44.0 GB
+1          2,318       38 min      45.8 GB
+2          1,568 (90%) 16 min      44.1 GB
+=========  ==========  ==========  ========
+
+At 90% of the third pass the router stopped with an error, 6,555 s after
+the session had started, and no database was written:
 
 ::
 
-   [INFO DRT-0199]   Number of violations = 32444.
-   [INFO DRT-0267] cpu time = 06:47:42, elapsed time = 00:38:06, memory = 40319.30 (MB), peak = 44040.96 (MB)
+   [ERROR DRT-1231] Pin u_core_port3.snp_addr\[20\]$_SDFFE_PN0P_/D does not have access point
+
+The pin belongs to a register that the ECO did not touch; whether a
+neighbouring new or moved cell took its access, or the pass broke it, was
+not examined. The machine was given 16 GB of swap for the route, as in
+run 009.
 
 On the small stock design the same steps kept the wires of all but 8 of
 443 nets, with or without the supply pins of new cells connected first.

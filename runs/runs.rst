@@ -49,7 +49,7 @@ The full ``signoff`` run on run 009's database was given its whole time
 in run 010 and ended with ``SIGNOFF FAIL``; the figures of run 009 above
 are those it reported, and ``runs/signoff.csv`` holds what it recorded.
 Run 010 ran the routed ECO on run 009's database up to detailed routing,
-which was stopped in its second pass. Its setup figure is the func
+which stopped with an error in its third pass. Its setup figure is the func
 session's after repair, with extracted parasitics on the routed nets and
 global-route parasitics on the rest; its hold figure is the worst of both
 modes after the last hold repair, on global-route parasitics. It has no

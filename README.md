@@ -19,8 +19,8 @@ limit, and `slack` and `electrical` fail on the misses that
 `signoff/pending` lists (`runs/signoff.csv`, run 010 record, section 2).
 The routed ECO stage that repairs them is scripted and ran through its
 repair sessions (run 010), but its detailed route, which reworked the
-whole die instead of the changed nets, was stopped before it ended, so the
-misses of run 009 stand.
+whole die instead of the changed nets, ended with an error in its third
+pass, so the misses of run 009 stand.
 
 **RTL freeze.** The RTL is frozen at commit 3e8af3b. Every later change to
 `rtl/` needs a reason from a report, a review or a failing test, named in
@@ -70,7 +70,9 @@ checks.
   the rest, and the shift and route sessions closed hold to +5.0 ps or
   more in both modes on global-route parasitics. The detailed route after them took
   38 minutes and 44 GB for its first pass and ended it with 32,444
-  violations, as a full route does, and was stopped. Until it ends, setup
+  violations, as a full route does; its second pass left 2,318, and the
+  third stopped with an error on a pin without access point (`DRT-1231`)
+  at 1,568. Until the route ends, setup
   misses by 89.7 ps at SS on 439 endpoints and hold by 16.2 ps at FF in
   `func` (run 009).
 - **scan_en.** The scan enable reaches 13,102 scan inputs as one
