@@ -144,8 +144,8 @@ registers are therefore named, from the sign-off report. The last global
 route of that first try stopped on congestion (``GRT-0116``), and the
 session now lets the detailed router take the few overfilled cells.
 
-4 Detailed route and finish
----------------------------
+4 Detailed route
+----------------
 
 4.1 First try
 ~~~~~~~~~~~~~
@@ -219,6 +219,8 @@ no routed, finished form.
 * The detailed route of the ECO, and with it fill, GDS, the own checks on
   the finished database and the full ``signoff`` run. The misses of run
   009 therefore stand as its sign-off gave them (section 2).
+* The router's stop on a pin without access point (``DRT-1231``, section
+  4.2), which a new route must not meet again.
 * The cause of the router's full rework on this design (section 4.2). The
   next try is to keep the guides of every net that keeps its wire as they
   were before the ECO, and to see whether the router then leaves those
