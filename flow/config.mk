@@ -157,3 +157,10 @@ export ECO_SETUP_MARGIN   = 20
 # the two clock pins over the clock slew limit in run 009.
 export CLOCK_REPEATER_REGISTERS = u_snoop_slice2.s2_hit u_snoop_slice0.s2_hit_exclusive
 export CLOCK_REPEATER_STEP      = 35
+
+# Pins whose routed nets lose their wires before the ECO's detailed route
+# (flow/eco_drt.tcl): run 010's route stopped in its third pass on the first
+# (DRT-1231). A stop on another such pin releases it too and routes again,
+# up to ECO_ROUTE_TRIES times in the session.
+export ECO_RELEASE_PINS = u_core_port3.snp_addr[20]$$_SDFFE_PN0P_/D
+export ECO_ROUTE_TRIES  = 3

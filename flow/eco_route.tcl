@@ -1,7 +1,9 @@
 # ----------------------------------------------------------------------------
 # eco_route.tcl
-# Routed ECO, last part: detailed routing of the nets that the ECO took up,
-# fill, and the func timing with extracted parasitics
+# Routed ECO, fourth part: repeaters on far clock sinks and the last func
+# hold repair. The database that it writes is routed by flow/eco_drt.tcl,
+# in a session of its own, so that a failed detailed route restarts from
+# here without the repairs.
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -32,13 +34,4 @@ eco_report_slack func hold
 # wires already fill; the detailed router takes them as they are.
 eco_end $::env(REPORTS_DIR)/congestion_eco_route.rpt -allow_congestion
 
-# Only the nets with no wire are routed; the others keep their wires.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-eco_extract $::env(RESULTS_DIR)/5_4_eco_after.spef
-eco_report_slack func after
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_preroute.odb

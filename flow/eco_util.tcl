@@ -198,3 +198,34 @@ proc eco_buffer {master_name name x y in_net loads} {
   }
   return $inst
 }
+
+# The routed nets of the given pins (instance/pin, as the router names them,
+# with or without escapes) lose their wires.
+proc eco_release_pins {pins} {
+  set block [ord::get_db_block]
+  set released 0
+  foreach pin $pins {
+    set name [string map {\\ {}} $pin]
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set term_name [string range $name [expr {$slash + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\[ \\[ \] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 988 "No instance $inst_name for pin $pin."
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 989 "No connected pin $term_name on $inst_name."
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+    utl::info FLW 990 "Pin $inst_name/$term_name: net [$net getName] to be routed again."
+  }
+  utl::info FLW 991 "$released routed nets taken up for [llength $pins] pins."
+}

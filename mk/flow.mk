@@ -118,12 +118,12 @@ $(ROUTED_ODB): $(GRT_ODB) flow/route_post.tcl
 #   flow/eco_func.tcl   func hold and setup repair, extracted parasitics on
 #                       the routed nets and global-route ones on the rest
 #   flow/eco_shift.tcl  shift hold repair
-#   flow/eco_route.tcl  repeaters to far clock sinks, detailed routing of
-#                       the nets that the ECO took up, fill, and the func
-#                       timing extracted again
+#   flow/eco_route.tcl  repeaters to far clock sinks, last func hold repair
+#   flow/eco_drt.tcl    detailed routing of the nets that the ECO took up,
+#                       fill, and the func timing extracted again
 # The result is the flow's 5_route.odb.
 ECO_SCRIPTS := flow/eco.tcl flow/eco_func.tcl flow/eco_shift.tcl flow/eco_route.tcl \
-               flow/eco_util.tcl flow/scan_enable_tree.tcl flow/shift_clock.tcl flow/clock_repeaters.tcl
+               flow/eco_drt.tcl flow/eco_util.tcl flow/scan_enable_tree.tcl flow/shift_clock.tcl flow/clock_repeaters.tcl
 
 $(ECO_ODB): $(ROUTED_ODB) $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/finish.settings
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
@@ -134,6 +134,8 @@ $(ECO_ODB): $(ROUTED_ODB) $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/f
 	    run RUN_SCRIPT=$(abspath flow/eco_shift.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
 	    run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
+	    run RUN_SCRIPT=$(abspath flow/eco_drt.tcl) RUN_LOG_NAME_STEM=5_4_eco_drt
 	ln -f $(FLOW_RESULTS)/5_route.odb $@
 
 $(FINAL_GDS): $(ECO_ODB) $(FLOW_WORK)/finish.settings
