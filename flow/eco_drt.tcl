@@ -17,6 +17,7 @@ eco_constraints $::env(DAVAO_SDC)
 # The nets of the pins named in ECO_RELEASE_PINS, and of any pin on which
 # the router stops here, lose their wires and are routed from the start,
 # up to ECO_ROUTE_TRIES times.
+check_placement
 eco_release_pins $::env(ECO_RELEASE_PINS)
 set tries 0
 while {1} {
@@ -32,6 +33,8 @@ while {1} {
   eco_release_pins [list $pin]
 }
 utl::info FLW 987 "Detailed route done in $tries tries."
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

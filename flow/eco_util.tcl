@@ -111,6 +111,16 @@ proc eco_begin {} {
 # resized or new cell, are taken up so that the router lays them again.
 proc eco_end {congestion args} {
   set block [ord::get_db_block]
+
+  # Resized cells can overlap their neighbours, so they are legalised along
+  # with the new ones. Left locked, 13 of them still overlapped in run 011.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::eco_places $name]
+        && [lindex [dict get $::eco_places $name] 2] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
   foreach name $::eco_held {
     set inst [$block findInst $name]
@@ -153,6 +163,7 @@ proc eco_end {congestion args} {
   }
   utl::info FLW 981 "$changed cells added, moved or resized; $wires routed nets taken up."
   global_route -end_incremental -congestion_report_file $congestion {*}$args
+  check_placement
 }
 
 # A buffer made in the database itself, at {x y} in microns: its input on
