@@ -18,7 +18,9 @@ the five regional gates and the root of the free-running branch. The gates
 stand in one row beside ``slot_arbiter`` at the die centre, so the trunk end
 reaches all five through stubs of under 11 um. The trunk is routed in the
 layers that the router gives clock nets (M4 to M7), and its RC during tree
-synthesis is estimated with M5, as the clock plan states.
+synthesis is estimated with M5, as the clock plan states. From run 012 the
+two trunk nets carry a non-default rule of twice the width and spacing on
+M4 to M7 (``flow/grt_pre.tcl``).
 
 2 Cells
 =======
@@ -78,9 +80,11 @@ At global routing (run 006) the trunk wire took 83.5 ps at FF, against
 18.6 ps at SS in the estimate, with a slew of 251 ps at the trunk end
 buffer. The router gave the trunk the lowest clock layer, M4, and a longer
 path than the straight line, so its capacitance doubled to 41.9 fF. The
-trunk is therefore to be held to M6 with a wider rule before routing. With
-the clock nets held to M5 to M7 at global route, the gates see the clock at
-108.3 ps instead of 121.1 ps (run 008).
+trunk therefore carries a wider rule from run 012 on. With the clock nets
+held to M5 to M7 at global route, the gates saw the clock at 108.3 ps
+instead of 121.1 ps (run 008); on the tree of run 012 that global route
+did not clear its overflow, since M6 is then the only horizontal clock
+layer, so the clock nets keep M4 to M7.
 
 4 Budget
 ========

@@ -111,8 +111,10 @@ export HOLD_SLACK_MARGIN = 5
 # ============================================================================
 
 # The platform's layer adjustment (0.25 on M2 to M7) and clock layers (M4
-# to M7) are set at the floorplan. Repair after global routing runs at
+# to M7) are set at the floorplan. Before global routing, the trunk nets
+# get a wider rule (flow/grt_pre.tcl). Repair after global routing runs at
 # both corners on global-route parasitics.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 
 # The technology LEF has no antenna rules and the kit no diode cell, so
 # antenna repair has nothing to do. It still took over 15 minutes after
