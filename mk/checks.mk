@@ -29,7 +29,9 @@ layout-check:
 	$(PYTHON_EXE) scripts/check_layout.py $(LAYOUT_ODB) $(LAYOUT_FLAGS)
 
 # Insertion, skew and gate arrivals of bclk at SS on the routed database,
-# with extracted parasitics unless CLOCK_EXTRACT=0
+# with extracted parasitics unless CLOCK_EXTRACT=0 (placement parasitics)
+# or CLOCK_EXTRACT=grt (a global-route database, CLOCK_REPORT_ODB, on its
+# global routes)
 clock-report-final:
 	@mkdir -p $(CHECKS_WORK)
 	CLOCK_ODB=$(abspath $(CLOCK_REPORT_ODB)) CLOCK_SDC=$(abspath $(FUNC_SDC)) DAVAO_FLOW=$(abspath flow) \

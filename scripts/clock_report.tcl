@@ -5,7 +5,8 @@
 
 # Runs under ORFS on CLOCK_ODB, with the functional SDC read as on the built
 # tree. CLOCK_EXTRACT=1 times a routed database on parasitics extracted with
-# the platform's RCX rules instead of estimating them from placement. Exits
+# the platform's RCX rules instead of estimating them from placement, and
+# CLOCK_EXTRACT=grt a global-route database on its global routes. Exits
 # with 1 when a figure misses its limit or cannot be measured.
 set insertion_limit 350.0
 set skew_limit       80.0
@@ -79,6 +80,16 @@ if {$extract} {
   write_spef $spef
   read_spef $spef
   set parasitics "extracted parasitics"
+} elseif {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT) eq "grt"} {
+  # CLOCK_EXTRACT=grt times a global-route database on the parasitics of
+  # its global routes, which the database keeps.
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {![grt::have_routes]} {
+    verdict 0 "no global routes in $::env(CLOCK_ODB)"
+    finish
+  }
+  estimate_parasitics -global_routing
+  set parasitics "global-route parasitics"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
