@@ -84,3 +84,22 @@ proc split_clock_net {net_name cell slew_limit group_size} {
     $net_name [llength $loads] $worst $added]
   return $added
 }
+
+# Nets between tree buffers: driven by a tree or split buffer, with only
+# tree or split buffers and the tree builder's dummy loads (clkload*) as
+# loads. A leaf net drives registers in one cluster and is not among them.
+# The tree step's own selection leaves out nets with a dummy load; on the
+# global routes of run 012 one of those, in the free branch, gave its far
+# leaf buffers 170 to 347 ps of slew.
+proc upper_clock_nets {} {
+  set nets {}
+  foreach inst [concat [get_cells clkbuf_*] [get_cells -quiet clock_split*]] {
+    set net   [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name [get_cells -of_objects $pin]}]
+    set tree  [llength [lsearch -all -regexp $loads {^(clkbuf_|clock_split|clkload)}]]
+    if {$tree > 0 && $tree == [llength $loads]} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  return [lsort -unique $nets]
+}

@@ -138,6 +138,14 @@ export GDS_ALLOW_EMPTY = fake.*
 # Routed ECO
 # ============================================================================
 
+# Database that the ECO starts from: grt (5_1_grt.odb, whose nets the
+# ECO's detailed route lays for the first time) or route (the stock
+# detailed route, 5_3_fillcell.odb, whose changed nets alone lose their
+# wires). From run 012 on, the ECO starts from global route: the stock
+# detailed route took 4 hours (run 009), and the ECO's route reworked the
+# whole die after it all the same (run 010).
+export ECO_FROM ?= grt
+
 # Shift delay of the hclk tree, in SLVT BUFx2 stages (flow/shift_clock.tcl).
 # On run 009's routed database with global-route parasitics, the hclk
 # registers see their clock at 98 to 110 ps at FF and 159 to 170 ps at SS,
@@ -151,9 +159,18 @@ export SHIFT_DELAY_STAGES = 17
 export DAVAO_SHIFT_SDC    = $(PROJECT_DIR)/constraints/davao_scu_shift.sdc
 
 # Global-route parasitics read 52 ps less setup slack than the extraction
-# on run 009's database (-37.7 against -89.7 ps at SS), and the nets that
-# the repair changes carry them, so setup is repaired to a margin.
+# on run 009's database (-37.7 against -89.7 ps at SS), so setup is
+# repaired to a margin. From the detailed route, only the nets that the
+# repair changes carry them, and 20 ps served (run 010); from global route,
+# every net does. A margin of the whole gap, 50 ps, had reached +13.0 ps
+# after 1,200 repair iterations and 20 minutes in run 012, so the margin
+# from global route is 30 ps, and the rest is left to the repair after
+# detailed routing.
+ifeq ($(ECO_FROM),route)
 export ECO_SETUP_MARGIN   = 20
+else
+export ECO_SETUP_MARGIN   = 30
+endif
 
 # Registers whose clock wire gets repeaters (flow/clock_repeaters.tcl):
 # the two clock pins over the clock slew limit in run 009.

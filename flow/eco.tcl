@@ -3,8 +3,18 @@
 # Routed ECO, first part: scan_en tree, sclk input buffer and shift delay
 # ----------------------------------------------------------------------------
 
+# The ECO starts from the global-route database (ECO_FROM = grt, the
+# default) or from the stock detailed route (ECO_FROM = route). From global
+# route, no net has wires yet: nothing is extracted, and the detailed route
+# at the end of the ECO is the design's only one.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set eco_routed [expr {$::env(ECO_FROM) eq "route"}]
+if {$eco_routed} {
+  load_design 5_3_fillcell.odb 5_route.sdc
+} else {
+  file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+  load_design 5_1_grt.odb 5_route.sdc
+}
 source $::env(DAVAO_FLOW)/eco_util.tcl
 source $::env(DAVAO_FLOW)/scan_enable_tree.tcl
 source $::env(DAVAO_FLOW)/shift_clock.tcl
@@ -35,4 +45,6 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco_structure.odb
 
 # Parasitics of the routed nets for the repair, extracted after the
 # database is written (flow/eco_util.tcl says why)
-eco_write_spef $::env(RESULTS_DIR)/5_4_eco_structure.spef
+if {$eco_routed} {
+  eco_write_spef $::env(RESULTS_DIR)/5_4_eco_structure.spef
+}

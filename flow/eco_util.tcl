@@ -103,6 +103,7 @@ proc eco_begin {} {
   # The detailed placer places each inserted buffer at once, so its grid
   # is built here, with every placed cell locked.
   detailed_placement
+  source $::env(DAVAO_FLOW)/grt_pre.tcl
   global_route -start_incremental
 }
 

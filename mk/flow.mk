@@ -103,7 +103,7 @@ $(CTS_ODB): $(PLACED_ODB) $(FLOW_WORK)/cts.settings flow/cts_pre.tcl flow/cts_po
 
 # Global routing is kept apart from detailed routing, so that its
 # congestion and timing are judged before the long step starts.
-$(GRT_ODB): $(CTS_ODB) $(FLOW_WORK)/route.settings
+$(GRT_ODB): $(CTS_ODB) $(FLOW_WORK)/route.settings flow/grt_pre.tcl
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-5_1_grt
 	ln -f $(FLOW_RESULTS)/5_1_grt.odb $@
 
@@ -111,7 +111,8 @@ $(ROUTED_ODB): $(GRT_ODB) flow/route_post.tcl
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	ln -f $(FLOW_RESULTS)/5_3_fillcell.odb $@
 
-# Routed ECO, in four sessions on the routed database:
+# Routed ECO, in five sessions on the global-route database (or on the
+# stock detailed route, with ECO_FROM = route):
 #   flow/eco.tcl        scan_en buffer tree, sclk input buffer and the shift
 #                       delay of the hclk tree, made in the database with no
 #                       timing loaded
@@ -123,9 +124,13 @@ $(ROUTED_ODB): $(GRT_ODB) flow/route_post.tcl
 #                       fill, and the func timing extracted again
 # The result is the flow's 5_route.odb.
 ECO_SCRIPTS := flow/eco.tcl flow/eco_func.tcl flow/eco_shift.tcl flow/eco_route.tcl \
-               flow/eco_drt.tcl flow/eco_util.tcl flow/scan_enable_tree.tcl flow/shift_clock.tcl flow/clock_repeaters.tcl
+               flow/eco_drt.tcl flow/eco_util.tcl flow/grt_pre.tcl flow/clock_split.tcl flow/scan_enable_tree.tcl flow/shift_clock.tcl flow/clock_repeaters.tcl
 
-$(ECO_ODB): $(ROUTED_ODB) $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/finish.settings
+# ECO_FROM (flow/config.mk) names the database that the ECO starts from.
+ECO_FROM   ?= $(shell sed -n 's/^export ECO_FROM *?*= *//p' flow/config.mk)
+ECO_SOURCE := $(if $(filter route,$(ECO_FROM)),$(ROUTED_ODB),$(GRT_ODB))
+
+$(ECO_ODB): $(ECO_SOURCE) $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/finish.settings
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
 	    run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_structure
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
