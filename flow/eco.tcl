@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Routed ECO, first part: scan_en tree, sclk input buffer and shift delay
+# Routed ECO, first part: scan_en tree, sclk input buffer, shift delay and
+# clock repeaters
 # ----------------------------------------------------------------------------
 
 # The ECO starts from the global-route database (ECO_FROM = grt, the
@@ -18,6 +19,7 @@ if {$eco_routed} {
 source $::env(DAVAO_FLOW)/eco_util.tcl
 source $::env(DAVAO_FLOW)/scan_enable_tree.tcl
 source $::env(DAVAO_FLOW)/shift_clock.tcl
+source $::env(DAVAO_FLOW)/clock_repeaters.tcl
 
 set block [ord::get_db_block]
 eco_rename_nets
@@ -38,6 +40,15 @@ eco_begin
 # starts from the database written here.
 scan_enable_tree
 shift_clock_buffers $::env(SHIFT_DELAY_STAGES)
+
+# Repeaters on the clock wire of the registers whose clock pin was over the
+# slew limit. Up to run 012 they were made in the route session, after the
+# repair and after its constraints had been read; that session then timed
+# func setup at SS at +162.2 ps and hold at -36.5 ps, where its own
+# database, loaded afresh, times at -10.9 and +23.3 ps, and its worst
+# setup path starts at the repeated register u_snoop_slice2.s2_hit, whose
+# clock the repeaters delay. Made here, they are timed by every repair.
+clock_repeaters $::env(CLOCK_REPEATER_REGISTERS) $::env(CLOCK_REPEATER_STEP)
 
 eco_end $::env(REPORTS_DIR)/congestion_eco_structure.rpt
 

@@ -1,30 +1,20 @@
 # ----------------------------------------------------------------------------
 # eco_route.tcl
-# Routed ECO, fourth part: repeaters on far clock sinks and the last func
-# hold repair. The database that it writes is routed by flow/eco_drt.tcl,
-# in a session of its own, so that a failed detailed route restarts from
-# here without the repairs.
+# Routed ECO, fourth part: the last func hold repair, on the database as
+# loaded, with no direct edit before the timing (flow/eco.tcl says why).
+# The database that it writes is routed by flow/eco_drt.tcl, in a session
+# of its own, so that a failed detailed route restarts from here without
+# the repairs.
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_shift.odb 5_route.sdc
 source $::env(DAVAO_FLOW)/eco_util.tcl
-source $::env(DAVAO_FLOW)/clock_repeaters.tcl
 eco_constraints $::env(DAVAO_SDC)
 
-# Repeaters on the clock wire of the registers whose clock pin was over the
-# slew limit, made in the database before any parasitics, like the changes
-# of flow/eco.tcl.
-# They come after the repair, which therefore did not see them: the
-# repeated register's clock comes earlier by about the wire's delay, and
-# the timing after routing shows what that does.
-eco_begin
-clock_repeaters $::env(CLOCK_REPEATER_REGISTERS) $::env(CLOCK_REPEATER_STEP)
-eco_end $::env(REPORTS_DIR)/congestion_eco_repeaters.rpt
-
 # The setup repair of the func part can undo some of its hold repair, and
-# the shift part and the repeaters change paths too, so func hold is
-# repaired once more, on global-route parasitics.
+# the shift part changes paths too, so func hold is repaired once more, on
+# global-route parasitics.
 estimate_parasitics -global_routing
 eco_report_slack func routed_eco
 eco_begin

@@ -113,14 +113,16 @@ $(ROUTED_ODB): $(GRT_ODB) flow/route_post.tcl
 
 # Routed ECO, in five sessions on the global-route database (or on the
 # stock detailed route, with ECO_FROM = route):
-#   flow/eco.tcl        scan_en buffer tree, sclk input buffer and the shift
-#                       delay of the hclk tree, made in the database with no
-#                       timing loaded
-#   flow/eco_func.tcl   func hold and setup repair, extracted parasitics on
-#                       the routed nets and global-route ones on the rest
+#   flow/eco.tcl        scan_en buffer tree, sclk input buffer, the shift
+#                       delay of the hclk tree and clock repeaters, made in
+#                       the database with no timing loaded
+#   flow/eco_func.tcl   long tree nets split, func hold and setup repair, on
+#                       global-route parasitics (and extracted ones on the
+#                       routed nets with ECO_FROM = route)
 #   flow/eco_shift.tcl  shift hold repair
-#   flow/eco_route.tcl  repeaters to far clock sinks, last func hold repair
-#   flow/eco_drt.tcl    detailed routing of the nets that the ECO took up,
+#   flow/eco_route.tcl  last func hold repair
+#   flow/eco_drt.tcl    detailed routing (of every net from global route, of
+#                       the nets that the ECO took up from a detailed route),
 #                       fill, and the func timing extracted again
 # The result is the flow's 5_route.odb.
 ECO_SCRIPTS := flow/eco.tcl flow/eco_func.tcl flow/eco_shift.tcl flow/eco_route.tcl \
