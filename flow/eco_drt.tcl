@@ -4,10 +4,26 @@
 # fill, and the func timing with extracted parasitics
 # ----------------------------------------------------------------------------
 
+# A route can be split over two sessions: with ECO_DRT_PASSES set, the
+# session stops after that many passes and writes 5_4_eco_partial.odb; with
+# ECO_DRT_RESUME = 1, the next one starts from that database. The router's
+# first three passes worked over the whole die in run 009, which started
+# from global routes, and in run 011, which started from the wires of a
+# clean route; but they took 65, 75 and 57 minutes in the first and 38, 32
+# and 16 in the second.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_preroute.odb 5_route.sdc
+set resume [expr {[env_var_exists_and_non_empty ECO_DRT_RESUME] && $::env(ECO_DRT_RESUME) eq "1"}]
+load_design [expr {$resume ? "5_4_eco_partial.odb" : "5_4_eco_preroute.odb"}] 5_route.sdc
 source $::env(DAVAO_FLOW)/eco_util.tcl
 eco_constraints $::env(DAVAO_SDC)
+# The router counts its passes from 0, and -droute_end_iter names the last
+# one that it runs: in run 012, -droute_end_iter 1 went on into a second
+# pass after the first.
+set last_pass $::env(DETAILED_ROUTE_END_ITERATION)
+set partial [env_var_exists_and_non_empty ECO_DRT_PASSES]
+if {$partial} {
+  set last_pass [expr {$::env(ECO_DRT_PASSES) - 1}]
+}
 
 # The router can stop (DRT-1231) when, in a later pass, it takes up an
 # untouched routed net and finds no access point on one of its pins: in run
@@ -18,12 +34,14 @@ eco_constraints $::env(DAVAO_SDC)
 # the router stops here, lose their wires and are routed from the start,
 # up to ECO_ROUTE_TRIES times.
 check_placement
-eco_release_pins $::env(ECO_RELEASE_PINS)
+if {!$resume} {
+  eco_release_pins $::env(ECO_RELEASE_PINS)
+}
 set tries 0
 while {1} {
   incr tries
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+      -droute_end_iter $last_pass -verbose 1} message]} {
     break
   }
   if {$tries >= $::env(ECO_ROUTE_TRIES) || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
@@ -33,6 +51,11 @@ while {1} {
   eco_release_pins [list $pin]
 }
 utl::info FLW 987 "Detailed route done in $tries tries."
+if {$partial} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_partial.odb
+  utl::info FLW 995 "Route stopped after $::env(ECO_DRT_PASSES) passes; ECO_DRT_RESUME=1 goes on from 5_4_eco_partial.odb."
+  exit
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 
 filler_placement $::env(FILL_CELLS)
