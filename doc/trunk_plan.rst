@@ -84,7 +84,11 @@ trunk therefore carries a wider rule from run 012 on. With the clock nets
 held to M5 to M7 at global route, the gates saw the clock at 108.3 ps
 instead of 121.1 ps (run 008); on the tree of run 012 that global route
 did not clear its overflow, since M6 is then the only horizontal clock
-layer, so the clock nets keep M4 to M7.
+layer, so the clock nets keep M4 to M7. On run 012's global routes, with the
+trunk rule and M4 to M7, the gates see the clock at 99.6 to 99.9 ps
+(global-route parasitics, SS, ``make clock-report-final
+CLOCK_EXTRACT=grt``), 21 ps sooner than without the rule. The routed
+figures of that trunk are not yet measured.
 
 4 Budget
 ========

@@ -30,6 +30,8 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 008    3e8af3b             grt trial  n/a      n/a       n/a      n/a       n/a    n/a       113,592
 009    3e8af3b             route      -89.7    -10.13    -159.5   0         0      20,914    115,777
 010    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a    n/a       n/a
+011    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a    n/a       n/a
+012    3e8af3b             eco (grt)  -10.9    -0.16     +1.4     0         n/a    n/a       116,295
 =====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -54,3 +56,14 @@ session's after repair, with extracted parasitics on the routed nets and
 global-route parasitics on the rest; its hold figure is the worst of both
 modes after the last hold repair, on global-route parasitics. It has no
 finished database.
+
+Run 011 repeated run 010's ECO and took it through detailed routing
+twice; the first route was lost at fill and the second, in its third
+pass, with the machine and every database. Its figures are those of the
+func and route sessions, as in run 010.
+
+Run 012 started again from synthesis and ran the routed ECO on its own
+global-route database. Its figures are func timing at SS (setup) and FF
+(hold) on the database that the ECO's detailed route starts from, loaded
+afresh, with global-route parasitics; the cell count is that of the same
+database. Its detailed route ran one pass in this run.

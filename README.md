@@ -12,15 +12,18 @@ four snoop slices, issues one coherent request per cycle from a programmable
 and a 256-bit AXI4 manager. It is built in ASAP7 at 800 MHz as one flat
 hardened level, top module `davao_scu`, with ten SRAM macros.
 
-**Status: not signed off.** The block is routed with no violation and has a
-GDS (run 009). The full `signoff` run on it ended with `SIGNOFF FAIL`: 25
-checks pass, `clocks` fails on two register clock pins over the clock slew
-limit, and `slack` and `electrical` fail on the misses that
-`signoff/pending` lists (`runs/signoff.csv`, run 010 record, section 2).
-The routed ECO stage that repairs them is scripted and ran through its
-repair sessions (run 010), but its detailed route, which reworked the
-whole die instead of the changed nets, ended with an error in its third
-pass, so the misses of run 009 stand.
+**Status: not signed off.** The block was routed with no violation and
+taken to a GDS in run 009, and the full `signoff` run on it ended with
+`SIGNOFF FAIL`: 25 checks pass, `clocks` fails on two register clock pins
+over the clock slew limit, and `slack` and `electrical` fail on the misses
+that `signoff/pending` lists (`runs/signoff.csv`, run 010 record, section
+2). Every database of those runs was lost with the machine (run 011), so
+the figures below are still run 009's. Run 012 rebuilt the flow from
+synthesis, with the routed ECO on the global-route database so that its
+detailed route is the design's only one. Its global route and ECO
+sessions ended; its detailed route, which takes about four hours, was
+split over two sessions, and the first wrote its database after the
+router's first pass (run 012 record).
 
 **RTL freeze.** The RTL is frozen at commit 3e8af3b. Every later change to
 `rtl/` needs a reason from a report, a review or a failing test, named in
@@ -63,18 +66,18 @@ The items below are open. Rows of `signoff/pending` carry the figures of
 those that `signoff` judges, and the keys without a colon those of the own
 checks.
 
-- **Routed ECO.** `make eco` runs four sessions (`flow/eco.tcl`,
-  `eco_func.tcl`, `eco_shift.tcl`, `eco_route.tcl`). On run 009's database
-  (run 010) the func session closed setup at SS to +20.0 ps, with
-  extracted parasitics on the routed nets and global-route parasitics on
-  the rest, and the shift and route sessions closed hold to +5.0 ps or
-  more in both modes on global-route parasitics. The detailed route after them took
-  38 minutes and 44 GB for its first pass and ended it with 32,444
-  violations, as a full route does; its second pass left 2,318, and the
-  third stopped with an error on a pin without access point (`DRT-1231`)
-  at 1,568. Until the route ends, setup
+- **Routed ECO.** `make eco` runs five sessions (`flow/eco.tcl`,
+  `eco_func.tcl`, `eco_shift.tcl`, `eco_route.tcl`, `eco_drt.tcl`), from
+  the global-route database since run 012. There the func session split
+  33 long tree nets and closed setup at SS to +30.0 ps, and the shift and
+  route sessions closed hold to +5.0 ps or more in both modes, all on
+  global-route parasitics; the database that the detailed route starts
+  from reads setup +18.7 ps at SS and hold +5.0 ps at FF (run 012, second
+  ECO, 400205e). The detailed route has not ended (see below), so setup
   misses by 89.7 ps at SS on 439 endpoints and hold by 16.2 ps at FF in
-  `func` (run 009).
+  `func` (run 009) until a routed database is judged. Global-route
+  parasitics read 52 ps more setup slack than the extraction on run 009,
+  so a repair after the route is expected.
 - **scan_en.** The scan enable reaches 13,102 scan inputs as one
   unbuffered net in run 009, so `signoff` finds 13,480 pins over the slew
   limit in both modes. The ECO builds a tree of 684 buffers for it
@@ -93,20 +96,29 @@ checks.
   limit at TT in run 009, the worst `u_snoop_slice2.s2_hit` at 244.7 ps,
   104 um from its leaf buffer. The ECO puts repeaters on both wires
   (`flow/clock_repeaters.tcl`).
-- **Clock insertion and skew.** The routed tree reaches 467.8 ps and 111.7
-  ps of skew, against 350 and 80. The trunk was routed on M4 and the tree
-  was estimated on M5 without vias (runs 006 and 008). The long-net split
-  of run 007 (357.1 ps with placement parasitics) has not been routed.
+- **Clock insertion and skew.** The routed tree of run 009 reached 467.8
+  ps of insertion and 111.7 ps of skew, against 350 and 80. On run 012's
+  global routes the trunk, now at twice the width and spacing, brings the
+  clock to the gates at 99.6 ps (121.1 ps without the rule, run 008), and
+  insertion reads 430.8 ps and skew 125.8 ps before the ECO splits the
+  long tree nets that set them, 413.0 and 104.7 ps after it. The latest
+  register is then `u_snoop_slice2.s2_hit`, 104 um from the rest of its
+  region and clocked through two repeaters; without it the registers span
+  308.3 to 382.4 ps (74.1 ps). Clock nets held to M5 to M7 left the global
+  route overfilled (run 012).
 - **Detailed routing time.** A full detailed route needs 4 hours and 42 GB
-  at 12 threads on this design (run 009), and the ECO's route reworks the
-  whole die as well (run 010). The stock step's `check_antennas` after it,
-  which ran for over 40 minutes without antenna rules in run 009, is
-  stood down by `flow/route_post.tcl`.
+  at 12 threads on this design (run 009), so it does not fit in one
+  working session with the stages before it. `flow/eco_drt.tcl` can stop
+  after `ECO_DRT_PASSES` passes and write `5_4_eco_partial.odb`, from which
+  `ECO_DRT_RESUME=1` goes on. The stock step's `check_antennas` after the
+  router, which ran for over 40 minutes without antenna rules in run 009,
+  is stood down by `flow/route_post.tcl`.
 - **Size.** The specification plans about 49,000 placed cells. The design
   has 108,867 after placement, because every line-buffer entry takes part in
   the in-flight and writeback comparisons (`runs/wb_entries.rst`). The
   locked limits give 98,000 cells as the planned size, which does not match
-  the specification's figure.
+  the specification's figure; `signoff/pending` lists it as
+  `planned_cells`.
 - **Mutants.** Four of 30 survive. Three are equivalent from the ports and
   one (an entry freed a cycle late) is visible only as a grant one cycle
   later, which the specification does not fix.
@@ -121,8 +133,9 @@ is needed.
 | `make ci` | what CI runs on every landing (also `.ci/run`): bench, coverage and mutants, flow through placement, early sign-off, floorplan check |
 | `make bench` | `signoff run` of lock, design and bench |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | clock tree, global route, detailed route, routed ECO (`scan_en` tree, `sclk` buffers, clock repeaters, func and shift repair, route of the changes), GDS |
-| `make clock-report`, `make clock-report-final` | insertion, skew and gate arrivals on the tree or the routed database |
+| `make cts`, `make grt`, `make eco`, `make finish` | clock tree, global route, routed ECO on the global routes (`scan_en` tree, `sclk` buffers, tree net split, clock repeaters, func and shift repair, detailed route, fill), GDS |
+| `make route` | the stock detailed route, for an ECO from it (`ECO_FROM=route`) |
+| `make clock-report`, `make clock-report-final` | insertion, skew and gate arrivals on the tree or the routed database (`CLOCK_EXTRACT=grt`: on a global-route database) |
 | `make layout-check`, `make layout-cases` | M7 kept tracks, SLVT share, outline and pins on the routed database, and its bad inputs |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes |
 | `make floorplan-check` | floorplan and scan targets on the placed database |
