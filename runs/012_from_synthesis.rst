@@ -50,9 +50,10 @@ The first global route held every clock net to M5 to M7, as run 008 had
 proposed, besides the trunk rule. It did not clear its overflow: after 5
 extra iterations 2,921 global-route cells were overfilled, after 20 and 25
 still 2,553 (the reports of iterations 20 and 25 are the same), 99% of
-them horizontal, between x = 80 and 120 um, around the gate cluster where
-the upper tree levels leave it. On M5 to M7, M6 is the only horizontal
-clock layer, and the power grid's straps take 32% of its tracks. The route
+them horizontal and 88% between x = 80 and 120 um, around the gate
+cluster where the upper tree levels leave it. On M5 to M7, M6 is the only
+horizontal clock layer, and the router derates its resources by 32% for
+the grid's straps and the blockages. The route
 was stopped in its 26th extra iteration, and the clock nets keep the
 platform's M4 to M7.
 
