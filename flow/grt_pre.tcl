@@ -7,11 +7,10 @@
 # Clock nets keep the platform's layers, M4 to M7. Held to M5 to M7, the
 # clock nets of run 008's tree reached the gates 12.8 ps and the latest
 # datapath register 39.5 ps sooner at global route, but on the tree of run
-# 012 the router then ran all 30 of its extra iterations with about 2,500
-# cells overfilled, nearly all horizontal and within 40 um of the centre
-# line, where the tree's upper levels leave the gate cluster: M6 is the
-# only horizontal clock layer above M4, and the grid's straps take a third
-# of it.
+# 012 the router still had 2,553 cells overfilled after 25 extra
+# iterations, 99% of them horizontal and 88% between x = 80 and 120 um,
+# beside the gate cluster where the tree's upper levels leave it: M6 is
+# then the only horizontal clock layer, and the router derates it by 32%.
 
 # The trunk nets (flow/cts_pre.tcl) take twice the width and spacing on M4
 # to M7. On run 009's routed database the gates saw the clock at 166.4 to
