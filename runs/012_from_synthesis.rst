@@ -196,13 +196,26 @@ The detailed route of the first ECO's database started at 12 threads with
 minutes, and the first pass 47.5 minutes with a peak of 38.8 GB; it ended
 with 55,860 violations (run 009, from the stock global route: 55,413 in 65
 minutes). The router then went on into a second pass, since it counts
-passes from 0 and ran the one numbered 1 as well; from the next commit the
-setting gives the number of passes.
+passes from 0 and ran the one numbered 1 as well; from 1ef923a the
+setting gives the number of passes. The second pass ended with 11,157
+violations in 57.2 minutes, with a peak of 43.7 GB (run 009: 10,494 in 75
+minutes). The session then wrote ``5_4_eco_partial.odb`` and ended, 1 hour
+and 55 minutes after it started:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 11157.
+   [INFO DRT-0267] cpu time = 18:21:06, elapsed time = 01:44:46, memory = 39020.83 (MB), peak = 43746.54 (MB)
+   [INFO FLW-0987] Detailed route done in 1 tries.
+   [INFO FLW-0995] Route stopped after 1 passes; ECO_DRT_RESUME=1 goes on from 5_4_eco_partial.odb.
+
+The message counts the setting, not the passes run.
 
 7 Not done
 ----------
 
-- The detailed route has not ended, so run 012 has no routed database,
+- The detailed route stopped after two passes with 11,157 violations, as
+  set, so run 012 has no finished routed database,
   fill, GDS, extraction, ``signoff`` run or own checks on a routed design.
   The figures of run 009 stand in the README until one is judged.
 - The partial database of the first ECO carries the repeaters' timing

@@ -66,4 +66,5 @@ Run 012 started again from synthesis and ran the routed ECO on its own
 global-route database. Its figures are func timing at SS (setup) and FF
 (hold) on the database that the ECO's detailed route starts from, loaded
 afresh, with global-route parasitics; the cell count is that of the same
-database. Its detailed route ran one pass in this run.
+database. Its detailed route ran two passes in this run and stopped, as set, with
+11,157 violations.

@@ -22,8 +22,9 @@ the figures below are still run 009's. Run 012 rebuilt the flow from
 synthesis, with the routed ECO on the global-route database so that its
 detailed route is the design's only one. Its global route and ECO
 sessions ended; its detailed route, which takes about four hours, was
-started with a setting to stop part-way and write its database, so that
-a later session can go on from it (run 012 record).
+set to stop part-way and write its database, so that a later session can
+go on from it, and stopped after two passes with 11,157 violations (run
+012 record).
 
 **RTL freeze.** The RTL is frozen at commit 3e8af3b. Every later change to
 `rtl/` needs a reason from a report, a review or a failing test, named in
