@@ -183,3 +183,14 @@ export CLOCK_REPEATER_STEP      = 35
 # up to ECO_ROUTE_TRIES times in the session.
 export ECO_RELEASE_PINS = u_core_port3.snp_addr[20]$$_SDFFE_PN0P_/D
 export ECO_ROUTE_TRIES  = 3
+
+# ============================================================================
+# Closure on the routed database
+# ============================================================================
+
+# Setup margin of the threshold swaps after detailed routing
+# (flow/close_vt.tcl), on the flow's own extraction, for the difference
+# from the sign-off command's parasitics and delay calculation.
+export CLOSE_SETUP_MARGIN = 25
+# Hold margin at FF of the swaps to a slower threshold (flow/close_hold.tcl)
+export CLOSE_HOLD_MARGIN  = 2

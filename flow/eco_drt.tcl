@@ -6,7 +6,9 @@
 
 # A route can be split over two sessions: with ECO_DRT_PASSES set, the
 # session stops after that many passes and writes 5_4_eco_partial.odb; with
-# ECO_DRT_RESUME = 1, the next one starts from that database. The router's
+# ECO_DRT_RESUME = 1, the next one starts from that database. The router
+# leaves the wires of a database that it reads as they are, so the nets of
+# the partial route's violations lose their wires first. The router's
 # first three passes worked over the whole die in run 009, which started
 # from global routes, and in run 011, which started from the wires of a
 # clean route; but they took 65, 75 and 57 minutes in the first and 38, 32
@@ -34,7 +36,9 @@ if {$partial} {
 # the router stops here, lose their wires and are routed from the start,
 # up to ECO_ROUTE_TRIES times.
 check_placement
-if {!$resume} {
+if {$resume} {
+  eco_release_report_nets $::env(REPORTS_DIR)/5_4_eco_partial_drc.rpt
+} else {
   eco_release_pins $::env(ECO_RELEASE_PINS)
 }
 set tries 0
@@ -53,6 +57,7 @@ while {1} {
 utl::info FLW 987 "Detailed route done in $tries tries."
 if {$partial} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_partial.odb
+  file copy -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_partial_drc.rpt
   utl::info FLW 995 "Route stopped after $::env(ECO_DRT_PASSES) passes; ECO_DRT_RESUME=1 goes on from 5_4_eco_partial.odb."
   exit
 }
@@ -62,6 +67,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The flow's 5_route.odb is written by the closure after it
+# (flow/close_vt.tcl).
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_done.odb
 eco_extract $::env(RESULTS_DIR)/5_4_eco_after.spef
 eco_report_slack func after

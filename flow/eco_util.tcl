@@ -241,3 +241,47 @@ proc eco_release_pins {pins} {
   }
   utl::info FLW 991 "$released routed nets taken up for [llength $pins] pins."
 }
+
+# The signal nets named in a detailed-route violation report lose their
+# wires. A route that goes on from a written database leaves the wires that
+# it reads as they are: in run 012 the passes after such a restart ended
+# with the same 10,665 violations and the same wire length, so the nets of
+# the violations are taken up and routed again instead.
+proc eco_release_report_nets {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set names [dict create]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    # Net names keep their backslashes, so the line is split on blanks
+    # and not read as a Tcl list.
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        dict set names $name 1
+      }
+    }
+  }
+  close $file
+  set released 0
+  set special 0
+  foreach name [dict keys $names] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 968 "No net $name of $report."
+    }
+    if {[$net isSpecial]} {
+      incr special
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  utl::info FLW 967 "[dict size $names] nets in $report: $released routed nets taken up, $special supply nets left."
+}

@@ -17,7 +17,7 @@ CHECKS_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
               WORK_HOME=$(abspath $(CHECKS_WORK)) \
               NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: layout-check clock-report-final layout-cases layout-case-m7 layout-case-slvt layout-case-clock
+.PHONY: layout-check clock-report-final layout-cases layout-case-m7 layout-case-slvt layout-case-clock close-cases
 
 # ============================================================================
 # Checks
@@ -74,3 +74,13 @@ layout-case-clock:
 	    RUN_LOG_NAME_STEM=clock_gate_delayed > $(CASES_WORK)/clock_gate_delayed.log 2>&1
 	grep "^FAIL gate arrivals within .* ps, limit 20" $(CASES_WORK)/clock_gate_delayed.log
 	grep "^slice2 .*u_clock_gate_slice2.u_cell/CLK" $(CASES_WORK)/clock_gate_delayed.log
+
+# The closure's swap check (flow/close_util.tcl) passes a threshold swap and
+# stops on a resized cell.
+close-cases:
+	@mkdir -p $(CASES_WORK)
+	! CASE_ODB=$(PLACED_ODB) DAVAO_FLOW=$(abspath flow) \
+	    openroad -exit -no_init -threads 1 tests/cases/close_resized_cell.tcl > $(CASES_WORK)/close_resized_cell.log 2>&1
+	grep "^CASE PASS threshold swap: 1 swapped" $(CASES_WORK)/close_resized_cell.log
+	grep "FLW-0974.*BUFx2_ASAP7_75t_R to BUFx4_ASAP7_75t_R, not a threshold swap" $(CASES_WORK)/close_resized_cell.log
+	grep "FLW-0975" $(CASES_WORK)/close_resized_cell.log

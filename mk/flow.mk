@@ -19,6 +19,7 @@ CTS_ODB       := $(FLOW_WORK)/cts.odb
 GRT_ODB       := $(FLOW_WORK)/grt.odb
 ROUTED_ODB    := $(FLOW_WORK)/routed.odb
 ECO_ODB       := $(FLOW_WORK)/eco.odb
+CLOSE_ODB     := $(FLOW_WORK)/close.odb
 FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 FUNC_SDC      := constraints/davao_scu_func.sdc
@@ -41,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # also met at FF
 LATE_CORNERS   = CORNERS="slow fast"
 
-.PHONY: synth floorplan place cts grt route eco finish place-image clock-report floorplan-cases FORCE
+.PHONY: synth floorplan place cts grt route eco close finish place-image clock-report floorplan-cases FORCE
 
 # ============================================================================
 # Stages
@@ -54,6 +55,7 @@ cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTED_ODB)
 eco: $(ECO_ODB)
+close: $(CLOSE_ODB)
 finish: $(FINAL_GDS)
 
 # Each stage restarts when the sections of flow/config.mk up to its own
@@ -124,7 +126,7 @@ $(ROUTED_ODB): $(GRT_ODB) flow/route_post.tcl
 #   flow/eco_drt.tcl    detailed routing (of every net from global route, of
 #                       the nets that the ECO took up from a detailed route),
 #                       fill, and the func timing extracted again
-# The result is the flow's 5_route.odb.
+# The result is 5_4_eco_done.odb, with fill, and its extraction.
 ECO_SCRIPTS := flow/eco.tcl flow/eco_func.tcl flow/eco_shift.tcl flow/eco_route.tcl \
                flow/eco_drt.tcl flow/eco_util.tcl flow/grt_pre.tcl flow/clock_split.tcl flow/scan_enable_tree.tcl flow/shift_clock.tcl flow/clock_repeaters.tcl
 
@@ -143,9 +145,18 @@ $(ECO_ODB): $(ECO_SOURCE) $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/f
 	    run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
 	    run RUN_SCRIPT=$(abspath flow/eco_drt.tcl) RUN_LOG_NAME_STEM=5_4_eco_drt
+	ln -f $(FLOW_RESULTS)/5_4_eco_done.odb $@
+
+# Closure on the routed database by threshold swaps alone, which keep every
+# wire (flow/close_vt.tcl). The result is the flow's 5_route.odb, from
+# which the stock finish writes the GDS.
+$(CLOSE_ODB): $(ECO_ODB) flow/close_vt.tcl flow/close_util.tcl flow/eco_util.tcl $(FUNC_SDC) $(FLOW_WORK)/finish.settings
+	rm -f $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
+	    run RUN_SCRIPT=$(abspath flow/close_vt.tcl) RUN_LOG_NAME_STEM=5_5_close_vt
 	ln -f $(FLOW_RESULTS)/5_route.odb $@
 
-$(FINAL_GDS): $(ECO_ODB) $(FLOW_WORK)/finish.settings
+$(FINAL_GDS): $(CLOSE_ODB) $(FLOW_WORK)/finish.settings
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-finish do-gds
 
 $(FINAL_ODB): $(FINAL_GDS)

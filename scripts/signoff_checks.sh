@@ -75,6 +75,7 @@ run_check fourstate_netlist make fourstate-netlist FOURSTATE_NETLIST="$final_net
 # Each own check must still fail on its bad input
 run_check floorplan_bad_input make floorplan-cases
 run_check layout_bad_input make layout-cases
+run_check close_bad_input make close-cases
 run_check scan_bad_input make scan-cases
 run_check fourstate_bad_input make fourstate-cases
 

@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------------
+# close_util.tcl
+# Procedures of the closure on the routed database: threshold swaps for
+# hold, and the check that only thresholds changed
+# ----------------------------------------------------------------------------
+
+# Slacks and margins are in the constraints' unit, ps.
+# Cell name without its threshold suffix
+proc close_vt_base {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+
+# Place and cell of every instance, for close_check_swaps
+proc close_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $snapshot
+}
+
+# Stops with FLW 975 unless every change since the snapshot is a swap to
+# another threshold of the same cell, which keeps the routes valid; returns
+# the number of swaps.
+proc close_check_swaps {snapshot} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set faults 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} {
+      utl::warn FLW 972 "New cell $name ([[$inst getMaster] getName])."
+      incr faults
+      continue
+    }
+    lassign [dict get $snapshot $name] x y master
+    set now [[$inst getMaster] getName]
+    if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+      utl::warn FLW 973 "Cell $name moved."
+      incr faults
+    }
+    if {$now ne $master} {
+      if {[close_vt_base $now] ne [close_vt_base $master]} {
+        utl::warn FLW 974 "Cell $name changed from $master to $now, not a threshold swap."
+        incr faults
+      }
+      incr swapped
+    }
+  }
+  if {[llength [$block getInsts]] < [dict size $snapshot]} {
+    utl::warn FLW 971 "Cells removed."
+    incr faults
+  }
+  if {$faults > 0} {
+    utl::error FLW 975 "$faults changes other than threshold swaps; the routes would no longer match."
+  }
+  return $swapped
+}
+
+# The slower threshold of a cell, or nothing for RVT
+proc close_vt_slower {master} {
+  if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]} {
+    return $slower
+  }
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
+    return $slower
+  }
+  return ""
+}
+
+# On each path that misses hold by less than hold_margin at the fast
+# corner, the logic cells between the launching clock pin and the endpoint
+# go one threshold slower, one at a time, while the setup slack through the
+# cell's output stays at or above setup_margin; a swap that breaks it is
+# undone. Clock cells are never on that stretch of the path, since the walk
+# from the endpoint stops at the first clock pin. Registers, clock gates and
+# macros are left as they are. Returns the number of swaps kept.
+proc close_hold_swaps {hold_margin setup_margin rounds} {
+  set kept 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+                -group_path_count 5000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set round_kept 0
+    set tried [dict create]
+    foreach end $ends {
+      if {[get_property $end slack] >= $hold_margin} {
+        continue
+      }
+      foreach pin [[$end path] pins] {
+        set name [get_full_name $pin]
+        if {[regexp -nocase {/clk$} $name]} {
+          break
+        }
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [get_cells -of_objects $pin]
+        set inst_name [get_full_name $inst]
+        if {[dict exists $tried $inst_name]} {
+          continue
+        }
+        dict set tried $inst_name 1
+        set master [get_property $inst ref_name]
+        if {[regexp {DFF|SDF|DHL|DLL|ICG|fake} $master]} {
+          continue
+        }
+        set slower [close_vt_slower $master]
+        if {$slower eq ""} {
+          continue
+        }
+        replace_cell $inst $slower
+        if {[get_property $pin slack_max] < $setup_margin} {
+          replace_cell $inst $master
+        } else {
+          incr round_kept
+        }
+      }
+    }
+    incr kept $round_kept
+    utl::info FLW 977 "Hold round $round: [llength $ends] paths under the margin, $round_kept cells one threshold slower."
+    if {$round_kept == 0} {
+      break
+    }
+  }
+  return $kept
+}

@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# close_vt.tcl
+# Closure on the routed database: threshold swaps only, with extracted
+# parasitics
+# ----------------------------------------------------------------------------
+
+# The routed ECO repairs timing on global-route parasitics, which read
+# setup up to 52 ps better than the extraction (run 009). What is left
+# after its detailed route is repaired here without a wire: the RVT, LVT
+# and SLVT versions of each cell have the same outline and pin shapes and
+# differ only in the implant layers of their obstructions, so a swap
+# between them keeps every route. The session checks that no cell was
+# added, removed, moved or given another size, and stops otherwise.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_done.odb 5_route.sdc
+source $::env(DAVAO_FLOW)/eco_util.tcl
+eco_constraints $::env(DAVAO_SDC)
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+eco_report_slack func extracted
+
+source $::env(DAVAO_FLOW)/close_util.tcl
+set snapshot [close_snapshot]
+
+repair_timing -setup -sequence vt_swap -setup_margin $::env(CLOSE_SETUP_MARGIN) -verbose
+eco_report_slack func setup_swaps
+
+# Faster cells shorten the hold paths through them too. Paths that then
+# miss hold at FF get slower cells where setup allows (flow/close_util.tcl).
+set slower [close_hold_swaps $::env(CLOSE_HOLD_MARGIN) $::env(CLOSE_SETUP_MARGIN) 5]
+utl::info FLW 978 "$slower cells one threshold slower for hold."
+eco_report_slack func hold_swaps
+
+set swapped [close_check_swaps $snapshot]
+utl::info FLW 976 "$swapped cells swapped to another threshold, none added, moved or resized."
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

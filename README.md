@@ -136,6 +136,7 @@ is needed.
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make cts`, `make grt`, `make eco`, `make finish` | clock tree, global route, routed ECO on the global routes (`scan_en` tree, `sclk` buffers, tree net split, clock repeaters, func and shift repair, detailed route, fill), GDS |
 | `make route` | the stock detailed route, for an ECO from it (`ECO_FROM=route`) |
+| `make close` | closure on the routed database by threshold swaps, which keep every wire (`flow/close_vt.tcl`) |
 | `make clock-report`, `make clock-report-final` | insertion, skew and gate arrivals on the tree or the routed database (`CLOCK_EXTRACT=grt`: on a global-route database) |
 | `make layout-check`, `make layout-cases` | M7 kept tracks, SLVT share, outline and pins on the routed database, and its bad inputs |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes |
