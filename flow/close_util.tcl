@@ -84,8 +84,9 @@ proc close_hold_swaps {hold_margin setup_margin rounds} {
     if {[llength $ends] == 0} {
       break
     }
-    set round_kept 0
-    set tried [dict create]
+    # The cells of every path are listed before the first swap, since a
+    # swap frees the path objects that the search returned.
+    set candidates {}
     foreach end $ends {
       if {[get_property $end slack] >= $hold_margin} {
         continue
@@ -95,29 +96,34 @@ proc close_hold_swaps {hold_margin setup_margin rounds} {
         if {[regexp -nocase {/clk$} $name]} {
           break
         }
-        if {[get_property $pin direction] ne "output"} {
-          continue
+        if {[get_property $pin direction] eq "output"} {
+          lappend candidates $name
         }
-        set inst [get_cells -of_objects $pin]
-        set inst_name [get_full_name $inst]
-        if {[dict exists $tried $inst_name]} {
-          continue
-        }
-        dict set tried $inst_name 1
-        set master [get_property $inst ref_name]
-        if {[regexp {DFF|SDF|DHL|DLL|ICG|fake} $master]} {
-          continue
-        }
-        set slower [close_vt_slower $master]
-        if {$slower eq ""} {
-          continue
-        }
-        replace_cell $inst $slower
-        if {[get_property $pin slack_max] < $setup_margin} {
-          replace_cell $inst $master
-        } else {
-          incr round_kept
-        }
+      }
+    }
+    set round_kept 0
+    set tried [dict create]
+    foreach name $candidates {
+      set pin [get_pins $name]
+      set inst [get_cells -of_objects $pin]
+      set inst_name [get_full_name $inst]
+      if {[dict exists $tried $inst_name]} {
+        continue
+      }
+      dict set tried $inst_name 1
+      set master [get_property $inst ref_name]
+      if {[regexp {DFF|SDF|DHL|DLL|ICG|fake} $master]} {
+        continue
+      }
+      set slower [close_vt_slower $master]
+      if {$slower eq ""} {
+        continue
+      }
+      replace_cell $inst $slower
+      if {[get_property $pin slack_max] < $setup_margin} {
+        replace_cell $inst $master
+      } else {
+        incr round_kept
       }
     }
     incr kept $round_kept
