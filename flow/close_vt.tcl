@@ -15,6 +15,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_done.odb 5_route.sdc
 source $::env(DAVAO_FLOW)/eco_util.tcl
 eco_constraints $::env(DAVAO_SDC)
+# The global router is set up from the database's routes before the
+# extraction is read: a swap tells it which nets changed, and without its
+# routes that stopped the session with a segmentation fault in
+# GlobalRouter::addDirtyNet (run 013). The nets of swapped cells are then
+# timed on global-route parasitics, the others on the extraction.
+estimate_parasitics -global_routing
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 eco_report_slack func extracted
 

@@ -32,6 +32,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 010    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a    n/a       n/a
 011    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a    n/a       n/a
 012    3e8af3b             eco (grt)  -10.9    -0.16     +1.4     0         n/a    n/a       116,295
+013    3e8af3b             route      n/a      n/a       n/a      0         45     n/a       116,295
 =====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -68,3 +69,8 @@ global-route database. Its figures are func timing at SS (setup) and FF
 afresh, with global-route parasitics; the cell count is that of the same
 database. Its detailed route ran two passes in this run and stopped, as set, with
 11,157 violations.
+
+Run 013 went on from run 012's partial route, with the nets of its
+violations taken up, and its DRC figure is the router's count after its
+eighth pass. It has no timing after routing, and its cell count is that
+of the database that the route started from.

@@ -20,17 +20,22 @@ that `signoff/pending` lists (`runs/signoff.csv`, run 010 record, section
 2). Every database of those runs was lost with the machine (run 011), so
 the figures below are still run 009's. Run 012 rebuilt the flow from
 synthesis, with the routed ECO on the global-route database so that its
-detailed route is the design's only one. Its global route and ECO
-sessions ended; its detailed route, which takes about four hours, was
-set to stop part-way and write its database, so that a later session can
-go on from it, and stopped after two passes with 11,157 violations (run
-012 record).
+detailed route is the design's only one, and stopped that route after two
+passes. Run 013 went on from there:
+restarted routes leave the wires that they read as they are, so the nets
+of the stopped route's violations now lose their wires first. The route
+then ended with 45 violations, 36 of them of the rect-only rule on the two
+trunk nets at twice the width, and its database was filled and extracted:
+with the flow's extraction, func setup misses by 84.4 ps at SS and hold by
+6.6 ps at FF (run 013 record). The closure by threshold swaps, fill,
+GDS and the full `signoff` run on it had not ended when these figures
+were taken.
 
 **RTL freeze.** The RTL is frozen at commit 3e8af3b. Every later change to
 `rtl/` needs a reason from a report, a review or a failing test, named in
 its commit and in a run record.
 
-![Routed layout](runs/routed.png)
+![Routed layout, run 013 (before the closure; supply nets hidden)](runs/routed.png)
 
 ## Targets and measured results
 
@@ -74,11 +79,22 @@ checks.
   route sessions closed hold to +5.0 ps or more in both modes, all on
   global-route parasitics; the database that the detailed route starts
   from reads setup +18.7 ps at SS and hold +5.0 ps at FF (run 012, second
-  ECO, 400205e). The detailed route has not ended (see below), so setup
-  misses by 89.7 ps at SS on 439 endpoints and hold by 16.2 ps at FF in
-  `func` (run 009) until a routed database is judged. Global-route
-  parasitics read 52 ps more setup slack than the extraction on run 009,
-  so a repair after the route is expected.
+  ECO, 400205e). The first ECO's database (setup -10.9 ps on global
+  routes) was routed in runs 012 and 013; with the flow's extraction it
+  misses setup by 84.4 ps at SS (TNS -4.69 ns, 909 endpoints) and hold by
+  6.6 ps at FF. Until `signoff` judges a routed database, the pending rows
+  keep run 009's figures (setup -89.7 ps, func hold -16.2 ps) beside these.
+  The extraction read 52 ps less setup slack than global routes in run 009
+  and 73.5 ps less in run 013, so the repair on global routes needs more
+  margin, or a repair after the route that may move cells.
+- **Trunk rule and routing.** The trunk nets carry twice the width and
+  spacing on M4 to M7 (`flow/grt_pre.tcl`). At twice the width their jogs
+  and via landings on M4 and M5 break the rect-only rule: 36 of the 45
+  violations left by run 013's route, which the router's passes on guide
+  tiles spent over 40 minutes each failing to mend. The rule's width on M4
+  and M5, or rerouting those two nets by ECO with spacing alone there, is
+  still to be tried; 5 spacing violations and 4 shorts between signal
+  nets are left as well.
 - **scan_en.** The scan enable reaches 13,102 scan inputs as one
   unbuffered net in run 009, so `signoff` finds 13,480 pins over the slew
   limit in both modes. The ECO builds a tree of 684 buffers for it
@@ -111,7 +127,20 @@ checks.
   at 12 threads on this design (run 009), so it does not fit in one
   working session with the stages before it. `flow/eco_drt.tcl` can stop
   after `ECO_DRT_PASSES` passes and write `5_4_eco_partial.odb`, from which
-  `ECO_DRT_RESUME=1` goes on. The stock step's `check_antennas` after the
+  `ECO_DRT_RESUME=1` goes on; the nets of the violations in the partial
+  route's report lose their wires first, since the router does not take
+  up wires that it reads (run 013). The first pass on guide tiles, after
+  the seventh, took 43 minutes on one thread and removed 3 of 48
+  violations in run 013.
+- **Closure after routing.** `make close` (`flow/close_vt.tcl`) repairs
+  setup on the routed database with the flow's extraction by threshold
+  swaps alone, which keep every wire, then swaps cells on paths that miss
+  hold at FF to a slower threshold where setup allows, and stops if any
+  cell was added, moved or resized (`make close-cases` shows the check
+  stopping on a resized cell). On the second ECO's database with
+  global-route parasitics, swaps to a 60 ps margin took setup at SS from
+  +18.7 to +42.1 ps with 506 cells (run 013, section 5); it has not yet run on a routed
+  database. The stock step's `check_antennas` after the
   router, which ran for over 40 minutes without antenna rules in run 009,
   is stood down by `flow/route_post.tcl`.
 - **Size.** The specification plans about 49,000 placed cells. The design
