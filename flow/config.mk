@@ -192,5 +192,7 @@ export ECO_ROUTE_TRIES  = 3
 # (flow/close_vt.tcl), on the flow's own extraction, for the difference
 # from the sign-off command's parasitics and delay calculation.
 export CLOSE_SETUP_MARGIN = 25
+# Rounds of setup swaps, each timed again on the extraction
+export CLOSE_ROUNDS       = 3
 # Hold margin at FF of the swaps to a slower threshold (flow/close_hold.tcl)
 export CLOSE_HOLD_MARGIN  = 2

@@ -158,3 +158,31 @@ in the global router's callback for changed nets
 had not set the global router up from the database's routes, which the
 probe on global routes had done. The session now does so before it reads
 the extraction.
+
+Started again with that change, the session's repair reported setup at
+-1.4 ps after 313 swaps in its first round, from -84.4 ps. The repair
+times the nets of each swapped cell on global-route parasitics, which read
+paths faster than the extraction, so that figure is not the extracted
+slack, and the session was stopped. From the next commit the session
+reads the extraction again after each round of swaps (up to
+``CLOSE_ROUNDS`` = 3), so that every net is back on it, and starts the
+next round from the slack that it gives; its hold swaps are timed on the
+extraction read again too. That session was started, with fill, the
+final report and the GDS after it, and had not ended when this record
+was written.
+
+8 Not done
+----------
+
+- The closure session with rounds, the finish (fill, final report, GDS)
+  and the full ``signoff`` run on its result had not ended, so run 013
+  has no sign-off figures, and the pending rows keep run 009's beside
+  this run's flow figures.
+- The 45 route violations are left: 36 of the rect-only rule on the two
+  trunk nets, which a narrower rule on M4 and M5 or a reroute of those
+  nets by ECO may remove, 5 of spacing and 4 shorts.
+- Own checks on the routed database other than the clock report (layout,
+  scan shift, four-state on the final netlist) were not run.
+- The route's end after pass 8 came from a debugger on the running
+  process (section 4). A scripted limit on the passes, or a reroute of the
+  trunk nets, is still to be chosen.
