@@ -11,17 +11,23 @@ proc close_vt_base {master} {
   return $base
 }
 
-# Place and cell of every instance, for close_check_swaps
+# Place, cell and pin nets of every instance, for close_check_swaps
 proc close_snapshot {} {
   set snapshot [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set snapshot [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] $nets]
   }
   return $snapshot
 }
 
 # Stops with FLW 975 unless every change since the snapshot is a swap to
-# another threshold of the same cell, which keeps the routes valid; returns
+# another threshold of the same cell, in place and on the same nets, which
+# keeps the routes valid; returns
 # the number of swaps.
 proc close_check_swaps {snapshot} {
   set block [ord::get_db_block]
@@ -34,8 +40,17 @@ proc close_check_swaps {snapshot} {
       incr faults
       continue
     }
-    lassign [dict get $snapshot $name] x y master
+    lassign [dict get $snapshot $name] x y master nets
     set now [[$inst getMaster] getName]
+    set now_nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend now_nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    if {$now_nets ne $nets} {
+      utl::warn FLW 965 "Cell $name has other nets on its pins."
+      incr faults
+    }
     if {[list {*}[$inst getLocation]] ne [list $x $y]} {
       utl::warn FLW 973 "Cell $name moved."
       incr faults

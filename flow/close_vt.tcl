@@ -27,13 +27,17 @@ eco_report_slack func extracted
 source $::env(DAVAO_FLOW)/close_util.tcl
 set snapshot [close_snapshot]
 
+# The repair also swaps the inputs of a cell where that is faster, unless
+# told not to; that changes the cell's pins' nets under the wires, and run
+# 013's first round with rounds did it once (RSZ-0043).
+#
 # The repair times the nets of each swapped cell on global-route
 # parasitics, which read the paths faster than the extraction: in run 013
 # its first round reported -1.4 ps after 313 swaps from -84.4 ps. The
 # extraction is therefore read again after each round, which puts every
 # net back on it, and the next round starts from the slack it gives.
 for {set round 1} {$round <= $::env(CLOSE_ROUNDS)} {incr round} {
-  repair_timing -setup -sequence vt_swap -setup_margin $::env(CLOSE_SETUP_MARGIN) -verbose
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin $::env(CLOSE_SETUP_MARGIN) -verbose
   eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
   eco_report_slack func setup_swaps_$round
   if {[sta::worst_slack -corner slow -max] >= $::env(CLOSE_SETUP_MARGIN)} {

@@ -76,7 +76,7 @@ layout-case-clock:
 	grep "^slice2 .*u_clock_gate_slice2.u_cell/CLK" $(CASES_WORK)/clock_gate_delayed.log
 
 # The closure's swap check (flow/close_util.tcl) passes a threshold swap and
-# stops on a resized cell.
+# stops on a resized cell and on a pin swap.
 close-cases:
 	@mkdir -p $(CASES_WORK)
 	! CASE_ODB=$(PLACED_ODB) DAVAO_FLOW=$(abspath flow) \
@@ -84,3 +84,7 @@ close-cases:
 	grep "^CASE PASS threshold swap: 1 swapped" $(CASES_WORK)/close_resized_cell.log
 	grep "FLW-0974.*BUFx2_ASAP7_75t_R to BUFx4_ASAP7_75t_R, not a threshold swap" $(CASES_WORK)/close_resized_cell.log
 	grep "FLW-0975" $(CASES_WORK)/close_resized_cell.log
+	! CASE_ODB=$(PLACED_ODB) DAVAO_FLOW=$(abspath flow) \
+	    openroad -exit -no_init -threads 1 tests/cases/close_pin_swap.tcl > $(CASES_WORK)/close_pin_swap.log 2>&1
+	grep "FLW-0965.*has other nets on its pins" $(CASES_WORK)/close_pin_swap.log
+	grep "FLW-0975" $(CASES_WORK)/close_pin_swap.log

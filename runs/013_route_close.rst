@@ -167,9 +167,16 @@ slack, and the session was stopped. From the next commit the session
 reads the extraction again after each round of swaps (up to
 ``CLOSE_ROUNDS`` = 3), so that every net is back on it, and starts the
 next round from the slack that it gives; its hold swaps are timed on the
-extraction read again too. That session was started, with fill, the
-final report and the GDS after it, and had not ended when this record
-was written.
+extraction read again too. That session's first round ended
+with 332 swaps and one pin swap (``RSZ-0043``: the repair exchanged the
+inputs of a cell), which changes the nets on the cell's pins under the
+wires and which the swap check did not yet look at. The session was
+stopped again before it wrote a database. From the next commit the repair
+runs with ``-skip_pin_swap``, and the check compares the nets on every
+pin of every cell as well; ``make close-cases`` shows it stopping on a
+NAND2 whose two inputs exchanged nets. The session was started a third
+time, with fill, the final report and the GDS after it, and had not ended
+when this record was written.
 
 8 Not done
 ----------

@@ -136,8 +136,9 @@ checks.
   setup on the routed database with the flow's extraction by threshold
   swaps alone, which keep every wire, then swaps cells on paths that miss
   hold at FF to a slower threshold where setup allows, and stops if any
-  cell was added, moved or resized (`make close-cases` shows the check
-  stopping on a resized cell). On the second ECO's database with
+  cell was added, moved or resized or has other nets on its pins (`make
+  close-cases` shows the check stopping on a resized cell and on a pin
+  swap). On the second ECO's database with
   global-route parasitics, swaps to a 60 ps margin took setup at SS from
   +18.7 to +42.1 ps with 506 cells (run 013, section 5); it has not yet run on a routed
   database. The stock step's `check_antennas` after the
