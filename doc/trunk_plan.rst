@@ -87,8 +87,14 @@ did not clear its overflow, since M6 is then the only horizontal clock
 layer, so the clock nets keep M4 to M7. On run 012's global routes, with the
 trunk rule and M4 to M7, the gates see the clock at 99.6 to 99.9 ps
 (global-route parasitics, SS, ``make clock-report-final
-CLOCK_EXTRACT=grt``), 21 ps sooner than without the rule. The routed
-figures of that trunk are not yet measured.
+CLOCK_EXTRACT=grt``), 21 ps sooner than without the rule. Routed and
+extracted (run 013, ``make clock-report-final`` on the route's filled
+database, SS), they see it at 107.9 to 110.0 ps, a spread of 2.1 ps,
+against 166.4 to 167.3 ps on run 009's routed trunk without the rule;
+insertion is then 422.3 ps and skew 109.0 ps, both set by
+``u_snoop_slice2.s2_hit`` behind its repeaters. At twice the width the
+trunk's jogs and via landings on M4 and M5 leave 36 rect-only violations
+in that route (run 013 record, section 6).
 
 4 Budget
 ========
