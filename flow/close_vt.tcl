@@ -29,7 +29,10 @@ set snapshot [close_snapshot]
 
 # The repair also swaps the inputs of a cell where that is faster, unless
 # told not to; that changes the cell's pins' nets under the wires, and run
-# 013's first round with rounds did it once (RSZ-0043).
+# 013's first round with rounds did it once (RSZ-0043). Its last phase
+# sized one cell up in each of two rounds there (RSZ-0051, "1 up"), so
+# that phase and every other move but the threshold swap are turned off
+# too.
 #
 # The repair times the nets of each swapped cell on global-route
 # parasitics, which read the paths faster than the extraction: in run 013
@@ -37,7 +40,8 @@ set snapshot [close_snapshot]
 # extraction is therefore read again after each round, which puts every
 # net back on it, and the next round starts from the slack it gives.
 for {set round 1} {$round <= $::env(CLOSE_ROUNDS)} {incr round} {
-  repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin $::env(CLOSE_SETUP_MARGIN) -verbose
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_size_down -setup_margin $::env(CLOSE_SETUP_MARGIN) -verbose
   eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
   eco_report_slack func setup_swaps_$round
   if {[sta::worst_slack -corner slow -max] >= $::env(CLOSE_SETUP_MARGIN)} {

@@ -174,9 +174,25 @@ wires and which the swap check did not yet look at. The session was
 stopped again before it wrote a database. From the next commit the repair
 runs with ``-skip_pin_swap``, and the check compares the nets on every
 pin of every cell as well; ``make close-cases`` shows it stopping on a
-NAND2 whose two inputs exchanged nets. The session was started a third
-time, with fill, the final report and the GDS after it, and had not ended
-when this record was written.
+NAND2 whose two inputs exchanged nets. In the third session the first round swapped 323 cells and sized one
+up, and the extraction read again gave:
+
+::
+
+   [INFO RSZ-0051] Resized 324 instances: 1 up, 0 up match, 0 down, 323 VT
+   [INFO FLW-0980] func  setup_swaps_1 slow setup WNS    -0.6 ps, TNS      -0.6 ps, hold WNS    10.1 ps, TNS       0.0 ps
+   [INFO FLW-0980] func  setup_swaps_1 fast setup WNS   178.7 ps, TNS       0.0 ps, hold WNS    -6.6 ps, TNS    -134.0 ps
+
+The second round sized one more cell up among 64 changes. A cell sized
+up no longer fits its wires, and the check would have stopped the session
+at its end, so it was stopped then. From the next commit the repair runs
+with its last phase and every move but the threshold swap turned off. It
+has not been shown that reading the extraction again replaces the
+parasitics that the repair estimated for the swapped cells' nets, so the
+-0.6 ps above stands until an extraction of the written database or
+``signoff`` confirms it. The session was started a fourth time, with
+fill, the final report and the GDS after it, and had not ended when this
+record was written.
 
 8 Not done
 ----------
