@@ -140,10 +140,14 @@ checks.
   close-cases` shows the check stopping on a resized cell and on a pin
   swap). On the second ECO's database with
   global-route parasitics, swaps to a 60 ps margin took setup at SS from
-  +18.7 to +42.1 ps with 506 cells (run 013, section 5); it has not yet run on a routed
-  database. The stock step's `check_antennas` after the
-  router, which ran for over 40 minutes without antenna rules in run 009,
-  is stood down by `flow/route_post.tcl`.
+  +18.7 to +42.1 ps with 506 cells (run 013, section 5). On run 013's
+  routed database a first round took setup at SS from -84.4 to -0.6 ps
+  with 323 swaps, read on the extraction loaded again, but it also sized
+  one cell up, so that session wrote no database; a fresh extraction of a
+  written database has yet to confirm the figure (run 013, section 7).
+  The stock route step's `check_antennas`, which ran for over 40 minutes
+  without antenna rules in run 009, is stood down by
+  `flow/route_post.tcl`.
 - **Size.** The specification plans about 49,000 placed cells. The design
   has 108,867 after placement, because every line-buffer entry takes part in
   the in-flight and writeback comparisons (`runs/wb_entries.rst`). The
