@@ -149,3 +149,107 @@ proc close_hold_swaps {hold_margin setup_margin rounds} {
   }
   return $kept
 }
+
+# ============================================================================
+# Swap list
+# ============================================================================
+
+# repair_timing on the routed database took the wires off every net of each
+# cell that it swapped: run 014's closure left 1,274 of the 1,276 nets on
+# its 465 swapped cells with no wire, while a swapMaster or a replace_cell
+# on their own kept them. The repair's session therefore only writes its
+# swaps, and a fresh session applies them to the routed database with
+# swapMaster (flow/close_apply.tcl).
+
+# Writes "cell old-master new-master" for each cell whose master differs
+# from the snapshot; returns the number written.
+proc close_write_swaps {snapshot file} {
+  set out [open $file w]
+  set written 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} {
+      continue
+    }
+    set master [lindex [dict get $snapshot $name] 2]
+    set now [[$inst getMaster] getName]
+    if {$now ne $master} {
+      puts $out "$name $master $now"
+      incr written
+    }
+  }
+  close $out
+  return $written
+}
+
+# Applies a swap list to the loaded database. Stops with FLW 951 on a line
+# that doesn't parse, a cell that doesn't exist or has another master, or
+# a master that is missing; returns the number of swaps.
+proc close_apply_swaps {file} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set in [open $file r]
+  set applied 0
+  set line_no 0
+  while {[gets $in line] >= 0} {
+    incr line_no
+    # Cell names hold backslashes and brackets, so the line is split on
+    # blanks and not read as a Tcl list.
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 3} {
+      utl::error FLW 951 "$file line $line_no: expected a cell and two masters."
+    }
+    set name [lindex $fields 0]
+    set old [lindex $fields 1]
+    set new [lindex $fields 2]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 951 "$file line $line_no: no cell $name."
+    }
+    if {[[$inst getMaster] getName] ne $old} {
+      utl::error FLW 951 "$file line $line_no: $name is [[$inst getMaster] getName], not $old."
+    }
+    set master [$db findMaster $new]
+    if {$master eq "NULL"} {
+      utl::error FLW 951 "$file line $line_no: no master $new."
+    }
+    $inst swapMaster $master
+    incr applied
+  }
+  close $in
+  return $applied
+}
+
+# Names of the signal and clock nets with two or more pins that have a wire
+proc close_wired_nets {} {
+  set wired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      lappend wired [$net getName]
+    }
+  }
+  return $wired
+}
+
+# Stops with FLW 950 if a net of the list has lost its wire or is gone;
+# returns the number of nets checked.
+proc close_check_wires {wired} {
+  set block [ord::get_db_block]
+  set lost {}
+  foreach name $wired {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      lappend lost $name
+    }
+  }
+  if {[llength $lost] > 0} {
+    utl::error FLW 950 "[llength $lost] of [llength $wired] routed nets have lost their wires, e.g. [lrange $lost 0 4]."
+  }
+  return [llength $wired]
+}

@@ -10,7 +10,9 @@
 # and SLVT versions of each cell have the same outline and pin shapes and
 # differ only in the implant layers of their obstructions, so a swap
 # between them keeps every route. The session checks that no cell was
-# added, removed, moved or given another size, and stops otherwise.
+# added, removed, moved or given another size, and stops otherwise. It
+# writes the swaps as a list, which flow/close_apply.tcl applies to the
+# routed database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_done.odb 5_route.sdc
 source $::env(DAVAO_FLOW)/eco_util.tcl
@@ -59,4 +61,8 @@ eco_report_slack func hold_swaps
 set swapped [close_check_swaps $snapshot]
 utl::info FLW 976 "$swapped cells swapped to another threshold, none added, moved or resized."
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The repair takes the wires off the nets of the cells that it swaps (run
+# 014), so this database is not written. Its swaps go to a list that
+# flow/close_apply.tcl applies to the routed database.
+set written [close_write_swaps $snapshot $::env(RESULTS_DIR)/5_5_close_swaps.txt]
+utl::info FLW 952 "$written swaps written to 5_5_close_swaps.txt."

@@ -76,7 +76,8 @@ layout-case-clock:
 	grep "^slice2 .*u_clock_gate_slice2.u_cell/CLK" $(CASES_WORK)/clock_gate_delayed.log
 
 # The closure's swap check (flow/close_util.tcl) passes a threshold swap and
-# stops on a resized cell and on a pin swap.
+# stops on a resized cell and on a pin swap; its wire check stops on a net
+# that lost its wire after a swap from a list.
 close-cases:
 	@mkdir -p $(CASES_WORK)
 	! CASE_ODB=$(PLACED_ODB) DAVAO_FLOW=$(abspath flow) \
@@ -88,3 +89,7 @@ close-cases:
 	    openroad -exit -no_init -threads 1 tests/cases/close_pin_swap.tcl > $(CASES_WORK)/close_pin_swap.log 2>&1
 	grep "FLW-0965.*has other nets on its pins" $(CASES_WORK)/close_pin_swap.log
 	grep "FLW-0975" $(CASES_WORK)/close_pin_swap.log
+	! CASE_ODB=$(PLACED_ODB) CASE_OUT=$(abspath $(CASES_WORK))/close_wire_lost_swaps.txt DAVAO_FLOW=$(abspath flow) \
+	    openroad -exit -no_init -threads 1 tests/cases/close_wire_lost.tcl > $(CASES_WORK)/close_wire_lost.log 2>&1
+	grep "^CASE PASS swap list: 1 applied, 1 swapped, 2 nets wired" $(CASES_WORK)/close_wire_lost.log
+	grep "FLW-0950.*1 of 2 routed nets have lost their wires" $(CASES_WORK)/close_wire_lost.log

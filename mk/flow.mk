@@ -148,12 +148,17 @@ $(ECO_ODB): $(ECO_SOURCE) $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/f
 	ln -f $(FLOW_RESULTS)/5_4_eco_done.odb $@
 
 # Closure on the routed database by threshold swaps alone, which keep every
-# wire (flow/close_vt.tcl). The result is the flow's 5_route.odb, from
-# which the stock finish writes the GDS.
-$(CLOSE_ODB): $(ECO_ODB) flow/close_vt.tcl flow/close_util.tcl flow/eco_util.tcl $(FUNC_SDC) $(FLOW_WORK)/finish.settings
-	rm -f $(FLOW_RESULTS)/5_route.odb
+# wire. The repair's session (flow/close_vt.tcl) writes only its list of
+# swaps, since the repair takes the wires off the nets of the cells that it
+# swaps; a second session applies the list to the routed database
+# (flow/close_apply.tcl). The result is the flow's 5_route.odb, from which
+# the stock finish writes the GDS.
+$(CLOSE_ODB): $(ECO_ODB) flow/close_vt.tcl flow/close_apply.tcl flow/close_util.tcl flow/eco_util.tcl $(FUNC_SDC) $(FLOW_WORK)/finish.settings
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_close_swaps.txt
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
 	    run RUN_SCRIPT=$(abspath flow/close_vt.tcl) RUN_LOG_NAME_STEM=5_5_close_vt
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
+	    run RUN_SCRIPT=$(abspath flow/close_apply.tcl) RUN_LOG_NAME_STEM=5_5_close_apply
 	ln -f $(FLOW_RESULTS)/5_route.odb $@
 
 $(FINAL_GDS): $(CLOSE_ODB) $(FLOW_WORK)/finish.settings
