@@ -10,7 +10,7 @@
 # every net that had a wire still has it. The timing is then read on the
 # extraction of the routed database, whose wires are the same.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_done.odb 5_route.sdc
+load_design $::env(CLOSE_FROM)_done.odb 5_route.sdc
 source $::env(DAVAO_FLOW)/eco_util.tcl
 source $::env(DAVAO_FLOW)/close_util.tcl
 
@@ -25,7 +25,7 @@ set checked [close_check_wires $wired]
 utl::info FLW 953 "$applied threshold swaps applied; $checked routed nets keep their wires."
 
 eco_constraints $::env(DAVAO_SDC)
-eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+eco_read_spef $::env(RESULTS_DIR)/$::env(CLOSE_FROM)_after.spef
 eco_report_slack func applied
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -14,7 +14,7 @@
 # writes the swaps as a list, which flow/close_apply.tcl applies to the
 # routed database.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_done.odb 5_route.sdc
+load_design $::env(CLOSE_FROM)_done.odb 5_route.sdc
 source $::env(DAVAO_FLOW)/eco_util.tcl
 eco_constraints $::env(DAVAO_SDC)
 # The global router is set up from the database's routes before the
@@ -23,7 +23,7 @@ eco_constraints $::env(DAVAO_SDC)
 # GlobalRouter::addDirtyNet (run 013). The nets of swapped cells are then
 # timed on global-route parasitics, the others on the extraction.
 estimate_parasitics -global_routing
-eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+eco_read_spef $::env(RESULTS_DIR)/$::env(CLOSE_FROM)_after.spef
 eco_report_slack func extracted
 
 source $::env(DAVAO_FLOW)/close_util.tcl
@@ -44,7 +44,7 @@ set snapshot [close_snapshot]
 for {set round 1} {$round <= $::env(CLOSE_ROUNDS)} {incr round} {
   repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_size_down -setup_margin $::env(CLOSE_SETUP_MARGIN) -verbose
-  eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+  eco_read_spef $::env(RESULTS_DIR)/$::env(CLOSE_FROM)_after.spef
   eco_report_slack func setup_swaps_$round
   if {[sta::worst_slack -corner slow -max] >= $::env(CLOSE_SETUP_MARGIN)} {
     break
@@ -55,7 +55,7 @@ for {set round 1} {$round <= $::env(CLOSE_ROUNDS)} {incr round} {
 # miss hold at FF get slower cells where setup allows (flow/close_util.tcl).
 set slower [close_hold_swaps $::env(CLOSE_HOLD_MARGIN) $::env(CLOSE_SETUP_MARGIN) 5]
 utl::info FLW 978 "$slower cells one threshold slower for hold."
-eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+eco_read_spef $::env(RESULTS_DIR)/$::env(CLOSE_FROM)_after.spef
 eco_report_slack func hold_swaps
 
 set swapped [close_check_swaps $snapshot]

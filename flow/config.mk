@@ -188,6 +188,20 @@ export ECO_ROUTE_TRIES  = 3
 # Closure on the routed database
 # ============================================================================
 
+# Hold ECO after the routed ECO's detailed route (flow/eco_hold.tcl): the
+# router's last pass, counted from 0. Passes 7 and 8 of run 013, on guide
+# tiles, ran on one thread for over 40 minutes each and mended nothing.
+export HOLD_DRT_LAST_PASS = 6
+# Endpoints that miss hold by more than these get two and three buffers,
+# and those with less setup slack than the floor none (ps)
+export HOLD_ECO_TWO_BELOW   = 2
+export HOLD_ECO_THREE_BELOW = 12
+export HOLD_ECO_SETUP_FLOOR = 40
+
+# Files of the routed database that the closure starts from: the hold
+# ECO's (5_6_hold_done.odb and 5_6_hold_after.spef)
+export CLOSE_FROM = 5_6_hold
+
 # Setup margin of the threshold swaps after detailed routing
 # (flow/close_vt.tcl), on the flow's own extraction, for the difference
 # from the sign-off command's parasitics and delay calculation.

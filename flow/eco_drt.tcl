@@ -13,15 +13,28 @@
 # from global routes, and in run 011, which started from the wires of a
 # clean route; but they took 65, 75 and 57 minutes in the first and 38, 32
 # and 16 in the second.
+#
+# ECO_STAGE names the files: 5_4_eco for the routed ECO, 5_6_hold for the
+# hold ECO on its routed database (flow/eco_hold.tcl). The session reads
+# STAGE_preroute.odb, or STAGE_partial.odb, and writes STAGE_routed.odb,
+# STAGE_done.odb and STAGE_after.spef. The hold ECO's route ends after
+# pass HOLD_DRT_LAST_PASS (flow/config.mk).
 source $::env(SCRIPTS_DIR)/load.tcl
+set stage 5_4_eco
+if {[env_var_exists_and_non_empty ECO_STAGE]} {
+  set stage $::env(ECO_STAGE)
+}
 set resume [expr {[env_var_exists_and_non_empty ECO_DRT_RESUME] && $::env(ECO_DRT_RESUME) eq "1"}]
-load_design [expr {$resume ? "5_4_eco_partial.odb" : "5_4_eco_preroute.odb"}] 5_route.sdc
+load_design [expr {$resume ? "${stage}_partial.odb" : "${stage}_preroute.odb"}] 5_route.sdc
 source $::env(DAVAO_FLOW)/eco_util.tcl
 eco_constraints $::env(DAVAO_SDC)
 # The router counts its passes from 0, and -droute_end_iter names the last
 # one that it runs: in run 012, -droute_end_iter 1 went on into a second
 # pass after the first.
 set last_pass $::env(DETAILED_ROUTE_END_ITERATION)
+if {$stage eq "5_6_hold"} {
+  set last_pass $::env(HOLD_DRT_LAST_PASS)
+}
 set partial [env_var_exists_and_non_empty ECO_DRT_PASSES]
 if {$partial} {
   set last_pass [expr {$::env(ECO_DRT_PASSES) - 1}]
@@ -37,14 +50,14 @@ if {$partial} {
 # up to ECO_ROUTE_TRIES times.
 check_placement
 if {$resume} {
-  eco_release_report_nets $::env(REPORTS_DIR)/5_4_eco_partial_drc.rpt
+  eco_release_report_nets $::env(REPORTS_DIR)/${stage}_partial_drc.rpt
 } else {
   eco_release_pins $::env(ECO_RELEASE_PINS)
 }
 set tries 0
 while {1} {
   incr tries
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt \
       -droute_end_iter $last_pass -verbose 1} message]} {
     break
   }
@@ -56,12 +69,12 @@ while {1} {
 }
 utl::info FLW 987 "Detailed route done in $tries tries."
 if {$partial} {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_partial.odb
-  file copy -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_partial_drc.rpt
-  utl::info FLW 995 "Route stopped after $::env(ECO_DRT_PASSES) passes; ECO_DRT_RESUME=1 goes on from 5_4_eco_partial.odb."
+  orfs_write_db $::env(RESULTS_DIR)/${stage}_partial.odb
+  file copy -force $::env(REPORTS_DIR)/${stage}_drc.rpt $::env(REPORTS_DIR)/${stage}_partial_drc.rpt
+  utl::info FLW 995 "Route stopped after $::env(ECO_DRT_PASSES) passes; ECO_DRT_RESUME=1 goes on from ${stage}_partial.odb."
   exit
 }
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+orfs_write_db $::env(RESULTS_DIR)/${stage}_routed.odb
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -69,6 +82,6 @@ check_placement
 
 # The flow's 5_route.odb is written by the closure after it
 # (flow/close_vt.tcl).
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_done.odb
-eco_extract $::env(RESULTS_DIR)/5_4_eco_after.spef
-eco_report_slack func after
+orfs_write_db $::env(RESULTS_DIR)/${stage}_done.odb
+eco_extract $::env(RESULTS_DIR)/${stage}_after.spef
+eco_report_slack func ${stage}_after

@@ -43,9 +43,18 @@ proc eco_write_spef {spef} {
 
 # The kit has one set of extraction rules, so both corners read the same
 # SPEF.
+# The corners that the session loaded (CORNERS), slow and fast by default
+proc eco_corners {} {
+  if {[env_var_exists_and_non_empty CORNERS]} {
+    return $::env(CORNERS)
+  }
+  return {slow fast}
+}
+
 proc eco_read_spef {spef} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach corner [eco_corners] {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc eco_extract {spef} {
@@ -54,7 +63,7 @@ proc eco_extract {spef} {
 }
 
 proc eco_report_slack {mode label} {
-  foreach corner {slow fast} {
+  foreach corner [eco_corners] {
     utl::info FLW 980 [format "%-5s %-12s %-4s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps, TNS %9.1f ps" \
       $mode $label $corner \
       [sta::worst_slack -corner $corner -max] \
@@ -284,4 +293,54 @@ proc eco_release_report_nets {report} {
     }
   }
   utl::info FLW 967 "[dict size $names] nets in $report: $released routed nets taken up, $special supply nets left."
+}
+
+# Hold endpoints under the margin at the loaded corners, as "pin hold
+# setup" lines in a file: the pin, its worst hold slack, and its worst setup
+# slack in ps. The endpoints are read out before any setup slack is asked
+# for, since that search freed the path objects and stopped the session
+# with a segmentation fault. Cell names hold backslashes, so the lines are
+# split on blanks when read (eco_read_hold_list).
+proc eco_write_hold_list {margin file} {
+  set ends [find_timing_paths -path_delay min -slack_max $margin \
+              -group_path_count 5000 -endpoint_path_count 1]
+  set found {}
+  foreach end $ends {
+    lappend found [list [get_full_name [lindex [[$end path] pins] 0]] [get_property $end slack]]
+  }
+  set out [open $file w]
+  foreach item $found {
+    lassign $item name slack
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 958 "No pin or port $name in the timing graph."
+    }
+    puts $out [format "%s %.2f %.2f" $name $slack [get_property $pin slack_max]]
+  }
+  close $out
+  return [llength $found]
+}
+
+# A hold list as a dict from pin to {hold setup}; a pin that stands in the
+# dict already keeps the lower of each slack.
+proc eco_read_hold_list {file {merged {}}} {
+  set in [open $file r]
+  while {[gets $in line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 3} {
+      utl::error FLW 984 "$file: expected a pin and two slacks: $line"
+    }
+    lassign $fields pin hold setup
+    if {[dict exists $merged $pin]} {
+      lassign [dict get $merged $pin] old_hold old_setup
+      set hold [expr {min($hold, $old_hold)}]
+      set setup [expr {min($setup, $old_setup)}]
+    }
+    dict set merged $pin [list $hold $setup]
+  }
+  close $in
+  return $merged
 }

@@ -12,24 +12,28 @@
 # beside the gate cluster where the tree's upper levels leave it: M6 is
 # then the only horizontal clock layer, and the router derates it by 32%.
 
-# The trunk nets (flow/cts_pre.tcl) take twice the width and spacing on M4
-# to M7. On run 009's routed database the gates saw the clock at 166.4 to
-# 167.3 ps, against 104.8 to 105.4 ps estimated on M5 at the tree step:
-# the single-width trunk, routed on M4 with a detour, took the difference.
-# The tree builder's own root nets carry its rule already; the trunk is
-# built by insert_buffer and had none.
+# The trunk nets (flow/cts_pre.tcl) take twice the spacing on M4 to M7 and
+# twice the width on M6 and M7. On run 009's routed database the gates saw
+# the clock at 166.4 to 167.3 ps, against 104.8 to 105.4 ps estimated on M5
+# at the tree step: the single-width trunk, routed on M4 with a detour,
+# took the difference. With twice the width on M4 to M7 too, run 013's
+# route brought it to 107.9 to 110.0 ps, but the wide wire's jogs and via
+# landings on M4 and M5 broke the rect-only rule 36 times, and the router's
+# passes could not mend them; those two layers keep the single width. The
+# tree builder's own root nets carry its rule already; the trunk is built
+# by insert_buffer and had none.
 set block [ord::get_db_block]
-if {[$block findNonDefaultRule clock_trunk_2w2s] eq "NULL"} {
-  create_ndr -name clock_trunk_2w2s -spacing {M4:M7 *2} -width {M4:M7 *2}
+if {[$block findNonDefaultRule clock_trunk_rule] eq "NULL"} {
+  create_ndr -name clock_trunk_rule -spacing {M4:M7 *2} -width {M6:M7 *2}
 }
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[string match clock_trunk* [$net getName]]} {
-    assign_ndr -ndr clock_trunk_2w2s -net [$net getName]
+    assign_ndr -ndr clock_trunk_rule -net [$net getName]
     incr trunk_nets
   }
 }
 if {$trunk_nets < 2} {
   utl::error FLW 993 "Found $trunk_nets trunk nets, expected the trunk and its end."
 }
-utl::info FLW 994 "$trunk_nets trunk nets at twice the width and spacing on M4 to M7."
+utl::info FLW 994 "$trunk_nets trunk nets at twice the spacing on M4 to M7 and twice the width on M6 and M7."
