@@ -22,21 +22,12 @@ if {$mode eq "shift"} {
 }
 source $::env(DAVAO_FLOW)/eco_util.tcl
 eco_constraints $sdc
-# An ICG cell whose SE is held at 1 passes no rising edge in OpenSTA, so in
-# shift every register behind a regional clock gate went untimed here: on
-# run 014's closed database the flow found shift hold at SS met by 23.4 ps,
-# where the sign-off command read -19.1 ps on a register of the datapath
-# gate. The case on scan_en moves from the port to the SE pins of the scan
-# registers, which selects SI as before, and leaves the clock gates' SE
-# free, so the shift clock passes them.
+# In shift the clock gates' SE is left free, so that the shift clock
+# passes them (eco_shift_clock_gates in flow/eco_util.tcl): on run 014's
+# closed database the flow then read shift hold at SS at the -19.1 ps of
+# the sign-off command, and at +23.4 ps without it.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set se_pins {}
-  foreach cell [get_cells -filter "ref_name =~ SDF*"] {
-    lappend se_pins [get_pins [get_full_name $cell]/SE]
-  }
-  set_case_analysis 1 $se_pins
-  utl::info FLW 998 "scan_en held at 1 on the SE pins of [llength $se_pins] scan registers."
+  eco_shift_clock_gates
 }
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 eco_report_slack $mode routed

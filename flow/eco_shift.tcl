@@ -11,6 +11,7 @@ load_design 5_4_eco_func.odb 5_4_shift.sdc
 source $::env(DAVAO_FLOW)/eco_util.tcl
 
 eco_constraints $::env(DAVAO_SHIFT_SDC)
+eco_shift_clock_gates
 estimate_parasitics -global_routing
 eco_report_slack shift before
 

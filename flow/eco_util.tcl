@@ -344,3 +344,20 @@ proc eco_read_hold_list {file {merged {}}} {
   close $in
   return $merged
 }
+
+# An ICG cell whose SE is held at 1 passes no rising edge in OpenSTA, so
+# with the shift constraints as written every register behind a regional
+# clock gate goes untimed: on run 014's closed database the flow found
+# shift hold at SS met by 23.4 ps, where the sign-off command read -19.1
+# ps on a register of the datapath gate. The case on scan_en moves from the
+# port to the SE pins of the scan registers, which selects SI as before,
+# and leaves the clock gates' SE free, so the shift clock passes them.
+proc eco_shift_clock_gates {} {
+  unset_case_analysis [get_ports scan_en]
+  set se_pins {}
+  foreach cell [get_cells -filter "ref_name =~ SDF*"] {
+    lappend se_pins [get_pins [get_full_name $cell]/SE]
+  }
+  set_case_analysis 1 $se_pins
+  utl::info FLW 998 "scan_en held at 1 on the SE pins of [llength $se_pins] scan registers."
+}
