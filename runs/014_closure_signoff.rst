@@ -141,3 +141,12 @@ On ``6_final.odb`` of this run (scripts of 4ed3a87):
 - ``scripts/scan_shift_sim.py`` on the database: 9 passed, 0 failed
   (eight chains and the coverage of 13,086 of 13,096 scan registers, the
   10 synchronizer stages left out).
+
+6 Hand-off views
+----------------
+
+``make views`` with ``VIEWS_ODB`` and ``VIEWS_GDS`` naming this run's
+database and GDS (``VIEWS_DIR=build/views014``, 2 threads, scripts of
+e1cc748) wrote the GDS, LEF, netlist, SPEF, the Liberty models at SS, TT
+and FF, each in a session of its own, and the SDC of both modes in 15
+minutes. They were not read back by another tool.

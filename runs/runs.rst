@@ -33,6 +33,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 011    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a    n/a       n/a
 012    3e8af3b             eco (grt)  -10.9    -0.16     +1.4     0         n/a    n/a       116,295
 013    3e8af3b             route      n/a      n/a       n/a      0         45     n/a       116,295
+014    3e8af3b             close      +1.8     0.0       -19.1    n/a       45     20,999    116,419
 =====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -74,3 +75,11 @@ Run 013 went on from run 012's partial route, with the nets of its
 violations taken up, and its DRC figure is the router's count after its
 eighth pass. It has no timing after routing, and its cell count is that
 of the database that the route started from.
+
+Run 014 closed setup on run 013's routed database by threshold swaps
+alone and took it to a GDS. Its figures come from the full ``signoff``
+run on it: setup in func at SS, hold the worst of both modes (``shift`` at
+SS), the DRC count the router's 45 violations that ``signoff``'s routing
+check found again, area the design area of the flow's final report,
+and the cell count that of the standard cells without fill,
+taps and decaps.
