@@ -192,6 +192,9 @@ export ECO_ROUTE_TRIES  = 3
 # router's last pass, counted from 0. Passes 7 and 8 of run 013, on guide
 # tiles, ran on one thread for over 40 minutes each and mended nothing.
 export HOLD_DRT_LAST_PASS = 6
+# Pins whose nets the hold ECO's route takes up first: run 015's first try
+# stopped on this one in its third pass (DRT-1231)
+export HOLD_RELEASE_PINS = u_core_port0.wbeat_data[219]$$_DFFE_PP_/SE
 # Endpoints that miss hold by more than these get two and three buffers,
 # and those with less setup slack than the floor none (ps)
 export HOLD_ECO_TWO_BELOW   = 2

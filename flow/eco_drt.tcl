@@ -48,11 +48,35 @@ if {$partial} {
 # The nets of the pins named in ECO_RELEASE_PINS, and of any pin on which
 # the router stops here, lose their wires and are routed from the start,
 # up to ECO_ROUTE_TRIES times.
+#
+# The error that the router raises carries only its code, DRT-1231, and
+# not the pin: in run 015 the first try stopped in its third pass on the
+# SE pin of a scan register, and the session ended there instead of trying
+# again. The pin is therefore read from the session's log, the newest log
+# in LOG_DIR, which the flow writes as the session runs. The hold ECO's
+# route also releases the pins of HOLD_RELEASE_PINS first.
+proc eco_drt_stop_pin {} {
+  set logs [glob -nocomplain $::env(LOG_DIR)/*.log]
+  if {[llength $logs] == 0} {
+    return ""
+  }
+  set newest [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $logs] end]
+  set file [open $newest r]
+  set pin ""
+  while {[gets $file line] >= 0} {
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+  }
+  close $file
+  return $pin
+}
 check_placement
 if {$resume} {
   eco_release_report_nets $::env(REPORTS_DIR)/${stage}_partial_drc.rpt
 } else {
   eco_release_pins $::env(ECO_RELEASE_PINS)
+  if {$stage eq "5_6_hold"} {
+    eco_release_pins $::env(HOLD_RELEASE_PINS)
+  }
 }
 set tries 0
 while {1} {
@@ -61,7 +85,11 @@ while {1} {
       -droute_end_iter $last_pass -verbose 1} message]} {
     break
   }
-  if {$tries >= $::env(ECO_ROUTE_TRIES) || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  set pin ""
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin] && [string match *DRT-1231* $message]} {
+    set pin [eco_drt_stop_pin]
+  }
+  if {$tries >= $::env(ECO_ROUTE_TRIES) || $pin eq ""} {
     utl::error FLW 985 "Detailed route failed after $tries tries: $message"
   }
   utl::warn FLW 986 "Detailed route try $tries stopped on $pin; its nets are routed again."

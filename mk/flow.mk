@@ -43,7 +43,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # also met at FF
 LATE_CORNERS   = CORNERS="slow fast"
 
-.PHONY: synth floorplan place cts grt route eco hold close finish place-image clock-report floorplan-cases FORCE
+.PHONY: route-image synth floorplan place cts grt route eco hold close finish place-image clock-report floorplan-cases FORCE
 
 # ============================================================================
 # Stages
@@ -186,6 +186,13 @@ $(FINAL_ODB): $(FINAL_GDS)
 clock-report: $(CTS_ODB)
 	CLOCK_ODB=$(abspath $(CTS_ODB)) CLOCK_SDC=$(abspath $(FUNC_SDC)) DAVAO_FLOW=$(abspath flow) \
 	    $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=4_clock_report
+
+# Picture of the routed design for the run records (ROUTE_IMAGE_ODB: the
+# closed database by default)
+ROUTE_IMAGE_ODB ?= $(CLOSE_ODB)
+route-image:
+	IMAGE_ODB=$(abspath $(ROUTE_IMAGE_ODB)) IMAGE_PNG=$(abspath runs/routed.png) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads 1 flow/route_image.tcl
 
 # Picture of the placed design for the run records
 place-image: $(PLACED_ODB)
