@@ -67,9 +67,29 @@ when a cell name with brackets, as the timer gives it, was looked up in
 the database, which keeps backslashes before them. The session takes
 3 minutes.
 
-4 Detailed route
-----------------
+4 Detailed route, first try
+---------------------------
 
 ``flow/eco_drt.tcl`` with ``ECO_STAGE=5_6_hold`` at 12 threads, passes 0
-to 6 (``HOLD_DRT_LAST_PASS``): pin access took 7 minutes, and pass 0
-ended with 3,943 violations after 34 minutes at a peak of about 41 GB.
+to 6 (``HOLD_DRT_LAST_PASS``, scripts of e1cc748):
+
+=============  ==========  ==========  ========
+Step           Violations  Time        Peak
+=============  ==========  ==========  ========
+pin access     --          7.8 min     2.8 GB
+pass 0         3,943       34.0 min    43.2 GB
+pass 1         522         28.3 min    45.0 GB
+pass 2         420 at 90%  7 min       --
+=============  ==========  ==========  ========
+
+At 90% of pass 2 the router stopped::
+
+   [ERROR DRT-1231] Pin u_core_port0.wbeat_data\[219\]$_DFFE_PP_/SE does not have access point
+
+The session is meant to take up that pin's net and try again, up to
+``ECO_ROUTE_TRIES`` times, but the error that reaches the script carries
+only ``DRT-1231``, not the pin, so it ended instead, with nothing
+written. From c693c91 the script reads the pin from the session's log,
+and the hold ECO's route takes up the net of that pin first
+(``HOLD_RELEASE_PINS``). The route was started again from the same
+``5_6_hold_preroute.odb`` at 05:46.

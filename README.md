@@ -78,6 +78,12 @@ checks.
   trunk's wires and the nets of the violations, and `flow/eco_drt.tcl`
   routes them with passes up to `HOLD_DRT_LAST_PASS`. In run 015 the
   lists held 701 endpoints (1,025 buffers) and 90 nets (90 repeaters).
+  Its first route stopped in its third pass, at 420 violations, on a pin
+  without access point (DRT-1231), and the session ended instead of
+  taking up that pin's net and trying again, since the router's error
+  does not name the pin; the script now reads it from the log (c693c91).
+  The second route had not ended when these figures were taken, so the
+  database that `signoff` judged is still run 014's.
 - **Shift timing through the clock gates.** An ICG cell whose SE is held
   at 1 passes no rising edge in OpenSTA, so with the shift constraints as
   written the flow timed no register behind a regional clock gate in
