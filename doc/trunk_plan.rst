@@ -20,7 +20,8 @@ reaches all five through stubs of under 11 um. The trunk is routed in the
 layers that the router gives clock nets (M4 to M7), and its RC during tree
 synthesis is estimated with M5, as the clock plan states. From run 012 the
 two trunk nets carry a non-default rule of twice the width and spacing on
-M4 to M7 (``flow/grt_pre.tcl``).
+M4 to M7; from run 015 the rule keeps twice the spacing on M4 to M7 and
+twice the width on M6 and M7 only (``flow/grt_pre.tcl``).
 
 2 Cells
 =======
@@ -94,7 +95,11 @@ against 166.4 to 167.3 ps on run 009's routed trunk without the rule;
 insertion is then 422.3 ps and skew 109.0 ps, both set by
 ``u_snoop_slice2.s2_hit`` behind its repeaters. At twice the width the
 trunk's jogs and via landings on M4 and M5 leave 36 rect-only violations
-in that route (run 013 record, section 6).
+in that route (run 013 record, section 6), and 14 M5 shapes that the DRC
+deck rejects (M5.AUX.3, M5.W.3; run 014). The closure of run 014 swapped
+no clock cell, and the same figures stand on its database. Run 015 routes
+the trunk again under the narrower rule; its arrivals are not yet
+measured.
 
 4 Budget
 ========
