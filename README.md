@@ -17,8 +17,10 @@ the closure by threshold swaps, fill and GDS, and the full `signoff` run
 on it ended with `SIGNOFF FAIL` (run 014 record, section 4): 21 checks
 pass, setup is met in both modes at every corner (+1.84 ps in `func` at
 SS), and `slack` (hold), `electrical` (slew), `routing`, `drc` and `lvs`
-fail on the misses that `signoff/pending` lists; `gatesim` failed on one
-bench stopped from outside the run and passed 24 of 24 on its own.
+fail on the misses that `signoff/pending` lists; `clocks` failed only on
+a stale pending row, now removed with the other stale rows, and
+`gatesim` on one bench stopped from outside the run, which passed 24 of
+24 on its own.
 The hold ECO that answers those misses (`make hold`) is described under
 open items.
 
