@@ -93,3 +93,77 @@ written. From c693c91 the script reads the pin from the session's log,
 and the hold ECO's route takes up the net of that pin first
 (``HOLD_RELEASE_PINS``). The route was started again from the same
 ``5_6_hold_preroute.odb`` at 05:46.
+
+5 Detailed route, second try
+----------------------------
+
+The second try (scripts of c693c91) took up the net of the pin on which
+the first had stopped (``scan_en_tree_0_441_z``) and ran from the same
+database at 12 threads:
+
+=============  ==========  ==========  ========
+Step           Violations  Time        Peak
+=============  ==========  ==========  ========
+pass 0         3,967       26.6 min    43.1 GB
+pass 1         517         21.5 min    44.1 GB
+pass 2         411         6.2 min     44.1 GB
+pass 3         65          5.0 min     44.1 GB
+=============  ==========  ==========  ========
+
+Pass 4 is the router's first on guide tiles, which in run 013 ran on one
+thread for over 40 minutes a pass. Passes 5 and 6 could not end before
+this stop, so a debugger attached to the running router returns from its
+pass function (``drt::FlexDR::searchRepair``) at the entry of each later
+pass, as in run 013: the route ends after pass 4, and the session goes on
+to write the routed database, fill and extract. This is an intervention
+on the running process and not part of the scripted flow, which runs
+every pass up to ``HOLD_DRT_LAST_PASS``.
+
+Pass 4 took 19.5 minutes and left 15 violations; the debugger returned
+from passes 5 and 6 at their entry. The route took 1 hour 18.8 minutes
+after pin access, with a peak of 44.1 GB. The session then placed
+141,412 fill cells, wrote ``5_6_hold_routed.odb`` and
+``5_6_hold_done.odb``, extracted and timed func:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DPL-0001] Placed 141412 filler instances.
+   [INFO FLW-0980] func  5_6_hold_after slow setup WNS   -62.1 ps, TNS   -5331.0 ps, hold WNS    23.9 ps, TNS       0.0 ps
+   [INFO FLW-0980] func  5_6_hold_after fast setup WNS   168.8 ps, TNS       0.0 ps, hold WNS     4.5 ps, TNS       0.0 ps
+
+The wire length is 1,288,634 um with 1,523,833 vias. None of the 15
+violations is on the trunk nets, which the router laid again under the
+narrower rule: 7 metal spacings, 4 shorts, 3 end-of-line keep-outs and 1
+end-of-line spacing, 11 on M2, 2 on M3 and 2 on M4. Two of the shorts
+are between the same nets as before (``net32562`` to ``net33746``,
+``_064567_`` to ``net38230``), beside the gate cluster; three violations
+lie at the pins of the macro ``u_snoop_slice1.u_dtag_ram1``, one on a
+repeater's net.
+
+Func hold at FF reads +4.5 ps with both corners loaded, from -6.6 ps.
+Setup at SS reads -62.1 ps before the closure (-84.4 ps before the
+ECO), which the closure's threshold swaps are to take up.
+
+The list sessions, run again on ``5_6_hold_done.odb`` with its
+extraction (one corner a session, the shift clock through the gates),
+read:
+
+::
+
+   func  slow  setup WNS   -62.1 ps  hold WNS  23.9 ps   0 endpoints under 5 ps
+   shift slow  setup WNS 4376.4 ps   hold WNS  10.9 ps   0 endpoints under 5 ps
+   shift fast  setup WNS 4547.4 ps   hold WNS   4.5 ps   1 endpoint under 5 ps
+
+Shift hold at SS goes from -19.1 to +10.9 ps, and at FF from -4.1 to
++4.5 ps. At SS, 7 pins remain over the slew limit, worst ``_117082_/A``
+at 336.2 ps, against 362 pins before; none is over its capacitance limit.
+The fast func list was not run again.
+
+6 Not done
+----------
+
+- The closure on this database was started at the end of the session and
+  stopped before it ended (section 7 gives what it reached, if anything),
+  so there is no closed database, GDS or ``signoff`` run of this ECO.
+- The 15 routing violations, of which 4 shorts, are left.

@@ -34,6 +34,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 012    3e8af3b             eco (grt)  -10.9    -0.16     +1.4     0         n/a    n/a       116,295
 013    3e8af3b             route      n/a      n/a       n/a      0         45     n/a       116,295
 014    3e8af3b             close      +1.8     0.0       -19.1    n/a       45     20,999    116,419
+015    3e8af3b             hold eco   -62.1    -5.33     +4.5     n/a       15     n/a       n/a
 =====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -83,3 +84,10 @@ SS), the DRC count the router's 45 violations that ``signoff``'s routing
 check found again, area the design area of the flow's final report,
 and the cell count that of the standard cells without fill,
 taps and decaps.
+
+Run 015 ran the hold ECO on run 013's routed database, before the
+closure, and routed it in detail. Its figures are the flow's own, with
+its extraction of the routed database: setup in func at SS, and hold the
+worst of func at FF and shift at SS and FF, each mode and corner in a
+session of its own except func at FF, read with both corners loaded; the
+DRC count is the router's. The closure and ``signoff`` had not run on it.

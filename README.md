@@ -84,8 +84,13 @@ checks.
   without access point (DRT-1231), and the session ended instead of
   taking up that pin's net and trying again, since the router's error
   does not name the pin; the script now reads it from the log (c693c91).
-  The second route had not ended when these figures were taken, so the
-  database that `signoff` judged is still run 014's.
+  The second route, whose passes 5 and 6 a debugger skipped, ended with
+  15 violations (4 shorts), none on the trunk. With the flow's extraction,
+  one corner a session, hold then reads +4.5 ps at FF in func, +10.9 ps
+  at SS and +4.5 ps at FF in shift, 7 pins remain over the slew limit
+  (worst 336.2 ps), and setup at SS reads -62.1 ps before the closure
+  (run 015 record). The closure, GDS and `signoff` of this database have
+  not run, so the database that `signoff` judged is still run 014's.
 - **Shift timing through the clock gates.** An ICG cell whose SE is held
   at 1 passes no rising edge in OpenSTA, so with the shift constraints as
   written the flow timed no register behind a regional clock gate in
@@ -100,7 +105,8 @@ checks.
   landings on M4 and M5 made 36 of the router's 45 violations, and 14 M5
   shapes that the DRC deck rejects. From e1cc748 the rule keeps twice the
   spacing on M4 to M7 and twice the width on M6 and M7 only
-  (`flow/grt_pre.tcl`); run 015 routes the trunk again under it.
+  (`flow/grt_pre.tcl`); run 015 routed the trunk again under it with no
+  violation on it.
 - **Closure after routing.** `make close` repairs setup on the routed
   database by threshold swaps alone, with the flow's extraction read again
   after each round, then swaps cells on paths that miss hold at FF to a
