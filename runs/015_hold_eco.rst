@@ -163,7 +163,10 @@ The fast func list was not run again.
 6 Not done
 ----------
 
-- The closure on this database was started at the end of the session and
-  stopped before it ended (section 7 gives what it reached, if anything),
-  so there is no closed database, GDS or ``signoff`` run of this ECO.
+- The closure's swap session (``flow/close_vt.tcl``) ran on this database
+  and wrote its list: 442 threshold swaps, with setup at SS going from -62.1
+  to +24.3 ps on the extraction read again and hold staying at +4.5 ps at
+  FF (0 cells one threshold slower). The list was not applied
+  (``flow/close_apply.tcl``), so there is no closed database, GDS or
+  ``signoff`` run of this ECO.
 - The 15 routing violations, of which 4 shorts, are left.
