@@ -69,3 +69,86 @@ proc clock_repeaters {registers step_um} {
   }
   utl::info FLW 976 "$made clock repeaters."
 }
+
+# A register's chain of clock repeaters hung on another net of its own
+# gated tree, with the repeaters placed again at even steps between that
+# net's driver and the register. In run 014 u_snoop_slice2.s2_hit sat
+# beside the slice 2 clock gate, 104 um east of the west leaf that the
+# tree builder gave it, and its clock arrived at 422.3 ps at SS behind
+# the two repeaters, against 339 to 355 ps at the other slice 2
+# registers: it alone set bclk insertion and took skew from 73.1 to 109.0
+# ps. The root net of the slice 2 tree, whose driver stands 57 um west of
+# the register, arrives at 280 ps. The moved repeaters are left PLACED
+# for the ECO's detailed placement (eco_begin locks every other cell).
+proc clock_rehang {register net_name} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [string map [list \\ ""] [$inst getName]]
+    if {($name eq $register || [string match "${register}\$*" $name]) && [[$inst getMaster] isSequential]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 964 "Register $register matches [llength $found] instances, not one."
+  }
+  set reg [lindex $found 0]
+  set new_net [$block findNet $net_name]
+  if {$new_net eq "NULL"} {
+    utl::error FLW 963 "No net $net_name."
+  }
+  # The repeaters, from the register back up to the first of them
+  set chain {}
+  set iterm [$reg findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_repeater_* [$driver getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set iterm [$driver findITerm A]
+  }
+  if {[llength $chain] == 0} {
+    utl::error FLW 962 "Register $register has no clock repeaters."
+  }
+  set old_net [[[lindex $chain 0] findITerm A] getNet]
+  set root ""
+  foreach term [$new_net getITerms] {
+    if {[$term isOutputSignal]} {
+      set root [$term getInst]
+    }
+  }
+  if {$root eq ""} {
+    utl::error FLW 961 "Net $net_name has no driving cell."
+  }
+  set input [[lindex $chain 0] findITerm A]
+  $input disconnect
+  $input connect $new_net
+  set rbox [$root getBBox]
+  set gbox [$reg getBBox]
+  set dx [expr {([$rbox xMin] + [$rbox xMax]) / 2.0}]
+  set dy [expr {([$rbox yMin] + [$rbox yMax]) / 2.0}]
+  set x  [expr {([$gbox xMin] + [$gbox xMax]) / 2.0}]
+  set y  [expr {([$gbox yMin] + [$gbox yMax]) / 2.0}]
+  set stages [llength $chain]
+  set stage 0
+  foreach buffer $chain {
+    incr stage
+    set fraction [expr {double($stage) / ($stages + 1)}]
+    set box [$buffer getBBox]
+    set bx [expr {round($dx + ($x - $dx) * $fraction - [$box getDX] / 2.0)}]
+    set by [expr {round($dy + ($y - $dy) * $fraction - [$box getDY] / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    $buffer setLocation $bx $by
+  }
+  utl::info FLW 960 [format "%s: %d clock repeaters moved from net %s to %s, %.1f um from its driver." \
+    $register $stages [$old_net getName] $net_name \
+    [expr {(abs($x - $dx) + abs($y - $dy)) / $dbu}]]
+}

@@ -201,9 +201,17 @@ export HOLD_ECO_TWO_BELOW   = 2
 export HOLD_ECO_THREE_BELOW = 12
 export HOLD_ECO_SETUP_FLOOR = 40
 
-# Files of the routed database that the closure starts from: the hold
-# ECO's (5_6_hold_done.odb and 5_6_hold_after.spef)
-export CLOSE_FROM = 5_6_hold
+# Routing fix after the hold ECO (flow/eco_fix.tcl): registers whose
+# clock repeaters hang on another net of their gated tree, as pairs of
+# register and net (clock_rehang in flow/clock_repeaters.tcl). The net is
+# the root net that the tree builder made below the slice 2 gate.
+export CLOCK_REHANG = u_snoop_slice2.s2_hit clknet_0_u_clock_gate_slice2.clk_out
+# The fix's route ends after this pass, counted from 0
+export FIX_DRT_LAST_PASS = 6
+
+# Files of the routed database that the closure starts from: the routing
+# fix's (5_7_fix_done.odb and 5_7_fix_after.spef)
+export CLOSE_FROM = 5_7_fix
 
 # Setup margin of the threshold swaps after detailed routing
 # (flow/close_vt.tcl), on the flow's own extraction, for the difference

@@ -15,10 +15,12 @@
 # and 16 in the second.
 #
 # ECO_STAGE names the files: 5_4_eco for the routed ECO, 5_6_hold for the
-# hold ECO on its routed database (flow/eco_hold.tcl). The session reads
+# hold ECO on its routed database (flow/eco_hold.tcl), 5_7_fix for the
+# routing fix after it (flow/eco_fix.tcl). The session reads
 # STAGE_preroute.odb, or STAGE_partial.odb, and writes STAGE_routed.odb,
 # STAGE_done.odb and STAGE_after.spef. The hold ECO's route ends after
-# pass HOLD_DRT_LAST_PASS (flow/config.mk).
+# pass HOLD_DRT_LAST_PASS, the fix's after FIX_DRT_LAST_PASS
+# (flow/config.mk).
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage 5_4_eco
 if {[env_var_exists_and_non_empty ECO_STAGE]} {
@@ -34,6 +36,8 @@ eco_constraints $::env(DAVAO_SDC)
 set last_pass $::env(DETAILED_ROUTE_END_ITERATION)
 if {$stage eq "5_6_hold"} {
   set last_pass $::env(HOLD_DRT_LAST_PASS)
+} elseif {$stage eq "5_7_fix"} {
+  set last_pass $::env(FIX_DRT_LAST_PASS)
 }
 set partial [env_var_exists_and_non_empty ECO_DRT_PASSES]
 if {$partial} {

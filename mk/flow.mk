@@ -20,6 +20,7 @@ GRT_ODB       := $(FLOW_WORK)/grt.odb
 ROUTED_ODB    := $(FLOW_WORK)/routed.odb
 ECO_ODB       := $(FLOW_WORK)/eco.odb
 HOLD_ODB      := $(FLOW_WORK)/hold.odb
+FIX_ODB       := $(FLOW_WORK)/fix.odb
 CLOSE_ODB     := $(FLOW_WORK)/close.odb
 FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
@@ -43,7 +44,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # also met at FF
 LATE_CORNERS   = CORNERS="slow fast"
 
-.PHONY: route-image synth floorplan place cts grt route eco hold close finish place-image clock-report floorplan-cases FORCE
+.PHONY: route-image synth floorplan place cts grt route eco hold fix close finish place-image clock-report floorplan-cases FORCE
 
 # ============================================================================
 # Stages
@@ -57,6 +58,7 @@ grt: $(GRT_ODB)
 route: $(ROUTED_ODB)
 eco: $(ECO_ODB)
 hold: $(HOLD_ODB)
+fix: $(FIX_ODB)
 close: $(CLOSE_ODB)
 finish: $(FINAL_GDS)
 
@@ -152,7 +154,7 @@ $(ECO_ODB): $(ECO_SOURCE) $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/f
 # Hold ECO on the routed database (flow/eco_hold.tcl): hold buffers on the
 # extraction, the trunk under its rule again, and the nets of the route's
 # last violations, routed by flow/eco_drt.tcl with ECO_STAGE = 5_6_hold.
-$(HOLD_ODB): $(ECO_ODB) flow/eco_hold.tcl flow/eco_hold_list.tcl flow/eco_drt.tcl flow/eco_util.tcl flow/grt_pre.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/finish.settings
+$(HOLD_ODB): $(ECO_ODB) flow/eco_hold.tcl flow/eco_repair.tcl flow/eco_hold_list.tcl flow/eco_drt.tcl flow/eco_util.tcl flow/grt_pre.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/finish.settings
 	for mode in func shift; do for corner in slow fast; do \
 	    HOLD_LIST_MODE=$$mode $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" CORNERS=$$corner \
 	        run RUN_SCRIPT=$(abspath flow/eco_hold_list.tcl) RUN_LOG_NAME_STEM=5_6_hold_$${mode}_$$corner || exit 1; \
@@ -163,13 +165,29 @@ $(HOLD_ODB): $(ECO_ODB) flow/eco_hold.tcl flow/eco_hold_list.tcl flow/eco_drt.tc
 	    run RUN_SCRIPT=$(abspath flow/eco_drt.tcl) RUN_LOG_NAME_STEM=5_6_hold_drt
 	ln -f $(FLOW_RESULTS)/5_6_hold_done.odb $@
 
+# Routing fix after the hold ECO (flow/eco_fix.tcl): the lists of
+# flow/eco_hold_list.tcl read again on the hold ECO's database, the route's
+# last violations taken up, hold buffers, slew repeaters and the clock
+# repeaters of CLOCK_REHANG, routed by flow/eco_drt.tcl with
+# ECO_STAGE = 5_7_fix.
+$(FIX_ODB): $(HOLD_ODB) flow/eco_fix.tcl flow/eco_repair.tcl flow/clock_repeaters.tcl flow/eco_hold_list.tcl flow/eco_drt.tcl flow/eco_util.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/finish.settings
+	for mode in func shift; do for corner in slow fast; do \
+	    HOLD_LIST_FROM=5_6_hold HOLD_LIST_TO=5_7 HOLD_LIST_MODE=$$mode $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" CORNERS=$$corner \
+	        run RUN_SCRIPT=$(abspath flow/eco_hold_list.tcl) RUN_LOG_NAME_STEM=5_7_fix_$${mode}_$$corner || exit 1; \
+	done; done
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
+	    run RUN_SCRIPT=$(abspath flow/eco_fix.tcl) RUN_LOG_NAME_STEM=5_7_fix
+	ECO_STAGE=5_7_fix $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
+	    run RUN_SCRIPT=$(abspath flow/eco_drt.tcl) RUN_LOG_NAME_STEM=5_7_fix_drt
+	ln -f $(FLOW_RESULTS)/5_7_fix_done.odb $@
+
 # Closure on the routed database by threshold swaps alone, which keep every
 # wire. The repair's session (flow/close_vt.tcl) writes only its list of
 # swaps, since the repair takes the wires off the nets of the cells that it
 # swaps; a second session applies the list to the routed database
 # (flow/close_apply.tcl). The result is the flow's 5_route.odb, from which
 # the stock finish writes the GDS.
-$(CLOSE_ODB): $(HOLD_ODB) flow/close_vt.tcl flow/close_apply.tcl flow/close_util.tcl flow/eco_util.tcl $(FUNC_SDC) $(FLOW_WORK)/finish.settings
+$(CLOSE_ODB): $(FIX_ODB) flow/close_vt.tcl flow/close_apply.tcl flow/close_util.tcl flow/eco_util.tcl $(FUNC_SDC) $(FLOW_WORK)/finish.settings
 	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_close_swaps.txt
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
 	    run RUN_SCRIPT=$(abspath flow/close_vt.tcl) RUN_LOG_NAME_STEM=5_5_close_vt

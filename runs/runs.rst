@@ -35,6 +35,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 013    3e8af3b             route      n/a      n/a       n/a      0         45     n/a       116,295
 014    3e8af3b             close      +1.8     0.0       -19.1    n/a       45     20,999    116,419
 015    3e8af3b             hold eco   -62.1    -5.33     +4.5     n/a       15     n/a       n/a
+016    3e8af3b             fix        n/a      n/a       +4.3     n/a       n/a    n/a       n/a
 =====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -91,3 +92,10 @@ its extraction of the routed database: setup in func at SS, and hold the
 worst of func at FF and shift at SS and FF, each mode and corner in a
 session of its own except func at FF, read with both corners loaded; the
 DRC count is the router's. The closure and ``signoff`` had not run on it.
+
+Run 016 fixed run 015's routed database: the nets of its 15 violations
+taken up, 8 hold buffers, 2 slew repeaters, and the clock repeaters of
+``u_snoop_slice2.s2_hit`` moved to the slice 2 root net. Its hold figure
+is the worst of the four list sessions on run 015's database before the
+fix (func at FF, one corner a session); its route had not ended when
+the record was written, so it has no other figure.

@@ -89,8 +89,13 @@ checks.
   one corner a session, hold then reads +4.5 ps at FF in func, +10.9 ps
   at SS and +4.5 ps at FF in shift, 7 pins remain over the slew limit
   (worst 336.2 ps), and setup at SS reads -62.1 ps before the closure
-  (run 015 record). The closure, GDS and `signoff` of this database have
-  not run, so the database that `signoff` judged is still run 014's.
+  (run 015 record). `make fix` (`flow/eco_fix.tcl`, run 016) reads the
+  lists again on that database, takes up the nets of its 15 violations,
+  puts hold buffers on the 8 endpoints under the 5 ps margin (none
+  misses) and repeaters on the 2 nets over the slew limit, and routes
+  again; its route was running when this was written. The closure, GDS
+  and `signoff` of these databases have not run, so the database that
+  `signoff` judged is still run 014's.
 - **Shift timing through the clock gates.** An ICG cell whose SE is held
   at 1 passes no rising edge in OpenSTA, so with the shift constraints as
   written the flow timed no register behind a regional clock gate in
@@ -123,8 +128,12 @@ checks.
   brings the clock to the five gates at 107.9 to 110.0 ps. The latest
   register is `u_snoop_slice2.s2_hit`, 104 um from the rest of its region
   and clocked through two repeaters; without it the registers span 313.3
-  to 386.4 ps (73.1 ps). Insertion needs a shallower tree below the gates;
-  skew needs that register nearer its leaf buffer.
+  to 386.4 ps (73.1 ps). Insertion needs a shallower tree below the gates.
+  The register sits beside the slice 2 gate, 100 um east of its leaf, and
+  launches the worst setup path at SS (-56.2 ps on run 015's extraction).
+  Run 016 hangs its two repeaters on the slice 2 root net (280 ps), 66 um
+  west of it, and places them evenly along that way (`clock_rehang`,
+  `CLOCK_REHANG`); its new arrival is not yet measured.
 - **Detailed routing time.** A full detailed route needs 3 to 4 hours and
   up to 44 GB at 12 threads on this design (runs 009 and 013), so it does
   not fit in one working session with the stages before it.
