@@ -108,11 +108,11 @@ to 6 (``FIX_DRT_LAST_PASS``):
 Step           Violations  Time        Peak
 =============  ==========  ==========  ========
 pass 0         682         25.5 min    44.2 GB
+pass 1         173         26.5 min    45.0 GB
 =============  ==========  ==========  ========
 
 Pass 0 worked over the whole die, as in runs 011 and 015, though the
-fix had taken up only 26 nets. The route was still running when this
-record was written.
+fix had taken up only 26 nets. Pass 2 had started when this record was written (17:06).
 
 6 Not done
 ----------
