@@ -122,6 +122,17 @@ The regional tree is the stage that misses. The tree builder gives the
 datapath region, which spans the whole die, an H-tree of six to seven
 levels, and its last level drove long nets until run 007 split them.
 
+Run 017 compared datapath trees on the placed database at the tree step
+(``make cts-trial``, placement parasitics, SS). Each level of the
+builder's H-tree costs 22 to 28 ps, mostly the buffer's own delay, and
+the latest datapath register sits under eight buffers at 357.2 ps. Larger
+leaf clusters or a second clustering level take two levels off that path
+and 13 to 15 ps off the arrival; a four-way tree by recursive bisection
+is slower (363.8 ps), since its upper stages drive 80 to 210 um of wire.
+The regional tree therefore needs another kind of distribution, such as
+inverter trees or datapath gates in the region's quarters, to meet its
+budget; the run 017 record gives the trials.
+
 5 Shift clock
 =============
 

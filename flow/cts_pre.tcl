@@ -120,6 +120,16 @@ set tree_nets [list $::clock_free_net hclk_tree]
 foreach gate $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
+
+# The datapath region gets the four-way tree of clock_datapath_tree.tcl
+# when DATAPATH_TREE_LEVELS names its bisections, and then no tree from
+# the tree builder.
+if {[info exists ::env(DATAPATH_TREE_LEVELS)] && $::env(DATAPATH_TREE_LEVELS) > 0} {
+  source $::env(DAVAO_FLOW)/clock_datapath_tree.tcl
+  build_datapath_tree datapath_clk $::env(DATAPATH_TREE_LEVELS) \
+    $::env(DATAPATH_TREE_LEAF_CELL) $::env(DATAPATH_TREE_UPPER_CELL)
+  set tree_nets [lsearch -all -inline -not -exact $tree_nets datapath_clk]
+}
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
   -sink_clustering_enable -repair_clock_nets -balance_levels]
 utl::info FLW 972 "Trees on [join $tree_nets {, }]."

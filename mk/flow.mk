@@ -44,7 +44,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # also met at FF
 LATE_CORNERS   = CORNERS="slow fast"
 
-.PHONY: route-image synth floorplan place cts grt route eco hold fix close finish place-image clock-report floorplan-cases FORCE
+.PHONY: cts-trial route-image synth floorplan place cts grt route eco hold fix close finish place-image clock-report floorplan-cases FORCE
 
 # ============================================================================
 # Stages
@@ -103,7 +103,7 @@ $(PLACED_ODB): $(PLACE_GP_ODB) $(FLOW_WORK)/place.settings $(SHIFT_SDC) flow/pla
 
 # The tree step builds the trunk and the trees, pads the short trees and
 # repairs timing on the built tree.
-$(CTS_ODB): $(PLACED_ODB) $(FLOW_WORK)/cts.settings flow/cts_pre.tcl flow/cts_post.tcl flow/clock_sinks.tcl
+$(CTS_ODB): $(PLACED_ODB) $(FLOW_WORK)/cts.settings flow/cts_pre.tcl flow/cts_post.tcl flow/clock_sinks.tcl flow/clock_datapath_tree.tcl
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-cts
 	ln -f $(FLOW_RESULTS)/4_cts.odb $@
 
@@ -204,6 +204,17 @@ $(FINAL_ODB): $(FINAL_GDS)
 clock-report: $(CTS_ODB)
 	CLOCK_ODB=$(abspath $(CTS_ODB)) CLOCK_SDC=$(abspath $(FUNC_SDC)) DAVAO_FLOW=$(abspath flow) \
 	    $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=4_clock_report
+
+# Tree trial on the placed database (scripts/cts_trial.tcl): TRIAL names
+# the log, TRIAL_EXTRA adds arguments to the tree builder's, and
+# DATAPATH_TREE_LEVELS with DATAPATH_TREE_LEAF_CELL and
+# DATAPATH_TREE_UPPER_CELL in the environment give the datapath region the
+# four-way tree of flow/clock_datapath_tree.tcl.
+TRIAL       ?= base
+TRIAL_EXTRA ?=
+cts-trial: $(PLACED_ODB)
+	TRIAL_EXTRA="$(TRIAL_EXTRA)" DAVAO_FLOW=$(abspath flow) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    run RUN_SCRIPT=$(abspath scripts/cts_trial.tcl) RUN_LOG_NAME_STEM=4_trial_$(TRIAL)
 
 # Picture of the routed design for the run records (ROUTE_IMAGE_ODB: the
 # closed database by default)

@@ -112,12 +112,14 @@ pass 1         173         26.5 min    45.0 GB
 =============  ==========  ==========  ========
 
 Pass 0 worked over the whole die, as in runs 011 and 015, though the
-fix had taken up only 26 nets. Pass 2 had started when this record was written (17:06).
+fix had taken up only 26 nets. Pass 2 had started when this record was
+written (17:06). The route was then lost with the machine and every
+database of runs 015 and 016; it has no later figure.
 
 6 Not done
 ----------
 
-- The rest of the route, the closure (threshold swaps on this
+- The rest of the route (lost with the machine), the closure (threshold swaps on this
   database), the GDS and the ``signoff`` run.
 - The new arrival of ``u_snoop_slice2.s2_hit``, and bclk insertion and
   skew after the move. Insertion stays over its limit without that

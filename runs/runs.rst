@@ -36,6 +36,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 014    3e8af3b             close      +1.8     0.0       -19.1    n/a       45     20,999    116,419
 015    3e8af3b             hold eco   -62.1    -5.33     +4.5     n/a       15     n/a       n/a
 016    3e8af3b             fix        n/a      n/a       +4.3     n/a       n/a    n/a       n/a
+017    3e8af3b             placement  -6.9     -0.007    +20.6    0.10      n/a    20,110    108,867
 =====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -97,5 +98,12 @@ Run 016 fixed run 015's routed database: the nets of its 15 violations
 taken up, 8 hold buffers, 2 slew repeaters, and the clock repeaters of
 ``u_snoop_slice2.s2_hit`` moved to the slice 2 root net. Its hold figure
 is the worst of the four list sessions on run 015's database before the
-fix (func at FF, one corner a session); its route had not ended when
-the record was written, so it has no other figure.
+fix (func at FF, one corner a session); its route was lost with the
+machine in its third pass, so it has no other figure.
+
+Run 017 started again from synthesis, since the machine had lost every
+database, and gave run 012's placement again; its figures are those of
+the placement checks (ideal clocks, SS). On that placement it compared
+trees of the datapath region at the tree step, with the tree builder's
+settings and with a four-way tree of the project's own; none came near
+the insertion limit, and the flow keeps its tree (run 017 record).

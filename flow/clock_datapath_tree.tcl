@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# clock_datapath_tree.tcl
+# Four-way tree of the datapath region by recursive bisection
+# ----------------------------------------------------------------------------
+
+# The tree builder gives the datapath region, which spans the die, a binary
+# H-tree with a buffer at every branch, so its registers see seven to eight
+# buffer stages below the gate (run 012), where the clock plan budgets
+# three to four. This tree has a buffer at every second bisection only: the
+# sinks are cut in two at the median of their longer extent, twice per
+# level, and each group of four gets one buffer at the centre of its four
+# loads. With 2^LEVELS leaves of about N / 2^LEVELS registers each, a
+# register sees LEVELS / 2 + 1 buffers below the gate.
+
+# Returns {x y} of a pin's instance centre in microns.
+proc kd_pin_point {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Splits {pin x y} points in two at the median of their longer extent.
+proc kd_bisect {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $points]
+  set half   [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# Builds the tree on the net of a regional gate's output and returns the
+# number of buffers. The net keeps the gate and the top buffer alone.
+proc build_datapath_tree {net_name levels leaf_cell upper_cell} {
+  set ::kd_buffers 0
+  set points [lmap pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    concat [list $pin] [kd_pin_point $pin]
+  }]
+  if {$levels % 2 || [llength $points] < (1 << $levels)} {
+    utl::error FLW 960 "Datapath tree: $levels bisections for [llength $points] sinks."
+  }
+  kd_build $points $levels $leaf_cell $upper_cell
+  utl::info FLW 961 "Datapath tree on $net_name: [llength $points] sinks, $::kd_buffers buffers, [expr {$levels / 2 + 1}] stages."
+  return $::kd_buffers
+}
+
+# Builds the tree below a list of {pin x y} loads with `levels` bisections
+# left, and returns the {pin x y} of the input of its top buffer. A leaf
+# buffer takes its registers and an upper buffer the inputs of the four
+# buffers below it; each stands at the centre of its loads.
+proc kd_build {points levels leaf_cell upper_cell} {
+  if {$levels <= 0} {
+    set loads $points
+    set cell  $leaf_cell
+  } else {
+    set loads {}
+    foreach half [kd_bisect $points] {
+      foreach quarter [kd_bisect $half] {
+        lappend loads [kd_build $quarter [expr {$levels - 2}] $leaf_cell $upper_cell]
+      }
+    }
+    set cell $upper_cell
+  }
+  set sx 0.0
+  set sy 0.0
+  foreach load $loads {
+    set sx [expr {$sx + [lindex $load 1]}]
+    set sy [expr {$sy + [lindex $load 2]}]
+  }
+  set x [expr {$sx / [llength $loads]}]
+  set y [expr {$sy / [llength $loads]}]
+  set buffer [get_full_name [insert_buffer -load_pins [lmap load $loads {lindex $load 0}] \
+    -buffer_cell $cell -location [list $x $y] -buffer_name clkbuf_dp_[expr {$levels / 2}]]]
+  incr ::kd_buffers
+  return [list [get_pins $buffer/A] $x $y]
+}

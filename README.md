@@ -93,9 +93,10 @@ checks.
   lists again on that database, takes up the nets of its 15 violations,
   puts hold buffers on the 8 endpoints under the 5 ps margin (none
   misses) and repeaters on the 2 nets over the slew limit, and routes
-  again; its route was running when this was written. The closure, GDS
-  and `signoff` of these databases have not run, so the database that
-  `signoff` judged is still run 014's.
+  again; its route was lost with the machine in its third pass, together
+  with every database of runs 015 and 016. The closure, GDS and `signoff`
+  of these databases have not run, so the database that `signoff` judged
+  is still run 014's.
 - **Shift timing through the clock gates.** An ICG cell whose SE is held
   at 1 passes no rising edge in OpenSTA, so with the shift constraints as
   written the flow timed no register behind a regional clock gate in
@@ -133,7 +134,17 @@ checks.
   launches the worst setup path at SS (-56.2 ps on run 015's extraction).
   Run 016 hangs its two repeaters on the slice 2 root net (280 ps), 66 um
   west of it, and places them evenly along that way (`clock_rehang`,
-  `CLOCK_REHANG`); its new arrival is not yet measured.
+  `CLOCK_REHANG`); its new arrival is not yet measured. Run 017 compared
+  datapath trees on the placed database (`make cts-trial`): the tree
+  builder's H-tree puts six to eight buffers of about 27 ps each below the
+  datapath gate, and its latest register sees the clock at 357.2 ps with
+  placement parasitics. Its settings take at most 15 ps off that
+  (342.4 ps), and a four-way tree by recursive bisection
+  (`flow/clock_datapath_tree.tcl`, off unless `DATAPATH_TREE_LEVELS` is
+  set) is slower, at 363.8 ps, since its stages drive nets of 80 to
+  210 um. Closing insertion needs a change to the distribution, such as
+  inverter trees or gates in the datapath region's quarters reached by the
+  trunk; neither has been tried.
 - **Detailed routing time.** A full detailed route needs 3 to 4 hours and
   up to 44 GB at 12 threads on this design (runs 009 and 013), so it does
   not fit in one working session with the stages before it.
@@ -146,7 +157,12 @@ checks.
   not part of the flow, and the hold ECO's route now stops after its
   seventh pass. The stock route step's `check_antennas`, which ran for
   over 40 minutes without antenna rules in run 009, is stood down by
-  `flow/route_post.tcl`.
+  `flow/route_post.tcl`. From synthesis to the ECO's route the stages
+  take about 3 hours before it (placement 62 minutes in run 017, tree 33
+  and global route 83 in run 012, the ECO's sessions 13), and the hold
+  ECO's and the fix's routes up to 2 hours each, so the whole chain to a
+  GDS spans more than one working session, and its databases were lost
+  with the machine between sessions after runs 011 and 016.
 - **Size.** The specification plans about 49,000 placed cells. The design
   has 108,867 after placement, because every line-buffer entry takes part in
   the in-flight and writeback comparisons (`runs/wb_entries.rst`). The
@@ -172,6 +188,7 @@ is needed.
 | `make hold` | hold ECO on the routed database: hold buffers and repeaters from the extraction's timing, the trunk and the violations' nets routed again |
 | `make close` | closure on the routed database by threshold swaps, which keep every wire (`flow/close_vt.tcl`, `flow/close_apply.tcl`) |
 | `make close-cases` | the closure checks' bad inputs: a resized cell, a pin swap, a lost wire |
+| `make cts-trial` | a tree trial on the placed database: arrivals by region and the latest register's clock path (`TRIAL`, `TRIAL_EXTRA`) |
 | `make clock-report`, `make clock-report-final` | insertion, skew and gate arrivals on the tree or the routed database (`CLOCK_EXTRACT=grt`: on a global-route database) |
 | `make layout-check`, `make layout-cases` | M7 kept tracks, SLVT share, outline and pins on the routed database, and its bad inputs |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes |
