@@ -128,10 +128,11 @@ builder's H-tree costs 22 to 28 ps, mostly the buffer's own delay, and
 the latest datapath register sits under eight buffers at 357.2 ps. Larger
 leaf clusters or a second clustering level take two levels off that path
 and 13 to 15 ps off the arrival; a four-way tree by recursive bisection
-is slower (363.8 ps), since its upper stages drive 80 to 210 um of wire.
-The regional tree therefore needs another kind of distribution, such as
-inverter trees or datapath gates in the region's quarters, to meet its
-budget; the run 017 record gives the trials.
+is slower (363.8 ps), since its upper stages drive 80 to 210 um of wire,
+and inverters in place of the tree buffers take at most 14.4 ps off. The
+cost lies in the wire and its loads, so the regional tree needs wider
+upper-level wires on M6 and M7, or datapath gates in the region's
+quarters, to meet its budget; the run 017 record gives the trials.
 
 5 Shift clock
 =============

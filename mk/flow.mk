@@ -44,7 +44,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # also met at FF
 LATE_CORNERS   = CORNERS="slow fast"
 
-.PHONY: cts-trial route-image synth floorplan place cts grt route eco hold fix close finish place-image clock-report floorplan-cases FORCE
+.PHONY: cts-trial clock-invert-case route-image synth floorplan place cts grt route eco hold fix close finish place-image clock-report floorplan-cases FORCE
 
 # ============================================================================
 # Stages
@@ -215,6 +215,14 @@ TRIAL_EXTRA ?=
 cts-trial: $(PLACED_ODB)
 	TRIAL_EXTRA="$(TRIAL_EXTRA)" DAVAO_FLOW=$(abspath flow) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    run RUN_SCRIPT=$(abspath scripts/cts_trial.tcl) RUN_LOG_NAME_STEM=4_trial_$(TRIAL)
+
+# The inverter tree's polarity check fails on a tree with one leaf turned
+# the other way.
+clock-invert-case: $(PLACED_ODB)
+	! TRIAL_INVERT=INVx8_ASAP7_75t_SL TRIAL_INVERT_NETS=datapath_clk TRIAL_INVERT_BAD=1 DAVAO_FLOW=$(abspath flow) \
+	    $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    run RUN_SCRIPT=$(abspath scripts/cts_trial.tcl) RUN_LOG_NAME_STEM=4_trial_invert_case
+	grep -q "FLW-0966.*would see an inverted clock" $(FLOW_WORK)/logs/asap7/davao_scu/base/4_trial_invert_case.log
 
 # Picture of the routed design for the run records (ROUTE_IMAGE_ODB: the
 # closed database by default)

@@ -93,10 +93,44 @@ The path of the latest datapath register in ``base``:
 
 (``net`` is the half-perimeter of the net that the cell drives.) Each
 H-tree level costs 22 to 28 ps with two to four loads and 20 to 70 um of
-wire, slews of 16 to 20 ps: the cost is the buffer's own delay at SS,
-not its load. The binary H-tree over 588 leaf clusters puts six
-branching buffers above the leaves, and the split of one 88 um net adds a
-seventh.
+wire and slews of 16 to 20 ps; the 88 um net costs 48 ps. The binary
+H-tree over 588 leaf clusters puts six branching buffers above the
+leaves, and the split of that 88 um net adds a seventh.
+
+Inverter trees
+~~~~~~~~~~~~~~
+
+If a level's cost were the buffer's own two stages, an inverter in its
+place would save about half of it. ``flow/clock_invert.tcl`` turns the
+builder's tree buffers of a region into inverters after the split: every
+buffer whose loads are all tree cells, and each leaf buffer below an odd
+number of inverters, so that every register sees an even number of
+inversions (the script stops on any sink that would not; ``make
+clock-invert-case`` turns one leaf the other way after the trial's
+inversion and sees it stop with FLW-0966 on
+``u_core_port2.slot_addr[40]``). The trial
+turned 111 buffers of the datapath tree into the cell named (variable
+``TRIAL_INVERT``, on the base tree):
+
+============  ======  ======  ======
+Inverter      Earliest Mean   Latest
+              ps      ps      ps
+============  ======  ======  ======
+INVx6         299.0   327.9   348.6
+INVx8         291.0   318.2   342.8
+INVx11        290.5   317.2   345.2
+INVx13        293.4   320.5   349.9
+CKINVDCx16    301.6   330.2   361.5
+============  ======  ======  ======
+
+The best takes 14.4 ps off the latest register. An inverter's input
+loads its driver with the full size of its output stage, so the levels
+slow each other, and the cost of a level lies in its wire and loads more
+than in the cell. The first summaries of these trials printed a latest
+arrival equal to the mean; the cause was not found, and
+``scripts/cts_trial.tcl`` now sorts the arrivals and prints
+``report_clock_latency``, which agrees with the figures above (INVx8:
+342.85 ps at ``u_core_port1.next_beat_data[82]``; base: 357.16 ps).
 
 4 Findings
 ----------
@@ -117,18 +151,23 @@ seventh.
   67 ps, more than two binary stages over the same distance. The option
   stays in ``flow/cts_pre.tcl`` behind ``DATAPATH_TREE_LEVELS``, which the
   flow does not set.
-- **What would close insertion.** The specification (section 6.3) budgets
-  165 ps to the regional tree below the gates; a tree over the whole die from a gate at its centre takes six to
-  eight stages of about 27 ps and 200 to 230 ps below the gate at the
-  tree step, before the 30 ps or more that the routed wires add (run 013:
-  every register but ``u_snoop_slice2.s2_hit`` at 313.3 to 386.4 ps
-  routed, against 306.9 to 357.2 ps for the datapath here). No setting of the tree builder tried here brings the
-  datapath tree within the limit. The candidates left are changes to the
-  distribution and not settings: inverter trees, which halve the cost of
-  a level, or gates for the datapath region placed in its quarters and
-  reached by the trunk, whose wide wires cost about 0.47 ps a micron
-  against 0.69 in the tree (the path above: 333 um of net in 229 ps).
-  Neither has been tried.
+- **Inverter trees.** Inverters in place of the tree buffers take at
+  most 14.4 ps off the latest register (INVx8, section 3).
+- **What would close insertion.** The specification (section 6.3)
+  budgets 165 ps to the regional tree below the gates. A tree over the
+  whole die from a gate at its centre takes six to eight stages and 200
+  to 230 ps below the gate at the tree step, before the 30 ps or more
+  that the routed wires add (run 013: every register but
+  ``u_snoop_slice2.s2_hit`` at 313.3 to 386.4 ps routed, against 306.9
+  to 357.2 ps for the datapath here). No tree tried here brings the
+  datapath within the limit, and since inverters gain little, the cost
+  lies in the wire and its loads. The levers left are the wire (the upper
+  levels on wider M6 and M7 wires, as the trunk rule did for the trunk,
+  whose wide wires cost about 0.47 ps a micron against 0.69 in the tree:
+  the path above runs 333 um of net in 229 ps) and the distance (gates
+  for the datapath region in its quarters, reached by the trunk). Neither
+  has been tried.
 
-The flow keeps its tree arguments. No trial was taken past the tree
-builder.
+The flow keeps its tree arguments and its buffers; the four-way tree and
+the inverter tree stay as options of the trials only. No trial was taken
+past the tree builder.

@@ -48,6 +48,24 @@ foreach inst [get_cells clkbuf_*] {
 set split 0
 foreach net $upper_nets { incr split [split_clock_net $net BUFx16f_ASAP7_75t_SL 60.0 4] }
 puts "TRIAL split $split"
+if {[info exists ::env(TRIAL_INVERT)]} {
+  source $::env(DAVAO_FLOW)/clock_invert.tcl
+  foreach net $::env(TRIAL_INVERT_NETS) {
+    invert_clock_tree $net $::env(TRIAL_INVERT)
+  }
+  # Bad input for the polarity check: one leaf turned the other way, and
+  # the check run again
+  if {[info exists ::env(TRIAL_INVERT_BAD)]} {
+    set leaf [lindex [get_cells clkbuf_leaf_*_datapath_clk] 0]
+    set inst [sta::sta_to_db_inst $leaf]
+    set other [expr {[clock_inverting $inst] ? "BUFx16f_ASAP7_75t_SL" : "INVx8_ASAP7_75t_SL"}]
+    puts "TRIAL bad input: [$inst getName] turned into $other"
+    $inst swapMaster [[ord::get_db] findMaster $other]
+    foreach net $::env(TRIAL_INVERT_NETS) {
+      invert_clock_tree $net $::env(TRIAL_INVERT)
+    }
+  }
+}
 estimate_parasitics -placement
 set block [ord::get_db_block]
 proc trace {pin} {
@@ -66,26 +84,29 @@ proc trace {pin} {
     lappend out [format "    %-46s %-22s fo %3d hpwl %6.1f out %6.1f slew %5.1f" [get_full_name $cell] $ref \
       [llength [get_pins -of_objects $net -filter "direction == input"]] $hp \
       [get_property $drv arrival_max_rise] [get_property $drv slew_max_rise]]
-    if {![regexp {^(BUF|INV)} $ref]} break
+    if {![regexp {^(BUF|INV|CKINV)} $ref]} break
     set p [get_pins [get_full_name $cell]/A]
   }
   return [lreverse $out]
 }
-foreach gate [lsort [lmap c [get_cells u_clock_gate_*] {get_full_name $c}]] {
-  set pins [clock_sinks [get_nets -of_objects [get_pins $gate/GCLK]]]
-  set arr [lmap p $pins {get_property $p arrival_max_rise}]
-  set mx [tcl::mathfunc::max {*}$arr]; set mn [tcl::mathfunc::min {*}$arr]
-  set mean [expr {[::tcl::mathop::+ {*}$arr]/[llength $arr]}]
-  set i [lsearch -real $arr $mx]
-  puts [format "TRIAL %-30s sinks %5d gate %6.1f min %6.1f mean %6.1f max %6.1f" $gate [llength $pins] [get_property [get_pins $gate/CLK] arrival_max_rise] $mn $mean $mx]
-  puts "  latest [get_full_name [lindex $pins $i]]"
-  puts [join [trace [lindex $pins $i]] "\n"]
+# Arrivals of a region's sinks, sorted, with the path of the latest
+proc region_report {label gate_text pins} {
+  set sorted [lsort -real -index 1 [lmap pin $pins {list $pin [get_property $pin arrival_max_rise]}]]
+  set sum 0.0
+  foreach item $sorted {
+    set sum [expr {$sum + [lindex $item 1]}]
+  }
+  lassign [lindex $sorted end] latest max
+  puts [format "TRIAL %-30s sinks %5d gate %6s min %6.1f mean %6.1f max %6.1f" $label [llength $sorted] \
+    $gate_text [lindex $sorted 0 1] [expr {$sum / [llength $sorted]}] $max]
+  puts "  latest [get_full_name $latest]"
+  puts [join [trace $latest] "\n"]
 }
-set pins [clock_sinks [get_nets $::clock_free_net]]
-set arr [lmap p $pins {get_property $p arrival_max_rise}]
-set mx [tcl::mathfunc::max {*}$arr]; set mn [tcl::mathfunc::min {*}$arr]
-set i [lsearch -real $arr $mx]
-puts [format "TRIAL free sinks %5d min %6.1f mean %6.1f max %6.1f" [llength $pins] $mn [expr {[::tcl::mathop::+ {*}$arr]/[llength $arr]}] $mx]
-puts [join [trace [lindex $pins $i]] "\n"]
+foreach gate [lsort [lmap c [get_cells u_clock_gate_*] {get_full_name $c}]] {
+  region_report $gate [format %6.1f [get_property [get_pins $gate/CLK] arrival_max_rise]] \
+    [clock_sinks [get_nets -of_objects [get_pins $gate/GCLK]]]
+}
+region_report free - [clock_sinks [get_nets $::clock_free_net]]
+report_clock_latency -clock bclk
 set n 0; foreach c [get_cells clkbuf_*] {incr n}
 puts "TRIAL clock buffers $n"

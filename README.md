@@ -142,8 +142,10 @@ checks.
   (342.4 ps), and a four-way tree by recursive bisection
   (`flow/clock_datapath_tree.tcl`, off unless `DATAPATH_TREE_LEVELS` is
   set) is slower, at 363.8 ps, since its stages drive nets of 80 to
-  210 um. Closing insertion needs a change to the distribution, such as
-  inverter trees or gates in the datapath region's quarters reached by the
+  210 um, and inverters in place of the tree buffers take at most 14.4 ps
+  off (`flow/clock_invert.tcl`, trials only). The cost lies in the wire
+  and its loads, so closing insertion needs wider upper-level clock wires
+  on M6 and M7 or gates in the datapath region's quarters reached by the
   trunk; neither has been tried.
 - **Detailed routing time.** A full detailed route needs 3 to 4 hours and
   up to 44 GB at 12 threads on this design (runs 009 and 013), so it does
@@ -189,6 +191,7 @@ is needed.
 | `make close` | closure on the routed database by threshold swaps, which keep every wire (`flow/close_vt.tcl`, `flow/close_apply.tcl`) |
 | `make close-cases` | the closure checks' bad inputs: a resized cell, a pin swap, a lost wire |
 | `make cts-trial` | a tree trial on the placed database: arrivals by region and the latest register's clock path (`TRIAL`, `TRIAL_EXTRA`) |
+| `make clock-invert-case` | the inverter tree's polarity check failing on a tree with one leaf turned the other way |
 | `make clock-report`, `make clock-report-final` | insertion, skew and gate arrivals on the tree or the routed database (`CLOCK_EXTRACT=grt`: on a global-route database) |
 | `make layout-check`, `make layout-cases` | M7 kept tracks, SLVT share, outline and pins on the routed database, and its bad inputs |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes |
