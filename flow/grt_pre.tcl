@@ -37,3 +37,30 @@ if {$trunk_nets < 2} {
   utl::error FLW 993 "Found $trunk_nets trunk nets, expected the trunk and its end."
 }
 utl::info FLW 994 "$trunk_nets trunk nets at twice the spacing on M4 to M7 and twice the width on M6 and M7."
+
+# With CLOCK_UPPER_NDR = 1, the nets between tree buffers (driven by a tree
+# or split buffer, with tree or split buffers and dummy loads only) take
+# the trunk's rule too, so that the upper tree levels run on wide, widely
+# spaced wires; the leaf nets keep the single width. The tree's cost lies
+# in its wires and loads (run 017 record).
+if {[info exists ::env(CLOCK_UPPER_NDR)] && $::env(CLOCK_UPPER_NDR)} {
+  set upper_nets 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf_|clock_split)} [[$driver getInst] getName]]} {
+      continue
+    }
+    set tree 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![regexp {^(clkbuf_|clock_split|clkload)} [[$iterm getInst] getName]]} {
+        set tree 0
+        break
+      }
+    }
+    if {$tree} {
+      assign_ndr -ndr clock_trunk_rule -net [$net getName]
+      incr upper_nets
+    }
+  }
+  utl::info FLW 995 "$upper_nets nets between tree buffers under the trunk's rule."
+}

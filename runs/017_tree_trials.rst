@@ -132,6 +132,17 @@ arrival equal to the mean; the cause was not found, and
 ``report_clock_latency``, which agrees with the figures above (INVx8:
 342.85 ps at ``u_core_port1.next_beat_data[82]``; base: 357.16 ps).
 
+Clock wires on M7
+~~~~~~~~~~~~~~~~~
+
+The same base tree, with the clock wires estimated on M7 instead of M5
+(``TRIAL_CLOCK_LAYER=M7``: 0.0125 against 0.0193 kOhm/um, and 0.147
+against 0.172 fF/um, in the platform's layer RC), brings the clock to the
+gates at 92.8 ps instead of 104.6 ps, and to the latest datapath register
+at 324.3 ps instead of 357.2 ps (``report_clock_latency``: 324.35 ps); the
+free branch's latest register moves from 305.3 to 279.2 ps. This is an
+estimate with every clock wire on single-width M7, not a route.
+
 4 Findings
 ----------
 
@@ -167,6 +178,43 @@ arrival equal to the mean; the cause was not found, and
   the path above runs 333 um of net in 229 ps) and the distance (gates
   for the datapath region in its quarters, reached by the trunk). Neither
   has been tried.
+
+5 Tree step and global route
+----------------------------
+
+``make grt`` (12 threads) then ran the tree step of the flow as it stands
+(31.5 minutes) and the global route with its repair (100 minutes). The
+tree step gave run 007's tree again; ``make clock-report`` on it
+(placement parasitics, SS) reads gates at 104.8 to 105.4 ps, insertion
+357.1 ps (FAIL), skew 65.1 ps, setup WNS +0.9 ps and hold WNS +25.1 ps,
+as in run 012. The global route cleared its overflow after 25 extra
+iterations (run 012: 21, with the trunk at twice the width on M4 to M7).
+
+``make clock-report-final CLOCK_EXTRACT=grt`` on the global-route
+database (global-route parasitics, SS):
+
+::
+
+   Region     gate      sinks  earliest    mean     latest   spread
+   datapath   114.7 ps  10979  329.7 ps  359.8 ps  403.9 ps   74.3 ps
+   slice0     114.9 ps    102  341.9 ps  348.1 ps  411.8 ps   69.9 ps
+   slice1     115.0 ps    102  324.0 ps  338.1 ps  350.7 ps   26.7 ps
+   slice2     115.1 ps    102  344.1 ps  350.6 ps  369.9 ps   25.7 ps
+   slice3     115.2 ps    102  332.0 ps  342.3 ps  367.4 ps   35.4 ps
+   free       -          1355  320.7 ps  356.3 ps  428.6 ps  107.9 ps
+
+   PASS gate arrivals within 0.6 ps, limit 20
+   FAIL bclk insertion 428.6 ps, limit 350
+   FAIL bclk skew 107.9 ps, limit 80
+   Setup WNS -1.9 ps, TNS -2.2 ps, hold WNS 23.2 ps (global-route parasitics)
+   SLVT 1876 of 115116 cells (1.6%)
+
+The gates see the clock at 114.7 ps, against 99.6 ps on run 012's global
+routes with the trunk at twice the width on M4 to M7: the narrower rule
+of run 015 costs 15 ps at the gates. The latest registers are those of
+the free branch (``u_slot_arbiter`` and ``u_core_port1.busy``, 428.6 ps),
+as in run 012. The global routes add 47 ps to the latest datapath
+register and 98 ps to the free branch's (330.6 ps at the tree step).
 
 The flow keeps its tree arguments and its buffers; the four-way tree and
 the inverter tree stay as options of the trials only. No trial was taken

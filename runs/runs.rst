@@ -36,7 +36,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 014    3e8af3b             close      +1.8     0.0       -19.1    n/a       45     20,999    116,419
 015    3e8af3b             hold eco   -62.1    -5.33     +4.5     n/a       15     n/a       n/a
 016    3e8af3b             fix        n/a      n/a       +4.3     n/a       n/a    n/a       n/a
-017    3e8af3b             placement  -6.9     -0.007    +20.6    0.10      n/a    20,110    108,867
+017    3e8af3b             grt        -1.9     -0.002    +23.2    0         n/a    20,878    115,116
 =====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -102,8 +102,12 @@ fix (func at FF, one corner a session); its route was lost with the
 machine in its third pass, so it has no other figure.
 
 Run 017 started again from synthesis, since the machine had lost every
-database, and gave run 012's placement again; its figures are those of
-the placement checks (ideal clocks, SS). On that placement it compared
-trees of the datapath region at the tree step, with the tree builder's
-settings and with a four-way tree of the project's own; none came near
-the insertion limit, and the flow keeps its tree (run 017 record).
+database, and gave run 012's placement again (108,867 cells, setup WNS
+-6.86 ps with ideal clocks). On that placement it compared trees of the
+datapath region at the tree step, with the tree builder's settings, a
+four-way tree and inverter trees of the project's own; none came near the
+insertion limit, and the flow keeps its tree. It then ran the tree step
+and the global route of the flow as it stands; its figures are those of
+``make clock-report-final CLOCK_EXTRACT=grt`` on the global-route
+database (global-route parasitics, func at SS for setup and hold), and
+the area that of the step's report (run 017 record).

@@ -66,6 +66,9 @@ if {[info exists ::env(TRIAL_INVERT)]} {
     }
   }
 }
+if {[info exists ::env(TRIAL_CLOCK_LAYER)]} {
+  set_wire_rc -clock -layer $::env(TRIAL_CLOCK_LAYER)
+}
 estimate_parasitics -placement
 set block [ord::get_db_block]
 proc trace {pin} {
