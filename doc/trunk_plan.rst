@@ -133,6 +133,11 @@ and inverters in place of the tree buffers take at most 14.4 ps off. The
 cost lies in the wire and its loads, so the regional tree needs wider
 upper-level wires on M6 and M7, or datapath gates in the region's
 quarters, to meet its budget; the run 017 record gives the trials.
+From run 018 the nets between tree buffers carry the trunk's rule; on
+the global routes the latest datapath register then sees the clock at
+380.8 ps instead of 403.9 ps, and the gates at 114.1 to 114.6 ps (run
+017: 114.7 to 115.2 ps; run 012, with the trunk at twice the width on M4
+to M7: 99.6 to 99.9 ps).
 
 5 Shift clock
 =============

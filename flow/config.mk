@@ -116,6 +116,13 @@ export HOLD_SLACK_MARGIN = 5
 # both corners on global-route parasitics.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 
+# The nets between tree buffers take the trunk's rule as well (twice the
+# spacing on M4 to M7, twice the width on M6 and M7; flow/grt_pre.tcl). On
+# run 018's global routes the latest datapath register came 23 ps and the
+# free branch's 46 ps sooner than without it (run 017), and the overflow
+# cleared after 26 extra iterations. It has not been routed in detail.
+export CLOCK_UPPER_NDR = 1
+
 # The technology LEF has no antenna rules and the kit no diode cell, so
 # antenna repair has nothing to do. It still took over 15 minutes after
 # global routing in run 006.

@@ -37,6 +37,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 015    3e8af3b             hold eco   -62.1    -5.33     +4.5     n/a       15     n/a       n/a
 016    3e8af3b             fix        n/a      n/a       +4.3     n/a       n/a    n/a       n/a
 017    3e8af3b             grt        -1.9     -0.002    +23.2    0         n/a    20,878    115,116
+018    3e8af3b             grt        -6.8     -0.031    +23.4    0         n/a    20,826    114,416
 =====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -111,3 +112,7 @@ and the global route of the flow as it stands; its figures are those of
 ``make clock-report-final CLOCK_EXTRACT=grt`` on the global-route
 database (global-route parasitics, func at SS for setup and hold), and
 the area that of the step's report (run 017 record).
+
+Run 018 repeated run 017's global route from its tree database with the
+trunk's rule on the nets between tree buffers; its figures are taken as
+run 017's (run 018 record).

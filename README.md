@@ -146,7 +146,12 @@ checks.
   off (`flow/clock_invert.tcl`, trials only). The cost lies in the wire
   and its loads, so closing insertion needs wider upper-level clock wires
   on M6 and M7 or gates in the datapath region's quarters reached by the
-  trunk; neither has been tried.
+  trunk. Run 018 gave the nets between tree buffers the trunk's rule
+  (`CLOCK_UPPER_NDR`, set from then on): on the global routes the latest
+  datapath register came 23.1 ps sooner (380.8 ps) and the free branch's
+  45.9 ps sooner (382.7 ps) than in run 017, and insertion fell from 428.6
+  to 409.0 ps and skew from 107.9 to 98.9 ps, both still over their
+  limits; the rule has not been routed in detail.
 - **Detailed routing time.** A full detailed route needs 3 to 4 hours and
   up to 44 GB at 12 threads on this design (runs 009 and 013), so it does
   not fit in one working session with the stages before it.
