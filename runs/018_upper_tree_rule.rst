@@ -74,7 +74,57 @@ without it the latest register is at 382.7 ps and the spread 72.6 ps.
 Insertion and skew still miss. Setup after the step's repair reads
 -6.8 ps against -1.9 ps in run 017.
 
-4 Decision
+4 The routed ECO's sessions
+---------------------------
+
+The routed ECO's first four sessions (``flow/eco.tcl``,
+``eco_func.tcl``, ``eco_shift.tcl``, ``eco_route.tcl``; 12 threads, both
+corners, 17 minutes in all) then ran on run 018's global-route database
+in the same build folder, up to ``5_4_eco_preroute.odb``; the detailed
+route did not run. The incremental global routes put the rule on 182
+nets between tree buffers, the ECO's splits included.
+
+::
+
+   func  repaired     slow setup WNS    30.1 ps, hold WNS  23.4 ps
+   func  repaired     fast setup WNS   180.0 ps, hold WNS   5.0 ps
+   shift repaired     slow hold WNS 5.1 ps, fast hold WNS 5.0 ps
+   func  hold         slow setup WNS    11.0 ps, hold WNS  23.4 ps
+   func  hold         fast setup WNS   173.7 ps, hold WNS   5.0 ps
+
+``make clock-report-final CLOCK_EXTRACT=grt`` on that database:
+
+==========  ==========  ==========  ==========
+Region      Earliest    Mean        Latest
+==========  ==========  ==========  ==========
+datapath    324.5 ps    348.2 ps    389.4 ps
+slice 0     342.5 ps    349.9 ps    388.1 ps
+slice 1     323.3 ps    337.5 ps    350.7 ps
+slice 2     347.1 ps    354.3 ps    431.9 ps
+slice 3     330.4 ps    339.0 ps    360.7 ps
+free        309.0 ps    340.9 ps    352.0 ps
+==========  ==========  ==========  ==========
+
+::
+
+   PASS gate arrivals within 0.6 ps, limit 20
+   FAIL bclk insertion 431.9 ps, limit 350
+   FAIL bclk skew 122.8 ps, limit 80
+   Setup WNS 11.7 ps, TNS 0.0 ps, hold WNS 23.4 ps (global-route parasitics)
+
+The ECO's split brought the free branch's latest register from 382.7 to
+352.0 ps, and the clock repeaters of ``u_snoop_slice0.s2_hit_exclusive``
+took that register from 409.0 ps to at most 388.1 ps, the slice 0
+latest. ``u_snoop_slice2.s2_hit`` behind its repeaters again sets
+insertion, at 431.9 ps, as in runs 013 and 014; the routing fix
+(``CLOCK_REHANG``, run 016) moves them after the hold ECO, and its effect
+has not been measured. The latest datapath register rose from 380.8 to
+389.4 ps; the split also put group buffers on datapath nets (for example
+four on ``clknet_6_0__leaf_datapath_clk``), but the rise was not traced
+register by register. Without ``s2_hit`` the registers span 309.0 to
+389.4 ps (80.4 ps).
+
+5 Decision
 ----------
 
 The flow sets ``CLOCK_UPPER_NDR = 1`` from this run. The rule has not

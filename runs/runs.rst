@@ -115,4 +115,5 @@ the area that of the step's report (run 017 record).
 
 Run 018 repeated run 017's global route from its tree database with the
 trunk's rule on the nets between tree buffers; its figures are taken as
-run 017's (run 018 record).
+run 017's (run 018 record). The routed ECO's first four sessions then ran
+on it; their figures stand in the record only.

@@ -151,7 +151,11 @@ checks.
   datapath register came 23.1 ps sooner (380.8 ps) and the free branch's
   45.9 ps sooner (382.7 ps) than in run 017, and insertion fell from 428.6
   to 409.0 ps and skew from 107.9 to 98.9 ps, both still over their
-  limits; the rule has not been routed in detail.
+  limits. After the routed ECO's sessions on those global routes (run 018,
+  before its detailed route) the free branch is at 352.0 ps, the latest
+  datapath register at 389.4 ps, and `u_snoop_slice2.s2_hit` behind its
+  clock repeaters at 431.9 ps sets insertion again (skew 122.8 ps, 80.4 ps
+  without it). The rule has not been routed in detail.
 - **Detailed routing time.** A full detailed route needs 3 to 4 hours and
   up to 44 GB at 12 threads on this design (runs 009 and 013), so it does
   not fit in one working session with the stages before it.
