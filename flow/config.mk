@@ -208,7 +208,7 @@ export HOLD_ECO_TWO_BELOW   = 2
 export HOLD_ECO_THREE_BELOW = 12
 export HOLD_ECO_SETUP_FLOOR = 40
 
-# Routing fix after the hold ECO (flow/eco_fix.tcl): registers whose
+# Routed ECO (flow/eco.tcl) and routing fix (flow/eco_fix.tcl): registers whose
 # clock repeaters hang on another net of their gated tree, as pairs of
 # register and net (clock_rehang in flow/clock_repeaters.tcl). The net is
 # the root net that the tree builder made below the slice 2 gate.

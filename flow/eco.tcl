@@ -50,6 +50,14 @@ shift_clock_buffers $::env(SHIFT_DELAY_STAGES)
 # clock the repeaters delay. Made here, they are timed by every repair.
 clock_repeaters $::env(CLOCK_REPEATER_REGISTERS) $::env(CLOCK_REPEATER_STEP)
 
+# Registers whose repeaters hang on a far leaf get them hung on another net
+# of their gated tree (CLOCK_REHANG, clock_rehang in clock_repeaters.tcl).
+# Up to run 018 this was made only by the routing fix after the hold ECO,
+# and u_snoop_slice2.s2_hit set insertion on every database before it.
+foreach {register net} $::env(CLOCK_REHANG) {
+  clock_rehang $register $net
+}
+
 eco_end $::env(REPORTS_DIR)/congestion_eco_structure.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_structure.odb

@@ -124,9 +124,43 @@ four on ``clknet_6_0__leaf_datapath_clk``), but the rise was not traced
 register by register. Without ``s2_hit`` the registers span 309.0 to
 389.4 ps (80.4 ps).
 
+The four sessions then ran again with the repeaters of
+``u_snoop_slice2.s2_hit`` hung on the slice 2 root net inside the ECO's
+first session (``CLOCK_REHANG`` in ``flow/eco.tcl``; FLW-0960: 2
+repeaters moved from ``clknet_3_3__leaf_u_clock_gate_slice2.clk_out`` to
+``clknet_0_u_clock_gate_slice2.clk_out``, 66.0 um from its driver). The
+repairs read as before (func setup +30.1 ps at SS after repair, +10.9 ps
+after the last session; hold +23.4 ps at SS, +5.0 ps at FF; shift hold
++5.1 and +5.0 ps). ``make clock-report-final CLOCK_EXTRACT=grt``:
+
+==========  ==========  ==========  ==========
+Region      Earliest    Mean        Latest
+==========  ==========  ==========  ==========
+datapath    324.5 ps    348.2 ps    389.4 ps
+slice 0     342.5 ps    349.9 ps    388.1 ps
+slice 1     323.3 ps    337.5 ps    350.7 ps
+slice 2     349.2 ps    355.3 ps    369.7 ps
+slice 3     330.4 ps    339.0 ps    360.7 ps
+free        309.0 ps    340.9 ps    352.0 ps
+==========  ==========  ==========  ==========
+
+::
+
+   PASS gate arrivals within 0.6 ps, limit 20
+   FAIL bclk insertion 389.4 ps, limit 350
+   FAIL bclk skew 80.4 ps, limit 80
+   Setup WNS 11.6 ps, TNS 0.0 ps, hold WNS 23.4 ps (global-route parasitics)
+   SLVT 2168 of 115929 cells (1.9%)
+
+``s2_hit`` now sees the clock within the slice 2 spread (latest 369.7 ps),
+and insertion is set by the datapath tree at 389.4 ps, against 428.6 ps
+on run 017's global routes; skew misses by 0.4 ps.
+
 5 Decision
 ----------
 
-The flow sets ``CLOCK_UPPER_NDR = 1`` from this run. The rule has not
+The flow sets ``CLOCK_UPPER_NDR = 1`` from this run, and the routed
+ECO hangs the ``CLOCK_REHANG`` repeaters in its first session; the
+routing fix's call finds them already there and only places them again. The rule has not
 been routed in detail: the trunk under the same rule was routed without
 a violation in run 015, but 155 nets under it have not.

@@ -116,4 +116,7 @@ the area that of the step's report (run 017 record).
 Run 018 repeated run 017's global route from its tree database with the
 trunk's rule on the nets between tree buffers; its figures are taken as
 run 017's (run 018 record). The routed ECO's first four sessions then ran
-on it; their figures stand in the record only.
+on it, twice, the second time with the repeaters of
+``u_snoop_slice2.s2_hit`` hung on the slice 2 root net; their figures
+stand in the record only (insertion 389.4 ps, skew 80.4 ps, setup
++11.6 ps on global-route parasitics).

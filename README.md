@@ -155,7 +155,11 @@ checks.
   before its detailed route) the free branch is at 352.0 ps, the latest
   datapath register at 389.4 ps, and `u_snoop_slice2.s2_hit` behind its
   clock repeaters at 431.9 ps sets insertion again (skew 122.8 ps, 80.4 ps
-  without it). The rule has not been routed in detail.
+  without it). With its repeaters hung on the slice 2 root net in the
+  ECO's first session (`CLOCK_REHANG` in `flow/eco.tcl`, from then on),
+  insertion reads 389.4 ps and skew 80.4 ps on that database, setup
+  +11.6 ps (run 018 record, section 4). None of this has been routed in
+  detail.
 - **Detailed routing time.** A full detailed route needs 3 to 4 hours and
   up to 44 GB at 12 threads on this design (runs 009 and 013), so it does
   not fit in one working session with the stages before it.
