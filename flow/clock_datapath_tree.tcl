@@ -38,10 +38,10 @@ proc build_datapath_tree {net_name levels leaf_cell upper_cell} {
     concat [list $pin] [kd_pin_point $pin]
   }]
   if {$levels % 2 || [llength $points] < (1 << $levels)} {
-    utl::error FLW 960 "Datapath tree: $levels bisections for [llength $points] sinks."
+    utl::error FLW 954 "Datapath tree: $levels bisections for [llength $points] sinks."
   }
   kd_build $points $levels $leaf_cell $upper_cell
-  utl::info FLW 961 "Datapath tree on $net_name: [llength $points] sinks, $::kd_buffers buffers, [expr {$levels / 2 + 1}] stages."
+  utl::info FLW 992 "Datapath tree on $net_name: [llength $points] sinks, $::kd_buffers buffers, [expr {$levels / 2 + 1}] stages."
   return $::kd_buffers
 }
 

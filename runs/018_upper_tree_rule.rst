@@ -160,7 +160,8 @@ on run 017's global routes; skew misses by 0.4 ps.
 ----------
 
 The flow sets ``CLOCK_UPPER_NDR = 1`` from this run, and the routed
-ECO hangs the ``CLOCK_REHANG`` repeaters in its first session; the
-routing fix's call finds them already there and only places them again. The rule has not
+ECO hangs the ``CLOCK_REHANG`` repeaters in its first session. The
+routing fix calls ``clock_rehang`` again, which would connect them to the
+same net and place them at the same points; that has not been run. The rule has not
 been routed in detail: the trunk under the same rule was routed without
 a violation in run 015, but 155 nets under it have not.
