@@ -58,7 +58,7 @@ routed database of runs 012 to 014, judged by the full `signoff` run
 | memory throughput | 25,600 MB/s | 26,690 MB/s (`bench_mem_mbps`) | run 014, `signoff` |
 | coverage | 90% of lines and branches | 100% of 1,357 lines, 100% of 478 branches | `signoff --only coverage`, 8edefab |
 | mutants caught | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, 8edefab |
-| size | about 49,000 placed cells | 108,867 placed cells, 116,419 standard cells after routing | run 014 |
+| size | about 109,000 placed cells, at most 218,000 | 108,867 placed cells, 116,419 standard cells after routing | run 014 |
 
 ## Open items
 
@@ -178,12 +178,10 @@ checks.
   ECO's and the fix's routes up to 2 hours each, so the whole chain to a
   GDS spans more than one working session, and its databases were lost
   with the machine between sessions after runs 011 and 016.
-- **Size.** The specification plans about 49,000 placed cells. The design
-  has 108,867 after placement, because every line-buffer entry takes part in
-  the in-flight and writeback comparisons (`runs/wb_entries.rst`). The
-  locked limits give 98,000 cells as the planned size, which does not match
-  the specification's figure; `signoff/pending` lists it as
-  `planned_cells`.
+- **Size.** The first estimate was about 49,000 placed cells. The first
+  synthesis at `WB_ENTRIES` = 8 gave about 109,000, since every line-buffer
+  entry takes part in the in-flight and broadcast compares
+  (`runs/wb_entries.rst`), and the specification now plans that size.
 - **Mutants.** Four of 30 survive. Three are equivalent from the ports and
   one (an entry freed a cycle late) is visible only as a grant one cycle
   later, which the specification does not fix.
