@@ -5,10 +5,12 @@
 
 SHELL        := /bin/bash
 CONFIG       := signoff/davao_scu.toml
-NUM_CORES    ?= 4
+# Every flow session and the sign-off run use this many threads, since a
+# run repeats exactly only at one count.
+override NUM_CORES := 8
 export NUM_CORES
 
-.PHONY: all ci bench early floorplan-check signoff signoff-record clean
+.PHONY: all ci bench early floorplan-check signoff signoff-record print-threads clean
 
 all: place
 
@@ -41,6 +43,9 @@ signoff:
 
 ci:
 	bash scripts/ci_checks.sh
+
+print-threads:
+	@echo $(NUM_CORES)
 
 clean:
 	rm -rf build/flow build/signoff

@@ -306,6 +306,27 @@ muxes beside the west edge put ``sclk`` on the ``bclk`` trunk and on the
 enable. There is no capture mode in the sign-off set. The scan flops form eight
 chains.
 
+In ``shift`` both trees carry ``sclk``, but the ``hclk`` tree is far shorter
+than the ``bclk`` tree, so the lockup paths from ``hclk`` to ``bclk`` flops
+would see a large hold skew. A chain of SLVT ``BUFx2`` stages delays the
+``sclk`` branch onto the ``hclk`` tree. Its length is derived in the following
+table from the global-route parasitics of run 009, where the ``hclk``
+registers saw their clock at 98 to 110 ps at FF and 159 to 170 ps at SS.
+
+================================  =========  =========
+Item                              FF         SS
+================================  =========  =========
+``bclk`` register arrival, mean   315 ps     422 ps
+delay of one stage                9.7 ps     17.2 ps
+17 stages                         165 ps     292 ps
+``hclk`` register arrival         269 ps     456 ps
+difference from the bclk mean     -46 ps     +34 ps
+================================  =========  =========
+
+No count matches both corners, because the ``bclk`` tree is partly wire.
+Seventeen stages leave under 50 ps at either corner, which the shift hold
+repair covers.
+
 6.2 Regional clock gates
 ------------------------
 
@@ -580,6 +601,37 @@ of the SS supply of 0.63 V, to leave margin for the cell power estimate. The
 limit is this level's share, measured from the block's own supply pins on M7.
 The chip grid above adds its own drop. The first power run sets the cell power
 and the drop (runs/).
+
+8.8 Repair margins
+------------------
+
+Timing, slew and capacitance are repaired before the detailed route on
+global-route parasitics, because the route is the design's only one and a
+repair after it would take wires up. Global-route parasitics read the design
+more kindly than the extraction of its route, so each repair works to a
+margin. The margins in the following table come from the differences measured
+between the two on the same databases.
+
+==================  ============  ============  ============  ===================================
+Figure              Global route  Extracted     Margin        Basis
+==================  ============  ============  ============  ===================================
+setup, SS, worst    -10.9 ps      -84.4 ps      30 ps         run 012 database, routed in run 013
+hold, FF, worst     +1.4 ps       -13.7 ps      16 ps         run 012 database, run 015 session
+slew, SS, worst     under 320 ps  436.2 ps      30%           run 014, 87 nets of 95 to 270 um
+capacitance, SS     under limit   3% over       10%           run 014, one AOI21x1 output
+wire length         n/a           n/a           80 um         run 014, nets over 95 um missed slew
+==================  ============  ============  ============  ===================================
+
+The hold margin is the 15.1 ps by which the extraction read worse at FF,
+rounded up. The slew margin follows from the ratio 436.2 / 320 = 1.36, which
+needs the repair to stop at 320 / 1.36 = 235 ps or less. Every net longer than
+80 um is split, so that no unbuffered net of the length that missed slew
+reaches the route. Setup is repaired to 30 ps only, since a larger margin on
+every path costs area and repair time (50 ps took 20 minutes and 1,200
+iterations to reach +13 ps in run 012). The rest of the setup gap is taken up
+after the route by threshold swaps, which keep every wire, to 25 ps on the
+flow's own extraction. In run 014 they took setup from -84.4 to +1.8 ps there,
+and the sign-off run read +1.84 ps on the same database.
 
 9 Floorplan
 ===========

@@ -68,16 +68,24 @@ if {[llength $gates] != 5 || [dict size $muxes] != 2} {
   utl::error FLW 922 "Expected 5 clock gate cells and 2 clock muxes, found [llength $gates] and [dict size $muxes]."
 }
 
+# Fixed cells in one row keep the detailed placer's padding between them
+set padding 0
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+set gate_gap [expr {max(1, 2 * $padding) * $site_width}]
+set mux_gap  [expr {2 * $padding * $site_width}]
+
 # Regional gates
 # One row, centred on the die, in name order.
 set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
 set cluster_width 0
 foreach inst $gates {
-  incr cluster_width [expr {[[$inst getMaster] getWidth] + $site_width}]
+  incr cluster_width [expr {[[$inst getMaster] getWidth] + $gate_gap}]
 }
 set x [expr {$centre_x - $cluster_width / 2}]
 foreach inst $gates {
-  set x [expr {[place_fixed $block $inst $x $centre_y $site_width] + $site_width}]
+  set x [expr {[place_fixed $block $inst $x $centre_y $site_width] + $gate_gap}]
 }
 
 # Clock muxes
@@ -86,7 +94,7 @@ dict for {clock cells} $muxes {
   set y [expr {$clock eq "bclk" ? $centre_y : $centre_y - 2 * $row_height}]
   set x [expr {[$core xMin] + 4 * $site_width}]
   foreach inst $cells {
-    set x [place_fixed $block $inst $x $y $site_width]
+    set x [expr {[place_fixed $block $inst $x $y $site_width] + $mux_gap}]
   }
 }
 

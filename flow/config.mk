@@ -44,17 +44,8 @@ export SYNTH_HIERARCHICAL     = 0
 # Floorplan
 # ============================================================================
 
-# Core at 53% starting utilization, 1.6:1, from the synthesis of the
-# re-pipelined RTL (107,726 cells with 13,100 flops, WB_ENTRIES = 8):
-#   standard cells after the scan swap            14,300 um2
-#   8 x fakeregfile_128x64 (8.36 x 33.6 um)        2,247 um2
-#   2 x fakeram7_64x256 (33.25 x 46.8 um)          3,112 um2
-#   core = (14,300 + 5,359) / 0.53              = 37,092 um2
-#   width = sqrt(1.6 x 37,092) = 243.6 um, height = 152.3 um
-# Snapped to 4,512 sites of 0.054 um and 564 rows of 0.27 um, the core is
-# 243.648 x 152.28 um (1.60:1), and the floorplan step measured 52.9%
-# (14,279 um2 of cells). A margin of 2.16 um (8 rows) on each side leaves
-# room for the pins.
+# Core at 53% starting utilization and 1.6:1, snapped to sites and rows,
+# with 2.16 um on each side for the pins (specification, section 8.1)
 export DIE_AREA  = 0 0 247.968 156.6
 export CORE_AREA = 2.16 2.16 245.808 154.44
 
@@ -75,6 +66,11 @@ export PRE_IO_PLACEMENT_TCL   = $(PROJECT_DIR)/flow/pins.tcl
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# One free site on each side of every cell in detailed placement, so that
+# neighbours do not compete for the M2 tracks over their M1 pins
+# (specification, section 9.5)
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Chains are stitched in placement order once global placement is done
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
@@ -111,28 +107,64 @@ export HOLD_SLACK_MARGIN = 5
 # ============================================================================
 
 # The platform's layer adjustment (0.25 on M2 to M7) and clock layers (M4
-# to M7) are set at the floorplan. Before global routing, the trunk nets
-# get a wider rule (flow/grt_pre.tcl). Repair after global routing runs at
-# both corners on global-route parasitics.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
+# to M7) are set at the floorplan. Before global routing the trunk nets,
+# and with CLOCK_UPPER_NDR the nets between tree buffers, get a wider rule
+# (flow/grt_pre.tcl).
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
+export CLOCK_UPPER_NDR      = 1
 
-# The nets between tree buffers take the trunk's rule as well (twice the
-# spacing on M4 to M7, twice the width on M6 and M7; flow/grt_pre.tcl). On
-# run 018's global routes the latest datapath register came 23 ps and the
-# free branch's 46 ps sooner than without it (run 017), and the overflow
-# cleared after 26 extra iterations. It has not been routed in detail.
-export CLOCK_UPPER_NDR = 1
-
-# The technology LEF has no antenna rules and the kit no diode cell, so
-# antenna repair has nothing to do. It still took over 15 minutes after
-# global routing in run 006.
+# The technology LEF has no antenna rules and the kit no diode cell
 export SKIP_ANTENNA_REPAIR           = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 
-# The stock detailed-route step calls check_antennas after the router with
-# no switch to skip it; it ran single-threaded for over 40 minutes in run
-# 009 on a kit with no antenna rules. The hook stands it down.
+# ============================================================================
+# Routed ECO
+# ============================================================================
+
+# Shift delay of the hclk tree, in SLVT BUFx2 stages (flow/shift_clock.tcl,
+# derived in the specification, section 6.1)
+export SHIFT_DELAY_STAGES = 17
+export DAVAO_SHIFT_SDC    = $(PROJECT_DIR)/constraints/davao_scu_shift.sdc
+
+# Repair margins on global-route parasitics (specification, section 8.8)
+export ECO_SETUP_MARGIN    = 30
+export ECO_HOLD_MARGIN     = 16
+export ECO_SLEW_MARGIN     = 30
+export ECO_CAP_MARGIN      = 10
+export ECO_MAX_WIRE_LENGTH = 80
+
+# Clock wire repeaters (flow/clock_repeaters.tcl), and the net on which the
+# repeaters of a register hang, as pairs of register and net: the root net
+# that the tree builder makes below the slice 2 gate
+export CLOCK_REPEATER_REGISTERS = u_snoop_slice2.s2_hit u_snoop_slice0.s2_hit_exclusive
+export CLOCK_REPEATER_STEP      = 35
+export CLOCK_REHANG             = u_snoop_slice2.s2_hit clknet_0_u_clock_gate_slice2.clk_out
+
+# Detailed route
+# The route ends after pass 10, counted from 0. The pins of
+# ECO_RELEASE_PINS lose their wires first, and a stop for want of an access
+# point (DRT-1231) releases that pin too, up to ECO_ROUTE_TRIES times.
+export DETAILED_ROUTE_END_ITERATION = 10
+export ECO_RELEASE_PINS = u_core_port3.snp_addr[20]$$_SDFFE_PN0P_/D
+export ECO_ROUTE_TRIES  = 3
+
+# The stock detailed-route step calls check_antennas with no switch to
+# skip it, and it ran single-threaded for over 40 minutes on a kit with no
+# antenna rules; the hook stands it down.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_post.tcl
+
+# ============================================================================
+# Closure on the routed database
+# ============================================================================
+
+# Threshold swaps on the flow's own extraction (flow/close_vt.tcl), with
+# margins for the difference from the sign-off parasitics and delay
+# calculation (specification, section 8.8)
+export CLOSE_FROM         = 5_4_eco
+export CLOSE_SETUP_MARGIN = 25
+export CLOSE_ROUNDS       = 3
+export CLOSE_HOLD_MARGIN  = 2
 
 # ============================================================================
 # Finishing
@@ -141,90 +173,4 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_post.tcl
 # The tag macros have no layout in the kit
 export GDS_ALLOW_EMPTY = fake.*
 
-# ============================================================================
-# Routed ECO
-# ============================================================================
-
-# Database that the ECO starts from: grt (5_1_grt.odb, whose nets the
-# ECO's detailed route lays for the first time) or route (the stock
-# detailed route, 5_3_fillcell.odb, whose changed nets alone lose their
-# wires). From run 012 on, the ECO starts from global route: the stock
-# detailed route took 4 hours (run 009), and the ECO's route reworked the
-# whole die after it all the same (run 010).
-export ECO_FROM ?= grt
-
-# Shift delay of the hclk tree, in SLVT BUFx2 stages (flow/shift_clock.tcl).
-# On run 009's routed database with global-route parasitics, the hclk
-# registers see their clock at 98 to 110 ps at FF and 159 to 170 ps at SS,
-# the bclk registers at 277 to 381 ps (mean 315) at FF and 379 to 497 ps
-# (mean 422) at SS. A stage adds 9.7 ps at FF and 17.2 ps at SS (Liberty,
-# one BUFx2 load), and no count matches both corners, since the bclk tree
-# is partly wire. 17 stages (165 and 292 ps) put the hclk registers 46 ps
-# before the bclk mean at FF and 34 ps after it at SS; shift hold repair
-# takes the paths shorter than that.
-export SHIFT_DELAY_STAGES = 17
-export DAVAO_SHIFT_SDC    = $(PROJECT_DIR)/constraints/davao_scu_shift.sdc
-
-# Global-route parasitics read 52 ps less setup slack than the extraction
-# on run 009's database (-37.7 against -89.7 ps at SS), so setup is
-# repaired to a margin. From the detailed route, only the nets that the
-# repair changes carry them, and 20 ps served (run 010); from global route,
-# every net does. A margin of the whole gap, 50 ps, had reached +13.0 ps
-# after 1,200 repair iterations and 20 minutes in run 012, so the margin
-# from global route is 30 ps, and the rest is left to the repair after
-# detailed routing.
-ifeq ($(ECO_FROM),route)
-export ECO_SETUP_MARGIN   = 20
-else
-export ECO_SETUP_MARGIN   = 30
-endif
-
-# Registers whose clock wire gets repeaters (flow/clock_repeaters.tcl):
-# the two clock pins over the clock slew limit in run 009.
-export CLOCK_REPEATER_REGISTERS = u_snoop_slice2.s2_hit u_snoop_slice0.s2_hit_exclusive
-export CLOCK_REPEATER_STEP      = 35
-
-# Pins whose routed nets lose their wires before the ECO's detailed route
-# (flow/eco_drt.tcl): run 010's route stopped in its third pass on the first
-# (DRT-1231). A stop on another such pin releases it too and routes again,
-# up to ECO_ROUTE_TRIES times in the session.
-export ECO_RELEASE_PINS = u_core_port3.snp_addr[20]$$_SDFFE_PN0P_/D
-export ECO_ROUTE_TRIES  = 3
-
-# ============================================================================
-# Closure on the routed database
-# ============================================================================
-
-# Hold ECO after the routed ECO's detailed route (flow/eco_hold.tcl): the
-# router's last pass, counted from 0. Passes 7 and 8 of run 013, on guide
-# tiles, ran on one thread for over 40 minutes each and mended nothing.
-export HOLD_DRT_LAST_PASS = 6
-# Pins whose nets the hold ECO's route takes up first: run 015's first try
-# stopped on this one in its third pass (DRT-1231)
-export HOLD_RELEASE_PINS = u_core_port0.wbeat_data[219]$$_DFFE_PP_/SE
-# Endpoints that miss hold by more than these get two and three buffers,
-# and those with less setup slack than the floor none (ps)
-export HOLD_ECO_TWO_BELOW   = 2
-export HOLD_ECO_THREE_BELOW = 12
-export HOLD_ECO_SETUP_FLOOR = 40
-
-# Routed ECO (flow/eco.tcl) and routing fix (flow/eco_fix.tcl): registers whose
-# clock repeaters hang on another net of their gated tree, as pairs of
-# register and net (clock_rehang in flow/clock_repeaters.tcl). The net is
-# the root net that the tree builder made below the slice 2 gate.
-export CLOCK_REHANG = u_snoop_slice2.s2_hit clknet_0_u_clock_gate_slice2.clk_out
-# The fix's route ends after this pass, counted from 0
-export FIX_DRT_LAST_PASS = 6
-
-# Files of the routed database that the closure starts from: the routing
-# fix's (5_7_fix_done.odb and 5_7_fix_after.spef)
-export CLOSE_FROM = 5_7_fix
-
-# Setup margin of the threshold swaps after detailed routing
-# (flow/close_vt.tcl), on the flow's own extraction, for the difference
-# from the sign-off command's parasitics and delay calculation.
-export CLOSE_SETUP_MARGIN = 25
-# Rounds of setup swaps, each timed again on the extraction
-export CLOSE_ROUNDS       = 3
-# Hold margin at FF of the swaps to a slower threshold (flow/close_hold.tcl)
-export CLOSE_HOLD_MARGIN  = 2
+# end of settings

@@ -12,17 +12,10 @@ eco_constraints $::env(DAVAO_SDC)
 # Parasitics
 # ============================================================================
 
-# Global-route parasitics are the source for the nets that the ECO changes;
-# from a detailed route, the others take the parasitics that the first part
-# extracted. Both are read before
-# incremental global routing starts, which leaves no complete routes to
-# estimate from (EST-0005).
+# Parasitics are read before incremental global routing starts, which
+# leaves no complete routes to estimate from (EST-0005).
 estimate_parasitics -global_routing
 eco_report_slack func global_route
-if {$::env(ECO_FROM) eq "route"} {
-  eco_read_spef $::env(RESULTS_DIR)/5_4_eco_structure.spef
-  eco_report_slack func before
-}
 
 eco_begin
 
@@ -30,15 +23,9 @@ eco_begin
 # Long tree nets
 # ============================================================================
 
-# The tree step split the nets between tree buffers whose loads saw more
-# than 60 ps of slew with placement parasitics (flow/cts_post.tcl). On the
-# global routes of run 012 a net of the free branch, which that selection
-# had passed over for its dummy load, drove eight leaf buffers over 94 by
-# 57 um through 70 fF; its far leaf buffers saw 170 to 347 ps of slew, and
-# the registers behind them were the latest of the design (430.8 ps) and
-# set the skew. The split runs here again on global-route parasitics, over
-# nets with dummy loads too, before the repair, which then times the new
-# arrivals.
+# Nets between tree buffers whose loads see more than 60 ps of slew are
+# split again on global-route parasitics, dummy loads included, so that
+# the repair times the new arrivals.
 source $::env(DAVAO_FLOW)/clock_split.tcl
 set split 0
 set upper_nets [upper_clock_nets]
@@ -52,7 +39,7 @@ eco_report_slack func split
 # Repair
 # ============================================================================
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
 eco_report_slack func repaired
 

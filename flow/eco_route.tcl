@@ -1,27 +1,41 @@
 # ----------------------------------------------------------------------------
 # eco_route.tcl
-# Routed ECO, fourth part: the last func hold repair, on the database as
-# loaded, with no direct edit before the timing (flow/eco.tcl says why).
-# The database that it writes is routed by flow/eco_drt.tcl, in a session
-# of its own, so that a failed detailed route restarts from here without
-# the repairs.
+# Routed ECO, last repair before the detailed route
 # ----------------------------------------------------------------------------
 
+# The database written here is routed by flow/eco_drt.tcl in a session of
+# its own, so that a failed route restarts without the repairs.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_shift.odb 5_route.sdc
 source $::env(DAVAO_FLOW)/eco_util.tcl
 eco_constraints $::env(DAVAO_SDC)
 
-# The setup repair of the func part can undo some of its hold repair, and
-# the shift part changes paths too, so func hold is repaired once more, on
-# global-route parasitics.
 estimate_parasitics -global_routing
-eco_report_slack func routed_eco
+eco_report_slack func before
 eco_begin
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# ============================================================================
+# Slew, capacitance and wire length
+# ============================================================================
+
+# Global-route parasitics read long nets faster than the extraction does,
+# so slew and capacitance are repaired to a margin and every longer net is
+# split (specification, section 8.8).
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
+  -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -verbose
+eco_report_slack func electrical
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+# The setup repair of the func part and the shift part's buffers change
+# paths too, so func hold is repaired once more.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report_slack func hold
-# The hold buffers can overfill a few global-route cells that the routed
-# wires already fill; the detailed router takes them as they are.
+
+# The new cells can overfill a few global-route cells; the detailed router
+# takes them as they are.
 eco_end $::env(REPORTS_DIR)/congestion_eco_route.rpt -allow_congestion
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_preroute.odb

@@ -19,7 +19,7 @@ eco_report_slack shift before
 # with no limit from setup; the func paths that the buffers lengthen are
 # timed again after routing.
 eco_begin
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report_slack shift repaired
 eco_end $::env(REPORTS_DIR)/congestion_eco_shift.rpt
 

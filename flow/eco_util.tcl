@@ -295,56 +295,6 @@ proc eco_release_report_nets {report} {
   utl::info FLW 967 "[dict size $names] nets in $report: $released routed nets taken up, $special supply nets left."
 }
 
-# Hold endpoints under the margin at the loaded corners, as "pin hold
-# setup" lines in a file: the pin, its worst hold slack, and its worst setup
-# slack in ps. The endpoints are read out before any setup slack is asked
-# for, since that search freed the path objects and stopped the session
-# with a segmentation fault. Cell names hold backslashes, so the lines are
-# split on blanks when read (eco_read_hold_list).
-proc eco_write_hold_list {margin file} {
-  set ends [find_timing_paths -path_delay min -slack_max $margin \
-              -group_path_count 5000 -endpoint_path_count 1]
-  set found {}
-  foreach end $ends {
-    lappend found [list [get_full_name [lindex [[$end path] pins] 0]] [get_property $end slack]]
-  }
-  set out [open $file w]
-  foreach item $found {
-    lassign $item name slack
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-      utl::error FLW 958 "No pin or port $name in the timing graph."
-    }
-    puts $out [format "%s %.2f %.2f" $name $slack [get_property $pin slack_max]]
-  }
-  close $out
-  return [llength $found]
-}
-
-# A hold list as a dict from pin to {hold setup}; a pin that stands in the
-# dict already keeps the lower of each slack.
-proc eco_read_hold_list {file {merged {}}} {
-  set in [open $file r]
-  while {[gets $in line] >= 0} {
-    set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] != 3} {
-      utl::error FLW 984 "$file: expected a pin and two slacks: $line"
-    }
-    lassign $fields pin hold setup
-    if {[dict exists $merged $pin]} {
-      lassign [dict get $merged $pin] old_hold old_setup
-      set hold [expr {min($hold, $old_hold)}]
-      set setup [expr {min($setup, $old_setup)}]
-    }
-    dict set merged $pin [list $hold $setup]
-  }
-  close $in
-  return $merged
-}
-
 # An ICG cell whose SE is held at 1 passes no rising edge in OpenSTA, so
 # with the shift constraints as written every register behind a regional
 # clock gate goes untimed: on run 014's closed database the flow found

@@ -13,7 +13,7 @@ set centre_gap   18.0
 set xbar_channel 18.0
 set axi_strip    16.0
 set min_channel  18.0
-set band_half     6.0
+set band_half     9.0
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]

@@ -6,7 +6,6 @@
 # Packages go first, since slang reads the files in order
 FLOW_WORK     ?= build/flow
 FLOW_RTL      ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-NUM_CORES     ?= 4
 PYTHON_EXE    ?= python3
 
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/davao_scu/base
@@ -17,10 +16,7 @@ PLACE_GP_ODB  := $(FLOW_WORK)/place_gp.odb
 PLACED_ODB    := $(FLOW_WORK)/placed.odb
 CTS_ODB       := $(FLOW_WORK)/cts.odb
 GRT_ODB       := $(FLOW_WORK)/grt.odb
-ROUTED_ODB    := $(FLOW_WORK)/routed.odb
 ECO_ODB       := $(FLOW_WORK)/eco.odb
-HOLD_ODB      := $(FLOW_WORK)/hold.odb
-FIX_ODB       := $(FLOW_WORK)/fix.odb
 CLOSE_ODB     := $(FLOW_WORK)/close.odb
 FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
@@ -44,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # also met at FF
 LATE_CORNERS   = CORNERS="slow fast"
 
-.PHONY: cts-trial clock-invert-case route-image synth floorplan place cts grt route eco hold fix close finish place-image clock-report floorplan-cases FORCE
+.PHONY: cts-trial clock-invert-case route-image synth floorplan place cts grt eco close finish stage-times place-image clock-report floorplan-cases FORCE
 
 # ============================================================================
 # Stages
@@ -55,131 +51,102 @@ floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_ODB)
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
-route: $(ROUTED_ODB)
 eco: $(ECO_ODB)
-hold: $(HOLD_ODB)
-fix: $(FIX_ODB)
 close: $(CLOSE_ODB)
 finish: $(FINAL_GDS)
 
-# Each stage restarts when the sections of flow/config.mk up to its own
-# change, and not when a later section does. The sections are copied to
-# stamps that change with their text alone.
-SECTION_END_synth     := Floorplan
-SECTION_END_floorplan := Placement
-SECTION_END_place     := Clock tree
-SECTION_END_cts       := Routing
-SECTION_END_route     := Finishing
-SECTION_END_finish    := end of settings
+# Stage inputs by content
+# A stage reruns when the content of its inputs changes, not their dates,
+# since every checkout lays its files anew. Each stage's stamp holds the
+# checksums of its files and its part of flow/config.mk (the sections up to
+# its own), and is rewritten only when they change.
+INPUTS_synth     := $(FLOW_RTL) $(FUNC_SDC)
+INPUTS_floorplan := flow/floorplan_pre.tcl flow/macro_place.tcl flow/scan_swap.tcl flow/clock_cells.tcl \
+                    flow/pdn.tcl flow/m7_reserve.tcl
+INPUTS_place_gp  := flow/pins.tcl flow/scan_stitch.tcl
+INPUTS_place     := $(SHIFT_SDC) flow/place_repair.tcl flow/place_post.tcl flow/place_checks.tcl
+INPUTS_cts       := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_sinks.tcl flow/clock_datapath_tree.tcl
+INPUTS_grt       := flow/grt_pre.tcl flow/grt_post.tcl
+INPUTS_eco       := $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl flow/eco_func.tcl flow/eco_shift.tcl flow/eco_route.tcl \
+                    flow/eco_drt.tcl flow/eco_util.tcl flow/grt_pre.tcl flow/clock_split.tcl \
+                    flow/scan_enable_tree.tcl flow/shift_clock.tcl flow/clock_repeaters.tcl flow/route_post.tcl
+INPUTS_close     := $(FUNC_SDC) flow/close_vt.tcl flow/close_apply.tcl flow/close_util.tcl flow/eco_util.tcl
+INPUTS_finish    :=
 
-$(FLOW_WORK)/%.settings: flow/config.mk FORCE
+SECTION_END_synth    := Floorplan
+SECTION_END_floorplan := Placement
+SECTION_END_place_gp := Clock tree
+SECTION_END_place    := Clock tree
+SECTION_END_cts      := Routing
+SECTION_END_grt      := Routed ECO
+SECTION_END_eco      := end of settings
+SECTION_END_close    := end of settings
+SECTION_END_finish   := end of settings
+
+$(FLOW_WORK)/%.inputs: flow/config.mk FORCE
 	@mkdir -p $(@D)
-	@new=$$(mktemp $@.XXXXXX); sed -n '1,/^# $(SECTION_END_$*)/p' flow/config.mk > $$new; \
+	@new=$$(mktemp $@.XXXXXX); \
+	{ sed -n '1,/^# $(SECTION_END_$*)/p' flow/config.mk; md5sum $(INPUTS_$*) /dev/null; } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-$(SYNTH_ODB): $(FLOW_RTL) $(FUNC_SDC) $(FLOW_WORK)/synth.settings
-	$(ORFS) DONT_USE_CELLS="$(RVT_DONT_USE)" clean_synth synth
+# Stage times
+# Each OpenROAD or Yosys session adds its stage, wall time in seconds and
+# peak memory in kB to the stage log; make stage-times sums them by stage.
+STAGE_TIMES := $(FLOW_WORK)/stage_times.txt
+timed = /usr/bin/time -a -o $(abspath $(STAGE_TIMES)) -f "$(1) %e %M"
+
+$(SYNTH_ODB): $(FLOW_WORK)/synth.inputs
+	$(call timed,synth) $(ORFS) DONT_USE_CELLS="$(RVT_DONT_USE)" clean_synth synth
 	ln -f $(FLOW_RESULTS)/1_synth.odb $@
 
-$(FLOORPLAN_ODB): $(SYNTH_ODB) $(FLOW_WORK)/floorplan.settings flow/floorplan_pre.tcl flow/macro_place.tcl flow/scan_swap.tcl \
-                  flow/clock_cells.tcl flow/pdn.tcl flow/m7_reserve.tcl
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
+$(FLOORPLAN_ODB): $(SYNTH_ODB) $(FLOW_WORK)/floorplan.inputs
+	$(call timed,floorplan) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
 	ln -f $(FLOW_RESULTS)/2_floorplan.odb $@
 
 # Global placement is kept apart, so that a change to the repair or the
 # checks restarts from its database.
-$(PLACE_GP_ODB): $(FLOORPLAN_ODB) $(FLOW_WORK)/place.settings flow/pins.tcl flow/scan_stitch.tcl
-	$(ORFS) DONT_USE_CELLS="$(RVT_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(PLACE_GP_ODB): $(FLOORPLAN_ODB) $(FLOW_WORK)/place_gp.inputs
+	$(call timed,place) $(ORFS) DONT_USE_CELLS="$(RVT_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	ln -f $(FLOW_RESULTS)/3_3_place_gp.odb $@
 
-$(PLACED_ODB): $(PLACE_GP_ODB) $(FLOW_WORK)/place.settings $(SHIFT_SDC) flow/place_repair.tcl flow/place_post.tcl flow/place_checks.tcl
-	DAVAO_DONT_USE="$(FLOW_DONT_USE)" $(ORFS) DONT_USE_CELLS="$(RVT_DONT_USE)" \
+$(PLACED_ODB): $(PLACE_GP_ODB) $(FLOW_WORK)/place.inputs
+	DAVAO_DONT_USE="$(FLOW_DONT_USE)" $(call timed,place) $(ORFS) DONT_USE_CELLS="$(RVT_DONT_USE)" \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	CHECK_MODE=func CHECK_SDC=$(abspath $(FUNC_SDC)) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	CHECK_MODE=func CHECK_SDC=$(abspath $(FUNC_SDC)) $(call timed,place) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    run RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=3_6_checks_func
-	CHECK_MODE=shift CHECK_SDC=$(abspath $(SHIFT_SDC)) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	CHECK_MODE=shift CHECK_SDC=$(abspath $(SHIFT_SDC)) $(call timed,place) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    run RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=3_6_checks_shift
 	ln -f $(FLOW_RESULTS)/3_place.odb $@
 
 # The tree step builds the trunk and the trees, pads the short trees and
 # repairs timing on the built tree.
-$(CTS_ODB): $(PLACED_ODB) $(FLOW_WORK)/cts.settings flow/cts_pre.tcl flow/cts_post.tcl flow/clock_sinks.tcl flow/clock_datapath_tree.tcl
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-cts
+$(CTS_ODB): $(PLACED_ODB) $(FLOW_WORK)/cts.inputs
+	$(call timed,cts) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-cts
 	ln -f $(FLOW_RESULTS)/4_cts.odb $@
 
 # Global routing is kept apart from detailed routing, so that its
 # congestion and timing are judged before the long step starts.
-$(GRT_ODB): $(CTS_ODB) $(FLOW_WORK)/route.settings flow/grt_pre.tcl
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-5_1_grt
+$(GRT_ODB): $(CTS_ODB) $(FLOW_WORK)/grt.inputs
+	$(call timed,grt) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-5_1_grt
 	ln -f $(FLOW_RESULTS)/5_1_grt.odb $@
 
-$(ROUTED_ODB): $(GRT_ODB) flow/route_post.tcl
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route.sdc
-	ln -f $(FLOW_RESULTS)/5_3_fillcell.odb $@
-
-# Routed ECO, in five sessions on the global-route database (or on the
-# stock detailed route, with ECO_FROM = route):
-#   flow/eco.tcl        scan_en buffer tree, sclk input buffer, the shift
-#                       delay of the hclk tree and clock repeaters, made in
-#                       the database with no timing loaded
-#   flow/eco_func.tcl   long tree nets split, func hold and setup repair, on
-#                       global-route parasitics (and extracted ones on the
-#                       routed nets with ECO_FROM = route)
+# Routed ECO on the global-route database, in five sessions:
+#   flow/eco.tcl        scan_en buffer tree, sclk input buffer, shift delay
+#                       of the hclk tree, clock repeaters
+#   flow/eco_func.tcl   long tree nets split, func hold and setup repair
 #   flow/eco_shift.tcl  shift hold repair
-#   flow/eco_route.tcl  last func hold repair
-#   flow/eco_drt.tcl    detailed routing (of every net from global route, of
-#                       the nets that the ECO took up from a detailed route),
-#                       fill, and the func timing extracted again
-# The result is 5_4_eco_done.odb, with fill, and its extraction.
-ECO_SCRIPTS := flow/eco.tcl flow/eco_func.tcl flow/eco_shift.tcl flow/eco_route.tcl \
-               flow/eco_drt.tcl flow/eco_util.tcl flow/grt_pre.tcl flow/clock_split.tcl flow/scan_enable_tree.tcl flow/shift_clock.tcl flow/clock_repeaters.tcl
+#   flow/eco_route.tcl  slew, capacitance and wire length, last func hold
+#                       repair
+#   flow/eco_drt.tcl    the design's one detailed route, fill, extraction
+# Repair runs on global-route parasitics with the margins of flow/config.mk.
+ECO_SESSIONS := eco:structure eco_func:func eco_shift:shift eco_route:route eco_drt:drt
 
-# ECO_FROM (flow/config.mk) names the database that the ECO starts from.
-ECO_FROM   ?= $(shell sed -n 's/^export ECO_FROM *?*= *//p' flow/config.mk)
-ECO_SOURCE := $(if $(filter route,$(ECO_FROM)),$(ROUTED_ODB),$(GRT_ODB))
-
-$(ECO_ODB): $(ECO_SOURCE) $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/finish.settings
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
-	    run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_structure
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
-	    run RUN_SCRIPT=$(abspath flow/eco_func.tcl) RUN_LOG_NAME_STEM=5_4_eco_func
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
-	    run RUN_SCRIPT=$(abspath flow/eco_shift.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
-	    run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
-	    run RUN_SCRIPT=$(abspath flow/eco_drt.tcl) RUN_LOG_NAME_STEM=5_4_eco_drt
+$(ECO_ODB): $(GRT_ODB) $(FLOW_WORK)/eco.inputs
+	for session in $(ECO_SESSIONS); do \
+	    $(call timed,eco_$${session#*:}) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
+	        run RUN_SCRIPT=$(abspath flow)/$${session%:*}.tcl RUN_LOG_NAME_STEM=5_4_eco_$${session#*:} || exit 1; \
+	done
 	ln -f $(FLOW_RESULTS)/5_4_eco_done.odb $@
-
-# Hold ECO on the routed database (flow/eco_hold.tcl): hold buffers on the
-# extraction, the trunk under its rule again, and the nets of the route's
-# last violations, routed by flow/eco_drt.tcl with ECO_STAGE = 5_6_hold.
-$(HOLD_ODB): $(ECO_ODB) flow/eco_hold.tcl flow/eco_repair.tcl flow/eco_hold_list.tcl flow/eco_drt.tcl flow/eco_util.tcl flow/grt_pre.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/finish.settings
-	for mode in func shift; do for corner in slow fast; do \
-	    HOLD_LIST_MODE=$$mode $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" CORNERS=$$corner \
-	        run RUN_SCRIPT=$(abspath flow/eco_hold_list.tcl) RUN_LOG_NAME_STEM=5_6_hold_$${mode}_$$corner || exit 1; \
-	done; done
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
-	    run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_6_hold
-	ECO_STAGE=5_6_hold $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
-	    run RUN_SCRIPT=$(abspath flow/eco_drt.tcl) RUN_LOG_NAME_STEM=5_6_hold_drt
-	ln -f $(FLOW_RESULTS)/5_6_hold_done.odb $@
-
-# Routing fix after the hold ECO (flow/eco_fix.tcl): the lists of
-# flow/eco_hold_list.tcl read again on the hold ECO's database, the route's
-# last violations taken up, hold buffers, slew repeaters and the clock
-# repeaters of CLOCK_REHANG, routed by flow/eco_drt.tcl with
-# ECO_STAGE = 5_7_fix.
-$(FIX_ODB): $(HOLD_ODB) flow/eco_fix.tcl flow/eco_repair.tcl flow/clock_repeaters.tcl flow/eco_hold_list.tcl flow/eco_drt.tcl flow/eco_util.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_WORK)/finish.settings
-	for mode in func shift; do for corner in slow fast; do \
-	    HOLD_LIST_FROM=5_6_hold HOLD_LIST_TO=5_7 HOLD_LIST_MODE=$$mode $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" CORNERS=$$corner \
-	        run RUN_SCRIPT=$(abspath flow/eco_hold_list.tcl) RUN_LOG_NAME_STEM=5_7_fix_$${mode}_$$corner || exit 1; \
-	done; done
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
-	    run RUN_SCRIPT=$(abspath flow/eco_fix.tcl) RUN_LOG_NAME_STEM=5_7_fix
-	ECO_STAGE=5_7_fix $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
-	    run RUN_SCRIPT=$(abspath flow/eco_drt.tcl) RUN_LOG_NAME_STEM=5_7_fix_drt
-	ln -f $(FLOW_RESULTS)/5_7_fix_done.odb $@
 
 # Closure on the routed database by threshold swaps alone, which keep every
 # wire. The repair's session (flow/close_vt.tcl) writes only its list of
@@ -187,18 +154,23 @@ $(FIX_ODB): $(HOLD_ODB) flow/eco_fix.tcl flow/eco_repair.tcl flow/clock_repeater
 # swaps; a second session applies the list to the routed database
 # (flow/close_apply.tcl). The result is the flow's 5_route.odb, from which
 # the stock finish writes the GDS.
-$(CLOSE_ODB): $(FIX_ODB) flow/close_vt.tcl flow/close_apply.tcl flow/close_util.tcl flow/eco_util.tcl $(FUNC_SDC) $(FLOW_WORK)/finish.settings
+$(CLOSE_ODB): $(ECO_ODB) $(FLOW_WORK)/close.inputs
 	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_close_swaps.txt
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
+	$(call timed,close) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
 	    run RUN_SCRIPT=$(abspath flow/close_vt.tcl) RUN_LOG_NAME_STEM=5_5_close_vt
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
+	$(call timed,close) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
 	    run RUN_SCRIPT=$(abspath flow/close_apply.tcl) RUN_LOG_NAME_STEM=5_5_close_apply
 	ln -f $(FLOW_RESULTS)/5_route.odb $@
 
-$(FINAL_GDS): $(CLOSE_ODB) $(FLOW_WORK)/finish.settings
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-finish do-gds
+$(FINAL_GDS): $(CLOSE_ODB) $(FLOW_WORK)/finish.inputs
+	$(call timed,finish) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) do-finish do-gds
 
 $(FINAL_ODB): $(FINAL_GDS)
+
+# Wall time and peak memory by stage
+stage-times:
+	@awk 'NF == 3 && $$2 ~ /^[0-9.]+$$/ {time[$$1] += $$2; if ($$3 > peak[$$1]) peak[$$1] = $$3; if (!($$1 in seen)) {seen[$$1] = 1; order[++count] = $$1}} \
+	    END {for (i = 1; i <= count; i++) printf "%-12s %8.1f min %6.1f GB\n", order[i], time[order[i]] / 60, peak[order[i]] / 1048576}' $(STAGE_TIMES)
 
 # Insertion, skew and gate arrivals of bclk at SS on the built tree
 clock-report: $(CTS_ODB)

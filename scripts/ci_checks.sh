@@ -26,12 +26,12 @@ record() {
 }
 
 # Bench, design and lock, beside the flow
-# The bench checks run on 6 cores and the flow on 8, which fills the machine.
+# The bench checks run on 6 cores beside the flow.
 signoff run "$CONFIG" -j 6 --only "$(cat signoff/ci_checks.txt)" --out build/signoff/ci >"$LOGS/bench.log" 2>&1 &
 bench_pid=$!
 
 # Flow through placement
-make place NUM_CORES=8 >"$LOGS/flow.log" 2>&1
+make place >"$LOGS/flow.log" 2>&1
 flow_status=$?
 tail -n 20 "$LOGS/flow.log"
 record flow "$flow_status"

@@ -8,7 +8,6 @@ cd "$(dirname "$0")/.."
 
 CONFIG=signoff/davao_scu.toml
 LOGS=build/signoff_checks
-NUM_CORES=${NUM_CORES:-8}
 mkdir -p "$LOGS"
 passed=0
 failed=0
@@ -40,7 +39,7 @@ run_check() {
 # ============================================================================
 
 # Every stage from synthesis to GDS, the ECO included
-make finish NUM_CORES="$NUM_CORES" >"$LOGS/flow.log" 2>&1
+make finish >"$LOGS/flow.log" 2>&1
 flow_status=$?
 tail -n 20 "$LOGS/flow.log"
 record flow "$flow_status"
@@ -55,7 +54,7 @@ fi
 
 # SIGNOFF OPEN (every failure listed in signoff/pending) exits 0 as well,
 # so the verdict line is printed for the record.
-run_check signoff signoff run "$CONFIG" -j "$NUM_CORES" --out build/signoff/full
+run_check signoff signoff run "$CONFIG" -j "$(make -s print-threads)" --out build/signoff/full
 grep -h "^SIGNOFF" "$LOGS/signoff.log"
 
 # ============================================================================
