@@ -50,7 +50,7 @@ Results are kept in the run records.
      - high
      - The L1 keeps the named way's line until the request's result arrives in
        S3 and drops it then. Results reach every core in slot order.
-     - ``+test=collide``, ``scu_messages``
+     - ``+test=share``, ``scu_messages``
    * - DR-3
      - Line X is written back from one entry, fetched again, modified and
        written back from another entry before the first write response. AXI4
@@ -107,8 +107,8 @@ Results are kept in the run records.
      - SLVT clock cells chosen explicitly, clock wire RC of M5 and M6, a
        budget by stage, and slice and free trees padded to the datapath tree.
      - ``make clock-report`` on the tree, ``make clock-report-final`` on the
-       routed design (runs 005 to 007: skew and gate arrivals met,
-       insertion 357 ps still over 350)
+       routed design (run 014 on the closed design: gate arrivals met,
+       insertion 422.3 ps and skew 109.0 ps still over 350 and 80)
    * - DR-10
      - Comparing each queue head with 64 entries in flight in S0 makes the
        slice enables 130 to 300 ps late at their early gate clock and the tag
@@ -116,14 +116,15 @@ Results are kept in the run records.
      - high
      - A registered blocked bit for each queued request. S0 holds no address
        comparison.
-     - placement run (SS gating and macro address paths)
+     - placement checks of ``make place`` (gate enables and tag macro read
+       address at SS)
    * - DR-11
      - AXI4 R steered straight into a core's read-data register needs about
        750 ps, well over what the 690 ps port budget leaves.
      - medium
      - R is registered at the east edge, and every input is registered in its
        edge region.
-     - placement run (SS gating and macro address paths)
+     - placement checks of ``make place`` (``axi_r*`` inputs at SS)
    * - DR-12
      - The fill entries sustain one beat per cycle only up to a memory round
        trip that the plan did not state. At 80 cycles reads fall to about
@@ -137,8 +138,8 @@ Results are kept in the run records.
        which the plan merged only in S2, after the S1 write.
      - medium
      - The slices exchange hit bits inside S1, within the S1 timing budget.
-     - ``+test=share``, ``scu_pipeline``, placement run (SS gating and macro
-       address paths)
+     - ``+test=collide``, ``+test=share``, ``scu_pipeline``, placement checks
+       of ``make place``
    * - DR-14
      - A counter read while ``bclk`` is in reset leaves the AHB-Lite
        subordinate waiting forever, and a shadow write during a pending commit

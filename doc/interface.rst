@@ -323,6 +323,38 @@ the earlier write. Dirty data supplied for a ReadShared is written from the
 requester's fill entry, which then stays in use as a writeback entry until
 its write response, or from the line's existing writeback entry.
 
+When dirty data supplied for a ReadShared lands in the requester's fill entry
+while the line's existing writeback entry still waits for a write response,
+the existing entry retires. It no longer supplies the line, it is freed after
+its last write response, and the fill entry's write is issued only then, so
+that two IDs never write one line at once.
+
+A freed entry can be granted again from the slot given in the following
+table, where cycle T is the cycle of the event at the ports that frees it.
+The table holds when that event is the last one that the entry waits for. An
+entry that still supplies its line also waits for a broadcast of the line
+whose slot is cycle T-1 or T. A request that waits only for the entry and
+can otherwise issue is granted in that slot unless a core ahead of it in the
+slot's order can issue or an internal broadcast takes the slot (section 2.8).
+
+===============  ==========================================================  ==========
+Entry            Freed by                                                    First slot
+===============  ==========================================================  ==========
+fill entry       beat 1 of its fill's line taken on ``rdata`` in cycle T,    T+2
+                 with ``rdata_err`` 0
+fill entry       UPGRADE_DONE in cycle T for its Upgrade                     T
+writeback entry  the B handshake of its last write in cycle T, also for a    T+2
+                 fill entry in use as a writeback entry
+retiring entry   the B handshake of its last write in cycle T, with no       T+4
+                 older retiring entry of its line
+===============  ==========================================================  ==========
+
+The slot in which other releases take effect is not specified: the entry of a
+failed fill after its internal broadcast, a writeback entry reserved by an
+Evict that gets EVICT_DROP or whose line lands in the line's existing
+writeback entry, and an entry whose last wait is a fill that reads its line
+from it.
+
 A write response with an error sets the sticky write-error status and keeps
 the first failing line address (section 3). The entry is freed as for OKAY.
 

@@ -562,18 +562,16 @@ module davao_scu_tb;
   // Cross checks
   // --------------------------------------------------------------------------
 
-  // DR-6: fills per core within its own entries
+  // DR-6: fills per core within its own entries, none granted before a fill
+  // entry is free again
   function automatic void check_fill_entries(request item);
-    int busy = 0;
-    if (!item.fill)
+    int taken;
+    if (!item.fill && item.kind != UPGRADE_DONE)
       return;
-    foreach (reference.fill_holders[item.core][index]) begin
-      request other = reference.fill_holders[item.core][index];
-      if (other.fill && other.ended < 0)
-        busy++;
-    end
-    if (busy > FILL_ENTRIES)
-      fail($sformatf("core %0d has %0d fills in flight with %0d fill entries", item.core, busy, FILL_ENTRIES));
+    taken = reference.fill_taken(item.core, item.granted);
+    if (taken >= FILL_ENTRIES)
+      fail($sformatf("%s granted in cycle %0d while its core's %0d fill entries are all taken", item.describe(),
+                     item.granted, FILL_ENTRIES));
   endfunction
 
   // req_ready falls only with the queue full, and the queue holds at most the
@@ -2091,7 +2089,264 @@ module davao_scu_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // saturate: every fill entry busy, frame bound per core (DR-6)
+  // Entry reuse: a request that waits only for a line-buffer entry is granted
+  // in the first slot that can take the entry once it is freed, as the
+  // Davao-SCU interface, section 2.7, gives it (DR-6)
+  // --------------------------------------------------------------------------
+
+  // Request of a core for a line, once the core model has made it
+  task automatic request_of(int core, line_t line, bit [1:0] op, output request item);
+    longint start = cycle;
+    item = null;
+    while (item == null) begin
+      if (cores[core].by_line.exists(line) && cores[core].by_line[line].op == op)
+        item = cores[core].by_line[line];
+      else if (cycle - start > 2000) begin
+        fail($sformatf("bench: core %0d makes no %s of %09h", core, op_name(op), line));
+        return;
+      end
+      else
+        cycles(1);
+    end
+  endtask
+
+  task automatic wait_result(request item, int limit = 2000);
+    longint start = cycle;
+    while (item.granted < 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s has no result %0d cycles after its entry was freed", item.describe(), limit));
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  // The waiting request must be able to issue otherwise in the expected slot:
+  // accepted three cycles before it and, behind a request of its own core
+  // granted meanwhile, two cycles after that grant
+  function automatic void check_reuse(request item, request ahead, longint freed, longint expected, string what);
+    if (item.accepted < 0 || item.accepted + 3 > expected || (ahead != null && ahead.granted + 2 > expected))
+      fail($sformatf("bench: %s accepted in cycle %0d cannot issue in cycle %0d for %s freed in cycle %0d",
+                     item.describe(), item.accepted, expected, what, freed));
+    else if (item.granted != expected)
+      fail($sformatf("%s waits only for %s freed in cycle %0d and is granted in cycle %0d, not in cycle %0d",
+                     item.describe(), what, freed, item.granted, expected));
+  endfunction
+
+  // First slot that can take one of the fill entries of these requests
+  function automatic longint first_fill_reuse(request holders [$], output longint freed);
+    longint first = -1;
+    freed = -1;
+    foreach (holders[index]) begin
+      longint reuse = reference.fill_reuse(holders[index]);
+      if (reuse >= 0 && (first < 0 || reuse < first)) begin
+        first = reuse;
+        freed = holders[index].ended;
+      end
+    end
+    return first;
+  endfunction
+
+  task automatic wait_holds(int core, line_t line, bit [1:0] least, int limit = 2000);
+    longint start = cycle;
+    forever begin
+      int way = cores[core].find(line);
+      if (way >= 0 && cores[core].state[set_of(line)][way] >= least && !cores[core].by_line.exists(line))
+        return;
+      if (cycle - start > limit) begin
+        fail($sformatf("bench: core %0d does not hold %09h after %0d cycles", core, line, limit));
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic wait_written(line_t line, int limit = 2000);
+    longint start = cycle;
+    while (!memory.answer_due(line)) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("bench: no complete write of %09h after %0d cycles", line, limit));
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  // Entry k of a core retires while the core's other entries of its kind
+  // are taken, and the core's next request waits for it alone. Entries are
+  // taken lowest first, so the core first takes the entries below k, and
+  // after the retirement the ones above it. A writeback entry takes the
+  // core's Evict of line X, a fill entry dirty X supplied for the core's
+  // ReadShared. Another core's ReadShared of X then gets a third core's
+  // dirty copy while X's write waits for its response, and the other
+  // entries wait for write responses or read data that the memory holds.
+  task automatic retire_case(int core, int k);
+    bit     writeback = k < WB_ENTRIES;
+    int     below     = writeback ? k : k - WB_ENTRIES;
+    int     owner     = (core + 1) % CORES;
+    int     reader    = (core + 2) % CORES;
+    int     base      = 6000 + 16 * (ENTRIES_PER_CORE * core + k);
+    line_t  line      = line_at(base, (9 * (ENTRIES_PER_CORE * core + k)) % SETS);
+    line_t  others [$];
+    request waiting;
+    longint freed;
+
+    for (int index = 0; index < 8; index++)
+      others.push_back(line_at(base + 1 + index, (9 * (ENTRIES_PER_CORE * core + k) + 1 + index) % SETS));
+
+    if (writeback) begin
+      // X and the lines of the other writeback entries Modified in the core
+      cores[core].store(line);
+      foreach (others[index])
+        cores[core].store(others[index]);
+      wait_idle();
+      memory.answer_held[line] = 1;
+      foreach (others[index])
+        memory.answer_held[others[index]] = 1;
+      for (int index = 0; index < below; index++)
+        cores[core].evict(others[index]);
+      cores[core].evict(line);
+      wait_cores_idle();
+      wait_written(line);
+      // the owner reads X from the entry and stores to it
+      cores[owner].load(line);
+      wait_holds(owner, line, ST_E);
+      cores[owner].store(line);
+    end
+    else begin
+      // the owner's dirty X lands in the core's fill entry, which writes X
+      cores[owner].store(line);
+      wait_idle();
+      memory.answer_held[line] = 1;
+      foreach (others[index])
+        memory.read_held[others[index]] = 1;
+      for (int index = 0; index < below; index++)
+        cores[core].load(others[index]);
+      cores[core].load(line);
+      wait_holds(core, line, ST_S);
+      wait_written(line);
+      // the owner takes X back and stores to it
+      cores[owner].store(line);
+      wait_holds(owner, line, ST_M);
+    end
+    // the reader's ReadShared takes the owner's dirty copy, and the entry retires
+    cores[reader].load(line);
+    wait_holds(reader, line, ST_S);
+    for (int index = below; index < 8; index++) begin
+      if (writeback)
+        cores[core].evict(others[index]);
+      else
+        cores[core].load(others[index]);
+    end
+    request_of(core, others[7], writeback ? OP_EVICT : OP_READ_SHARED, waiting);
+    while (waiting.accepted < 0 || waiting.accepted + 8 > cycle)
+      cycles(1);
+    cycles(16);
+    if (waiting.granted >= 0 || !memory.answer_due(line))
+      fail($sformatf("bench: %s granted in cycle %0d, write of %09h %0s", waiting.describe(), waiting.granted,
+                     line, memory.answer_due(line) ? "waiting for its response" : "not complete"));
+    memory.answer_held.delete(line);
+    wait_result(waiting);
+    freed = memory.answered_at[line];
+    check_reuse(waiting, null, freed, reference.answer_reuse(freed, 1),
+                $sformatf("retiring entry %0d, whose write was answered,", ENTRIES_PER_CORE * core + k));
+    memory.answer_held.delete();
+    memory.read_held.delete();
+    wait_idle();
+  endtask
+
+  task automatic entry_reuse();
+    request waiting;
+    request holders [$];
+    request upgrade;
+    line_t  lines [$];
+    line_t  shared;
+    longint first;
+    longint freed;
+
+    for (int core = 0; core < CORES; core++)
+      cores[core].flush();
+    wait_idle();
+    memory.write_delay_min = 1;
+    memory.write_delay_max = 1;
+
+    // A fill entry: beat 1 of the first line taken on rdata
+    memory.read_latency = 120;
+    for (int index = 0; index <= FILL_ENTRIES; index++)
+      cores[3].load(line_at(5000 + index, 20 + index));
+    for (int index = 0; index <= FILL_ENTRIES; index++) begin
+      request item;
+      request_of(3, line_at(5000 + index, 20 + index), OP_READ_SHARED, item);
+      holders.push_back(item);
+    end
+    waiting = holders.pop_back();
+    wait_idle();
+    first = first_fill_reuse(holders, freed);
+    check_reuse(waiting, null, freed, first, "a fill entry whose line was taken");
+
+    // A fill entry: an Upgrade answered UPGRADE_DONE, with every other fill
+    // entry of the core waiting for memory
+    memory.read_latency = 12;
+    shared = line_at(5100, 40);
+    cores[3].load(shared);
+    wait_cores_idle();
+    cores[2].load(shared);
+    wait_idle();
+    memory.read_latency = 120;
+    holders.delete();
+    for (int index = 0; index < FILL_ENTRIES - 1; index++)
+      cores[3].load(line_at(5110 + index, 41 + index));
+    cores[3].store(shared);
+    cores[3].load(line_at(5120, 50));
+    for (int index = 0; index < FILL_ENTRIES - 1; index++) begin
+      request item;
+      request_of(3, line_at(5110 + index, 41 + index), OP_READ_SHARED, item);
+      holders.push_back(item);
+    end
+    request_of(3, shared, OP_UPGRADE, upgrade);
+    request_of(3, line_at(5120, 50), OP_READ_SHARED, waiting);
+    wait_idle();
+    first = first_fill_reuse(holders, freed);
+    if (upgrade.kind != UPGRADE_DONE || first < 0 || first <= reference.fill_reuse(upgrade))
+      fail($sformatf("bench: %s answered %s, another fill entry free for slot %0d", upgrade.describe(),
+                     kind_name(upgrade.kind), first));
+    else
+      check_reuse(waiting, upgrade, upgrade.granted, reference.fill_reuse(upgrade), "the fill entry of an Upgrade");
+
+    // A writeback entry: its write answered, every other writeback entry of
+    // the core waiting for its write response
+    memory.read_latency = 12;
+    lines.delete();
+    for (int index = 0; index <= WB_ENTRIES; index++) begin
+      lines.push_back(line_at(5200 + index, 60 + index));
+      cores[1].store(lines[index]);
+    end
+    wait_idle();
+    foreach (lines[index]) begin
+      memory.answer_held[lines[index]] = 1;
+      cores[1].evict(lines[index]);
+    end
+    request_of(1, lines[WB_ENTRIES], OP_EVICT, waiting);
+    cycles(200);
+    if (waiting.granted >= 0 || !memory.answer_due(lines[0]))
+      fail($sformatf("bench: %s granted in cycle %0d, write of %09h %0s", waiting.describe(), waiting.granted,
+                     lines[0], memory.answer_due(lines[0]) ? "waiting for its response" : "not complete"));
+    memory.answer_held.delete(lines[0]);
+    wait_result(waiting);
+    freed = memory.answered_at[lines[0]];
+    check_reuse(waiting, null, freed, reference.answer_reuse(freed, 0), "a writeback entry whose write was answered");
+    memory.answer_held.delete();
+    wait_idle();
+
+    // Every entry of every core retiring
+    memory.read_latency = 8;
+    for (int core = 0; core < CORES; core++)
+      for (int k = 0; k < ENTRIES_PER_CORE; k++)
+        retire_case(core, k);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // saturate: every fill entry busy, frame bound per core, entry reuse (DR-6)
   // --------------------------------------------------------------------------
 
   task automatic test_saturate();
@@ -2113,6 +2368,7 @@ module davao_scu_tb;
     reg_read(REG_COUNTER0 + 6'h1C, waiting);
     if (waiting == 0)
       fail("COUNTER7 shows no cycle waiting for a fill entry with every fill entry busy");
+    entry_reuse();
     final_check();
   endtask
 

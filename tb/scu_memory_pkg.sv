@@ -92,6 +92,12 @@ package scu_memory_pkg;
     bit [1:0] read_poison  [line_t];
     bit [1:0] write_poison [line_t];
 
+    // lines whose read data and write responses wait until the test releases
+    // them, and the cycle of each line's latest B handshake
+    bit       read_held    [line_t];
+    bit       answer_held  [line_t];
+    longint   answered_at  [line_t];
+
     memory_read  reads [$];
     memory_read  current;
     int          current_beat;
@@ -163,6 +169,14 @@ package scu_memory_pkg;
     function bit idle();
       return reads.size() == 0 && current == null && awaiting_data.size() == 0 &&
              answering.size() == 0 && current_write == null && early_beats.size() == 0;
+    endfunction
+
+    // A write of the line with all its data, waiting for its response
+    function bit answer_due(line_t line);
+      foreach (answering[index])
+        if (answering[index].line == line)
+          return 1;
+      return 0;
     endfunction
 
     function bit line_busy(line_t line);
@@ -288,7 +302,7 @@ package scu_memory_pkg;
         end
       end
       foreach (reads[index]) begin
-        if (reads[index].due > cycle)
+        if (reads[index].due > cycle || read_held.exists(reads[index].line))
           continue;
         if (chosen < 0)
           chosen = index;
@@ -406,7 +420,7 @@ package scu_memory_pkg;
         return;
       foreach (answering[index]) begin
         bit oldest_of_id = 1;
-        if (answering[index].due > cycle)
+        if (answering[index].due > cycle || answer_held.exists(answering[index].line))
           continue;
         // same ID in order
         for (int earlier = 0; earlier < index; earlier++)
@@ -439,6 +453,7 @@ package scu_memory_pkg;
                  current_write.resp);
       if (current_write.resp != RESP_OKAY)
         write_errors_sent++;
+      answered_at[current_write.line] = cycle;
       reference.write_response(current_write.id, current_write.line);
       current_write = null;
       drive.bvalid = 0;

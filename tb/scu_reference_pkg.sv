@@ -42,12 +42,23 @@ package scu_reference_pkg;
     endfunction
   endclass
 
-  // No port shows when an ended transaction or an answered write frees its
-  // line or entry for the arbiter, and inputs are registered first, so a head
-  // is taken as issuable only these many cycles later.
+  // No port shows when an ended transaction frees its line for the arbiter,
+  // nor when an answered write frees an entry that a broadcast of its line
+  // may still match, and inputs are registered first, so a head is taken as
+  // issuable only these many cycles later.
   localparam int END_MARGIN    = 3;
   localparam int ANSWER_MARGIN = 8;
   localparam int STEADY        = 3;
+
+  // First slot in which a freed line-buffer entry can be granted again,
+  // counted from the cycle of the event at the ports that frees it
+  // (Davao-SCU interface, section 2.7): beat 1 of a line taken on rdata,
+  // the slot of an Upgrade answered UPGRADE_DONE, and the B handshake of an
+  // entry's last write, two cycles later when the entry was retiring.
+  localparam int FILL_REUSE    = 2;
+  localparam int UPGRADE_REUSE = 3;
+  localparam int WRITE_REUSE   = 2;
+  localparam int RETIRE_REUSE  = 4;
 
 
   // --------------------------------------------------------------------------
@@ -605,6 +616,35 @@ package scu_reference_pkg;
       return end_cycle >= 0 && end_cycle + END_MARGIN <= at;
     endfunction
 
+    // First slot that can take the fill entry of a fill or an Upgrade again,
+    // or -1 while it is not known. A failed fill keeps its entry until its
+    // clean-up, which no port shows, so its slot is a lower bound.
+    function longint fill_reuse(request item);
+      if (!item.fill && item.op == OP_UPGRADE && item.granted >= 0)
+        return item.granted + UPGRADE_REUSE;
+      if (item.ended < 0)
+        return -1;
+      return item.ended + FILL_REUSE;
+    endfunction
+
+    // First slot that can take a writeback entry again after the B handshake
+    // of its last write in cycle answered
+    function longint answer_reuse(longint answered, bit retiring);
+      return answered + (retiring ? RETIRE_REUSE : WRITE_REUSE);
+    endfunction
+
+    // Fill entries of a core that no grant in slot at may take
+    function int fill_taken(int core, longint at);
+      int taken = 0;
+      foreach (fill_holders[core][index]) begin
+        request item = fill_holders[core][index];
+        longint reuse = fill_reuse(item);
+        if (item.granted >= 0 && item.granted < at && (reuse < 0 || reuse > at))
+          taken++;
+      end
+      return taken;
+    endfunction
+
     // Entries held by writebacks in a range
     function int entries_writing(int first, int count, longint at);
       int busy = 0;
@@ -668,7 +708,10 @@ package scu_reference_pkg;
       // a failed fill may keep its entry until its clean-up
       foreach (fill_holders[core][index]) begin
         request item = fill_holders[core][index];
-        if (item.granted < at && !entry_free_by(item.error ? item.ended + FRAME + 8 : item.ended, at))
+        longint reuse = fill_reuse(item);
+        if (item.error)
+          reuse = item.ended + FRAME + 8 + END_MARGIN;
+        if (item.granted < at && (reuse < 0 || reuse > at))
           busy++;
       end
       return busy + entries_writing(ENTRIES_PER_CORE * core + WB_ENTRIES, FILL_ENTRIES, at);
