@@ -69,10 +69,7 @@ if {[llength $gates] != 5 || [dict size $muxes] != 2} {
 }
 
 # Fixed cells in one row keep the detailed placer's padding between them
-set padding 0
-if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
-  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-}
+set padding $::env(CELL_PADDING_SITES)
 set gate_gap [expr {max(1, 2 * $padding) * $site_width}]
 set mux_gap  [expr {2 * $padding * $site_width}]
 

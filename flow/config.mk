@@ -58,6 +58,11 @@ export POST_TAPCELL_TCL    = $(PROJECT_DIR)/flow/clock_cells.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL        = $(PROJECT_DIR)/flow/m7_reserve.tcl
 
+# Free sites on each side of every cell in detailed placement, so that
+# neighbours do not compete for the M2 tracks over their M1 pins
+# (specification, section 9.5). The cells fixed at the floorplan keep it.
+export CELL_PADDING_SITES  = 1
+
 # ============================================================================
 # Placement
 # ============================================================================
@@ -67,10 +72,7 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# One free site on each side of every cell in detailed placement, so that
-# neighbours do not compete for the M2 tracks over their M1 pins
-# (specification, section 9.5)
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = $(CELL_PADDING_SITES)
 
 # Chains are stitched in placement order once global placement is done
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
