@@ -688,6 +688,34 @@ The grid uses the cell rails on M1 and M2 and straps on M5, M6 and M7. The
 macros' supply pins are on M4 and are joined by M5 straps over the macros. The
 block's supply pins are on its M7 straps, which avoid the kept tracks.
 
+9.5 Routability
+---------------
+
+The tag macros block M1 to M4, so over them M6 is the only horizontal
+layer. The inner tag macros of slices 1 and 3 stand at x = 107 to 116 um,
+beside the die centre, where the line-buffer compare logic and the
+broadcast wires cross from west to east. On run 018's global routes 94% of
+the overflowed cells after five extra iterations lay in that column between
+y = 30 and 120 um, 247 of them over the macros themselves (capacity 6 tracks
+against about 24 elsewhere), and the router needed 26 extra iterations and
+56 minutes to clear them. The centre band between the north and south tag
+macros is the only place where M2 and M4 cross those columns, and it is 18 um
+tall to give that traffic room.
+
+In the first pass of the detailed route on the same design, 53% of the
+59,088 violations were on M2 (end-of-line keep-outs, shorts and end-of-line
+spacing where cell pins are reached), 22% on M3 and 14% on M4. They follow the
+cell density over the whole core, with their largest counts in the same
+column and band and in the core-port logic along the north and south edges.
+Macro pins (5%), the kept M7 tracks (40) and the rules of the clock nets
+(under 1,000 on M4 and M5 beside the upper tree nets) add little, except for
+62 rect-only shapes on M6 and M7, all at the jogs of upper tree nets at twice
+the width. Those nets therefore keep twice the spacing on M4 to M7 at single
+width, and only the two straight trunk nets are wide. Detailed placement
+therefore keeps one free site on each side of every cell, which at 57%
+utilization raises the local density of a row to about 70%, so that
+neighbouring cells no longer reach their M1 pins over the same M2 tracks.
+
 10 Targets
 ==========
 

@@ -110,7 +110,7 @@ export HOLD_SLACK_MARGIN = 5
 
 # The platform's layer adjustment (0.25 on M2 to M7) and clock layers (M4
 # to M7) are set at the floorplan. Before global routing the trunk nets,
-# and with CLOCK_UPPER_NDR the nets between tree buffers, get a wider rule
+# and with CLOCK_UPPER_NDR the nets between tree buffers, get wider rules
 # (flow/grt_pre.tcl).
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl

@@ -40,9 +40,13 @@ utl::info FLW 994 "$trunk_nets trunk nets at twice the spacing on M4 to M7 and t
 
 # With CLOCK_UPPER_NDR = 1, the nets between tree buffers (driven by a tree
 # or split buffer, with tree or split buffers and dummy loads only) take
-# the trunk's rule too, so that the upper tree levels run on wide, widely
-# spaced wires; the leaf nets keep the single width. The tree's cost lies
-# in its wires and loads (run 017 record).
+# twice the spacing on M4 to M7 at single width. At twice the width on M6
+# and M7 as well, as the trunk has it, their jogs left 62 rect-only shapes
+# in the first pass of run 018's route, the kind that the router never
+# mended on the trunk's M4 and M5 in run 013.
+if {[$block findNonDefaultRule clock_upper_rule] eq "NULL"} {
+  create_ndr -name clock_upper_rule -spacing {M4:M7 *2}
+}
 if {[info exists ::env(CLOCK_UPPER_NDR)] && $::env(CLOCK_UPPER_NDR)} {
   set upper_nets 0
   foreach net [$block getNets] {
@@ -58,9 +62,9 @@ if {[info exists ::env(CLOCK_UPPER_NDR)] && $::env(CLOCK_UPPER_NDR)} {
       }
     }
     if {$tree} {
-      assign_ndr -ndr clock_trunk_rule -net [$net getName]
+      assign_ndr -ndr clock_upper_rule -net [$net getName]
       incr upper_nets
     }
   }
-  utl::info FLW 995 "$upper_nets nets between tree buffers under the trunk's rule."
+  utl::info FLW 995 "$upper_nets nets between tree buffers at twice the spacing on M4 to M7."
 }
