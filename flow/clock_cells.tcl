@@ -15,8 +15,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set centre_x   [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y   [expr {([$die yMin] + [$die yMax]) / 2}]
 
-# Fixes inst in the row at y, at the first free sites from x eastwards.
-proc place_fixed {block inst x y site_width} {
+# Fixes inst in the row at y, at the first free sites from x eastwards,
+# with gap free sites to every placed neighbour.
+proc place_fixed {block inst x y site_width gap} {
   set row ""
   foreach candidate [$block getRows] {
     set box [$candidate getBBox]
@@ -37,9 +38,9 @@ proc place_fixed {block inst x y site_width} {
         continue
       }
       set used [$other getBBox]
-      if {[$used xMin] < $x + $width && [$used xMax] > $x && [$used yMin] < [$box yMax] && [$used yMax] > [$box yMin]} {
+      if {[$used xMin] < $x + $width + $gap && [$used xMax] + $gap > $x && [$used yMin] < [$box yMax] && [$used yMax] > [$box yMin]} {
         set blocked 1
-        set x [expr {[$box xMin] + (([$used xMax] - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set x [expr {[$box xMin] + (([$used xMax] + $gap - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
         break
       }
     }
@@ -68,7 +69,7 @@ if {[llength $gates] != 5 || [dict size $muxes] != 2} {
   utl::error FLW 922 "Expected 5 clock gate cells and 2 clock muxes, found [llength $gates] and [dict size $muxes]."
 }
 
-# Fixed cells in one row keep the detailed placer's padding between them
+# Fixed cells keep the detailed placer's padding to their neighbours
 set padding $::env(CELL_PADDING_SITES)
 set gate_gap [expr {max(1, 2 * $padding) * $site_width}]
 set mux_gap  [expr {2 * $padding * $site_width}]
@@ -82,7 +83,7 @@ foreach inst $gates {
 }
 set x [expr {$centre_x - $cluster_width / 2}]
 foreach inst $gates {
-  set x [expr {[place_fixed $block $inst $x $centre_y $site_width] + $gate_gap}]
+  set x [place_fixed $block $inst $x $centre_y $site_width $gate_gap]
 }
 
 # Clock muxes
@@ -91,7 +92,7 @@ dict for {clock cells} $muxes {
   set y [expr {$clock eq "bclk" ? $centre_y : $centre_y - 2 * $row_height}]
   set x [expr {[$core xMin] + 4 * $site_width}]
   foreach inst $cells {
-    set x [expr {[place_fixed $block $inst $x $y $site_width] + $mux_gap}]
+    set x [place_fixed $block $inst $x $y $site_width $mux_gap]
   }
 }
 
