@@ -17,28 +17,29 @@ record.
 
 The table gives one line for each run.
 
-=====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
-Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC    Area um2  Cells
-=====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
-001    d97dd80 (05:45)     placement  -587.5   -1,307    +20.5    0.10      n/a    19,654    107,824
-002    d97dd80 (05:45)     placement  -175.4   -183.4    +20.5    0.10      n/a    19,703    108,030
-003    15830b8+ (07:40)    placement  -7.4     -0.02     +20.5    0.10      n/a    20,644    112,450
-004    7a4ef26+ (08:17)    placement  -6.9     -0.007    +20.6    0.10      n/a    20,110    108,867
-005    7a4ef26+ (08:17)    cts        +0.2     0.0       -0.3     n/a       n/a    n/a       111,311
-006    3e8af3b             grt        -37.7    -0.18     -6.0     0         n/a    20,914    115,777
-007    3e8af3b             cts        +0.9     0.0       +25.1    n/a       n/a    n/a       113,592
-008    3e8af3b             grt trial  n/a      n/a       n/a      n/a       n/a    n/a       113,592
-009    3e8af3b             route      -89.7    -10.13    -159.5   0         0      20,914    115,777
-010    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a    n/a       n/a
-011    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a    n/a       n/a
-012    3e8af3b             eco (grt)  -10.9    -0.16     +1.4     0         n/a    n/a       116,295
-013    3e8af3b             route      n/a      n/a       n/a      0         45     n/a       116,295
-014    3e8af3b             close      +1.8     0.0       -19.1    n/a       45     20,999    116,419
-015    3e8af3b             hold eco   -62.1    -5.33     +4.5     n/a       15     n/a       n/a
-016    3e8af3b             fix        n/a      n/a       +4.3     n/a       n/a    n/a       n/a
-017    3e8af3b             grt        -1.9     -0.002    +23.2    0         n/a    20,878    115,116
-018    3e8af3b             grt        -6.8     -0.031    +23.4    0         n/a    20,826    114,416
-=====  ==================  =========  =======  ========  =======  ========  =====  ========  =======
+=====  ==================  =========  =======  ========  =======  ========  ======  ========  =======
+Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC     Area um2  Cells
+=====  ==================  =========  =======  ========  =======  ========  ======  ========  =======
+001    d97dd80 (05:45)     placement  -587.5   -1,307    +20.5    0.10      n/a     19,654    107,824
+002    d97dd80 (05:45)     placement  -175.4   -183.4    +20.5    0.10      n/a     19,703    108,030
+003    15830b8+ (07:40)    placement  -7.4     -0.02     +20.5    0.10      n/a     20,644    112,450
+004    7a4ef26+ (08:17)    placement  -6.9     -0.007    +20.6    0.10      n/a     20,110    108,867
+005    7a4ef26+ (08:17)    cts        +0.2     0.0       -0.3     n/a       n/a     n/a       111,311
+006    3e8af3b             grt        -37.7    -0.18     -6.0     0         n/a     20,914    115,777
+007    3e8af3b             cts        +0.9     0.0       +25.1    n/a       n/a     n/a       113,592
+008    3e8af3b             grt trial  n/a      n/a       n/a      n/a       n/a     n/a       113,592
+009    3e8af3b             route      -89.7    -10.13    -159.5   0         0       20,914    115,777
+010    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a     n/a       n/a
+011    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a     n/a       n/a
+012    3e8af3b             eco (grt)  -10.9    -0.16     +1.4     0         n/a     n/a       116,295
+013    3e8af3b             route      n/a      n/a       n/a      0         45      n/a       116,295
+014    3e8af3b             close      +1.8     0.0       -19.1    n/a       45      20,999    116,419
+015    3e8af3b             hold eco   -62.1    -5.33     +4.5     n/a       15      n/a       n/a
+016    3e8af3b             fix        n/a      n/a       +4.3     n/a       n/a     n/a       n/a
+017    3e8af3b             grt        -1.9     -0.002    +23.2    0         n/a     20,878    115,116
+018    3e8af3b             grt        -6.8     -0.031    +23.4    0         n/a     20,826    114,416
+019    3e8af3b             drt pass   n/a      n/a       n/a      n/a       59,088  n/a       n/a
+=====  ==================  =========  =======  ========  =======  ========  ======  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
 closing report after the last incremental route; the repair itself had ended
@@ -120,3 +121,9 @@ on it, twice, the second time with the repeaters of
 ``u_snoop_slice2.s2_hit`` hung on the slice 2 root net; their figures
 stand in the record only (insertion 389.4 ps, skew 80.4 ps, setup
 +11.6 ps on global-route parasitics).
+
+Run 019 took run 018's pre-route database through the first pass of the
+routed ECO's detailed route only, at 8 threads, to find why that pass
+leaves so many violations; its DRC figure is the router's count after the
+pass (run 019 record). It then started the flow with one route from
+synthesis; its stages and their times stand in the record.

@@ -46,7 +46,7 @@ routed database of runs 012 to 014, judged by the full `signoff` run.
 | snoop result after the slot | at most 6 cycles | 3 cycles (S3), checked on every broadcast | bench, 8edefab |
 | memory throughput | 25,600 MB/s | 26,690 MB/s (`bench_mem_mbps`) | run 014, `signoff` |
 | coverage | 90% of lines and branches | 100% of 1,357 lines, 100% of 478 branches | `signoff --only coverage`, 8edefab |
-| mutants caught | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, 8edefab |
+| mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | `signoff --only mutants`, 6ae47eb |
 | size | about 109,000 placed cells, at most 218,000 | 108,867 placed cells, 116,419 standard cells after routing | run 014 |
 
 ## Open items
@@ -64,7 +64,9 @@ judges, and keys without a colon those of the own checks.
 - **Clock insertion and skew.** 422.3 ps and 109.0 ps routed (run 014);
   389.4 ps and 80.4 ps on run 018's global routes with the upper tree nets
   under the trunk's rule. Limits 350 ps and 80 ps (`runs/018_upper_tree_rule.rst`).
-- **Mutants.** Four of 30 survive; three are equivalent from the ports.
+- **Mutants.** Three of 30 survive, equivalent from the ports. The fourth,
+  an entry freed a cycle late, is caught since the interface fixes the first
+  slot of a freed entry (section 2.7).
 
 ## Using the repository
 
