@@ -21,4 +21,6 @@ Davao-SCU protocol       the Murphi models and the reference model, what they
 models                   check and leave out, and what they found
 Davao-SCU bclk trunk     the trunk's route and cells, and the arrival at each
 plan                     regional gate
+Davao-SCU integration    datasheet for chip integration: views, pins, kept M7
+                         tracks, supply, clock latency, budgets, resets, scan
 =======================  =====================================================

@@ -10,8 +10,8 @@ set tech  [ord::get_db_tech]
 set die   [$block getDieArea]
 set m7    [$tech findLayer M7]
 
-# The blockages on the reserved M7 tracks are taken out, so that the
-# abstract leaves those tracks open to the top level.
+# The blockages on the kept M7 tracks are replaced by the M7 obstruction
+# below
 foreach obstruction [$block getObstructions] {
   if {[[$obstruction getBBox] getTechLayer] eq $m7} {
     odb::dbObstruction_destroy $obstruction
@@ -27,5 +27,25 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Not -bloat_occupied_layers, which would also close the reserved M7 tracks.
+# M7 closed but for a channel along each kept track, one wire wide plus the
+# spacing on either side. The block's own M7 straps and wires stand on the
+# other two tracks of each three, inside the obstruction.
+set tracks  [lsort -integer [[$block findTrackGrid $m7] getGridX]]
+set channel [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+set west    [$die xMin]
+set track   0
+set kept    0
+foreach x $tracks {
+  incr track
+  if {$track % 3 != 0} {
+    continue
+  }
+  odb::dbObstruction_create $block $m7 $west [$die yMin] [expr {$x - $channel}] [$die yMax]
+  set west [expr {$x + $channel}]
+  incr kept
+}
+odb::dbObstruction_create $block $m7 $west [$die yMin] [$die xMax] [$die yMax]
+utl::info FLW 903 "Abstract: $kept kept M7 tracks left open."
+
+# Not -bloat_occupied_layers, which would also close the kept M7 tracks
 write_abstract_lef -bloat_factor 0 $::env(VIEWS_FILE)

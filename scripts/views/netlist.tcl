@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # netlist.tcl
-# Verilog netlist of the routed block
+# Verilog netlists of the routed block
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -8,6 +8,12 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEWS_ODB)
 
-# Written without supply pins, because the cells' Liberty and Verilog models
-# have none. Physical-only cells such as fillers and taps are left out.
+# Logic netlist
+# Without supply pins, because the cells' Liberty and Verilog models have
+# none, and without physical-only cells such as fillers and taps.
 write_verilog -remove_cells [find_physical_only_masters] $::env(VIEWS_FILE)
+
+# Supply netlist
+# Every cell, taps and fill included, with VDD and VSS wired, for LVS at the
+# top level
+write_verilog -include_pwr_gnd $::env(VIEWS_PG_FILE)
