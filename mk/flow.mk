@@ -59,7 +59,9 @@ finish: $(FINAL_GDS)
 # A stage reruns when the content of its inputs changes, not their dates,
 # since every checkout lays its files anew. Each stage's stamp holds the
 # checksums of its files and its part of flow/config.mk (the sections up to
-# its own), and is rewritten only when they change.
+# its own), and is rewritten only when they change. Whole-line comments and
+# blank lines of the settings, scripts and constraints are left out, so
+# that a change of wording reruns nothing.
 INPUTS_synth     := $(FLOW_RTL) $(FUNC_SDC)
 INPUTS_floorplan := flow/floorplan_pre.tcl flow/macro_place.tcl flow/scan_swap.tcl flow/clock_cells.tcl \
                     flow/pdn.tcl flow/m7_reserve.tcl
@@ -86,7 +88,13 @@ SECTION_END_finish   := end of settings
 $(FLOW_WORK)/%.inputs: flow/config.mk FORCE
 	@mkdir -p $(@D)
 	@new=$$(mktemp $@.XXXXXX); \
-	{ sed -n '1,/^# $(SECTION_END_$*)/p' flow/config.mk; md5sum $(INPUTS_$*) /dev/null; } > $$new; \
+	{ sed -n '1,/^# $(SECTION_END_$*)/p' flow/config.mk | grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$$'; \
+	  for file in $(INPUTS_$*); do \
+	    case $$file in \
+	      *.tcl|*.sdc|*.mk) echo "$$file $$(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$$' $$file | md5sum)" ;; \
+	      *) echo "$$file $$(md5sum < $$file)" ;; \
+	    esac; \
+	  done; } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Stage times

@@ -82,7 +82,7 @@ judges, and keys without a colon those of the own checks.
 | `make clock-invert-case` | the inverter tree's polarity check failing on a tree with one leaf turned the other way |
 | `make clock-report`, `make clock-report-final` | insertion, skew and gate arrivals on the tree or the routed database (`CLOCK_EXTRACT=grt`: on a global-route database) |
 | `make layout-check`, `make layout-cases` | M7 kept tracks, SLVT share, outline and pins on the routed database, and its bad inputs |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes |
+| `make views`, `make views-cases` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone SDC of both modes), each read back by its consumer, and the read-backs' bad inputs (`doc/integration.rst`) |
 | `make floorplan-check` | floorplan and scan targets on the placed database |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make scan-sim`, `make fourstate-sim` | own scan shift and four-state simulations |
