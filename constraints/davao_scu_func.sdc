@@ -19,14 +19,13 @@ set_clock_uncertainty -hold   8 [get_clocks hclk]
 # Mode
 # ============================================================================
 
-# scan_mode low selects bclk and hclk at the clock muxes
+# bclk and hclk selected
 set_case_analysis 0 [get_ports scan_mode]
 
-# scan_en low leaves every clock gate to its enable and every scan flop on D
+# Scan enable off
 set_case_analysis 0 [get_ports scan_en]
 
-# sclk is deselected at the clock muxes in functional operation, and is set
-# to 0 here so that nothing is timed from it
+# sclk held at 0
 set_case_analysis 0 [get_ports sclk]
 
 # ============================================================================

@@ -16,14 +16,13 @@ set_clock_uncertainty -hold    8 [get_clocks sclk]
 # Mode
 # ============================================================================
 
-# scan_mode high feeds sclk through both clock muxes to the bclk and hclk trees
+# sclk on both trees
 set_case_analysis 1 [get_ports scan_mode]
 
-# scan_en high forces every clock gate on and every scan flop onto SI
+# Scan enable on
 set_case_analysis 1 [get_ports scan_en]
 
-# bclk and hclk are deselected at the clock muxes in shift, and are set to 0
-# here so that nothing is timed from them
+# bclk and hclk held at 0
 set_case_analysis 0 [get_ports {bclk hclk}]
 
 # ============================================================================
@@ -55,9 +54,7 @@ set_input_delay  {*}$sclk_outside -min    0 [get_ports scan_in*]
 set_output_delay {*}$sclk_outside -max 5000 [get_ports scan_out*]
 set_output_delay {*}$sclk_outside -min    0 [get_ports scan_out*]
 
-# Functional ports
-# They keep their functional budgets against sclk, so that every input and
-# output stays timed during shift.
+# Functional ports at their functional budgets
 set_input_delay  {*}$sclk_outside -max  500 [get_ports -filter "direction == input"  core*]
 set_input_delay  {*}$sclk_outside -min    0 [get_ports -filter "direction == input"  core*]
 set_output_delay {*}$sclk_outside -max  500 [get_ports -filter "direction == output" core*]

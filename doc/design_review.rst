@@ -10,9 +10,10 @@ Davao-SCU design review
 1 Review
 ========
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it step by step and reported only faults that they could show.
+The plan was reviewed before any design work, independently of its writing
+and with only the requirements and the plan as input. Concrete cases were
+worked through it step by step, and only faults that a case could show were
+reported.
 A first review found DR-1 to DR-15 and a second review of the revised plan
 found DR-16 to DR-21. Each fault was fixed in Davao-SCU specification and
 Davao-SCU interface before the RTL was written.
@@ -107,8 +108,9 @@ Results are kept in the run records.
      - SLVT clock cells chosen explicitly, clock wire RC of M5 and M6, a
        budget by stage, and slice and free trees padded to the datapath tree.
      - ``make clock-report`` on the tree, ``make clock-report-final`` on the
-       routed design (run 014 on the closed design: gate arrivals met,
-       insertion 422.3 ps and skew 109.0 ps still over 350 and 80)
+       routed design (on the closed design of run 014 the gate arrivals are
+       met, and insertion 422.3 ps and skew 109.0 ps are still over 350
+       and 80)
    * - DR-10
      - Comparing each queue head with 64 entries in flight in S0 makes the
        slice enables 130 to 300 ps late at their early gate clock and the tag

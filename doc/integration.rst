@@ -70,9 +70,9 @@ cover ``func`` only. In ``shift`` the clock muxes select ``sclk``, which
 the models do not time, so shift timing across the block's edge rests on
 the SDC of section 7.
 
-The scripts were exercised on the pre-route database of run 018 with its
-global routes (``VIEWS_PARASITICS=grt``): the LEF, both netlists, the three
-models and both SDC files were written and read back. The SPEF step and
+The LEF, both netlists, the three models and both SDC files were written
+and read back from the pre-route database of run 018 with its global routes
+(``VIEWS_PARASITICS=grt``). The SPEF step and
 its read-back ran on the partial detailed route written from that database
 (``5_4_eco_partial.odb``), where OpenSTA left 1,151 drivers without
 parasitics, since no finished route existed. The GDS read-back ran only on

@@ -93,7 +93,7 @@ Port                              Dir     Width  Value or function
 ``axi_rvalid``, ``axi_rready``    in/out  1      read data handshake
 ``axi_rid``                       in      6      fill entry number
 ``axi_rdata``                     in      256    beat data
-``axi_rresp``                     in      2      OKAY 0; SLVERR 2 and DECERR 3 are errors
+``axi_rresp``                     in      2      OKAY 0, errors SLVERR 2 and DECERR 3
 ``axi_rlast``                     in      1      1 on beat 1
 ``axi_awvalid``, ``axi_awready``  out/in  1      write address handshake
 ``axi_awid``                      out     6      writeback entry number
@@ -107,7 +107,7 @@ Port                              Dir     Width  Value or function
 ``axi_wlast``                     out     1      1 on beat 1
 ``axi_bvalid``, ``axi_bready``    in/out  1      write response handshake
 ``axi_bid``                       in      6      writeback entry number
-``axi_bresp``                     in      2      OKAY 0; SLVERR and DECERR are errors
+``axi_bresp``                     in      2      OKAY 0, errors SLVERR and DECERR
 ================================  ======  =====  ========================================
 
 The W beats of writes follow the order of their AW addresses. The block
@@ -146,10 +146,10 @@ A core sends four requests. Each names the L1 way that it fills or empties.
 =====  ============  ===================================================
 Op     Name          Use
 =====  ============  ===================================================
-0      ReadShared    load miss; ``way`` is the way that the fill takes
-1      ReadUnique    store miss; ``way`` is the way that the fill takes
-2      Upgrade       store to a Shared line; ``way`` holds the line
-3      Evict         dirty victim; ``way`` holds the line
+0      ReadShared    load miss, the fill takes ``way``
+1      ReadUnique    store miss, the fill takes ``way``
+2      Upgrade       store to the Shared line in ``way``
+3      Evict         dirty victim in ``way``
 =====  ============  ===================================================
 
 A core must keep these rules, which the testbench core model follows.
@@ -181,19 +181,19 @@ in which ``snp_valid`` is 1. The kinds are listed in the following table.
 =====  ==================  =========  ==================================================
 Kind   Name                Sent to    Meaning
 =====  ==================  =========  ==================================================
-0      FILL_S              requester  data follows on ``rdata``; install the line Shared
-1      FILL_E              requester  data follows on ``rdata``; install the line Exclusive
-2      UPGRADE_DONE        requester  the Shared line is now Exclusive; no data
+0      FILL_S              requester  install the line Shared from ``rdata``
+1      FILL_E              requester  install the line Exclusive from ``rdata``
+2      UPGRADE_DONE        requester  the Shared line is now Exclusive, no data
 3      EVICT_ACK           requester  send the line on ``wdata``, then drop it
-4      EVICT_DROP          requester  the line was already taken; send nothing
-5      SNOOP_INV           other      invalidate the line; send nothing
+4      EVICT_DROP          requester  the line was already taken, send nothing
+5      SNOOP_INV           other      invalidate the line and send nothing
 6      SNOOP_SUPPLY_INV    other      send the line on ``wdata``, then invalidate it
 7      SNOOP_SUPPLY_SHARE  other      send the line on ``wdata`` and keep it Shared
 =====  ==================  =========  ==================================================
 
 ``snp_addr`` is the line address and ``snp_way`` the way of the receiving
-core's L1: the request's own way for the requester, and the way in which the
-duplicate tags hit for another core.
+core's L1. For the requester it is the request's own way, and for another
+core it is the way in which the duplicate tags hit.
 
 A core that has sent a ReadShared, ReadUnique or Upgrade keeps the line in
 the named way, for its own reads and for snoops but not for stores, until the
@@ -250,7 +250,7 @@ and the block writes it to memory as usual.
 A core sends one line on ``wdata`` for each EVICT_ACK, SNOOP_SUPPLY_INV and
 SNOOP_SUPPLY_SHARE, in the order of those messages, beat 0 first. It may
 start a line in the cycle after the message. The block never makes
-``wdata_ready`` depend on ``rdata_ready`` of any core: supplied lines land in
+``wdata_ready`` depend on ``rdata_ready`` of any core. Supplied lines land in
 the requester's fill entry in the line buffer, so that two cores that owe
 each other lines cannot block each other.
 
@@ -262,7 +262,7 @@ with the set and way that it fills. Beat 0 never comes before the result
 message, and may come in the same cycle. Lines may arrive in any order relative
 to each other and to later result messages, because fills complete out of
 order. The two beats of a line are never separated by a beat of another
-line: beat 1 follows beat 0 at once when ``rdata_ready`` stays 1. A line
+line, and beat 1 follows beat 0 at once when ``rdata_ready`` stays 1. A line
 from memory starts on ``rdata`` only when both of its AXI4 beats have
 arrived, so ``rdata_err`` is the same on both beats. A memory line whose
 requester has no other line waiting and holds ``rdata_ready`` at 1 starts on
@@ -277,13 +277,14 @@ failed line. The line stays in flight until that broadcast.
 2.6 Lines in flight and held requests
 -------------------------------------
 
-A transaction is in flight from its grant until its data is delivered: for a
-fill, until the requester has taken beat 1 on ``rdata``; for an Evict, until
-the line is in its writeback entry; for an Upgrade that is not converted and
-for an Evict that is dropped, until its result message. The delay from
-the end of a transaction to the first cycle in which a request held on its
-line can issue is a few cycles and is not specified further. A request whose line has a transaction in flight
-is held at its port and takes no slot. Held requests for one line are
+A transaction is in flight from its grant until its data is delivered. A
+fill is in flight until the requester has taken beat 1 on ``rdata``, and an
+Evict until the line is in its writeback entry. An Upgrade that is not
+converted and an Evict that is dropped are in flight until their result
+message. The delay from the end of a transaction to the first cycle in which
+a request held on its line can issue is a few cycles and is not specified
+further. A request whose line has a transaction in flight is held at its
+port and takes no slot. Held requests for one line are
 granted in the order in which they were held. A request at the head of a
 queue behind a held request waits with it, because each core's requests are
 broadcast in order.
@@ -295,7 +296,7 @@ ending in the cycle no longer count) and with the grant of the same cycle, and
 each grant is compared with every queued request of the other cores, so the
 bit is set in the cycle after the conflict arises. The bit is cleared when
 the transaction that blocked it ends. A line whose transaction ends while
-requests are held on it stays reserved for them: a request that arrives
+requests are held on it stays reserved for them, so a request that arrives
 later for that line is held behind them. Held requests for one line are
 granted in the order in which they entered their queues, lower core number
 first for requests that entered in the same cycle. Because every queue is
@@ -363,7 +364,7 @@ the first failing line address (section 3). The entry is freed as for OKAY.
 
 The arbiter grants at most one request per cycle. A free-running slot
 counter steps through a 16-slot frame. The owner of the current slot, from
-the active slot table, is granted if its queue head can issue; otherwise the
+the active slot table, is granted if its queue head can issue. Otherwise the
 next core in the order owner+1, owner+2, owner+3 (modulo 4) whose head can
 issue is granted. A core whose queue head can issue is granted within 16
 cycles. A request held on a line waits, on top of that, for the requests
@@ -402,7 +403,7 @@ initialization sweep, and in the cases given for each register.
 ======  ============  =====  ===  ===================================================
 Offset  Name          Acc.   B    Function
 ======  ============  =====  ===  ===================================================
-0x00    CTRL          W      yes  bit 0 COMMIT, bit 1 SNAPSHOT; writing 1 starts it
+0x00    CTRL          W      yes  bit 0 COMMIT and bit 1 SNAPSHOT, started by a 1
 0x04    STATUS        R/W1C  no   see below
 0x08    SLOT_SHADOW   R/W    no   slot i's core in bits 2i+1 to 2i
 0x0C    SLOT_ACTIVE   R      yes  active table, same layout
@@ -425,7 +426,7 @@ Bit  Name              Function
 ===  ================  ===================================================
 0    COMMIT_PENDING    a commit has been requested and not yet answered
 1    SNAPSHOT_PENDING  a snapshot has been requested and not yet taken
-2    COMMIT_REFUSED    sticky, write 1 to clear; the last commit was refused
+2    COMMIT_REFUSED    the last commit was refused (sticky, write 1 to clear)
 3    WRITE_ERROR       write error seen in the latest snapshot
 4    BCLK_READY        the bclk domain is out of reset and its sweep has ended
 ===  ================  ===================================================

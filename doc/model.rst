@@ -294,7 +294,7 @@ S2  Core 0 ReadUnique X, fills and stores. Core 1 ReadUnique X and gets     core
                                                                             latest store (M2)
 S3  Core 1 ReadUnique X and stores. Core 0 ReadShared X is queued, then     core 1 gets SNOOP_SUPPLY_SHARE (dirty,
     core 1 sends Evict X, and the ReadShared is granted first.              written), then EVICT_ACK and sends
-                                                                            ``wdata_dirty`` 0; memory holds the store
+                                                                            ``wdata_dirty`` 0, and memory holds the store
 S4  Slot table with core 0 in slot 0 only. Cores 1 and 2 stream reads.      Y keeps its tag, core 0's store to Y and
     Core 0 ReadShared X way 2 gets SLVERR returning just after slot 0.      Evict Y get EVICT_ACK, a cold read of Y
     Core 0 then sends ReadUnique Y way 2, granted before the clean-up.      returns the store (M4)

@@ -392,7 +392,7 @@ tree synthesis, because the platform's default clock wire resistance is about
 branch are padded to the datapath tree's latency to keep skew under 80 ps. The
 five gates take their clock from one trunk end buffer through matched stubs,
 so their arrivals lie within 20 ps of each other. The CTS run sets the
-measured insertion, skew and gate arrivals (runs/).
+measured insertion, skew and gate arrivals (run records).
 
 7 Resets
 ========
@@ -481,7 +481,7 @@ ends.
 -------
 
 The die follows from 53% starting utilization at about 1.6:1, derived in the
-following table from the synthesis of run 004 (runs/004_die_resized.rst).
+following table from the synthesis of run 004 (run 004 record).
 The plan's estimate was 12,000 um2 of cells and macros and a core of about
 190 x 119 um.
 
@@ -589,7 +589,7 @@ The S1 loop starts at the tag macro's read and ends at its write port. It has
 1250 - 35 - 240 - 55 = 920 ps for the bypass, the compare of four ways, the hit
 exchange and the next state. The S0 address path has 1250 - 35 - 55 = 1160 ps
 for the grant, the set index select and the wire to eight macros. Both rest on
-the typical macro views. The first placement sets these slacks (runs/).
+the typical macro views. The first placement sets these slacks (run records).
 
 8.7 Power and IR drop
 ---------------------
@@ -600,7 +600,7 @@ the static drop at the typical corner (0.70 V, 25 C), so the limit of 2% is
 of the SS supply of 0.63 V, to leave margin for the cell power estimate. The
 limit is this level's share, measured from the block's own supply pins on M7.
 The chip grid above adds its own drop. The first power run sets the cell power
-and the drop (runs/).
+and the drop (run records).
 
 8.8 Repair margins
 ------------------

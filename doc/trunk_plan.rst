@@ -69,6 +69,6 @@ Insertion is 389.4 ps against 350 ps and skew 80.4 ps against 80 ps, so
 both miss. The latest register is in the datapath region. The trunk under
 its present rule has not been routed in detail with its arrivals measured.
 The last routed figures are those of run 014 (extracted parasitics, SS),
-with the trunk at twice the width on M4 to M7: gates at 107.9 to 110.0 ps,
-insertion 422.3 ps and skew 109.0 ps. Earlier trials of the trunk and the
+with the trunk at twice the width on M4 to M7. The gates saw the clock at
+107.9 to 110.0 ps, and insertion was 422.3 ps and skew 109.0 ps. Earlier trials of the trunk and the
 trees are recorded in Davao-SCU bclk trunk history.

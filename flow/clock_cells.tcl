@@ -3,10 +3,8 @@
 # Clock muxes and regional gates fixed in place
 # ----------------------------------------------------------------------------
 
-# The bclk trunk starts at the clock mux beside the west edge, mid-height,
-# and ends at the five regional gates near the die centre. Both ends are
-# fixed here, after the taps, so that placement and the tree builder keep
-# the trunk where it was planned.
+# Both ends of the bclk trunk are fixed here, after the taps, so that
+# placement and the tree builder keep the trunk where it was planned.
 set block      [ord::get_db_block]
 set die        [$block getDieArea]
 set core       [$block getCoreArea]
@@ -15,8 +13,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set centre_x   [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y   [expr {([$die yMin] + [$die yMax]) / 2}]
 
-# Fixes inst in the row at y, at the first free sites from x eastwards,
-# with gap free sites to every placed neighbour.
+# First free sites east of x
 proc place_fixed {block inst x y site_width gap} {
   set row ""
   foreach candidate [$block getRows] {
@@ -69,13 +66,12 @@ if {[llength $gates] != 5 || [dict size $muxes] != 2} {
   utl::error FLW 922 "Expected 5 clock gate cells and 2 clock muxes, found [llength $gates] and [dict size $muxes]."
 }
 
-# Fixed cells keep the detailed placer's padding to their neighbours
+# Padding to placed neighbours
 set padding $::env(CELL_PADDING_SITES)
 set gate_gap [expr {max(1, 2 * $padding) * $site_width}]
 set mux_gap  [expr {2 * $padding * $site_width}]
 
-# Regional gates
-# One row, centred on the die, in name order.
+# Regional gates at the centre
 set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
 set cluster_width 0
 foreach inst $gates {
@@ -86,8 +82,7 @@ foreach inst $gates {
   set x [place_fixed $block $inst $x $centre_y $site_width $gate_gap]
 }
 
-# Clock muxes
-# The bclk mux sits in the row at mid-height, the hclk mux two rows below.
+# Clock muxes at the west edge
 dict for {clock cells} $muxes {
   set y [expr {$clock eq "bclk" ? $centre_y : $centre_y - 2 * $row_height}]
   set x [expr {[$core xMin] + 4 * $site_width}]
@@ -96,6 +91,7 @@ dict for {clock cells} $muxes {
   }
 }
 
+# Fixed locations
 foreach inst [concat $gates {*}[dict values $muxes]] {
   utl::info FLW 923 [format "Fixed %s at (%.3f, %.3f)." [$inst getName] \
     [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]

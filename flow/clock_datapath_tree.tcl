@@ -5,21 +5,18 @@
 
 # The tree builder gives the datapath region, which spans the die, a binary
 # H-tree with a buffer at every branch, so its registers see seven to eight
-# buffer stages below the gate (run 012), where the clock plan budgets
-# three to four. This tree has a buffer at every second bisection only: the
-# sinks are cut in two at the median of their longer extent, twice per
-# level, and each group of four gets one buffer at the centre of its four
-# loads. With 2^LEVELS leaves of about N / 2^LEVELS registers each, a
-# register sees LEVELS / 2 + 1 buffers below the gate.
+# buffer stages below the gate where the clock budget allows three to four.
+# This tree has a buffer at every second bisection only, so a register sees
+# LEVELS / 2 + 1 buffers below the gate.
 
-# Returns {x y} of a pin's instance centre in microns.
+# Instance centre of a pin
 proc kd_pin_point {pin} {
   set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Splits {pin x y} points in two at the median of their longer extent.
+# Median cut along the longer extent
 proc kd_bisect {points} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
@@ -30,8 +27,7 @@ proc kd_bisect {points} {
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
-# Builds the tree on the net of a regional gate's output and returns the
-# number of buffers. The net keeps the gate and the top buffer alone.
+# Tree on a regional gate's net
 proc build_datapath_tree {net_name levels leaf_cell upper_cell} {
   set ::kd_buffers 0
   set points [lmap pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
@@ -45,10 +41,7 @@ proc build_datapath_tree {net_name levels leaf_cell upper_cell} {
   return $::kd_buffers
 }
 
-# Builds the tree below a list of {pin x y} loads with `levels` bisections
-# left, and returns the {pin x y} of the input of its top buffer. A leaf
-# buffer takes its registers and an upper buffer the inputs of the four
-# buffers below it; each stands at the centre of its loads.
+# Tree below a list of loads
 proc kd_build {points levels leaf_cell upper_cell} {
   if {$levels <= 0} {
     set loads $points

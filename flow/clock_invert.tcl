@@ -1,30 +1,29 @@
 # ----------------------------------------------------------------------------
 # clock_invert.tcl
-# Tree buffers of a region turned into inverters, polarity kept
+# Tree buffers of a region turned into inverters
 # ----------------------------------------------------------------------------
 
-# Used by the tree trials only (scripts/cts_trial.tcl, run 017 record):
-# inverters in place of the tree buffers took at most 14.4 ps off the
-# latest datapath register, so the flow does not call it. Every tree buffer
-# (clkbuf_*) whose loads are all tree cells becomes an inverter; a buffer
-# that drives registers becomes an inverter where the inverters above it
-# are odd in number, and stays a buffer where they are even, so every
-# register and macro below the root net sees an even number of inversions.
-# Other cells (split, macro and pad buffers) are left as they are and
-# counted as they are. Called on a tree that it has already turned, it
-# swaps nothing and checks the polarity of every sink again
-# (`make clock-invert-case` shows that check failing on a bad input).
+# Only the tree trials (scripts/cts_trial.tcl) use this. Inverters in place
+# of the tree buffers gain too little at the latest datapath register for
+# the flow to call it.
+#
+# Every upper tree buffer (clkbuf_*) becomes an inverter. A leaf buffer
+# becomes one only where the inverters above it are odd in number, so every
+# register and macro sees an even number of inversions. Split, macro and pad
+# buffers are left as they are. Called again on a turned tree, it swaps
+# nothing and checks the polarity of every sink.
 
+# Tree cell by name
 proc clock_tree_cell {inst} {
   return [regexp {^(clkbuf_|clock_split|clkload)} [$inst getName]]
 }
 
+# Inverting cell by master
 proc clock_inverting {inst} {
   return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
 }
 
-# Returns the number of cells swapped. Stops with an error where a clock
-# sink would see an odd number of inversions.
+# Inverter tree below a net
 proc invert_clock_tree {net_name cell} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -43,7 +42,7 @@ proc invert_clock_tree {net_name cell} {
       set inst [$iterm getInst]
       set out  [$inst findITerm Y]
       if {$out eq "NULL" || [$out getNet] eq "NULL"} {
-        # A sink: a register, macro or gate pin, or a dummy load
+        # Register, macro, gate or dummy load
         if {$parity % 2 && ![string match clkload* [$inst getName]]} {
           utl::error FLW 966 "[$inst getName]/[[$iterm getMTerm] getName] would see an inverted clock."
         }

@@ -3,15 +3,11 @@
 # Repeaters on the clock wire of named registers
 # ----------------------------------------------------------------------------
 
-# The tree builder can leave a register on a leaf net whose driver and
-# other sinks stand far away. In run 009 two clock pins were over the 60 ps
-# clock slew limit at TT: u_snoop_slice2.s2_hit (245 ps), 104 um from its
-# slice 2 leaf buffer, and u_snoop_slice0.s2_hit_exclusive (74.5 ps), 57 um
-# from its leaf buffer. Each named register gets a chain of SLVT buffers
-# along the way from its clock driver, one every step_um, the last one
-# beside the register. Cells are made by eco_buffer (flow/eco_util.tcl).
-# Registers are named without the netlist's suffix ($_SDFF_PN0_ and the
-# like).
+# The tree builder can leave a register on a leaf net far from its driver
+# and the other sinks, and the clock pin then misses the 60 ps slew limit.
+# Each named register gets a chain of SLVT buffers from its clock driver,
+# one every step_um, the last one beside the register. Registers are named
+# without the netlist's suffix ($_SDFF_PN0_ and the like).
 
 proc clock_repeaters {registers step_um} {
   set block [ord::get_db_block]
@@ -53,7 +49,7 @@ proc clock_repeaters {registers step_um} {
     lassign [$inst getLocation] x y
     set distance [expr {double(abs($x - $dx) + abs($y - $dy)) / $dbu}]
     set stages [expr {max(1, int(ceil($distance / $step_um)) - 1)}]
-    # Repeaters from the register back towards the driver
+    # Repeaters from the register back
     set load $clock
     for {set stage $stages} {$stage >= 1} {incr stage -1} {
       set fraction [expr {double($stage) / ($stages + 1)}]
@@ -70,19 +66,17 @@ proc clock_repeaters {registers step_um} {
   utl::info FLW 976 "$made clock repeaters."
 }
 
-# A register's chain of clock repeaters hung on another net of its own
-# gated tree, with the repeaters placed again at even steps between that
-# net's driver and the register. In run 014 u_snoop_slice2.s2_hit sat
-# beside the slice 2 clock gate, 104 um east of the west leaf that the
-# tree builder gave it, and its clock arrived at 422.3 ps at SS behind
-# the two repeaters, against 339 to 355 ps at the other slice 2
-# registers: it alone set bclk insertion and took skew from 73.1 to 109.0
-# ps. The root net of the slice 2 tree, whose driver stands 57 um west of
-# the register, arrives at 280 ps. The moved repeaters are left PLACED
-# for the ECO's detailed placement (eco_begin locks every other cell).
+# Hangs a register's clock repeaters on another net of its own gated tree
+# and spaces them evenly between that net's driver and the register. A
+# register that the tree builder put on a distant leaf then takes its clock
+# from a nearer and earlier net, so it no longer sets bclk insertion and
+# skew. The moved repeaters stay PLACED for the ECO's detailed placement,
+# which has every other cell locked.
 proc clock_rehang {register net_name} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
+
+  # Register by name
   set found {}
   foreach inst [$block getInsts] {
     set name [string map [list \\ ""] [$inst getName]]
@@ -98,7 +92,8 @@ proc clock_rehang {register net_name} {
   if {$new_net eq "NULL"} {
     utl::error FLW 963 "No net $net_name."
   }
-  # The repeaters, from the register back up to the first of them
+
+  # Repeater chain behind the register
   set chain {}
   set iterm [$reg findITerm CLK]
   while {1} {
@@ -118,6 +113,8 @@ proc clock_rehang {register net_name} {
   if {[llength $chain] == 0} {
     utl::error FLW 962 "Register $register has no clock repeaters."
   }
+
+  # Root net driver
   set old_net [[[lindex $chain 0] findITerm A] getNet]
   set root ""
   foreach term [$new_net getITerms] {
@@ -128,6 +125,8 @@ proc clock_rehang {register net_name} {
   if {$root eq ""} {
     utl::error FLW 961 "Net $net_name has no driving cell."
   }
+
+  # Chain moved to the root net
   set input [[lindex $chain 0] findITerm A]
   $input disconnect
   $input connect $new_net

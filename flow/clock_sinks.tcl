@@ -3,8 +3,7 @@
 # Clock sinks below a net, through buffers
 # ----------------------------------------------------------------------------
 
-# Returns the input pins that a clock net reaches through buffers and
-# inverters: register and macro clock pins, and clock gate inputs.
+# Clock sinks through buffers and inverters
 proc clock_sinks {net} {
   set sinks {}
   set nets  [list $net]
@@ -13,7 +12,7 @@ proc clock_sinks {net} {
     foreach pin [get_pins -of_objects $current -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
       if {[regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} {
-        # Dummy loads of the tree builder drive nothing
+        # Dummy loads drive nothing
         set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
         if {[llength $next] && $next ne "NULL"} {
           lappend nets $next

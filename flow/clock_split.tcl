@@ -4,12 +4,13 @@
 # ----------------------------------------------------------------------------
 
 # The tree builder's last level can drive a dozen leaf buffers spread over
-# 80 um, and the far ones then see up to 170 ps of slew and 60 ps of wire.
-# Such a net has its loads split into groups by location, and each group
-# gets a buffer at its centre, so the long wires carry one load each.
+# 80 um, and the far ones then see up to 170 ps of slew. The loads of such a
+# net are grouped by location, with a buffer at the centre of each group.
 proc split_clock_net {net_name cell slew_limit group_size} {
   set block  [ord::get_db_block]
   set loads  [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+
+  # Worst slew at the loads
   set worst  0.0
   foreach pin $loads {
     set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
@@ -26,7 +27,7 @@ proc split_clock_net {net_name cell slew_limit group_size} {
     lappend points [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 
-  # k-means on the load positions, seeded with loads spread along x
+  # k-means, seeded along x
   set count   [expr {int(ceil([llength $points] / double($group_size)))}]
   set points  [lsort -real -index 1 $points]
   set centres {}
@@ -70,7 +71,7 @@ proc split_clock_net {net_name cell slew_limit group_size} {
     set centres $moved
   }
 
-  # One buffer per group of two or more loads
+  # Group buffers
   set added 0
   foreach group $groups centre $centres {
     if {[llength $group] < 2} {
@@ -85,12 +86,9 @@ proc split_clock_net {net_name cell slew_limit group_size} {
   return $added
 }
 
-# Nets between tree buffers: driven by a tree or split buffer, with only
-# tree or split buffers and the tree builder's dummy loads (clkload*) as
-# loads. A leaf net drives registers in one cluster and is not among them.
-# The tree step's own selection leaves out nets with a dummy load; on the
-# global routes of run 012 one of those, in the free branch, gave its far
-# leaf buffers 170 to 347 ps of slew.
+# Nets between tree buffers, including those with a dummy load (clkload*).
+# The tree step's own selection leaves the latter out, although they can
+# span as far and miss slew as badly.
 proc upper_clock_nets {} {
   set nets {}
   foreach inst [concat [get_cells clkbuf_*] [get_cells -quiet clock_split*]] {

@@ -1,19 +1,19 @@
 # ----------------------------------------------------------------------------
 # close_apply.tcl
-# Applies the closure's threshold swaps to the routed database
+# Closure's threshold swaps on the routed database
 # ----------------------------------------------------------------------------
 
-# flow/close_vt.tcl finds the swaps with repair_timing, which takes the
-# wires off the nets of each cell that it swaps (run 014). This session
-# starts again from the routed database, swaps the masters of the listed
-# cells alone, and stops unless the result has only threshold swaps and
-# every net that had a wire still has it. The timing is then read on the
-# extraction of the routed database, whose wires are the same.
+# repair_timing takes the wires off the nets of every cell that it swaps,
+# so the swaps listed by flow/close_vt.tcl are applied here with swapMaster
+# on the routed database. The session stops unless only thresholds changed
+# and every routed net keeps its wire. The wires are then unchanged, so the
+# existing extraction still times the result.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLOSE_FROM)_done.odb 5_route.sdc
 source $::env(DAVAO_FLOW)/eco_util.tcl
 source $::env(DAVAO_FLOW)/close_util.tcl
 
+# Swaps, checked
 set snapshot [close_snapshot]
 set wired [close_wired_nets]
 set applied [close_apply_swaps $::env(RESULTS_DIR)/5_5_close_swaps.txt]
@@ -24,6 +24,7 @@ if {$swapped != $applied} {
 set checked [close_check_wires $wired]
 utl::info FLW 953 "$applied threshold swaps applied; $checked routed nets keep their wires."
 
+# Timing on the routed extraction
 eco_constraints $::env(DAVAO_SDC)
 eco_read_spef $::env(RESULTS_DIR)/$::env(CLOSE_FROM)_after.spef
 eco_report_slack func applied

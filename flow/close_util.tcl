@@ -1,17 +1,17 @@
 # ----------------------------------------------------------------------------
 # close_util.tcl
-# Procedures of the closure on the routed database: threshold swaps for
-# hold, and the check that only thresholds changed
+# Procedures of the threshold-swap closure
 # ----------------------------------------------------------------------------
 
-# Slacks and margins are in the constraints' unit, ps.
+# Times in ps
+
 # Cell name without its threshold suffix
 proc close_vt_base {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
   return $base
 }
 
-# Place, cell and pin nets of every instance, for close_check_swaps
+# Snapshot of every instance
 proc close_snapshot {} {
   set snapshot [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -25,10 +25,7 @@ proc close_snapshot {} {
   return $snapshot
 }
 
-# Stops with FLW 975 unless every change since the snapshot is a swap to
-# another threshold of the same cell, in place and on the same nets, which
-# keeps the routes valid; returns
-# the number of swaps.
+# Threshold swaps since the snapshot
 proc close_check_swaps {snapshot} {
   set block [ord::get_db_block]
   set swapped 0
@@ -73,7 +70,7 @@ proc close_check_swaps {snapshot} {
   return $swapped
 }
 
-# The slower threshold of a cell, or nothing for RVT
+# Next slower threshold
 proc close_vt_slower {master} {
   if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]} {
     return $slower
@@ -84,13 +81,7 @@ proc close_vt_slower {master} {
   return ""
 }
 
-# On each path that misses hold by less than hold_margin at the fast
-# corner, the logic cells between the launching clock pin and the endpoint
-# go one threshold slower, one at a time, while the setup slack through the
-# cell's output stays at or above setup_margin; a swap that breaks it is
-# undone. Clock cells are never on that stretch of the path, since the walk
-# from the endpoint stops at the first clock pin. Registers, clock gates and
-# macros are left as they are. Returns the number of swaps kept.
+# Hold swaps at the fast corner
 proc close_hold_swaps {hold_margin setup_margin rounds} {
   set kept 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -154,15 +145,12 @@ proc close_hold_swaps {hold_margin setup_margin rounds} {
 # Swap list
 # ============================================================================
 
-# repair_timing on the routed database took the wires off every net of each
-# cell that it swapped: run 014's closure left 1,274 of the 1,276 nets on
-# its 465 swapped cells with no wire, while a swapMaster or a replace_cell
-# on their own kept them. The repair's session therefore only writes its
-# swaps, and a fresh session applies them to the routed database with
-# swapMaster (flow/close_apply.tcl).
+# repair_timing takes the wires off every net of a cell that it swaps,
+# while swapMaster or replace_cell on their own keep them. The repair's
+# session therefore only writes its swaps, and a fresh session applies them
+# with swapMaster (flow/close_apply.tcl).
 
-# Writes "cell old-master new-master" for each cell whose master differs
-# from the snapshot; returns the number written.
+# Swap list of the changed cells
 proc close_write_swaps {snapshot file} {
   set out [open $file w]
   set written 0
@@ -182,9 +170,7 @@ proc close_write_swaps {snapshot file} {
   return $written
 }
 
-# Applies a swap list to the loaded database. Stops with FLW 951 on a line
-# that doesn't parse, a cell that doesn't exist or has another master, or
-# a master that is missing; returns the number of swaps.
+# Swap list applied
 proc close_apply_swaps {file} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -220,7 +206,7 @@ proc close_apply_swaps {file} {
   return $applied
 }
 
-# Names of the signal and clock nets with two or more pins that have a wire
+# Routed signal and clock nets
 proc close_wired_nets {} {
   set wired {}
   foreach net [[ord::get_db_block] getNets] {
@@ -237,8 +223,7 @@ proc close_wired_nets {} {
   return $wired
 }
 
-# Stops with FLW 950 if a net of the list has lost its wire or is gone;
-# returns the number of nets checked.
+# Routed nets still wired
 proc close_check_wires {wired} {
   set block [ord::get_db_block]
   set lost {}

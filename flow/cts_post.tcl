@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # cts_post.tcl
-# Macro clocks, tree padding and constraints on the built tree
+# Macro clocks, tree padding and built-tree constraints
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -9,8 +9,7 @@ set block [ord::get_db_block]
 # Long tree nets
 # ============================================================================
 
-# Only nets between tree buffers are split. A leaf net drives registers in
-# one cluster and stays as built.
+# Nets between tree buffers
 source $::env(DAVAO_FLOW)/clock_split.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -51,7 +50,7 @@ foreach item $::clock_macro_pins {
   set name   clock_macro_$added
   lappend macro_buffers [list $name $inst_name/$pin [$leaf getName]]
 
-  # A net named like a cell confuses SPEF readers, so the net has its own
+  # The net is not named like the cell, which would confuse SPEF readers
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_cell] $name]
   set net    [odb::dbNet_create $block clock_macro_net_$added]
   $net setSigType CLOCK
@@ -60,7 +59,7 @@ foreach item $::clock_macro_pins {
   [[$block findInst $inst_name] findITerm $pin] connect $net
   incr added
 
-  # Beside the pin, outside the macro and its halo
+  # Beside the pin, past the halo
   set box   [[[$block findInst $inst_name] findITerm $pin] getBBox]
   set macro [[$block findInst $inst_name] getBBox]
   set gap   [ord::microns_to_dbu 3.0]
@@ -106,12 +105,10 @@ foreach item $macro_buffers {
 # Padding
 # ============================================================================
 
-# The slice trees and the free branch are shorter than the datapath tree.
-# Buffers are added at their roots, one at a time, until each mean arrival
-# is within half a buffer of the datapath's, so that skew is set by the
-# spread inside the trees and not by their depth.
+# Roots padded to the datapath arrival
 set pad_cell BUFx4_ASAP7_75t_SL
 
+# Mean sink arrival below a net
 proc mean_arrival {net_name} {
   set pins [clock_sinks [get_nets $net_name]]
   set sum  0.0
@@ -154,10 +151,7 @@ detailed_placement
 # Constraints on the built tree
 # ============================================================================
 
-# Port budgets count from the mean clock arrival at the registers, which
-# only the built tree gives. The SDC is read again with the tree marked as
-# built, and timing is repaired against it here, since the CTS step itself
-# skips repair.
+# Repair against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(DAVAO_SDC)
 set_propagated_clock [all_clocks]

@@ -5,8 +5,8 @@
 
 set block [ord::get_db_block]
 
-# Clock wires are estimated with M5, where the trunk and the upper tree
-# levels run, instead of the platform's mix of lower layers.
+# Clock wires are estimated on M5, where the trunk and upper tree levels
+# run, instead of the platform's mix of lower layers.
 set_wire_rc -clock -layer M5
 
 # ============================================================================
@@ -15,8 +15,7 @@ set_wire_rc -clock -layer M5
 
 # Every clock cell is SLVT and named here, so that the tree builder picks no
 # other flavour. The free branch starts at a cell outside the tree list,
-# since the tree builder leaves alone a net that one of its own buffers
-# drives.
+# because the tree builder skips a net driven by one of its own buffers.
 set trunk_cell BUFx16f_ASAP7_75t_SL
 set free_cell  BUFx24_ASAP7_75t_SL
 set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -25,8 +24,7 @@ set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx1
 # Sinks by region
 # ============================================================================
 
-# The trunk net leaves the clock mux and reaches the five regional gates and
-# the free-running registers.
+# Regional gates and free-running registers
 set gate_pins [get_pins u_clock_gate_*/CLK]
 set free_pins {}
 foreach pin [get_pins -of_objects [get_nets bclk_tree] -filter "direction == input"] {
@@ -39,14 +37,14 @@ if {[llength $gate_pins] != 5} {
 }
 set gates [lmap pin $gate_pins {$block findInst [get_full_name [get_cells -of_objects $pin]]}]
 
-# Macros come off their nets for the tree builder, which would otherwise
-# give them a tree of their own. Each is noted with the register nearest to
-# it on the same net, and is hung beside that register's leaf once the tree
-# is built (cts_post.tcl), so that it is clocked with its region.
+# Box centre
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Macros come off their nets, because the tree builder would give them a
+# tree of their own. Each is noted with its nearest register on the same
+# net and is hung beside that register's leaf once the tree is built.
 set ::clock_macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -85,23 +83,20 @@ utl::info FLW 971 "[llength $::clock_macro_pins] macro clock pins taken off for 
 # Trunk
 # ============================================================================
 
-# Gate cluster as the floorplan fixed it
+# Gate cluster from the floorplan
 set gate_x [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap gate $gates {[$gate getBBox] xMin}]]]
 set gate_y [ord::dbu_to_microns [[[lindex $gates 0] getBBox] yMin]]
 set row    [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
-# Free branch
-# One buffer just south of the gates takes every free-running register, so
-# that the free tree starts where the regional trees start. The buffer and
-# net names get a number appended, so they are read back.
+# Free branch below the gates
 set free_root [get_full_name [insert_buffer -load_pins $free_pins -buffer_cell $free_cell \
   -location [list [expr {$gate_x + 2.0}] [expr {$gate_y - 2 * $row}]] \
   -buffer_name clock_free_root -net_name clock_free]]
 set ::clock_free_net [get_full_name [get_nets -of_objects [get_pins $free_root/Y]]]
 
 # Trunk buffers
-# The mux is a small AO22, so a buffer right beside it takes the load, and
-# drives the M6 run of about 110 um to a second buffer at the gates.
+# The mux is a small AO22, so a buffer right beside it drives the M6 run of
+# about 110 um to a second buffer at the gates.
 set trunk_end [get_full_name [insert_buffer -load_pins [concat $gate_pins [get_pins $free_root/A]] \
   -buffer_cell $trunk_cell -location [list [expr {$gate_x - 4.0}] $gate_y] \
   -buffer_name clock_trunk_end -net_name clock_trunk_end]]
@@ -114,16 +109,13 @@ set trunk_start [get_full_name [insert_buffer -load_pins [get_pins $trunk_end/A]
 # Tree builder
 # ============================================================================
 
-# Only the regional nets, the free branch and hclk get trees, so the trunk
-# is kept as built above.
+# Regional, free and hclk tree nets
 set tree_nets [list $::clock_free_net hclk_tree]
 foreach gate $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 
-# The datapath region gets the four-way tree of clock_datapath_tree.tcl
-# when DATAPATH_TREE_LEVELS names its bisections, and then no tree from
-# the tree builder.
+# Optional four-way datapath tree
 if {[info exists ::env(DATAPATH_TREE_LEVELS)] && $::env(DATAPATH_TREE_LEVELS) > 0} {
   source $::env(DAVAO_FLOW)/clock_datapath_tree.tcl
   build_datapath_tree datapath_clk $::env(DATAPATH_TREE_LEVELS) \

@@ -11,6 +11,7 @@ source $::env(DAVAO_FLOW)/scan_enable_tree.tcl
 source $::env(DAVAO_FLOW)/shift_clock.tcl
 source $::env(DAVAO_FLOW)/clock_repeaters.tcl
 
+# Nets renamed apart from cells
 set block [ord::get_db_block]
 eco_rename_nets
 
@@ -18,25 +19,19 @@ eco_rename_nets
 # Structural changes
 # ============================================================================
 
-# The state before the changes is kept, fillers go, the placed cells are
-# locked and incremental global routing starts (flow/eco_util.tcl).
 eco_begin
 
-# Scan enable tree, and the sclk input buffer with the shift delay of the
-# hclk tree. Neither is timed in func: scan_en is a constant, and sclk is
-# deselected at both muxes. They are made in a session of their own, with
-# no parasitics estimated: once the estimator has run, a direct edit of the
-# database leaves it in a state that repair refuses (EST-0104). The repair
-# starts from the database written here.
+# Scan enable tree and shift clock
+# Both edit the database directly, so this session estimates no parasitics.
+# Once the estimator has run, a direct edit leaves the database in a state
+# that repair refuses (EST-0104).
 scan_enable_tree
 shift_clock_buffers $::env(SHIFT_DELAY_STAGES)
 
-# Clock repeaters
-# They are made here, before any repair, so that every repair times the
-# clock arrival that they give.
+# Clock repeaters, ahead of every repair
 clock_repeaters $::env(CLOCK_REPEATER_REGISTERS) $::env(CLOCK_REPEATER_STEP)
 
-# Repeaters hung on another net of their gated tree
+# Repeaters moved to the root net
 foreach {register net} $::env(CLOCK_REHANG) {
   clock_rehang $register $net
 }

@@ -3,10 +3,8 @@
 # Routed ECO, detailed route, fill and extraction
 # ----------------------------------------------------------------------------
 
-# With ECO_DRT_PASSES set, the session stops after that many passes and
-# writes 5_4_eco_partial.odb; ECO_DRT_RESUME = 1 goes on from it. The router
-# leaves the wires that it reads from a database as they are, so the nets
-# of the partial route's violations lose their wires first.
+# The router keeps the wires that it reads from a database, so a route that
+# resumes from a partial one first takes up the nets of its violations.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage 5_4_eco
 set resume [expr {[env_var_exists_and_non_empty ECO_DRT_RESUME] && $::env(ECO_DRT_RESUME) eq "1"}]
@@ -14,20 +12,18 @@ load_design [expr {$resume ? "${stage}_partial.odb" : "${stage}_preroute.odb"}] 
 source $::env(DAVAO_FLOW)/eco_util.tcl
 eco_constraints $::env(DAVAO_SDC)
 
-# The router counts its passes from 0, and -droute_end_iter names the last
-# one that it runs.
+# Last pass, counted from 0
 set last_pass $::env(DETAILED_ROUTE_END_ITERATION)
 set partial [env_var_exists_and_non_empty ECO_DRT_PASSES]
 if {$partial} {
   set last_pass [expr {$::env(ECO_DRT_PASSES) - 1}]
 }
 
-# The router can stop (DRT-1231) when, in a later pass, it takes up a
-# routed net and finds no access point on one of its pins, although pin
-# access found one for every pin beforehand. The nets of ECO_RELEASE_PINS,
-# and of any pin on which the router stops, are routed from the start, up
-# to ECO_ROUTE_TRIES times. The error carries only its code, so the pin is
-# read from the session's log, the newest in LOG_DIR.
+# The router can stop (DRT-1231) when a later pass takes up a routed net
+# and finds no access point on one of its pins, although pin access found
+# one beforehand. The nets of ECO_RELEASE_PINS, and of any pin on which the
+# router stops, are routed from scratch, up to ECO_ROUTE_TRIES times. The
+# error carries only its code, so the pin is read from the newest log.
 proc eco_drt_stop_pin {} {
   set logs [glob -nocomplain $::env(LOG_DIR)/*.log]
   if {[llength $logs] == 0} {
@@ -42,6 +38,8 @@ proc eco_drt_stop_pin {} {
   close $file
   return $pin
 }
+
+# Route with retries
 check_placement
 if {$resume} {
   eco_release_report_nets $::env(REPORTS_DIR)/${stage}_partial_drc.rpt
@@ -74,11 +72,12 @@ if {$partial} {
 }
 orfs_write_db $::env(RESULTS_DIR)/${stage}_routed.odb
 
+# Fill and extraction
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# The flow's 5_route.odb is written by the closure (flow/close_apply.tcl)
+# Routed database for the closure
 orfs_write_db $::env(RESULTS_DIR)/${stage}_done.odb
 eco_extract $::env(RESULTS_DIR)/${stage}_after.spef
 eco_report_slack func ${stage}_after

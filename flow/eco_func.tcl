@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco_func.tcl
-# Routed ECO, func part: hold and setup repair with the func constraints
+# Routed ECO, func hold and setup repair
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -12,20 +12,19 @@ eco_constraints $::env(DAVAO_SDC)
 # Parasitics
 # ============================================================================
 
-# Parasitics are read before incremental global routing starts, which
-# leaves no complete routes to estimate from (EST-0005).
+# Parasitics are estimated before incremental global routing starts,
+# which leaves no complete routes to estimate from (EST-0005).
 estimate_parasitics -global_routing
 eco_report_slack func global_route
 
+# ECO start
 eco_begin
 
 # ============================================================================
 # Long tree nets
 # ============================================================================
 
-# Nets between tree buffers whose loads see more than 60 ps of slew are
-# split again on global-route parasitics, dummy loads included, so that
-# the repair times the new arrivals.
+# Split on global-route parasitics
 source $::env(DAVAO_FLOW)/clock_split.tcl
 set split 0
 set upper_nets [upper_clock_nets]

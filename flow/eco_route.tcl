@@ -18,9 +18,7 @@ eco_begin
 # Slew, capacitance and wire length
 # ============================================================================
 
-# Global-route parasitics read long nets faster than the extraction does,
-# so slew and capacitance are repaired to a margin and every longer net is
-# split (specification, section 8.8).
+# Repair to the global-route margins
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
   -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -verbose
 eco_report_slack func electrical
@@ -34,8 +32,7 @@ eco_report_slack func electrical
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report_slack func hold
 
-# The new cells can overfill a few global-route cells; the detailed router
-# takes them as they are.
+# Some overflow allowed
 eco_end $::env(REPORTS_DIR)/congestion_eco_route.rpt -allow_congestion
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_preroute.odb

@@ -3,7 +3,7 @@
 # Procedures of the routed ECO steps
 # ----------------------------------------------------------------------------
 
-# Constraints of one mode on the built tree, as after the tree step
+# Constraints on the built tree
 proc eco_constraints {sdc} {
   set ::clock_tree_built 1
   read_sdc $sdc
@@ -27,23 +27,17 @@ proc eco_rename_nets {} {
   utl::info FLW 983 "$renamed nets renamed apart from cells."
 }
 
-# Extraction rewrites the wires of the database in its own order, and the
-# detailed router then finds them broken: in run 010 the wires of nearly
-# every net had changed after an extraction, and the router counted 2.35
-# million violations in the first third of its first pass; on a small
-# stock design, 5,698 after an extraction against 4 without. A database
-# that is to be routed again is therefore never written after an
-# extraction: the SPEF is written at the end of a session, after its
-# database.
+# Extraction rewrites the database's wires in its own order, and the
+# detailed router then finds them broken, with millions of violations in
+# its first pass. A database that is to be routed again is never written
+# after an extraction, so the SPEF comes last in a session.
 proc eco_write_spef {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
 }
 
-# The kit has one set of extraction rules, so both corners read the same
-# SPEF.
-# The corners that the session loaded (CORNERS), slow and fast by default
+# Corners, slow and fast by default
 proc eco_corners {} {
   if {[env_var_exists_and_non_empty CORNERS]} {
     return $::env(CORNERS)
@@ -51,17 +45,20 @@ proc eco_corners {} {
   return {slow fast}
 }
 
+# One SPEF for every corner
 proc eco_read_spef {spef} {
   foreach corner [eco_corners] {
     read_spef -corner $corner $spef
   }
 }
 
+# Extraction written and read back
 proc eco_extract {spef} {
   eco_write_spef $spef
   eco_read_spef $spef
 }
 
+# Slack by corner
 proc eco_report_slack {mode label} {
   foreach corner [eco_corners] {
     utl::info FLW 980 [format "%-5s %-12s %-4s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps, TNS %9.1f ps" \
@@ -73,7 +70,7 @@ proc eco_report_slack {mode label} {
   }
 }
 
-# The pins of a net, as a sorted list of instance/pin names
+# Sorted pins of a net
 proc eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -85,12 +82,11 @@ proc eco_net_pins {net} {
   return [lsort $pins]
 }
 
-# Before the changes: the place and cell of every instance and the pins of
-# every routed net are kept, the fillers are removed, the placed cells are
-# locked so that detailed placement moves only what the changes add, and
-# incremental global routing starts.
+# ECO start, placed cells locked
 proc eco_begin {} {
   set block [ord::get_db_block]
+
+  # Places, cells and routed nets
   set ::eco_places [dict create]
   foreach inst [$block getInsts] {
     dict set ::eco_places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -101,6 +97,8 @@ proc eco_begin {} {
       dict set ::eco_nets [$net getName] [eco_net_pins $net]
     }
   }
+
+  # Fillers out, placed cells locked
   remove_fillers
   set ::eco_held {}
   foreach inst [$block getInsts] {
@@ -116,14 +114,11 @@ proc eco_begin {} {
   global_route -start_incremental
 }
 
-# After the changes: the new cells are legalised, the locks released, and
-# the wires of every net whose pins changed, or that reaches a moved,
-# resized or new cell, are taken up so that the router lays them again.
+# ECO end, changed nets unrouted
 proc eco_end {congestion args} {
   set block [ord::get_db_block]
 
-  # Resized cells can overlap their neighbours, so they are legalised along
-  # with the new ones. Left locked, 13 of them still overlapped in run 011.
+  # Resized cells legalised too
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::eco_places $name]
@@ -138,6 +133,8 @@ proc eco_end {congestion args} {
       $inst setPlacementStatus PLACED
     }
   }
+
+  # Nets to take up
   set ripped {}
   set changed 0
   foreach inst [$block getInsts] {
@@ -163,6 +160,8 @@ proc eco_end {congestion args} {
       dict set ripped $name 1
     }
   }
+
+  # Wires removed
   set wires 0
   foreach name [dict keys $ripped] {
     set net [$block findNet $name]
@@ -220,8 +219,7 @@ proc eco_buffer {master_name name x y in_net loads} {
   return $inst
 }
 
-# The routed nets of the given pins (instance/pin, as the router names them,
-# with or without escapes) lose their wires.
+# Pins whose nets are routed again
 proc eco_release_pins {pins} {
   set block [ord::get_db_block]
   set released 0
@@ -252,10 +250,8 @@ proc eco_release_pins {pins} {
 }
 
 # The signal nets named in a detailed-route violation report lose their
-# wires. A route that goes on from a written database leaves the wires that
-# it reads as they are: in run 012 the passes after such a restart ended
-# with the same 10,665 violations and the same wire length, so the nets of
-# the violations are taken up and routed again instead.
+# wires. A route that resumes from a written database keeps the wires that
+# it reads and repeats their violations, so those nets are routed again.
 proc eco_release_report_nets {report} {
   set block [ord::get_db_block]
   set file [open $report]
@@ -295,13 +291,11 @@ proc eco_release_report_nets {report} {
   utl::info FLW 967 "[dict size $names] nets in $report: $released routed nets taken up, $special supply nets left."
 }
 
-# An ICG cell whose SE is held at 1 passes no rising edge in OpenSTA, so
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so
 # with the shift constraints as written every register behind a regional
-# clock gate goes untimed: on run 014's closed database the flow found
-# shift hold at SS met by 23.4 ps, where the sign-off command read -19.1
-# ps on a register of the datapath gate. The case on scan_en moves from the
-# port to the SE pins of the scan registers, which selects SI as before,
-# and leaves the clock gates' SE free, so the shift clock passes them.
+# gate goes untimed and shift hold looks met. The case on scan_en moves
+# from the port to the SE pins of the scan registers, which still selects
+# SI, and leaves the gates' SE free, so the shift clock passes them.
 proc eco_shift_clock_gates {} {
   unset_case_analysis [get_ports scan_en]
   set se_pins {}

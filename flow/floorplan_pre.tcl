@@ -3,7 +3,6 @@
 # Cell restrictions ahead of the floorplan repair
 # ----------------------------------------------------------------------------
 
-# The floorplan step resizes cells before any later step has set the
-# restrictions, so they are set here too: no low-drive cells, no DFFHQx4,
-# no new scan flops or clock gates.
+# The floorplan step resizes cells before any later step sets the cell
+# restrictions, so they are set here as well.
 set_dont_use $::env(DONT_USE_CELLS)

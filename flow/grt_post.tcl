@@ -3,9 +3,7 @@
 # Congestion pictures after global routing
 # ----------------------------------------------------------------------------
 
-# The heat map shows each global-route cell's usage against its capacity,
-# over all layers and then layer by layer, with the cells and macros under
-# it. It needs the router's data, so it runs inside the global-route step.
+# Congestion heat maps by layer
 set layers {{} M2 M3 M4 M5 M6 M7}
 foreach layer $layers {
   gui::set_heatmap Routing Layer $layer

@@ -1,31 +1,23 @@
 # ----------------------------------------------------------------------------
 # grt_pre.tcl
-# Before global routing, inside the stock step, and before each incremental
-# global route of the routed ECO (flow/eco_util.tcl)
+# Clock net rules before each global route
 # ----------------------------------------------------------------------------
 
-# Clock nets keep the platform's layers, M4 to M7. Held to M5 to M7, the
-# clock nets of run 008's tree reached the gates 12.8 ps and the latest
-# datapath register 39.5 ps sooner at global route, but on the tree of run
-# 012 the router still had 2,553 cells overfilled after 25 extra
-# iterations, 99% of them horizontal and 88% between x = 80 and 120 um,
-# beside the gate cluster where the tree's upper levels leave it: M6 is
-# then the only horizontal clock layer, and the router derates it by 32%.
+# Clock nets keep the platform's layers, M4 to M7. Held to M5 to M7 they
+# overfill the global-route cells beside the gate cluster, where M6 is then
+# the only horizontal clock layer.
 
-# The trunk nets (flow/cts_pre.tcl) take twice the spacing on M4 to M7 and
-# twice the width on M6 and M7. On run 009's routed database the gates saw
-# the clock at 166.4 to 167.3 ps, against 104.8 to 105.4 ps estimated on M5
-# at the tree step: the single-width trunk, routed on M4 with a detour,
-# took the difference. With twice the width on M4 to M7 too, run 013's
-# route brought it to 107.9 to 110.0 ps, but the wide wire's jogs and via
-# landings on M4 and M5 broke the rect-only rule 36 times, and the router's
-# passes could not mend them; those two layers keep the single width. The
-# tree builder's own root nets carry its rule already; the trunk is built
-# by insert_buffer and had none.
+# Trunk rule
+# The trunk is built by insert_buffer, so it gets no rule from the tree
+# builder, and at single width it detours on M4 and reaches the gates late.
+# Twice the width is kept to M6 and M7, because wide jogs and via landings
+# on M4 and M5 break the rect-only rule and the router cannot mend them.
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule clock_trunk_rule] eq "NULL"} {
   create_ndr -name clock_trunk_rule -spacing {M4:M7 *2} -width {M6:M7 *2}
 }
+
+# Trunk nets
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[string match clock_trunk* [$net getName]]} {
@@ -38,15 +30,14 @@ if {$trunk_nets < 2} {
 }
 utl::info FLW 994 "$trunk_nets trunk nets at twice the spacing on M4 to M7 and twice the width on M6 and M7."
 
-# With CLOCK_UPPER_NDR = 1, the nets between tree buffers (driven by a tree
-# or split buffer, with tree or split buffers and dummy loads only) take
-# twice the spacing on M4 to M7 at single width. At twice the width on M6
-# and M7 as well, as the trunk has it, their jogs left 62 rect-only shapes
-# in the first pass of run 018's route, the kind that the router never
-# mended on the trunk's M4 and M5 in run 013.
+# Upper tree rule
+# Nets between tree buffers take twice the spacing at single width,
+# because at twice the width their jogs leave rect-only shapes on M6 and M7.
 if {[$block findNonDefaultRule clock_upper_rule] eq "NULL"} {
   create_ndr -name clock_upper_rule -spacing {M4:M7 *2}
 }
+
+# Nets between tree buffers
 if {[info exists ::env(CLOCK_UPPER_NDR)] && $::env(CLOCK_UPPER_NDR)} {
   set upper_nets 0
   foreach net [$block getNets] {

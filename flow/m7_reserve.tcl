@@ -3,11 +3,7 @@
 # Every third M7 track kept for the top level
 # ----------------------------------------------------------------------------
 
-# Counted from the die's west edge, the third, sixth and every further
-# third M7 track is left to the top level's safety and interrupt routes.
-# A routing blockage of one wire's width covers each of them over the full
-# die height, so the router keeps signals and clocks off, and the grid's M7
-# straps stand on the other two tracks of each group.
+# Blockage on every kept track
 set block     [ord::get_db_block]
 set m7        [[ord::get_db_tech] findLayer M7]
 set die       [$block getDieArea]

@@ -3,10 +3,8 @@
 # Tag and line-buffer macros beside the centre band
 # ----------------------------------------------------------------------------
 
-# Columns from west to east
-# AHB-Lite and clock column, slices 0 and 2, centre gap for the arbiter,
-# slices 1 and 3, crossbar channel, line buffer, AXI4 edge registers. Each
-# gap beside a macro leaves rows of at least 14 um past the 2 um halo,
+# Column widths
+# Every gap beside a macro leaves rows of at least 14 um past the 2 um halo,
 # because shorter rows get no tap.
 set west_column  16.0
 set centre_gap   18.0
@@ -88,7 +86,6 @@ dict for {slice rams} $tag_macros {
 }
 
 # Line-buffer macros
-# Beat 0 sits north of the band and beat 1 south, both with pins west.
 dict for {beat inst} $lbuf_macros {
   if {$beat == 0} {
     place_macro -macro_name [$inst getName] -location [list $lbuf_x [expr {$centre_y + $band_half}]] -orientation R0

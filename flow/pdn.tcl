@@ -43,8 +43,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 
-# M7 straps sit on the first two tracks of each group of three, counted from
-# the die's west edge. The third track of every group is reserved.
+# M7 strap offset and pitch
 set block    [ord::get_db_block]
 set m7       [[ord::get_db_tech] findLayer M7]
 set m7_track [lsort -integer [[$block findTrackGrid $m7] getGridX]]
@@ -62,6 +61,7 @@ set m7_width  0.032
 set m7_offset [ord::dbu_to_microns [expr {$first_x - $core_x}]]
 set m7_pitch  [expr {30 * [ord::dbu_to_microns $group]}]
 
+# Core straps and vias
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -77,8 +77,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Macro grids
 # ============================================================================
 
-# Both macros have their supply pins as M4 bars across the whole width.
-# Denser M5 straps over them take the macro current up to the core M6.
+# Denser M5 straps over the macros
 define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeram7_64x256} \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.6

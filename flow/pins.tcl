@@ -3,6 +3,7 @@
 # Pin sides by port prefix
 # ----------------------------------------------------------------------------
 
+# Edges and centre line
 set block    [ord::get_db_block]
 set die      [$block getDieArea]
 set west     [ord::dbu_to_microns [$die xMin]]
@@ -10,7 +11,7 @@ set east     [ord::dbu_to_microns [$die xMax]]
 set middle   [expr {($west + $east) / 2.0}]
 set centre_y [expr {[ord::dbu_to_microns [expr {[$die yMin] + [$die yMax]}]] / 2.0}]
 
-# bclk enters at mid-height of the west edge, where the trunk starts
+# bclk at mid-height, west edge
 place_pin -pin_name bclk -layer M4 -location [list $west $centre_y] -pin_size {0.240 0.024} -force_to_die_boundary
 
 # Core ports

@@ -3,8 +3,6 @@
 # Placed design held to its constraints, grid and macros
 # ----------------------------------------------------------------------------
 
-# The mode and its SDC come from CHECK_MODE and CHECK_SDC. Any problem ends
-# the run with status 1.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
@@ -20,6 +18,7 @@ set block    [ord::get_db_block]
 # Constraints
 # ============================================================================
 
+# SDC warnings
 tee -variable sdc_log [list read_sdc $sdc]
 foreach line [split $sdc_log "\n"] {
   if {[regexp {(WARNING|ERROR) STA-} $line]} {
@@ -27,12 +26,7 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
-# The reset inputs have a bound but no input delay, being asynchronous, so
-# check_setup leaves out its report of inputs without one. Scan inputs (SI)
-# that are still open wait for the chains and are not counted. In shift,
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
-# every register behind a clock gate reads as unconstrained there, and the
-# endpoints are judged in the functional mode only.
+# Open scan inputs
 set open_scan {}
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SI]
@@ -41,6 +35,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Setup checks
+# The asynchronous resets have no input delay, so that report is left out.
+# In shift, OpenSTA passes no clock edge through an ICG whose SE is held at
+# 1, so unconstrained endpoints are judged in func only.
 estimate_parasitics -placement
 set setup_checks {-multiple_clock -no_clock -loops -generated_clocks}
 if {$mode eq "func"} {
@@ -64,12 +62,14 @@ foreach line [split $setup_log "\n"] {
 # Placement and macros
 # ============================================================================
 
+# Legal placement
 if {[catch {check_placement -verbose} violations]} {
   lappend problems "check_placement: $violations"
 } elseif {$violations ne "" && $violations != 0} {
   lappend problems "check_placement: $violations violations"
 }
 
+# Macros fixed, on grid and apart
 set core   [$block getCoreArea]
 set grid   [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
@@ -105,6 +105,7 @@ foreach inst [$block getInsts] {
 # Supplies
 # ============================================================================
 
+# Open supply pins
 set open_supplies 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -119,6 +120,8 @@ foreach inst [$block getInsts] {
 if {$open_supplies > 10} {
   lappend problems "supply: [expr {$open_supplies - 10}] more unconnected supply pins"
 }
+
+# Power grid
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -error_file $::env(REPORTS_DIR)/3_place_grid_$net.rpt} message]} {
     lappend problems "supply: $net grid: $message"
@@ -129,6 +132,7 @@ foreach net {VDD VSS} {
 # Figures
 # ============================================================================
 
+# Cells by threshold
 set cells 0
 set flops 0
 foreach flavor {R L SL other} {
@@ -149,6 +153,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Worst slack of a path group
 proc worst_slack {args} {
   set slacks [lmap path [find_timing_paths -path_delay max {*}$args] {get_property $path slack}]
   if {![llength $slacks]} {
@@ -157,6 +162,7 @@ proc worst_slack {args} {
   return [format "%8.1f ps" [tcl::mathfunc::min {*}$slacks]]
 }
 
+# Report
 utl::teeFileBegin $report
 utl::report "Mode $mode, [llength $macros] macros, $cells cells, $flops registers, $open_scan_inputs open scan inputs"
 foreach flavor {R L SL other} {
@@ -168,9 +174,7 @@ if {$mode eq "func"} {
   report_worst_slack -min
   report_tns
 
-  # Registers are clocked about 210 ps after the regional gates once the
-  # tree is built (gate 45 ps and regional tree 165 ps at SS), so the
-  # enables are shown with that taken off as well.
+  # Enables less the tree delay
   set gate_margin 210
   utl::report "\nWorst setup slack by group"
   foreach gate [lsort [lmap cell [get_cells u_clock_gate_*] {get_full_name $cell}]] {
@@ -201,6 +205,7 @@ foreach problem $problems {
 }
 utl::teeFileEnd
 
+# Exit 1 on any problem
 if {[llength $problems]} {
   exit 1
 }

@@ -3,9 +3,7 @@
 # Picture of the placed design
 # ----------------------------------------------------------------------------
 
-# The image writer runs without a display here, so the view is set through
-# its options alone. Supply nets and layers are left out, so that the cells
-# and macros show.
+# Cells and macros only
 read_db $::env(IMAGE_ODB)
 save_image -width 540 \
   -display_option {Nets/Power false} \

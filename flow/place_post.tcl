@@ -3,6 +3,5 @@
 # Supplies of the cells that placement added
 # ----------------------------------------------------------------------------
 
-# Port buffers, repair buffers and resized cells come without supply
-# connections, so the grid's rules are applied again.
+# Supplies of new and resized cells
 global_connect

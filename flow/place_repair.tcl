@@ -3,15 +3,13 @@
 # Setup repair after global placement, low Vt by stages
 # ----------------------------------------------------------------------------
 
-# The resize step has just buffered and sized the design in RVT. Setup is
-# repaired here, before detailed placement legalises the moves. LVT is
-# offered first and SLVT only for what LVT leaves, because the repair takes
-# the fastest Vt that it is given and SLVT is held to 28% of the cells. The
-# Vt swap of this OpenROAD still takes some SLVT cells while they are marked
-# dont_use, so the share is counted at the end, and a share over the limit
-# stops the run.
+# LVT is offered first and SLVT only for what LVT leaves, because the
+# repair takes the fastest Vt that it is given and SLVT is held to 28% of
+# the cells. The Vt swap still takes some SLVT cells while they are
+# dont_use, so the share is checked at the end.
 set slvt_limit 28.0
 
+# Cells by threshold
 proc vt_share {} {
   set cells 0
   foreach flavor {R L SL} {
@@ -30,6 +28,7 @@ proc vt_share {} {
   return [list $cells $count(R) $count(L) $count(SL)]
 }
 
+# Threshold shares and slack
 proc report_vt {label} {
   lassign [vt_share] cells rvt lvt slvt
   utl::info FLW 960 [format "%-14s %6d cells, RVT %5.1f%%, LVT %5.1f%%, SLVT %5.1f%%, WNS %7.1f ps, TNS %9.1f ns" \
@@ -41,9 +40,9 @@ proc report_vt {label} {
 # Regional gates
 # Once the tree is built the registers behind a gate are clocked about
 # 210 ps after it (gate 45 ps and regional tree 165 ps at SS), which the
-# ideal clock hides. The gates' clock pins are taken 210 ps early for the
-# repair, and every register and macro clock pin is set back to zero,
-# because a latency on the gate would otherwise reach its registers too.
+# ideal clock hides. The gates' clock pins are taken 210 ps early, and every
+# register and macro clock pin is set back to zero, because a latency on a
+# gate would otherwise reach its registers too.
 set gate_latency -210
 set_clock_latency $gate_latency [get_pins u_clock_gate_*/CLK]
 set_clock_latency 0 [concat [all_registers -clock_pins] [get_pins {*u_macro/clk *u_macro/rclk *u_macro/wclk}]]
@@ -65,6 +64,7 @@ repair_timing_helper -setup
 estimate_parasitics -placement
 set slvt [report_vt "SLVT pass"]
 
+# SLVT limit
 if {$slvt > $slvt_limit} {
   utl::error FLW 961 [format "SLVT is %.1f%% of the cells, over the limit of %.0f%%." $slvt $slvt_limit]
 }

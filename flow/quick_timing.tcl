@@ -13,13 +13,13 @@ load_design 1_2_yosys.v 1_2_yosys.sdc
 initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
-# Sizing without wires, as the flow's floorplan step does it, with LVT and
-# SLVT offered to the Vt swap
+# Floorplan sizing, LVT and SLVT allowed
 unset_dont_use [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
 set_dont_use $::env(DAVAO_DONT_USE)
 repair_timing -setup -skip_last_gasp -sequence unbuffer,sizeup,swap,vt_swap -repair_tns 100
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Macros and scan flops
 source $::env(DAVAO_FLOW)/macro_place.tcl
 source $::env(DAVAO_FLOW)/scan_swap.tcl
 
@@ -32,10 +32,9 @@ write_db $::env(DAVAO_QUICK_DIR)/quick_floorplan.odb
 # Placement and buffering
 # ============================================================================
 
-# A coarse placement is enough to rank the paths. It stops at 20% overflow,
-# after two timing-driven rounds. Its worst path read 100 ps better than the
-# flow's on the first complete run and 200 ps better on run 003, with the
-# paths in much the same order.
+# A coarse placement, stopped at 20% overflow, is enough to rank the paths.
+# Its worst path reads 100 to 200 ps better than the flow's, with the paths
+# in much the same order.
 global_placement -density $::env(PLACE_DENSITY) -overflow 0.2 -timing_driven \
   -timing_driven_net_reweight_overflow {60 25}
 estimate_parasitics -placement
@@ -47,7 +46,7 @@ write_db $::env(DAVAO_QUICK_DIR)/quick.odb
 # Paths
 # ============================================================================
 
-# Register and port names without bit index or Yosys cell suffix
+# Names without bit index or suffix
 proc family {pin} {
   set name [get_full_name $pin]
   if {[$pin is_top_level_port]} {
@@ -63,10 +62,12 @@ proc family {pin} {
   return $inst
 }
 
+# Unit of an instance name
 proc unit {name} {
   return [lindex [split $name ./] 0]
 }
 
+# Failing paths by start and end
 set path_limit 30000
 set paths [find_timing_paths -path_delay max -group_path_count $path_limit -endpoint_path_count 1 -slack_max 0]
 set groups {}
@@ -82,7 +83,7 @@ foreach path $paths {
     continue
   }
 
-  # Levels and named nets of the worst path of the group
+  # Levels and nets of the path
   set levels 0
   set via    {}
   foreach point [get_property $path points] {
@@ -121,6 +122,7 @@ puts $summary [format "WNS %.0f ps, TNS %.1f ns, %d failing endpoints%s." \
   [expr {[llength $paths] >= $path_limit ? " or more" : ""}]]
 puts $summary ""
 
+# Failing endpoints by unit
 puts $summary "Failing endpoints by unit:"
 set line {}
 foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $units] {
@@ -129,6 +131,7 @@ foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $units] {
 puts $summary [join $line ", "]
 puts $summary ""
 
+# Worst groups
 puts $summary "Worst groups by start and end register (slack of the worst path, endpoints, logic levels excluding buffers):"
 puts $summary "```"
 set ranked [lsort -real -index 1 [lmap {key value} $groups {list $key [dict get $value slack]}]]
@@ -145,12 +148,11 @@ foreach item [lrange $ranked 0 39] {
 puts $summary "```"
 puts $summary ""
 
-# Registers are clocked about 210 ps after the regional gates once the tree
-# is built (gate 45 ps and regional tree 165 ps at SS), so an enable needs
-# that much slack while clocks are ideal.
+# Checks that the plan names
 set gate_margin 210
 puts $summary "Checks that the plan names (an enable needs $gate_margin ps with ideal clocks):"
 puts $summary "```"
+# Worst slack of a path group
 proc worst {args} {
   set slacks [lmap path [find_timing_paths -path_delay max {*}$args] {get_property $path slack}]
   return [expr {[llength $slacks] ? [format "%6.0f ps" [tcl::mathfunc::min {*}$slacks]] : "no path"}]

@@ -1,21 +1,15 @@
 # ----------------------------------------------------------------------------
 # scan_enable_tree.tcl
-# Buffer tree of scan_en, built on a placed or routed database
+# Buffer tree of scan_en
 # ----------------------------------------------------------------------------
 
-# scan_en reaches the SE pin of every scan register (13,102 loads), and the
-# scan swap connects them after the placement buffering, so the net has no
-# buffer. It is a static signal in both modes (case analysis 0 in func, 1
-# in shift), so the tree is built for slew and capacitance, not for delay:
-#   leaves   one BUFx4 for at most 40 loads, at their centroid, the loads
-#            split by median cuts into groups that stay compact
-#   levels   one buffer for at most 4 buffers of the level below, at their
-#            centroid, until one root is left
-#   port     a BUFx8 beside the scan_en pin drives the root
-# The wire from a buffer to its loads is at most about half the box of its
-# group, so 75 um at the top of a 248 x 157 um die. The buffers are made by
-# eco_buffer (flow/eco_util.tcl) and legalised by detailed placement.
+# The scan swap connects scan_en to every SE pin (13,102 loads) after the
+# placement buffering, so the net has no buffer. It is static in both
+# modes, so the tree is built for slew and capacitance, not for delay. A
+# leaf BUFx4 takes at most 40 loads, an upper buffer at most four buffers,
+# and a BUFx8 beside the pin drives the root.
 
+# Centroid of {x y} items
 proc scan_enable_centroid {items} {
   set x 0.0
   set y 0.0
@@ -27,8 +21,7 @@ proc scan_enable_centroid {items} {
   return [list [expr {$x / $n}] [expr {$y / $n}]]
 }
 
-# Items are {x y iterm}. Groups of at most $limit items, cut at the median
-# of the longer side of their box.
+# Groups by median cuts
 proc scan_enable_groups {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
@@ -54,6 +47,7 @@ proc scan_enable_tree {} {
   set net [$port getNet]
   set dbu [$block getDbUnitsPerMicron]
 
+  # Loads at their cell centres
   set items {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -69,6 +63,7 @@ proc scan_enable_tree {} {
     utl::error FLW 961 "scan_en has $loads loads; the tree expects the scan registers."
   }
 
+  # Levels up to one root
   set cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
   set level 0
   set limit 40
@@ -96,7 +91,7 @@ proc scan_enable_tree {} {
     incr level
   }
 
-  # Buffer beside the port, so that the pin meets no logic
+  # Port buffer
   set box [$port getBBox]
   eco_buffer BUFx8_ASAP7_75t_R scan_en_port \
     [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \

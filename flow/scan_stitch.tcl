@@ -7,12 +7,11 @@ set db           [ord::get_db]
 set block        [ord::get_db_block]
 set chain_count  8
 
-# Columns of 1.5 um gave the shortest chains on the placed design, 1 um and
-# 4 um about 10% and 23% longer.
+# Columns of 1.5 um give the shortest chains, with 1 um and 4 um about 10%
+# and 23% longer.
 set column_width [ord::microns_to_dbu 1.5]
 
-# Follows net back through buffers and clock gates, and returns where it
-# starts: {port NAME}, {cell NAME} or {open}.
+# Net source through buffers and gates
 proc scan_root {net} {
   while {1} {
     set driver ""
@@ -45,6 +44,7 @@ proc scan_root {net} {
   }
 }
 
+# Cell centre
 proc scan_location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -79,8 +79,7 @@ proc scan_out_and_back {insts column_width} {
   return $order
 }
 
-# Chains insts behind net and returns the last scan output net with the
-# wire length between the registers.
+# Chain of insts behind a net
 proc scan_link {block chain net insts} {
   set wire     0
   set previous ""
@@ -134,7 +133,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 941 "$name has SE driven by other than scan_en."
   }
 
-  # The first and second stage of every sync_cell stay out of the chains
+  # Synchronizer stages kept out
   if {[regexp {(^|\.)u_sync_[a-z_]+\.(stage|q)\$} $name]} {
     lappend synchronizers $inst
     continue
@@ -146,7 +145,7 @@ foreach inst [$block getInsts] {
   dict lappend flops $clock $inst
 }
 
-# scan_swap.tcl leaves no plain flop but the asynchronous reset synchronizers
+# Only synchronizers without scan
 if {[llength $plain_flops]} {
   utl::error FLW 943 "[llength $plain_flops] flops without scan, first [lindex $plain_flops 0]."
 }
@@ -176,8 +175,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
 }
 
-# The hclk registers join the band that holds their median height, and the
-# bands are cut from the bclk registers by height to fill each chain.
+# Band of the hclk registers
 set hclk_heights [lsort -integer [lmap inst $hclk_flops {lindex [scan_location $inst] 1}]]
 set hclk_height  [lindex $hclk_heights [expr {[llength $hclk_heights] / 2}]]
 set all_heights  [lsort -integer [concat $hclk_heights [lmap item $bclk_flops {lindex $item 1}]]]
@@ -190,6 +188,7 @@ foreach length $lengths {
   incr first $length
 }
 
+# Bands of bclk registers by height
 set bands {}
 set first 0
 for {set band 0} {$band < $chain_count} {incr band} {
@@ -204,8 +203,7 @@ for {set band 0} {$band < $chain_count} {incr band} {
   incr first $count
 }
 
-# Bands go to the ports from south to north, in the order of the scan_in
-# pins once they are placed.
+# Ports from south to north
 set ports {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -221,6 +219,7 @@ set ports [lmap item [lsort -integer -index 1 $ports] {lindex $item 0}]
 # Stitching
 # ============================================================================
 
+# Latch and buffer cells
 set latch_master  [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
@@ -267,9 +266,7 @@ for {set band 0} {$band < $chain_count} {incr band} {
   lassign [scan_link $block $chain $net $order] net band_wire
   incr wire $band_wire
 
-  # Chain end
-  # The tie, or tied buffer, that held scan_out low goes, and a buffer beside
-  # the last register drives the port.
+  # Chain end, tie replaced
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$port_net getITerms] {
     set cell [$iterm getInst]

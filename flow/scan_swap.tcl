@@ -3,11 +3,9 @@
 # Plain flops replaced by scan flops
 # ----------------------------------------------------------------------------
 
-# Every rising-edge flop without reset becomes the SDFH of the same drive
-# and Vt, with SE on scan_en. SI stays open until the chains are stitched
-# after global placement. The reset synchronizers keep their asynchronous
-# flops, since no ASAP7 scan flop has an asynchronous reset. The SDFH has
-# more pins than the DFFHQN, so each flop is built anew under its own name.
+# The SDFH has more pins than the DFFHQN, so each flop is rebuilt under its
+# own name. The reset synchronizers keep their flops, because no ASAP7 scan
+# flop has an asynchronous reset.
 set db          [ord::get_db]
 set block       [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]

@@ -1,21 +1,13 @@
 # ----------------------------------------------------------------------------
 # shift_clock.tcl
-# sclk input buffer and the shift delay of the hclk tree
+# sclk input buffer and hclk shift delay
 # ----------------------------------------------------------------------------
 
-# In shift, sclk feeds both clock muxes, so the bclk and hclk trees are one
-# clock. The bclk tree runs through the trunk and the regional gates and is
-# far longer than the hclk tree in the west region, so without a delay the
-# hclk registers launch and capture well before the bclk registers, and
-# every path between the two trees, the hclk-to-bclk scan joins and the
-# AHB outputs against the mean sclk arrival miss hold in shift.
-#
-# The delay goes on the sclk input of the hclk mux, so that it is in the
-# shift path of the hclk tree only: the functional hclk path is unchanged.
-# It is a chain of SHIFT_DELAY_STAGES SLVT BUFx2 beside the mux, sized from
-# the arrivals that the shift timing measures on the routed tree.
-#
-# sclk itself meets the muxes through an SLVT input buffer beside its pin.
+# In shift, sclk drives both trees, and the bclk tree through the trunk and
+# gates is far longer than the hclk tree. Without a delay, the paths between
+# the two trees (the hclk-to-bclk scan joins among them) and the AHB outputs
+# miss hold. The delay sits on the sclk input of the hclk mux, which leaves
+# the functional hclk path unchanged.
 
 proc shift_clock_buffers {stages} {
   set block [ord::get_db_block]
@@ -54,7 +46,7 @@ proc shift_clock_buffers {stages} {
     [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
     [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}] $sclk [dict values $mux_pins]]
 
-  # Delay chain before the hclk mux, built from the mux backwards
+  # Delay chain, from the mux back
   set mux [$block findInst u_clock_mux_hclk.u_cell]
   set box [$mux getBBox]
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]

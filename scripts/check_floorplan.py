@@ -197,7 +197,7 @@ def check_macros(report, block, settings):
                     f"{inst.getOrient()} at ({um(block, box.xMin()):.3f}, {um(block, box.yMin()):.3f})"
                     + (": " + ", ".join(problems) if problems else ""))
 
-    # Tag macros in their slice's quadrant, beside the band, facing the logic
+    # Tag macros by quadrant
     for (slice_number, ram), inst in sorted(tags.items()):
         box = inst.getBBox()
         north = slice_number < 2
@@ -218,7 +218,7 @@ def check_macros(report, block, settings):
         report.item(sides == ["east", "west"], f"tag slice{slice_number} pins",
                     f"pins face {sides[0]} and {sides[1]}, toward the slice logic between the pair")
 
-    # Line-buffer macros east, one each side of the centre line, pins west
+    # Line-buffer macros
     tag_east = max((inst.getBBox().xMax() for inst in tags.values()), default=core.xMin())
     for beat, inst in sorted(lbufs.items()):
         box = inst.getBBox()
@@ -342,7 +342,7 @@ def m7_shapes(block, layer):
             while paths.getNextPath(path):
                 while paths.getNextShape(segment):
                     shape = segment.shape
-                    # a via counts with its whole outline if either metal is M7
+                    # A via counts whole if either metal is M7
                     on_layer = shape.getTechLayer() == layer if not shape.isVia() else \
                         layer in (shape.getTechVia().getTopLayer(), shape.getTechVia().getBottomLayer())
                     if on_layer:
@@ -380,7 +380,7 @@ def check_layers(report, block, settings):
     report.item(not above, "nothing above M7", "clear" if not above else ", ".join(above[:5]))
     report.item(supply_layers == {TOP_LAYER}, "supply pins", "on " + (" ".join(sorted(supply_layers)) or "no layer"))
 
-    # Every third M7 track from the die's west edge is kept free
+    # Kept M7 tracks
     die = block.getDieArea()
     grid = block.findTrackGrid(top)
     tracks = sorted(x for x in grid.getGridX() if x >= die.xMin()) if grid else []
@@ -398,7 +398,7 @@ def check_layers(report, block, settings):
         spacing = top.getSpacing(x_max - x_min) if x_max - x_min > top.getWidth() else top.getSpacing()
         lo = x_min - spacing - half
         hi = x_max + spacing + half
-        # reserved tracks are sorted, so look only near this shape
+        # Nearest reserved track
         first = next((i for i, x in enumerate(reserved) if x > lo), None)
         if first is not None and reserved[first] < hi:
             intrusions.append(f"{owner} at x {um(block, x_min):.3f}")

@@ -23,9 +23,7 @@ DEFAULT_ODB = os.path.join(PROJECT_DIR, "build", "flow", "results", "asap7", "da
 # Targets
 # ============================================================================
 
-# Kept M7 tracks are the third, sixth and every further third from the
-# die's west edge, index 2, 5, 8 and so on where the track at 0.016 um is
-# index 0.
+# Kept M7 tracks
 TOP_LAYER       = "M7"
 M7_FIRST_TRACK  = 0.016
 M7_PITCH        = 0.064

@@ -25,8 +25,7 @@ record() {
     fi
 }
 
-# Bench, design and lock, beside the flow
-# The bench checks run on 6 cores beside the flow.
+# Bench checks beside the flow
 signoff run "$CONFIG" -j 6 --only "$(cat signoff/ci_checks.txt)" --out build/signoff/ci >"$LOGS/bench.log" 2>&1 &
 bench_pid=$!
 
@@ -38,17 +37,19 @@ record flow "$flow_status"
 
 placed=build/flow/placed.odb
 if [ "$flow_status" -eq 0 ]; then
+    # Early sign-off
     signoff run "$CONFIG" -j 8 --early "$placed" --out build/signoff/early >"$LOGS/early.log" 2>&1
     status=$?
     tail -n 30 "$LOGS/early.log"
     record early "$status"
 
+    # Floorplan check
     "${PYTHON_EXE:-python3}" scripts/check_floorplan.py "$placed" >"$LOGS/floorplan.log" 2>&1
     status=$?
     cat "$LOGS/floorplan.log"
     record floorplan "$status"
 
-    # The floorplan check must reject a pin moved to the wrong edge
+    # Floorplan check on a bad input
     make floorplan-cases >"$LOGS/floorplan_cases.log" 2>&1
     status=$?
     tail -n 5 "$LOGS/floorplan_cases.log"
@@ -65,11 +66,13 @@ status=$?
 tail -n 3 "$LOGS/model_ref.log"
 record model_ref "$status"
 
+# Bench result
 wait "$bench_pid"
 status=$?
 tail -n 60 "$LOGS/bench.log"
 record signoff_bench "$status"
 
+# Summary
 echo "CI failures:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

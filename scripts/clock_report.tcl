@@ -3,15 +3,12 @@
 # bclk insertion, skew and gate arrivals at SS
 # ----------------------------------------------------------------------------
 
-# Runs under ORFS on CLOCK_ODB, with the functional SDC read as on the built
-# tree. CLOCK_EXTRACT=1 times a routed database on parasitics extracted with
-# the platform's RCX rules instead of estimating them from placement, and
-# CLOCK_EXTRACT=grt a global-route database on its global routes. Exits
-# with 1 when a figure misses its limit or cannot be measured.
+# Limits
 set insertion_limit 350.0
 set skew_limit       80.0
 set gate_limit       20.0
 
+# Pass, fail and exit
 set failures 0
 proc verdict {ok text} {
   if {!$ok} {
@@ -81,8 +78,7 @@ if {$extract} {
   read_spef $spef
   set parasitics "extracted parasitics"
 } elseif {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT) eq "grt"} {
-  # CLOCK_EXTRACT=grt times a global-route database on the parasitics of
-  # its global routes, which the database keeps.
+  # Global routes kept in the database
   source $::env(PLATFORM_DIR)/setRC.tcl
   if {![grt::have_routes]} {
     verdict 0 "no global routes in $::env(CLOCK_ODB)"
@@ -91,6 +87,7 @@ if {$extract} {
   estimate_parasitics -global_routing
   set parasitics "global-route parasitics"
 } else {
+  # Placement parasitics, clock wires on M5
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -115,6 +112,8 @@ foreach gate $gates {
   dict set regions [regsub {^u_clock_gate_(\w+)\..*$} $gate {\1}] \
     [list $gate/CLK [clock_sinks [get_nets -of_objects [get_pins $gate/GCLK]]]]
 }
+
+# Free-running sinks
 set free {}
 foreach pin [clock_sinks [get_nets -of_objects [get_pins u_clock_mux_bclk.u_cell/Y]]] {
   if {![string match u_clock_gate_* [get_full_name $pin]]} {
@@ -166,6 +165,7 @@ dict for {region entry} $regions {
 }
 puts ""
 
+# Earliest and latest sinks
 set sinks [lsort -real -index 1 $sinks]
 puts "Earliest and latest sinks"
 foreach item [concat [lrange $sinks 0 2] [lrange $sinks end-4 end]] {
@@ -196,6 +196,7 @@ if {[llength $all]} {
 # Timing and Vt on the built tree
 # ============================================================================
 
+# SLVT share
 set cells 0
 set slvt  0
 foreach inst [[ord::get_db_block] getInsts] {

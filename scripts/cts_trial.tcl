@@ -1,21 +1,16 @@
 # ----------------------------------------------------------------------------
 # cts_trial.tcl
-# Tree trial on the placed database, arrivals by region at SS
+# Tree trial on the placed database, arrivals by region
 # ----------------------------------------------------------------------------
 
-# Runs under ORFS on 3_place.odb: the trunk and roots of cts_pre.tcl, the
-# tree builder with the flow's arguments changed by TRIAL_EXTRA (added),
-# TRIAL_DROP (taken out), TRIAL_BUFS and TRIAL_ROOT, the split of long
-# tree nets as cts_post.tcl makes it, then the arrivals of each region
-# with placement parasitics and the clock path of each region's latest
-# register, buffer by buffer. No padding, macro hook-up or repair is made
-# and nothing is written, so the figures compare trees and are not those
-# of the tree step. DATAPATH_TREE_LEVELS and its cells (cts_pre.tcl) give
-# the datapath region the four-way tree of clock_datapath_tree.tcl.
+# No padding, macro hook-up or repair is made and nothing is written, so
+# the figures compare trees and are not those of the tree step.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(DAVAO_FLOW)/cts_pre.tcl
 repair_clock_inverters
+
+# Trial arguments
 set args $::env(CTS_ARGS)
 if {[info exists ::env(TRIAL_DROP)]} {
   foreach d $::env(TRIAL_DROP) { set i [lsearch $args $d]; if {$i >= 0} { set args [lreplace $args $i $i] } }
@@ -30,10 +25,14 @@ if {[info exists ::env(TRIAL_EXTRA)]} {
   lappend args {*}$::env(TRIAL_EXTRA)
 }
 puts "TRIAL args: $args"
+
+# Tree
 set_dont_use $::env(DONT_USE_CELLS)
 set t0 [clock seconds]
 clock_tree_synthesis {*}$args
 puts "TRIAL cts [expr {[clock seconds]-$t0}] s"
+
+# Long tree nets split
 source $::env(DAVAO_FLOW)/clock_split.tcl
 source $::env(DAVAO_FLOW)/clock_sinks.tcl
 set_propagated_clock [all_clocks]
@@ -48,13 +47,14 @@ foreach inst [get_cells clkbuf_*] {
 set split 0
 foreach net $upper_nets { incr split [split_clock_net $net BUFx16f_ASAP7_75t_SL 60.0 4] }
 puts "TRIAL split $split"
+
+# Inverter tree
 if {[info exists ::env(TRIAL_INVERT)]} {
   source $::env(DAVAO_FLOW)/clock_invert.tcl
   foreach net $::env(TRIAL_INVERT_NETS) {
     invert_clock_tree $net $::env(TRIAL_INVERT)
   }
-  # Bad input for the polarity check: one leaf turned the other way, and
-  # the check run again
+  # Bad input for the polarity check
   if {[info exists ::env(TRIAL_INVERT_BAD)]} {
     set leaf [lindex [get_cells clkbuf_leaf_*_datapath_clk] 0]
     set inst [sta::sta_to_db_inst $leaf]
@@ -66,11 +66,15 @@ if {[info exists ::env(TRIAL_INVERT)]} {
     }
   }
 }
+
+# Clock wire layer
 if {[info exists ::env(TRIAL_CLOCK_LAYER)]} {
   set_wire_rc -clock -layer $::env(TRIAL_CLOCK_LAYER)
 }
 estimate_parasitics -placement
 set block [ord::get_db_block]
+
+# Clock path of a sink
 proc trace {pin} {
   set block [ord::get_db_block]
   set out {}
@@ -92,7 +96,8 @@ proc trace {pin} {
   }
   return [lreverse $out]
 }
-# Arrivals of a region's sinks, sorted, with the path of the latest
+
+# Arrivals of one region
 proc region_report {label gate_text pins} {
   set sorted [lsort -real -index 1 [lmap pin $pins {list $pin [get_property $pin arrival_max_rise]}]]
   set sum 0.0
@@ -105,11 +110,15 @@ proc region_report {label gate_text pins} {
   puts "  latest [get_full_name $latest]"
   puts [join [trace $latest] "\n"]
 }
+
+# Arrivals by region
 foreach gate [lsort [lmap c [get_cells u_clock_gate_*] {get_full_name $c}]] {
   region_report $gate [format %6.1f [get_property [get_pins $gate/CLK] arrival_max_rise]] \
     [clock_sinks [get_nets -of_objects [get_pins $gate/GCLK]]]
 }
 region_report free - [clock_sinks [get_nets $::clock_free_net]]
 report_clock_latency -clock bclk
+
+# Buffer count
 set n 0; foreach c [get_cells clkbuf_*] {incr n}
 puts "TRIAL clock buffers $n"

@@ -6,6 +6,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Arguments
 usage="usage: fourstate_sim.sh [--patch FILE | --netlist FILE] [--work DIR]"
 patch_file=""
 netlist=""
@@ -25,6 +26,7 @@ fail() {
     exit 1
 }
 
+# Tools and work directory
 for tool in yosys iverilog vvp patch; do
     command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
@@ -40,7 +42,7 @@ models=""
 # ============================================================================
 
 if [ -n "$netlist" ]; then
-    # Netlist on the kit's own cell models
+    # Netlist on kit cell models
     [ -f "$netlist" ] || fail "$netlist does not exist"
     stdcells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
     models=$(echo "$stdcells"/asap7sc7p5t_*_RVT_TT_*.v)
@@ -63,6 +65,7 @@ if [ -n "$netlist" ]; then
     done
     design=$netlist
 else
+    # RTL, patched if asked
     sources=rtl
     if [ -n "$patch_file" ]; then
         mkdir -p "$work/tree"
@@ -99,6 +102,7 @@ status=$?
 grep -E "^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$" "$work/simulation.log"
 [ $status -eq 0 ] || fail "the simulation ended with status $status, see $work/simulation.log"
 
+# Result
 summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$work/simulation.log" | tail -n 1)
 [ -n "$summary" ] || fail "the bench printed no result, see $work/simulation.log"
 case $summary in

@@ -126,7 +126,7 @@ class Netlist:
     def is_chained(self, instance):
         return self.net_of(instance, "SI") != self.net_of(instance, "D")
 
-    # Next chain element behind net, through buffers and inverters
+    # Next chain elements behind a net
     def next_links(self, net, port_nets):
         links = []
         frontier = [(net, 0)]
@@ -240,8 +240,7 @@ def simulate(netlist_file, models, work, pattern):
     return [int(word, 16) if re.fullmatch(r"[0-9a-f]{2}", word) else None for word in capture]
 
 
-# Delay and inversion at which scan_out repeats scan_in over the whole
-# window, or None
+# Delay and inversion of a chain
 def observed_shift(sent, received, window):
     received_text = "".join("x" if bit is None else str(bit) for bit in received)
     sent_text = "".join(map(str, sent))
@@ -314,7 +313,7 @@ def main():
             expected = problem or f"{len(flops)} registers{', inverted' if parity else ''} expected"
             print(f"FAIL chain {chain}: {expected}, {seen}")
 
-    # Every scan register is on a chain but the synchronizer stages
+    # Synchronizer stages off the chains
     chained = {flop for flops, _, _, _ in traces for flop in flops}
     outside = [name for name in scan_flops if name not in chained]
     stray = [name for name in outside if not (SYNCHRONIZER.search(name) and not netlist.is_chained(name))]

@@ -38,7 +38,7 @@ run_check() {
 # Layout
 # ============================================================================
 
-# Every stage from synthesis to GDS, the ECO included
+# Flow from synthesis to GDS
 make finish >"$LOGS/flow.log" 2>&1
 flow_status=$?
 tail -n 20 "$LOGS/flow.log"
@@ -71,13 +71,14 @@ run_check scan_shift make scan-sim SCAN_ODB="$final_odb"
 run_check fourstate_rtl make fourstate-sim
 run_check fourstate_netlist make fourstate-netlist FOURSTATE_NETLIST="$final_netlist"
 
-# Each own check must still fail on its bad input
+# Own checks on bad inputs
 run_check floorplan_bad_input make floorplan-cases
 run_check layout_bad_input make layout-cases
 run_check close_bad_input make close-cases
 run_check scan_bad_input make scan-cases
 run_check fourstate_bad_input make fourstate-cases
 
+# Summary
 echo "Failures:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

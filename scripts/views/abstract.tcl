@@ -10,8 +10,7 @@ set tech  [ord::get_db_tech]
 set die   [$block getDieArea]
 set m7    [$tech findLayer M7]
 
-# The blockages on the kept M7 tracks are replaced by the M7 obstruction
-# below
+# M7 blockages removed
 foreach obstruction [$block getObstructions] {
   if {[[$obstruction getBBox] getTechLayer] eq $m7} {
     odb::dbObstruction_destroy $obstruction
@@ -27,9 +26,7 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# M7 closed but for a channel along each kept track, one wire wide plus the
-# spacing on either side. The block's own M7 straps and wires stand on the
-# other two tracks of each three, inside the obstruction.
+# M7 open on kept tracks only
 set tracks  [lsort -integer [[$block findTrackGrid $m7] getGridX]]
 set channel [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
 set west    [$die xMin]

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # latency.tcl
-# Clock latency that the block presents, one mode and corner
+# Clock latency of the block, one mode and corner
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -9,7 +9,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file dirname [info script]]/parasitics.tcl
 read_db $::env(VIEWS_ODB)
 
-# The constraints count the port budgets from the built tree
+# Constraints on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 # Registers
 # ============================================================================
 
-# Macro clock pins are no registers and are left out
+# Register clock pins by edge
 set registers {}
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   foreach edge {rise fall} {
@@ -66,6 +66,7 @@ dict for {clock edges} $registers {
   utl::info FLW 906 [lindex $lines end]
 }
 
+# Latency file
 set file [open $::env(VIEWS_FILE) w]
 puts $file "# database [file tail $::env(VIEWS_ODB)], $parasitics, mode $::env(VIEWS_MODE)"
 puts $file "# clock corner registers earliest mean latest (ps)"

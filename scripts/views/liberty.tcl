@@ -12,6 +12,7 @@ read_sdc $::env(VIEWS_SDC)
 set parasitics [views_parasitics]
 set_propagated_clock [all_clocks]
 
+# Model of the block
 set model $::env(VIEWS_FILE).model
 write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name davao_scu $model
 

@@ -3,18 +3,19 @@
 # LEF abstract read back by OpenROAD
 # ----------------------------------------------------------------------------
 
-# The kit's M7 tracks start 0.016 um from the west edge (make_tracks of the
-# platform), and every third from the third on is kept for the top level.
+# Kept M7 tracks
 set first_track 0.016
 set kept_from   2
 set kept_every  3
 
+# Failure list
 set failures {}
 proc fail {text} {
   lappend ::failures $text
   puts "views: FAIL $text"
 }
 
+# Abstract
 read_lef $::env(TECH_LEF)
 read_lef $::env(VIEWS_LEF)
 
@@ -80,7 +81,7 @@ foreach level {1 2 3 4 5 6} {
 # Kept M7 tracks
 # ============================================================================
 
-# A wire on a kept track needs its spacing to every shape of the block
+# Spacing around each kept track
 foreach mterm [$master getMTerms] {
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
@@ -108,6 +109,7 @@ if {[llength $closed]} {
   fail "[llength $closed] of $kept kept M7 tracks closed, first at [lindex $closed 0]"
 }
 
+# Result
 if {[llength $failures]} {
   exit 1
 }

@@ -1,15 +1,15 @@
 # ----------------------------------------------------------------------------
 # load_liberty.tcl
-# Timing model read back by OpenSTA with one mode's SDC
+# Timing model read back with one mode's SDC
 # ----------------------------------------------------------------------------
 
-# The SDC names cells of the kit and the SRAM macros for its drivers and
-# derates, so their Liberty is read beside the model
+# Kit and macro libraries
 foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
 read_liberty $::env(VIEWS_LIB)
 
+# Model cell
 set cells [get_lib_cells -quiet */davao_scu]
 if {[llength $cells] != 1} {
   puts "views: FAIL [llength $cells] cells davao_scu in $::env(VIEWS_LIB), expected 1"
@@ -49,6 +49,7 @@ while {[$ports has_next]} {
 }
 $ports finish
 
+# Wrapper file
 set file [open $::env(VIEWS_WRAPPER) w]
 puts $file "module davao_scu_model ([join [lmap item $connections {regsub {^\s+\.(\S+)\(.*$} $item {\1}}] {, }]);"
 puts $file [join $declarations \n]

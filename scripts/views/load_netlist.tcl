@@ -11,9 +11,12 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
+
+# Netlist
 read_verilog $::env(VIEWS_NETLIST)
 link_design davao_scu
 
+# At least one instance
 set block [ord::get_db_block]
 set insts [llength [$block getInsts]]
 if {$insts == 0} {

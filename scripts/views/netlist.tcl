@@ -8,12 +8,8 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEWS_ODB)
 
-# Logic netlist
-# Without supply pins, because the cells' Liberty and Verilog models have
-# none, and without physical-only cells such as fillers and taps.
+# Logic netlist without supplies
 write_verilog -remove_cells [find_physical_only_masters] $::env(VIEWS_FILE)
 
-# Supply netlist
-# Every cell, taps and fill included, with VDD and VSS wired, for LVS at the
-# top level
+# Supply netlist for LVS
 write_verilog -include_pwr_gnd $::env(VIEWS_PG_FILE)

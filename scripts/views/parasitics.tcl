@@ -3,9 +3,7 @@
 # Parasitics of the views' timing sessions
 # ----------------------------------------------------------------------------
 
-# VIEWS_PARASITICS is spef for the views of a routed block, read from the
-# views' own extraction, or grt for a database before detailed routing,
-# timed on its global routes. Returns a label for the views' headers.
+# Parasitics by VIEWS_PARASITICS
 proc views_parasitics {} {
   switch -- $::env(VIEWS_PARASITICS) {
     spef {

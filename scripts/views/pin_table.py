@@ -11,8 +11,7 @@ import subprocess
 import sys
 import textwrap
 
-# The top level's M7 grid is the kit's (make_tracks of the platform), and
-# every third track of the block from the third on is kept for it
+# Kept M7 tracks
 M7_OFFSET  = 16
 KEPT_FROM  = 2
 KEPT_EVERY = 3
