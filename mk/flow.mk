@@ -180,8 +180,12 @@ stage-times:
 	@awk 'NF == 3 && $$2 ~ /^[0-9.]+$$/ {time[$$1] += $$2; if ($$3 > peak[$$1]) peak[$$1] = $$3; if (!($$1 in seen)) {seen[$$1] = 1; order[++count] = $$1}} \
 	    END {for (i = 1; i <= count; i++) printf "%-12s %8.1f min %6.1f GB\n", order[i], time[order[i]] / 60, peak[order[i]] / 1048576}' $(STAGE_TIMES)
 
+# Reports and trials
+# These read the databases as they stand and start no flow stage, so a
+# missing or stale database does not set off a rebuild under a running flow.
+
 # Insertion, skew and gate arrivals of bclk at SS on the built tree
-clock-report: $(CTS_ODB)
+clock-report:
 	CLOCK_ODB=$(abspath $(CTS_ODB)) CLOCK_SDC=$(abspath $(FUNC_SDC)) DAVAO_FLOW=$(abspath flow) \
 	    $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=4_clock_report
 
@@ -192,13 +196,13 @@ clock-report: $(CTS_ODB)
 # four-way tree of flow/clock_datapath_tree.tcl.
 TRIAL       ?= base
 TRIAL_EXTRA ?=
-cts-trial: $(PLACED_ODB)
+cts-trial:
 	TRIAL_EXTRA="$(TRIAL_EXTRA)" DAVAO_FLOW=$(abspath flow) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    run RUN_SCRIPT=$(abspath scripts/cts_trial.tcl) RUN_LOG_NAME_STEM=4_trial_$(TRIAL)
 
 # The inverter tree's polarity check fails on a tree with one leaf turned
 # the other way.
-clock-invert-case: $(PLACED_ODB)
+clock-invert-case:
 	! TRIAL_INVERT=INVx8_ASAP7_75t_SL TRIAL_INVERT_NETS=datapath_clk TRIAL_INVERT_BAD=1 DAVAO_FLOW=$(abspath flow) \
 	    $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    run RUN_SCRIPT=$(abspath scripts/cts_trial.tcl) RUN_LOG_NAME_STEM=4_trial_invert_case
@@ -212,7 +216,7 @@ route-image:
 	    openroad -exit -no_init -threads 1 flow/route_image.tcl
 
 # Picture of the placed design for the run records
-place-image: $(PLACED_ODB)
+place-image:
 	IMAGE_ODB=$(abspath $(PLACED_ODB)) IMAGE_PNG=$(abspath runs/placed.png) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads 1 flow/place_image.tcl
 
