@@ -106,11 +106,36 @@ The following changes answer these causes and make the flow route once
 5 Run from synthesis
 --------------------
 
-Run 019 started from an empty build folder on the scripts of e625cf3 and
-later commits. Its first placement stopped at detailed placement, because
-the fixed clock cells abutted and failed the padding check (DPL-0033): the
-floorplan step does not see the placement's padding variable, which
-264f76d answers.
+Run 019 started from an empty build folder at the pinned 8 threads, on the
+frozen RTL and the scripts of e625cf3 to f30530e. Its first two placements
+stopped at detailed placement on the padding check (DPL-0033): the floorplan
+step does not see the placement's padding variable, so the fixed clock
+cells still abutted (answered by 264f76d), and then the slice 3 gate,
+pushed past a tap, abutted the tap (answered by a padding check on the
+floorplan before the third placement). During the global route a report
+target rebuilt synthesis and the floorplan under the running flow and was
+stopped in global placement (f30530e keeps reports off the stages); the
+rebuilt databases come from the same inputs and were not used again.
+
+The following table gives each stage of the run that went through, with
+its time and the peak memory of its largest session
+(``build/flow/stage_times.txt``).
+
+==================  =========  ========  =====================================
+Stage               Time       Peak      Result
+==================  =========  ========  =====================================
+synthesis           9.5 min    0.7 GB
+floorplan           2.6 min    0.9 GB    ``make floorplan-check`` 50 of 50
+global placement    22.3 min   1.8 GB
+repair, detailed    14.2 min   2.5 GB    108,867 cells, design area 20,164 um2
+placement, checks                        (54%), setup -11.25 ps, hold +20.59 ps
+clock tree          37.4 min   2.4 GB    113,724 cells
+==================  =========  ========  =====================================
+
+On the tree database with placement parasitics (``make clock-report``) the
+gates see the clock at 104.3 to 105.0 ps, insertion is 358.5 ps at
+``u_axi_manager.edge_data[216]`` and skew 70.4 ps, against 357.1 and
+65.1 ps in run 017. Setup reads -4.0 ps and hold +18.7 ps.
 
 6 Not done
 ----------

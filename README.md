@@ -56,14 +56,20 @@ judges, and keys without a colon those of the own checks.
 
 - **One run in one session.** The flow now routes once, after repair on
   global-route parasitics to the margins of the specification (section
-  8.8), and closes setup after the route by threshold swaps only. A full
-  run at the pinned 8 threads has not yet reached GDS
-  (`runs/019_one_route.rst`).
+  8.8), and closes setup after the route by threshold swaps only. Run 019,
+  from synthesis at the pinned 8 threads, reached global routing, whose
+  overflow cleared after 15 extra iterations in 33 minutes (26 and 56 in run
+  018); it has not yet been routed in detail (`runs/019_one_route.rst`).
+- **CI time.** A local CI run on a clean clone with an empty HOME passed in
+  49 minutes, 45 of them the flow through placement, against a target of
+  about 30.
 - **Hold, slew and the router's violations** of run 014 are repaired before
   the route in the new flow; not yet measured on a routed database.
 - **Clock insertion and skew.** 422.3 ps and 109.0 ps routed (run 014);
-  389.4 ps and 80.4 ps on run 018's global routes with the upper tree nets
-  under the trunk's rule. Limits 350 ps and 80 ps (`runs/018_upper_tree_rule.rst`).
+  389.4 ps and 80.4 ps on run 018's global routes; 358.5 ps and 70.4 ps on
+  run 019's tree with placement parasitics. Limits 350 ps and 80 ps. The
+  upper tree nets keep twice the spacing but no longer twice the width,
+  whose jogs broke the rect-only rule (`runs/019_one_route.rst`).
 - **Mutants.** Three of 30 survive, equivalent from the ports. The fourth,
   an entry freed a cycle late, is caught since the interface fixes the first
   slot of a freed entry (section 2.7).
