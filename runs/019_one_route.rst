@@ -137,8 +137,36 @@ gates see the clock at 104.3 to 105.0 ps, insertion is 358.5 ps at
 ``u_axi_manager.edge_data[216]`` and skew 70.4 ps, against 357.1 and
 65.1 ps in run 017. Setup reads -4.0 ps and hold +18.7 ps.
 
+The global route cleared its overflow after 15 extra iterations, in 33.5
+minutes, where run 018 needed 26 and 56 minutes (pin access took 14 minutes
+before it in both). After five extra iterations 293 cells were over
+capacity (run 018: 462), still 78% of them at x = 100 to 120 um, so the
+macro column remains the limit. Demand rose by 2.8%, since the padding
+spreads the cells.
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              853971        503256           58.93%             0 /  0 /  0
+   M3             1154404        656739           56.89%             0 /  0 /  0
+   M4              889935        439665           49.40%             0 /  0 /  0
+   M5              903294        366687           40.59%             0 /  0 /  0
+   M6              631547        257368           40.75%             0 /  0 /  0
+   M7              439514         52413           11.93%             0 /  0 /  0
+
+The step's timing repair after it started from -223.1 ps of setup (run
+018: -308.9 ps) and was still running, on one thread, when this record was
+written.
+
 6 Not done
 ----------
 
+- The global-route step had not finished, so its timing, its congestion
+  pictures (``flow/grt_post.tcl``) and the clock arrivals on its routes
+  are not reported, and the routed ECO has not run on it.
 - No detailed route has run on the new flow, so the effect of the padding
-  and the band on the route's violations and time is not measured.
+  and the band on the route's violations and time is not measured, nor are
+  the repair margins checked against an extraction.
+- The overflow over the inner tag macros of slices 1 and 3 is smaller but
+  not gone; moving those macros off the compare logic's path is the next
+  floorplan change to judge at global route.

@@ -39,6 +39,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 017    3e8af3b             grt        -1.9     -0.002    +23.2    0         n/a     20,878    115,116
 018    3e8af3b             grt        -6.8     -0.031    +23.4    0         n/a     20,826    114,416
 019    3e8af3b             drt pass   n/a      n/a       n/a      n/a       59,088  n/a       n/a
+019    3e8af3b             grt        n/a      n/a       n/a      0         n/a     20,164    113,724
 =====  ==================  =========  =======  ========  =======  ========  ======  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -125,5 +126,7 @@ stand in the record only (insertion 389.4 ps, skew 80.4 ps, setup
 Run 019 took run 018's pre-route database through the first pass of the
 routed ECO's detailed route only, at 8 threads, to find why that pass
 leaves so many violations; its DRC figure is the router's count after the
-pass (run 019 record). It then started the flow with one route from
-synthesis; its stages and their times stand in the record.
+pass (run 019 record). Its second line is the flow with one route from
+synthesis at 8 threads, through global routing: overflow 0 after 15 extra
+iterations, area the design area after placement and cells those of the
+tree database; its timing after the step's repair was not yet reported.
