@@ -94,7 +94,7 @@ judges, and keys without a colon those of the own checks.
 | `make scan-sim`, `make fourstate-sim` | own scan shift and four-state simulations |
 | `make signoff` | every stage to GDS, the full sign-off run and the own checks (hours; outside CI) |
 
-The test command is `make ci`.
+The test command is `make ci`. Every flow session and the sign-off run use 8 threads (pinned in the Makefile), and a stage reruns only when the content of its inputs changes.
 
 Required tools: the `signoff` command (version 1.6d) is the project's
 sign-off and must be installed; OpenROAD-flow-scripts with the ASAP7
