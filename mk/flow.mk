@@ -14,6 +14,7 @@ SYNTH_ODB     := $(FLOW_WORK)/synth.odb
 FLOORPLAN_ODB := $(FLOW_WORK)/floorplan.odb
 PLACE_GP_ODB  := $(FLOW_WORK)/place_gp.odb
 PLACED_ODB    := $(FLOW_WORK)/placed.odb
+PINS_ODB      := $(FLOW_WORK)/pins.odb
 CTS_ODB       := $(FLOW_WORK)/cts.odb
 GRT_ODB       := $(FLOW_WORK)/grt.odb
 ECO_ODB       := $(FLOW_WORK)/eco.odb
@@ -40,7 +41,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # also met at FF
 LATE_CORNERS   = CORNERS="slow fast"
 
-.PHONY: cts-trial clock-invert-case route-image synth floorplan place cts grt eco close finish stage-times place-image clock-report floorplan-cases FORCE
+.PHONY: cts-trial clock-invert-case route-image synth floorplan pins place cts grt eco close finish stage-times place-image grt-trial clock-report floorplan-cases FORCE
 
 # ============================================================================
 # Stages
@@ -48,6 +49,7 @@ LATE_CORNERS   = CORNERS="slow fast"
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
+pins: $(PINS_ODB)
 place: $(PLACED_ODB)
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
@@ -110,6 +112,13 @@ $(SYNTH_ODB): $(FLOW_WORK)/synth.inputs
 $(FLOORPLAN_ODB): $(SYNTH_ODB) $(FLOW_WORK)/floorplan.inputs
 	$(call timed,floorplan) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
 	ln -f $(FLOW_RESULTS)/2_floorplan.odb $@
+
+# Pins on their edges after the first, rough placement, for the landing
+# checks. No later stage reads this database: global placement repeats both
+# steps.
+$(PINS_ODB): $(FLOORPLAN_ODB) $(FLOW_WORK)/place_gp.inputs
+	$(call timed,pins) $(ORFS) DONT_USE_CELLS="$(RVT_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop
+	ln -f $(FLOW_RESULTS)/3_2_place_iop.odb $@
 
 # Global placement is kept apart, so that a change to the repair or the
 # checks restarts from its database.
@@ -220,14 +229,31 @@ place-image:
 	IMAGE_ODB=$(abspath $(PLACED_ODB)) IMAGE_PNG=$(abspath runs/placed.png) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads 1 flow/place_image.tcl
 
+# A quick global route of the placed database at five congestion
+# iterations, for comparing floorplans before the tree is built. It reads the
+# database as it stands and starts no stage.
+GRT_TRIAL_ODB ?= $(PLACED_ODB)
+GRT_TRIAL_DIR ?= $(FLOW_WORK)/grt_trial
+GRT_TRIAL_ADJUST ?=
+grt-trial:
+	@test -f "$(GRT_TRIAL_ODB)" || { echo "grt-trial: no database at $(GRT_TRIAL_ODB)"; exit 1; }
+	mkdir -p $(GRT_TRIAL_DIR)
+	TRIAL_ODB=$(abspath $(GRT_TRIAL_ODB)) TRIAL_ADJUST="$(GRT_TRIAL_ADJUST)" TRIAL_ITERATIONS=5 TRIAL_REPORT=$(abspath $(GRT_TRIAL_DIR))/congestion.rpt \
+	    TRIAL_IMAGE=$(abspath $(GRT_TRIAL_DIR))/congestion.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/grt_trial.tcl > $(GRT_TRIAL_DIR)/grt_trial.log 2>&1
+	$(PYTHON_EXE) scripts/congestion_bins.py $(GRT_TRIAL_DIR)/congestion.rpt | tee $(GRT_TRIAL_DIR)/bins.txt
+
 # ============================================================================
 # Floorplan check cases
 # ============================================================================
 
 # Each case damages a copy of the placed design, and the check must fail
 # on it with the message that the case names.
-floorplan-cases: $(PLACED_ODB)
-	CASE_ODB=$(PLACED_ODB) CASE_DEF=$(FLOW_WORK)/cases/pin_wrong_edge.def \
+# The case starts from the placed database, or from the one that
+# FLOORPLAN_CASE_ODB names (the landing checks give the pin database).
+FLOORPLAN_CASE_ODB ?= $(PLACED_ODB)
+floorplan-cases: $(FLOORPLAN_CASE_ODB)
+	CASE_ODB=$(FLOORPLAN_CASE_ODB) CASE_DEF=$(FLOW_WORK)/cases/pin_wrong_edge.def \
 	    openroad -exit -no_init -threads $(NUM_CORES) tests/cases/pin_wrong_edge.tcl
 	! $(PYTHON_EXE) scripts/check_floorplan.py $(FLOW_WORK)/cases/pin_wrong_edge.def \
 	    --floorplan $(FLOORPLAN_ODB) > $(FLOW_WORK)/cases/pin_wrong_edge.log 2>&1

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
 # ci_checks.sh
-# Landing checks: bench, flow to placement, early sign-off
+# Landing checks: bench, flow to the placed pins, early sign-off
 # ----------------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -29,13 +29,13 @@ record() {
 signoff run "$CONFIG" -j 6 --only "$(cat signoff/ci_checks.txt)" --out build/signoff/ci >"$LOGS/bench.log" 2>&1 &
 bench_pid=$!
 
-# Flow through placement
-make place >"$LOGS/flow.log" 2>&1
+# Flow through synthesis, floorplan and pin placement
+make pins >"$LOGS/flow.log" 2>&1
 flow_status=$?
 tail -n 20 "$LOGS/flow.log"
 record flow "$flow_status"
 
-placed=build/flow/placed.odb
+placed=build/flow/pins.odb
 if [ "$flow_status" -eq 0 ]; then
     # Early sign-off
     signoff run "$CONFIG" -j 8 --early "$placed" --out build/signoff/early >"$LOGS/early.log" 2>&1
@@ -50,7 +50,7 @@ if [ "$flow_status" -eq 0 ]; then
     record floorplan "$status"
 
     # Floorplan check on a bad input
-    make floorplan-cases >"$LOGS/floorplan_cases.log" 2>&1
+    make floorplan-cases FLOORPLAN_CASE_ODB="$placed" >"$LOGS/floorplan_cases.log" 2>&1
     status=$?
     tail -n 5 "$LOGS/floorplan_cases.log"
     record floorplan_bad_input "$status"

@@ -78,12 +78,14 @@ judges, and keys without a colon those of the own checks.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs on every landing (also `.ci/run`): bench, coverage and mutants, flow through placement, early sign-off, floorplan check |
+| `make ci` | what CI runs on every landing (also `.ci/run`): bench, coverage and mutants, flow through synthesis, floorplan and pin placement, early sign-off, floorplan check |
 | `make bench` | `signoff run` of lock, design and bench |
+| `make pins` | synthesis, floorplan and a first placement that puts the pins on their edges (the landing checks' database) |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make cts`, `make grt`, `make eco`, `make close`, `make finish` | clock tree, global route, routed ECO (`scan_en` tree, `sclk` buffers, clock repeaters, repair on global routes, the one detailed route, fill), threshold swaps, GDS |
 | `make stage-times` | wall time and peak memory of each stage of the run in `build/flow/` |
 | `make close-cases` | the closure checks' bad inputs: a resized cell, a pin swap, a lost wire |
+| `make grt-trial` | a quick global route of the placed database at five congestion iterations, with overflow by direction and x band and a congestion picture (`GRT_TRIAL_ODB`, `GRT_TRIAL_ADJUST`) |
 | `make cts-trial` | a tree trial on the placed database: arrivals by region and the latest register's clock path (`TRIAL`, `TRIAL_EXTRA`) |
 | `make clock-invert-case` | the inverter tree's polarity check failing on a tree with one leaf turned the other way |
 | `make clock-report`, `make clock-report-final` | insertion, skew and gate arrivals on the tree or the routed database (`CLOCK_EXTRACT=grt`: on a global-route database) |
