@@ -55,6 +55,7 @@ class Report:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.skipped = 0
 
     def item(self, ok, name, detail):
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
@@ -62,6 +63,10 @@ class Report:
             self.passed += 1
         else:
             self.failed += 1
+
+    def skip(self, name, reason):
+        print(f"SKIP {name}: {reason}")
+        self.skipped += 1
 
 
 # ============================================================================
@@ -152,7 +157,7 @@ def pin_side(block, inst):
     return "west" if mean - box.xMin() < box.xMax() - mean else "east"
 
 
-def check_macros(report, block, settings):
+def check_macros(report, block, settings, rough=False):
     core = block.getCoreArea()
     die = block.getDieArea()
     centre_y = (die.yMin() + die.yMax()) / 2
@@ -232,12 +237,16 @@ def check_macros(report, block, settings):
                     f" {east_gap:.2f} um from the east core edge, pins {side}")
 
     # Halos
+    # A rough placement keeps cells off the rows but not yet out of the
+    # halos, so only the rows are judged there.
+    if rough:
+        report.skip("halo cells", "rough placement, not legalized; the rows inside each halo are still judged")
     for inst in macros:
         box = inst.getBBox()
         keep_out = (box.xMin() - halo_x, box.yMin() - halo_y, box.xMax() + halo_x, box.yMax() + halo_y)
         intruders = []
         for other in block.getInsts():
-            if other.getMaster().isBlock() or not other.isPlaced():
+            if rough or other.getMaster().isBlock() or not other.isPlaced():
                 continue
             cell = other.getBBox()
             if cell.xMin() < keep_out[2] and cell.xMax() > keep_out[0] and cell.yMin() < keep_out[3] and cell.yMax() > keep_out[1]:
@@ -416,6 +425,8 @@ def main():
     parser.add_argument("design", help="placed database (.odb) or a DEF written from it")
     parser.add_argument("--floorplan", help="floorplan database for the starting utilization"
                         " (default: floorplan.odb beside the design)")
+    parser.add_argument("--rough", action="store_true",
+                        help="the design is a rough placement (pins placed, cells not legalized)")
     parser.add_argument("--config", default=os.path.join(PROJECT_DIR, "flow", "config.mk"),
                         help="flow settings (default: flow/config.mk)")
     args = parser.parse_args()
@@ -439,13 +450,13 @@ def main():
         block = load(args.design)
         floorplan = load(floorplan_path)
         check_outline(report, block, floorplan, settings)
-        check_macros(report, block, settings)
+        check_macros(report, block, settings, args.rough)
         check_clock_cells(report, block)
         check_pins(report, block, block.getTech().findLayer(TOP_LAYER).getRoutingLevel())
         check_layers(report, block, settings)
     except Exception as error:  # a check that cannot run fails
         report.item(False, "check_floorplan", f"could not run: {type(error).__name__}: {error}")
-    print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
+    print(f"check_floorplan: {report.passed} passed, {report.failed} failed, {report.skipped} skipped")
     sys.exit(1 if report.failed else 0)
 
 

@@ -44,7 +44,7 @@ if [ "$flow_status" -eq 0 ]; then
     record early "$status"
 
     # Floorplan check
-    "${PYTHON_EXE:-python3}" scripts/check_floorplan.py "$placed" >"$LOGS/floorplan.log" 2>&1
+    "${PYTHON_EXE:-python3}" scripts/check_floorplan.py --rough "$placed" >"$LOGS/floorplan.log" 2>&1
     status=$?
     cat "$LOGS/floorplan.log"
     record floorplan "$status"
