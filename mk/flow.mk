@@ -230,18 +230,23 @@ place-image:
 	    openroad -exit -no_init -threads 1 flow/place_image.tcl
 
 # A quick global route of the placed database at five congestion
-# iterations, for comparing floorplans before the tree is built. It reads the
-# database as it stands and starts no stage.
-GRT_TRIAL_ODB ?= $(PLACED_ODB)
-GRT_TRIAL_DIR ?= $(FLOW_WORK)/grt_trial
+# iterations, for comparing floorplans before the tree is built: overflow by
+# direction and x band, usage by layer and x band, and one picture a layer.
+# It reads the database as it stands and starts no stage. The session has
+# the GUI (offscreen) for the heat maps, so a time-out ends it on an error.
+GRT_TRIAL_ODB    ?= $(PLACED_ODB)
+GRT_TRIAL_DIR    ?= $(FLOW_WORK)/grt_trial
 GRT_TRIAL_ADJUST ?=
 grt-trial:
 	@test -f "$(GRT_TRIAL_ODB)" || { echo "grt-trial: no database at $(GRT_TRIAL_ODB)"; exit 1; }
+	rm -rf $(GRT_TRIAL_DIR)
 	mkdir -p $(GRT_TRIAL_DIR)
-	TRIAL_ODB=$(abspath $(GRT_TRIAL_ODB)) TRIAL_ADJUST="$(GRT_TRIAL_ADJUST)" TRIAL_ITERATIONS=5 TRIAL_REPORT=$(abspath $(GRT_TRIAL_DIR))/congestion.rpt \
-	    TRIAL_IMAGE=$(abspath $(GRT_TRIAL_DIR))/congestion.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -threads $(NUM_CORES) scripts/grt_trial.tcl > $(GRT_TRIAL_DIR)/grt_trial.log 2>&1
+	TRIAL_ODB=$(abspath $(GRT_TRIAL_ODB)) TRIAL_ADJUST="$(GRT_TRIAL_ADJUST)" TRIAL_ITERATIONS=5 \
+	    TRIAL_DIR=$(abspath $(GRT_TRIAL_DIR)) QT_QPA_PLATFORM=offscreen \
+	    timeout 1800 openroad -gui -no_init -threads $(NUM_CORES) scripts/grt_trial.tcl > $(GRT_TRIAL_DIR)/grt_trial.log 2>&1
 	$(PYTHON_EXE) scripts/congestion_bins.py $(GRT_TRIAL_DIR)/congestion.rpt | tee $(GRT_TRIAL_DIR)/bins.txt
+	$(PYTHON_EXE) scripts/congestion_layers.py $(GRT_TRIAL_DIR)/congestion_*.csv --pictures $(GRT_TRIAL_DIR) \
+	    | tee $(GRT_TRIAL_DIR)/layers.txt
 
 # ============================================================================
 # Floorplan check cases
