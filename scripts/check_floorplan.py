@@ -212,8 +212,8 @@ def check_macros(report, block, settings, rough=False):
     west = [inst.getBBox().xMax() for (s, _), inst in tags.items() if s % 2 == 0]
     east = [inst.getBBox().xMin() for (s, _), inst in tags.items() if s % 2 == 1]
     if west and east:
-        report.item(max(west) < min(east), "tag west and east",
-                    "slices 0 and 2 lie west of slices 1 and 3")
+        report.item(max(west) <= min(east), "tag west and east",
+                    "slices 0 and 2 lie west of slices 1 and 3, the inner macros abutting at most")
     for slice_number in range(4):
         pair = sorted((inst for (s, _), inst in tags.items() if s == slice_number), key=lambda i: i.getBBox().xMin())
         if len(pair) != 2:
