@@ -28,15 +28,30 @@ proc kd_bisect {points} {
 }
 
 # Tree on a regional gate's net
-proc build_datapath_tree {net_name levels leaf_cell upper_cell} {
+# With leg drivers the top stage has one buffer for each quarter, placed at
+# the gate, so that every leg is driven alone and not as one star net.
+proc build_datapath_tree {net_name levels leaf_cell upper_cell {leg_drivers 0}} {
   set ::kd_buffers 0
+  set ::kd_leaves  {}
   set points [lmap pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
     concat [list $pin] [kd_pin_point $pin]
   }]
   if {$levels % 2 || [llength $points] < (1 << $levels)} {
     utl::error FLW 954 "Datapath tree: $levels bisections for [llength $points] sinks."
   }
-  kd_build $points $levels $leaf_cell $upper_cell
+  if {$leg_drivers} {
+    lassign [kd_pin_point [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]] x y
+    foreach half [kd_bisect $points] {
+      foreach quarter [kd_bisect $half] {
+        set load [kd_build $quarter [expr {$levels - 2}] $leaf_cell $upper_cell]
+        insert_buffer -load_pins [lindex $load 0] -buffer_cell $upper_cell -location [list $x $y] \
+          -buffer_name clkbuf_dp_[expr {$levels / 2}]
+        incr ::kd_buffers
+      }
+    }
+  } else {
+    kd_build $points $levels $leaf_cell $upper_cell
+  }
   utl::info FLW 992 "Datapath tree on $net_name: [llength $points] sinks, $::kd_buffers buffers, [expr {$levels / 2 + 1}] stages."
   return $::kd_buffers
 }
@@ -66,5 +81,8 @@ proc kd_build {points levels leaf_cell upper_cell} {
   set buffer [get_full_name [insert_buffer -load_pins [lmap load $loads {lindex $load 0}] \
     -buffer_cell $cell -location [list $x $y] -buffer_name clkbuf_dp_[expr {$levels / 2}]]]
   incr ::kd_buffers
+  if {$levels <= 0} {
+    lappend ::kd_leaves $buffer
+  }
   return [list [get_pins $buffer/A] $x $y]
 }

@@ -88,10 +88,14 @@ proc split_clock_net {net_name cell slew_limit group_size} {
 
 # Nets between tree buffers, including those with a dummy load (clkload*).
 # The tree step's own selection leaves the latter out, although they can
-# span as far and miss slew as badly.
+# span as far and miss slew as badly. The datapath tree's own nets are left
+# out, as in the tree step.
 proc upper_clock_nets {} {
   set nets {}
   foreach inst [concat [get_cells clkbuf_*] [get_cells -quiet clock_split*]] {
+    if {[string match clkbuf_dp_* [get_full_name $inst]]} {
+      continue
+    }
     set net   [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
     set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name [get_cells -of_objects $pin]}]
     set tree  [llength [lsearch -all -regexp $loads {^(clkbuf_|clock_split|clkload)}]]

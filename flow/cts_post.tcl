@@ -10,11 +10,17 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # Nets between tree buffers
+# The datapath tree's own buffers stand where their loads need them, so
+# their nets are not split.
 source $::env(DAVAO_FLOW)/clock_split.tcl
+source $::env(DAVAO_FLOW)/clock_wide.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_clock_parasitics
 set upper_nets {}
 foreach inst [get_cells clkbuf_*] {
+  if {[string match clkbuf_dp_* [get_full_name $inst]]} {
+    continue
+  }
   set net   [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
   set loads [get_pins -of_objects $net -filter "direction == input"]
   set tree_loads [llength [lsearch -all [lmap pin $loads {get_full_name [get_cells -of_objects $pin]}] clkbuf_*]]
@@ -83,7 +89,7 @@ foreach item $macro_buffers {
   lassign $item name pin leaf
   set input [[$block findInst $name] findITerm A]
   while {1} {
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     set registers [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
     set mean      [expr {[::tcl::mathop::+ {*}[lmap register $registers {get_property $register arrival_max_rise}]] / [llength $registers]}]
     set late      [expr {[get_property [get_pins $pin] arrival_max_rise] - $mean}]
@@ -139,7 +145,7 @@ foreach root $roots {
     set net     [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
     set before  $arrival
     incr added
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     set arrival [mean_arrival $root]
     set step    [expr {$arrival - $before}]
   }
@@ -155,9 +161,9 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(DAVAO_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 repair_timing_helper
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+estimate_clock_parasitics

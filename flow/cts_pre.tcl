@@ -116,11 +116,23 @@ foreach gate $gates {
 }
 
 # Optional four-way datapath tree
+# With DATAPATH_TREE_BELOW the tree builder builds below each of its leaf
+# buffers. The leaf cell must then be outside the tree list, because the
+# tree builder skips a net driven by one of its own buffers.
 if {[info exists ::env(DATAPATH_TREE_LEVELS)] && $::env(DATAPATH_TREE_LEVELS) > 0} {
   source $::env(DAVAO_FLOW)/clock_datapath_tree.tcl
   build_datapath_tree datapath_clk $::env(DATAPATH_TREE_LEVELS) \
-    $::env(DATAPATH_TREE_LEAF_CELL) $::env(DATAPATH_TREE_UPPER_CELL)
+    $::env(DATAPATH_TREE_LEAF_CELL) $::env(DATAPATH_TREE_UPPER_CELL) \
+    [expr {[info exists ::env(DATAPATH_TREE_LEG_DRIVERS)] && $::env(DATAPATH_TREE_LEG_DRIVERS)}]
   set tree_nets [lsearch -all -inline -not -exact $tree_nets datapath_clk]
+  if {[info exists ::env(DATAPATH_TREE_BELOW)] && $::env(DATAPATH_TREE_BELOW)} {
+    if {$::env(DATAPATH_TREE_LEAF_CELL) in $tree_cells} {
+      utl::error FLW 955 "Datapath tree leaf cell $::env(DATAPATH_TREE_LEAF_CELL) is in the tree list."
+    }
+    foreach leaf $::kd_leaves {
+      lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $leaf/Y]]]
+    }
+  }
 }
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
   -sink_clustering_enable -repair_clock_nets -balance_levels]

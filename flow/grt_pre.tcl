@@ -30,6 +30,18 @@ if {$trunk_nets < 2} {
 }
 utl::info FLW 994 "$trunk_nets trunk nets at twice the spacing on M4 to M7 and twice the width on M6 and M7."
 
+# Datapath tree legs
+# The nets between the datapath tree's own buffers cross a quarter of the
+# die each and take the trunk's rule.
+source $::env(DAVAO_FLOW)/clock_wide.tcl
+set legs [datapath_leg_nets]
+foreach net $legs {
+  assign_ndr -ndr clock_trunk_rule -net $net
+}
+if {[llength $legs]} {
+  utl::info FLW 956 "[llength $legs] datapath tree nets under the trunk rule."
+}
+
 # Upper tree rule
 # Nets between tree buffers take twice the spacing at single width,
 # because at twice the width their jogs leave rect-only shapes on M6 and M7.
@@ -42,7 +54,8 @@ if {[info exists ::env(CLOCK_UPPER_NDR)] && $::env(CLOCK_UPPER_NDR)} {
   set upper_nets 0
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(clkbuf_|clock_split)} [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(clkbuf_|clock_split)} [[$driver getInst] getName]]
+        || [$net getNonDefaultRule] eq [$block findNonDefaultRule clock_trunk_rule]} {
       continue
     }
     set tree 1

@@ -67,11 +67,13 @@ INPUTS_floorplan := flow/floorplan_pre.tcl flow/macro_place.tcl flow/scan_swap.t
                     flow/pdn.tcl flow/m7_reserve.tcl
 INPUTS_place_gp  := flow/pins.tcl flow/scan_stitch.tcl
 INPUTS_place     := $(SHIFT_SDC) flow/place_repair.tcl flow/place_post.tcl flow/place_checks.tcl
-INPUTS_cts       := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_sinks.tcl flow/clock_datapath_tree.tcl
-INPUTS_grt       := flow/grt_pre.tcl flow/grt_post.tcl
+INPUTS_cts       := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_sinks.tcl flow/clock_datapath_tree.tcl \
+                    flow/clock_split.tcl flow/clock_wide.tcl
+INPUTS_grt       := flow/grt_pre.tcl flow/grt_post.tcl flow/clock_wide.tcl
 INPUTS_eco       := $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl flow/eco_func.tcl flow/eco_shift.tcl flow/eco_route.tcl \
                     flow/eco_drt.tcl flow/eco_util.tcl flow/grt_pre.tcl flow/clock_split.tcl \
-                    flow/scan_enable_tree.tcl flow/shift_clock.tcl flow/clock_repeaters.tcl flow/route_post.tcl
+                    flow/scan_enable_tree.tcl flow/shift_clock.tcl flow/clock_repeaters.tcl flow/route_post.tcl \
+                    flow/clock_wide.tcl
 INPUTS_close     := $(FUNC_SDC) flow/close_vt.tcl flow/close_apply.tcl flow/close_util.tcl flow/eco_util.tcl
 INPUTS_finish    :=
 

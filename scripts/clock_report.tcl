@@ -87,11 +87,18 @@ if {$extract} {
   estimate_parasitics -global_routing
   set parasitics "global-route parasitics"
 } else {
-  # Placement parasitics, clock wires on M5
+  # Placement parasitics, clock wires on M5 but the datapath tree legs
+  # (CLOCK_WIDE_LEGS=0: the legs on M5 too)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(DAVAO_FLOW)/clock_wide.tcl
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "placement parasitics"
+  if {[info exists ::env(CLOCK_WIDE_LEGS)] && !$::env(CLOCK_WIDE_LEGS)} {
+    estimate_parasitics -placement
+    set legs 0
+  } else {
+    set legs [estimate_clock_parasitics]
+  }
+  set parasitics [expr {$legs ? "placement parasitics, $legs datapath tree legs wide on M6 and M7" : "placement parasitics"}]
 }
 puts "Parasitics: $parasitics"
 puts ""
@@ -165,6 +172,24 @@ dict for {region entry} $regions {
 }
 puts ""
 
+# Latest sink by region
+puts "Latest sink by region"
+dict for {region entry} $regions {
+  set latest ""
+  set latest_arrival -inf
+  foreach pin [lindex $entry 1] {
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value] && $value > $latest_arrival} {
+      set latest_arrival $value
+      set latest [get_full_name $pin]
+    }
+  }
+  if {$latest ne ""} {
+    puts [format "  %-10s %-60s %6.1f ps" $region $latest $latest_arrival]
+  }
+}
+puts ""
+
 # Earliest and latest sinks
 set sinks [lsort -real -index 1 $sinks]
 puts "Earliest and latest sinks"
@@ -172,6 +197,78 @@ foreach item [concat [lrange $sinks 0 2] [lrange $sinks end-4 end]] {
   puts [format "  %-60s %6.1f ps" {*}$item]
 }
 puts ""
+
+# ============================================================================
+# Clock path of the latest sink
+# ============================================================================
+
+# Clock input of a cell on the bclk path
+proc clock_input {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {"bclk" in [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Instance centre in microns
+proc cell_centre {cell} {
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# The net's length is its half-perimeter, and the reach is the distance from
+# the driver to the next cell of the path. Delays are max rise at SS.
+proc clock_path {sink} {
+  set block [ord::get_db_block]
+  set rows  {}
+  set load  [get_pins $sink]
+  while {1} {
+    set net    [get_nets -of_objects $load]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      lappend rows [format "  %-36s %-24s %7s %7s %4s %7s %7s %7.1f" [get_full_name [get_ports -of_objects $net]] \
+        port - - - - - [get_property $load arrival_max_rise]]
+      break
+    }
+    set cell   [get_cells -of_objects $driver]
+    set input  [clock_input $cell]
+    set out    [get_property $driver arrival_max_rise]
+    set cell_delay [expr {$input eq "" ? 0.0 : $out - [get_property $input arrival_max_rise]}]
+    set wire_delay [expr {[get_property $load arrival_max_rise] - $out}]
+    set box    [[$block findNet [get_full_name $net]] getTermBBox]
+    lassign [cell_centre $cell] x y
+    lassign [cell_centre [get_cells -of_objects $load]] load_x load_y
+    lappend rows [format "  %-36s %-24s %7.1f %7.1f %4d %7.1f %7.1f %7.1f" [get_full_name $cell] \
+      [get_property $cell ref_name] $cell_delay $wire_delay \
+      [llength [get_pins -of_objects $net -filter "direction == input"]] \
+      [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] [expr {abs($load_x - $x) + abs($load_y - $y)}] \
+      [get_property $load arrival_max_rise]]
+    if {$input eq ""} {
+      break
+    }
+    set load $input
+  }
+  puts [format "  %-36s %-24s %7s %7s %4s %7s %7s %7s" driver cell "cell ps" "wire ps" fo "net um" "reach" "load ps"]
+  puts [join [lreverse $rows] "\n"]
+}
+
+# CLOCK_PATH_SINKS names more sinks to trace
+set traced [expr {[llength $sinks] ? [list [lindex $sinks end 0]] : {}}]
+if {[info exists ::env(CLOCK_PATH_SINKS)]} {
+  lappend traced {*}$::env(CLOCK_PATH_SINKS)
+}
+foreach sink $traced {
+  if {![llength [get_pins -quiet $sink]]} {
+    verdict 0 "no clock pin $sink to trace"
+    continue
+  }
+  puts "Clock path of $sink"
+  clock_path $sink
+  puts ""
+}
 
 # ============================================================================
 # Verdicts

@@ -35,10 +35,12 @@ puts "TRIAL cts [expr {[clock seconds]-$t0}] s"
 # Long tree nets split
 source $::env(DAVAO_FLOW)/clock_split.tcl
 source $::env(DAVAO_FLOW)/clock_sinks.tcl
+source $::env(DAVAO_FLOW)/clock_wide.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_clock_parasitics
 set upper_nets {}
 foreach inst [get_cells clkbuf_*] {
+  if {[string match clkbuf_dp_* [get_full_name $inst]]} { continue }
   set net   [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
   set loads [get_pins -of_objects $net -filter "direction == input"]
   set tree_loads [llength [lsearch -all [lmap pin $loads {get_full_name [get_cells -of_objects $pin]}] clkbuf_*]]
@@ -70,8 +72,10 @@ if {[info exists ::env(TRIAL_INVERT)]} {
 # Clock wire layer
 if {[info exists ::env(TRIAL_CLOCK_LAYER)]} {
   set_wire_rc -clock -layer $::env(TRIAL_CLOCK_LAYER)
+  estimate_clock_parasitics $::env(TRIAL_CLOCK_LAYER)
+} else {
+  estimate_clock_parasitics
 }
-estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # Clock path of a sink
