@@ -40,6 +40,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 018    3e8af3b             grt        -6.8     -0.031    +23.4    0         n/a     20,826    114,416
 019    3e8af3b             drt pass   n/a      n/a       n/a      n/a       59,088  n/a       n/a
 019    3e8af3b             grt        n/a      n/a       n/a      0         n/a     20,164    113,724
+020    3e8af3b             grt        -8.0     -0.024    +22.5    0         n/a     20,874    114,711
 =====  ==================  =========  =======  ========  =======  ========  ======  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -130,3 +131,10 @@ pass (run 019 record). Its second line is the flow with one route from
 synthesis at 8 threads, through global routing: overflow 0 after 15 extra
 iterations, area the design area after placement and cells those of the
 tree database; its timing after the step's repair was not yet reported.
+
+Run 020 built the datapath tree with a four-way top stage on wide legs to
+the region's quarter centres, from run 019's placed database, and took it
+through the tree step and the global route. Its figures are those of
+``make clock-report-final CLOCK_EXTRACT=grt`` on the global-route database
+and the step's design area; insertion is 387.4 ps and skew 65.0 ps there,
+against 403.4 and 77.7 ps on run 019's global routes (run 020 record).
