@@ -394,6 +394,16 @@ five gates take their clock from one trunk end buffer through matched stubs,
 so their arrivals lie within 20 ps of each other. The CTS run sets the
 measured insertion, skew and gate arrivals (run records).
 
+The datapath region spans the core, so its tree starts with a four-way
+stage that the flow builds itself. The datapath gate drives four SLVT
+BUFx16f beside it, one for each quarter of the region's registers, and each
+drives a leg of about 105 um under the trunk's rule to an SLVT BUFx12 at the
+centre of its quarter. The tree builder builds the rest below the four
+quarter buffers. On run 019's placement this took the latest register from
+358.5 to 343.5 ps at the tree step and from 403.4 to 387.4 ps on global
+routes (run 020). Global-route parasitics ignore the rule's width, so the
+legs are counted there as single-width wires.
+
 7 Resets
 ========
 
@@ -633,6 +643,13 @@ after the route by threshold swaps, which keep every wire, to 25 ps on the
 flow's own extraction. In run 014 they took setup from -84.4 to +1.8 ps there,
 and the sign-off run read +1.84 ps on the same database.
 
+The electrical repair splits some 3,000 nets over 80 um with about 3,700
+buffers, and these lengthen paths that the setup repair had closed. In run
+019 setup fell from +3.7 to -79.6 ps across it. Setup is therefore repaired
+to its margin once more after the electrical repair and before the last hold
+pass. On run 021's database that repair took 103 s from -47.8 to +30.0 ps,
+and the hold pass after it left +18.5 ps.
+
 9 Floorplan
 ===========
 
@@ -650,10 +667,10 @@ tag macro.
         +--------+--------------------+--------------------+------------+
         | AHB-   | core0_port         | core1_port         | lbuf_ram   |
    west | Lite   | snoop_slice 0      | snoop_slice 1      | beat 0     |
-   pins | regs,  |            [T][T]  |            [T][T]  |            |
+   pins | regs,  | [T]             [T][T]              [T] |            |
         | CDC,   | trunk M6 =========>[5 gates] arbiter    | xbar,      | east
         | hclk   |           collect  |                    | axi_mgr,   | AXI4
-        | tree   |            [T][T]  |            [T][T]  | R regs     | pins
+        | tree   | [T]             [T][T]              [T] | R regs     | pins
         |        | snoop_slice 2      | snoop_slice 3      | lbuf_ram   |
         |        | core2_port         | core3_port         | beat 1     |
         +--------+--------------------+--------------------+------------+
@@ -663,7 +680,9 @@ tag macro.
 ----------
 
 The tag macros of each slice stand upright in its quadrant against the centre
-band, with their pin edge facing the slice logic. They are not rotated by 90
+band, one at each end of the slice's channel, with their pin edges facing the
+slice logic between them. The inner macros of the west and east slices stand
+back to back at x = 90.0 to 106.7 um, and each channel is 63.5 um wide. They are not rotated by 90
 degrees, because their pins are on M4 along one long edge and M4 runs
 horizontally. The line-buffer macros sit at the east side, one on each side of
 the centre line, with their pins facing west to the crossbar and a channel at
@@ -692,15 +711,29 @@ block's supply pins are on its M7 straps, which avoid the kept tracks.
 ---------------
 
 The tag macros block M1 to M4, so over them M6 is the only horizontal
-layer. The inner tag macros of slices 1 and 3 stand at x = 107 to 116 um,
-beside the die centre, where the line-buffer compare logic and the
-broadcast wires cross from west to east. On run 018's global routes 94% of
-the overflowed cells after five extra iterations lay in that column between
-y = 30 and 120 um, 247 of them over the macros themselves (capacity 6 tracks
-against about 24 elsewhere), and the router needed 26 extra iterations and
-56 minutes to clear them. The centre band between the north and south tag
-macros is the only place where M2 and M4 cross those columns, and it is 18 um
-tall to give that traffic room.
+layer, and west-east traffic at the die centre (the line-buffer entry
+addresses and their compares, and the broadcast wires) must cross each macro
+column in its way there. With the inner macros of the west and east slices
+18 um apart (runs 018 and 019), the logic between them had a column on both
+sides, and the east column at x = 107 to 116 um held 94% of the overflowed
+cells of run 018's global route after five extra iterations and 57% of run
+019's. Standing back to back, the inner macros form one column, which the
+traffic crosses once. The following table compares the two arrangements on
+the same synthesis (run 021 record).
+
+==========================================  ==============  ==============
+Figure                                      18 um apart     Back to back
+==========================================  ==============  ==============
+cells over, global route, 5 extra passes    293             137
+extra passes to clear the overflow          15              13
+global-route wire length                    1,548,760 um    1,498,803 um
+setup before the global-route repair        -223.1 ps       -164.9 ps
+global-route step                           84.7 min        41.7 min
+==========================================  ==============  ==============
+
+The centre band between the north and south tag macros is the only place
+where M2 and M4 cross the macro columns, and it is 18 um tall to give that
+traffic room.
 
 In the first pass of the detailed route on the same design, 53% of the
 59,088 violations were on M2 (end-of-line keep-outs, shorts and end-of-line

@@ -24,11 +24,20 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 eco_report_slack func electrical
 
 # ============================================================================
+# Setup
+# ============================================================================
+
+# The buffers on long nets lengthen paths that the func session closed, so
+# setup is repaired again to its margin.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+eco_report_slack func setup
+
+# ============================================================================
 # Hold
 # ============================================================================
 
-# The setup repair of the func part and the shift part's buffers change
-# paths too, so func hold is repaired once more.
+# The setup repairs and the shift part's buffers change paths too, so func
+# hold is repaired once more.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report_slack func hold
 

@@ -7,7 +7,6 @@
 # Every gap beside a macro leaves rows of at least 14 um past the 2 um halo,
 # because shorter rows get no tap.
 set west_column  16.0
-set centre_gap   18.0
 set xbar_channel 18.0
 set axi_strip    16.0
 set min_channel  18.0
@@ -46,7 +45,7 @@ if {[llength [concat {*}[dict values $tag_macros]]] != 16 || [dict size $lbuf_ma
 }
 
 # Slice channel
-set fixed   [expr {$west_column + $centre_gap + $xbar_channel + $axi_strip + 4 * $tag_width + $lbuf_width}]
+set fixed   [expr {$west_column + $xbar_channel + $axi_strip + 4 * $tag_width + $lbuf_width}]
 set channel [expr {($core_ux - $core_lx - $fixed) / 2.0}]
 if {$channel < $min_channel} {
   utl::error FLW 912 [format "Slice channel %.1f um is under %.1f um: the core is too narrow." $channel $min_channel]
@@ -54,9 +53,11 @@ if {$channel < $min_channel} {
 utl::info FLW 913 [format "Slice channel %.1f um between the tag macros of a pair." $channel]
 
 # Columns
+# The inner macros of the west and east slices stand back to back, so that
+# the west-east traffic at the die centre crosses one macro column, not two.
 set outer_west [expr {$core_lx + $west_column}]
 set inner_west [expr {$outer_west + $tag_width + $channel}]
-set inner_east [expr {$inner_west + $tag_width + $centre_gap}]
+set inner_east [expr {$inner_west + $tag_width}]
 set outer_east [expr {$inner_east + $tag_width + $channel}]
 set lbuf_x     [expr {$core_ux - $axi_strip - $lbuf_width}]
 
