@@ -158,15 +158,40 @@ The step's timing repair after it started from -223.1 ps of setup (run
 018: -308.9 ps) and was still running, on one thread, when this record was
 written.
 
-6 Not done
+6 Global route, routed ECO and the first pass
+---------------------------------------------
+
+The global-route step took 84.7 min (route 33.9 min, setup repair from
+-223.1 ps 37.2 min, 493 hold buffers). The routed ECO's sessions took 0.9,
+10.4, 2.6 and 33.7 min (structure, func, shift, route). The route session's
+electrical repair inserted 3,938 buffers on 3,264 nets and took setup at SS
+from +3.7 to -79.6 ps on global routes, with no setup repair after it.
+
+The one detailed route then ran its first pass at 8 threads in 115.7 min,
+peak 39.2 GB, and left more violations than run 018's first pass:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 134875.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   6412      0   3898      0   2072      0    149      0     19      0      9
+   Metal Spacing       91   3608      0   6984      0   2090      0    313      0     77      0     14
+   Recheck             18   6381      0   4867      0   2024      0    390      0     40      0      0
+   Short                2  21636   1294  10778    174   3029     97    309     13    284      2      7
+   eolKeepOut           0  27859      0  13913      0   9651      0    689      0     72      0     27
+
+The second pass stood at 107,978 violations at 40% after 52 minutes, at
+41.4 GB. The route could not end inside the working session, so it was
+stopped there; no routed database, extraction or ``signoff`` verdict came
+from run 019.
+
+7 Not done
 ----------
 
-- The global-route step had not finished, so its timing, its congestion
-  pictures (``flow/grt_post.tcl``) and the clock arrivals on its routes
-  are not reported, and the routed ECO has not run on it.
-- No detailed route has run on the new flow, so the effect of the padding
-  and the band on the route's violations and time is not measured, nor are
-  the repair margins checked against an extraction.
-- The overflow over the inner tag macros of slices 1 and 3 is smaller but
-  not gone; moving those macros off the compare logic's path is the next
-  floorplan change to judge at global route.
+- Why the first pass left 134,875 violations against 59,088 on run 018's
+  database is not settled. Run 019 differs by the padding, the 18 um band,
+  the upper tree rule at single width and the ECO's 3,938 buffers on long
+  nets; the pass ran once, so their shares are not separated. M2 shorts and
+  end-of-line keep-outs at cell pins rose most (21,636 and 27,859 against
+  6,242 and 15,360).
+- The repair margins have not been checked against an extraction.

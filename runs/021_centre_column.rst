@@ -109,8 +109,32 @@ and hold once more, as the route session now does (the setup step added to
 The reloaded database reads -47.8 ps where the session read -68.5 ps,
 since the session's last incremental global route moved some wires.
 
-5 Not run
+5 Run 022
 ---------
 
-Run 021 has not been routed in detail or judged by ``signoff``, so the
+Run 022 took run 021's placement with run 020's datapath tree (four-way top
+stage on wide legs) through the tree and global-route steps. The following
+figures come from ``make clock-report`` on the tree and
+``make clock-report-final CLOCK_EXTRACT=grt`` on the global routes, at SS.
+
+==========================  ==============  ==============
+Figure                      Tree            Global routes
+==========================  ==============  ==============
+gate arrivals               104.9-105.6 ps  111.6-112.4 ps
+insertion                   349.6 ps        379.9 ps
+skew                        55.7 ps         71.1 ps
+latest datapath register    335.8 ps        374.4 ps
+latest slice register       349.6 ps        379.9 ps (slice 2)
+setup WNS                   -6.6 ps         -29.1 ps
+==========================  ==============  ==============
+
+The global route needed 14 extra iterations (25.6 min); the step took 46.2
+min in all. Insertion on global routes is 23.5 ps better than run 020's and
+still 29.9 ps over the target; the latest register is now in slice 2,
+behind the slice tree's padding.
+
+6 Not run
+---------
+
+Runs 021 and 022 have not been routed in detail or judged by ``signoff``, so the
 effect on the route's time and violations is not measured.

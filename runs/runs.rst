@@ -39,8 +39,11 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 017    3e8af3b             grt        -1.9     -0.002    +23.2    0         n/a     20,878    115,116
 018    3e8af3b             grt        -6.8     -0.031    +23.4    0         n/a     20,826    114,416
 019    3e8af3b             drt pass   n/a      n/a       n/a      n/a       59,088  n/a       n/a
-019    3e8af3b             grt        n/a      n/a       n/a      0         n/a     20,164    113,724
+019    3e8af3b             grt        -35.2    -0.12     -13.8    0         n/a     20,857    113,724
+019    3e8af3b             drt pass   n/a      n/a       n/a      n/a       134,875 n/a       n/a
 020    3e8af3b             grt        -8.0     -0.024    +22.5    0         n/a     20,874    114,711
+021    3e8af3b             grt        -46.1    -0.20     -10.3    0         n/a     20,726    n/a
+022    3e8af3b             grt        -29.1    -0.058    +29.2    0         n/a     20,739    n/a
 =====  ==================  =========  =======  ========  =======  ========  ======  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -138,3 +141,12 @@ through the tree step and the global route. Its figures are those of
 ``make clock-report-final CLOCK_EXTRACT=grt`` on the global-route database
 and the step's design area; insertion is 387.4 ps and skew 65.0 ps there,
 against 403.4 and 77.7 ps on run 019's global routes (run 020 record).
+
+The first run 019 line under ``drt pass`` is the first pass of the detailed
+route on run 018's database; the second is the first pass on run 019's own
+database after the routed ECO's repairs (run 019 record, section 6). The
+global-route figures of runs 019 and 021 are the func session's report on
+the global routes before its repair (hold at FF), those of run 022 the
+clock report on its global routes at SS. Run 021 moved the inner tag
+macros back to back (run 021 record). Run 022 combined that floorplan with
+run 020's datapath tree and stopped after global routing.

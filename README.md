@@ -54,22 +54,24 @@ routed database of runs 012 to 014, judged by the full `signoff` run.
 Rows of `signoff/pending` carry the figures of the misses that `signoff`
 judges, and keys without a colon those of the own checks.
 
-- **One run in one session.** The flow now routes once, after repair on
-  global-route parasitics to the margins of the specification (section
-  8.8), and closes setup after the route by threshold swaps only. Run 019,
-  from synthesis at the pinned 8 threads, reached global routing, whose
-  overflow cleared after 15 extra iterations in 33 minutes (26 and 56 in run
-  018); it has not yet been routed in detail (`runs/019_one_route.rst`).
+- **One run in one session.** The flow routes once, after repair on
+  global-route parasitics (specification, section 8.8). Run 019's first
+  detailed-route pass took 116 minutes at 39 GB and left 134,875
+  violations, mostly M2 shorts and end-of-line keep-outs at cell pins; the
+  route was stopped in its second pass (`runs/019_one_route.rst`). The inner
+  tag macros now stand back to back, which halved the global-route step
+  (84.7 to 41.7 minutes, run 021), and setup is repaired again after the
+  electrical repair (`runs/021_centre_column.rst`). No run of this flow has
+  reached a routed database.
 - **CI time.** A local CI run on a clean clone with an empty HOME passed in
-  49 minutes, 45 of them the flow through placement, against a target of
-  about 30.
+  19 minutes, with the flow stopped at pin placement (run on 3d8d8fc).
 - **Hold, slew and the router's violations** of run 014 are repaired before
   the route in the new flow; not yet measured on a routed database.
-- **Clock insertion and skew.** 422.3 ps and 109.0 ps routed (run 014);
-  389.4 ps and 80.4 ps on run 018's global routes; 358.5 ps and 70.4 ps on
-  run 019's tree with placement parasitics. Limits 350 ps and 80 ps. The
-  upper tree nets keep twice the spacing but no longer twice the width,
-  whose jogs broke the rect-only rule (`runs/019_one_route.rst`).
+- **Clock insertion and skew.** 422.3 ps and 109.0 ps routed (run 014).
+  The datapath tree now starts with a four-way stage on wide legs (run
+  020). With the new floorplan (run 022) insertion is 349.6 ps and skew
+  55.7 ps on the tree, and 379.9 ps and 71.1 ps on global routes, against
+  limits of 350 ps and 80 ps; not yet routed or extracted.
 - **Mutants.** Three of 30 survive, equivalent from the ports. The fourth,
   an entry freed a cycle late, is caught since the interface fixes the first
   slot of a freed entry (section 2.7).
