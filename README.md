@@ -64,7 +64,7 @@ judges, and keys without a colon those of the own checks.
   electrical repair (`runs/021_centre_column.rst`). No run of this flow has
   reached a routed database.
 - **CI time.** A local CI run on a clean clone with an empty HOME passed in
-  19 minutes, with the flow stopped at pin placement (run on 3d8d8fc).
+  14.6 minutes, with the flow stopped at pin placement (run on 9e52547).
 - **Hold, slew and the router's violations** of run 014 are repaired before
   the route in the new flow; not yet measured on a routed database.
 - **Clock insertion and skew.** 422.3 ps and 109.0 ps routed (run 014).
