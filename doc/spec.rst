@@ -650,6 +650,15 @@ to its margin once more after the electrical repair and before the last hold
 pass. On run 021's database that repair took 103 s from -47.8 to +30.0 ps,
 and the hold pass after it left +18.5 ps.
 
+The ECO's buffers are routed globally by incremental routes, which leave
+the other nets where they were. On those guides the detailed router's first
+pass finds a third more violations than on global routes of every net from
+scratch (section 9.5), so the last session routes every net globally again
+and then repairs setup and func hold once more to the same margins. On run
+023's database the new routes took setup from +7.3 to -151.5 ps, and the
+repair after them, with 36 buffers, 117 hold buffers and 174 threshold
+swaps in 3.4 minutes, left +21.0 ps of setup and +16.0 ps of hold at FF.
+
 9 Floorplan
 ===========
 
@@ -748,6 +757,18 @@ width, and only the two straight trunk nets are wide. Detailed placement
 therefore keeps one free site on each side of every cell, which at 57%
 utilization raises the local density of a row to about 70%, so that
 neighbouring cells no longer reach their M1 pins over the same M2 tracks.
+
+Run 019's first pass, with that padding, left 134,875 violations. Trials of
+the first pass on a window of slice 0 (run 023 record) separate the causes.
+The window's own cells and nets, routed alone, leave 2,587 violations after
+the first pass and 290 after the second. The nets that cross the window
+double the count, and a third more comes from the incremental global routes
+of the routed ECO's buffers. Routed globally again from scratch, the same
+database left 57,469 violations after the full first pass, in 78.6 minutes
+instead of 115.7, with a quarter less wire on M2 and M3 and more on M5 to
+M7. A higher global-route adjustment on M2 and M3 (0.45 and 0.35, or 0.6 and
+0.45) left overflow that 20 or more extra iterations did not clear, so the
+platform's 0.25 stays on every layer.
 
 10 Targets
 ==========

@@ -44,4 +44,25 @@ eco_report_slack func hold
 # Some overflow allowed
 eco_end $::env(REPORTS_DIR)/congestion_eco_route.rpt -allow_congestion
 
+# ============================================================================
+# Global routes again
+# ============================================================================
+
+# The incremental routes of the ECO's buffers crowd the detailed router's
+# first pass more than a route of every net from scratch, so every net is
+# routed globally again. Some critical nets come out longer, and setup and
+# func hold are repaired once more on the new routes.
+pin_access
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_reroute.rpt
+estimate_parasitics -global_routing
+eco_report_slack func rerouted
+
+eco_begin
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+eco_report_slack func setup_again
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_report_slack func hold_again
+eco_end $::env(REPORTS_DIR)/congestion_eco_repair.rpt -allow_congestion
+
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_preroute.odb

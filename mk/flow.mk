@@ -41,7 +41,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # also met at FF
 LATE_CORNERS   = CORNERS="slow fast"
 
-.PHONY: cts-trial clock-invert-case route-image synth floorplan pins place cts grt eco close finish stage-times place-image grt-trial clock-report floorplan-cases FORCE
+.PHONY: cts-trial clock-invert-case route-image synth floorplan pins place cts grt eco close finish stage-times place-image grt-trial route-window route-window-case clock-report floorplan-cases FORCE
 
 # ============================================================================
 # Stages
@@ -246,9 +246,30 @@ grt-trial:
 	TRIAL_ODB=$(abspath $(GRT_TRIAL_ODB)) TRIAL_ADJUST="$(GRT_TRIAL_ADJUST)" TRIAL_ITERATIONS=5 \
 	    TRIAL_DIR=$(abspath $(GRT_TRIAL_DIR)) QT_QPA_PLATFORM=offscreen \
 	    timeout 1800 openroad -gui -no_init -threads $(NUM_CORES) scripts/grt_trial.tcl > $(GRT_TRIAL_DIR)/grt_trial.log 2>&1
-	$(PYTHON_EXE) scripts/congestion_bins.py $(GRT_TRIAL_DIR)/congestion.rpt | tee $(GRT_TRIAL_DIR)/bins.txt
-	$(PYTHON_EXE) scripts/congestion_layers.py $(GRT_TRIAL_DIR)/congestion_*.csv --pictures $(GRT_TRIAL_DIR) \
+	set -o pipefail; $(PYTHON_EXE) scripts/congestion_bins.py $(GRT_TRIAL_DIR)/congestion.rpt | tee $(GRT_TRIAL_DIR)/bins.txt
+	set -o pipefail; $(PYTHON_EXE) scripts/congestion_layers.py $(GRT_TRIAL_DIR)/congestion_*.csv --pictures $(GRT_TRIAL_DIR) \
 	    | tee $(GRT_TRIAL_DIR)/layers.txt
+
+# A first detailed-route pass over one window and the nets that touch it
+# (scripts/route_window.tcl), for judging global routes and rules in 20
+# minutes instead of two hours. WINDOW_GRT empty keeps the database's
+# guides; base or pairs of layer and adjustment route every net again.
+WINDOW_ODB     ?= $(FLOW_RESULTS)/5_4_eco_preroute.odb
+WINDOW_BOX     ?= 30 95 75 140
+WINDOW_GRT     ?=
+WINDOW_THREADS ?= 3
+WINDOW_DIR     ?= $(FLOW_WORK)/route_window
+route-window:
+	@test -f "$(WINDOW_ODB)" || { echo "route-window: no database at $(WINDOW_ODB)"; exit 1; }
+	mkdir -p $(WINDOW_DIR)
+	WINDOW_ODB=$(abspath $(WINDOW_ODB)) WINDOW_BOX="$(WINDOW_BOX)" WINDOW_GRT="$(WINDOW_GRT)" \
+	    WINDOW_DRC=$(abspath $(WINDOW_DIR))/drc.rpt \
+	    openroad -exit -no_init -threads $(WINDOW_THREADS) scripts/route_window.tcl > $(WINDOW_DIR)/route_window.log 2>&1
+	set -o pipefail; $(PYTHON_EXE) scripts/drc_window.py $(WINDOW_DIR)/drc.rpt $(WINDOW_BOX) | tee $(WINDOW_DIR)/inside.txt
+
+# The window count fails on a violation whose layer it cannot read.
+route-window-case:
+	! $(PYTHON_EXE) scripts/drc_window.py tests/cases/drc_window_no_layer.rpt 30 95 75 140
 
 # ============================================================================
 # Floorplan check cases

@@ -44,6 +44,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 020    3e8af3b             grt        -8.0     -0.024    +22.5    0         n/a     20,874    114,711
 021    3e8af3b             grt        -46.1    -0.20     -10.3    0         n/a     20,726    n/a
 022    3e8af3b             grt        -29.1    -0.058    +29.2    0         n/a     20,739    n/a
+023    3e8af3b             drt pass   +21.0    0.0       +16.0    0         57,469  n/a       n/a
 =====  ==================  =========  =======  ========  =======  ========  ======  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -150,3 +151,10 @@ the global routes before its repair (hold at FF), those of run 022 the
 clock report on its global routes at SS. Run 021 moved the inner tag
 macros back to back (run 021 record). Run 022 combined that floorplan with
 run 020's datapath tree and stopped after global routing.
+
+Run 023 took run 022's global-route database through the routed ECO at
+8 threads, routed every net globally again with a repair after it (now the
+end of the ECO's last session), and ran the detailed route on it. Its
+timing figures are func at SS (setup) and FF (hold) on the new global
+routes after that repair, its overflow that of the new global route, and
+its DRC figure the router's count after the first pass (run 023 record).

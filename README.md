@@ -56,13 +56,12 @@ judges, and keys without a colon those of the own checks.
 
 - **One run in one session.** The flow routes once, after repair on
   global-route parasitics (specification, section 8.8). Run 019's first
-  detailed-route pass took 116 minutes at 39 GB and left 134,875
-  violations, mostly M2 shorts and end-of-line keep-outs at cell pins; the
-  route was stopped in its second pass (`runs/019_one_route.rst`). The inner
-  tag macros now stand back to back, which halved the global-route step
-  (84.7 to 41.7 minutes, run 021), and setup is repaired again after the
-  electrical repair (`runs/021_centre_column.rst`). No run of this flow has
-  reached a routed database.
+  detailed-route pass took 116 minutes and left 134,875 violations. Window
+  trials (`make route-window`) traced a third of them to the ECO's
+  incremental global routes, so the ECO now routes every net globally again
+  before the route. Run 023's first pass then left 57,469 violations in 79
+  minutes at 38 GB (`runs/023_fresh_global_route.rst`). No run of this flow
+  has yet reached a routed database.
 - **CI time.** A local CI run on a clean clone with an empty HOME passed in
   14.6 minutes, with the flow stopped at pin placement (run on 9e52547).
 - **Hold, slew and the router's violations** of run 014 are repaired before
@@ -88,6 +87,7 @@ judges, and keys without a colon those of the own checks.
 | `make stage-times` | wall time and peak memory of each stage of the run in `build/flow/` |
 | `make close-cases` | the closure checks' bad inputs: a resized cell, a pin swap, a lost wire |
 | `make grt-trial` | a quick global route of the placed database at five congestion iterations, with overflow by direction and x band and a congestion picture (`GRT_TRIAL_ODB`, `GRT_TRIAL_ADJUST`) |
+| `make route-window` | a first detailed-route pass over one window of a pre-route database and the nets that touch it, with its violations by type and layer (`WINDOW_ODB`, `WINDOW_BOX`, `WINDOW_GRT`); `make route-window-case` shows the count failing on a report line that it cannot read |
 | `make cts-trial` | a tree trial on the placed database: arrivals by region and the latest register's clock path (`TRIAL`, `TRIAL_EXTRA`) |
 | `make clock-invert-case` | the inverter tree's polarity check failing on a tree with one leaf turned the other way |
 | `make clock-report`, `make clock-report-final` | insertion, skew and gate arrivals on the tree or the routed database (`CLOCK_EXTRACT=grt`: on a global-route database) |
