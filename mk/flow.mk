@@ -251,8 +251,8 @@ grt-trial:
 	    | tee $(GRT_TRIAL_DIR)/layers.txt
 
 # A first detailed-route pass over one window and the nets that touch it
-# (scripts/route_window.tcl), for judging global routes and rules in 20
-# minutes instead of two hours. WINDOW_GRT empty keeps the database's
+# (scripts/route_window.tcl), for judging global routes and rules without
+# a full pass. WINDOW_GRT empty keeps the database's
 # guides; base or pairs of layer and adjustment route every net again.
 WINDOW_ODB     ?= $(FLOW_RESULTS)/5_4_eco_preroute.odb
 WINDOW_BOX     ?= 30 95 75 140

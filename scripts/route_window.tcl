@@ -3,11 +3,10 @@
 # Detailed-route trial of one window with its through traffic
 # ----------------------------------------------------------------------------
 
-# Every cell stays, so pin access and blockages are those of the full
+# Every cell stays, so that pin access and blockages are those of the full
 # design. Only the nets whose global routes touch the window stay, each
-# whole, so that the window carries its own nets and the long nets that
-# cross it. A full first pass takes two hours at 8 threads; a window of
-# 45 x 45 um takes about 20 minutes at 3.
+# whole, so that the window carries the long nets that cross it as well as
+# its own.
 read_db $::env(WINDOW_ODB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
