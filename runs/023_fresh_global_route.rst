@@ -119,6 +119,18 @@ vias                                        1,736,416       1,575,043
    eolKeepOut           0      0  15090      0   3257      0   2840      0    240      0     18      0      0
    [INFO DRT-0267] cpu time = 09:59:34, elapsed time = 01:18:36, memory = 36944.77 (MB), peak = 38227.03 (MB)
 
+The second pass (pass 1) ended with 11,127 violations after 97.8 minutes
+at a peak of 41.4 GB. Run 019's second pass stood at 107,978 at 40% after
+52 minutes and was stopped there; run 012's ended at 11,157 after 57.2
+minutes at 12 threads. The route went on into its third pass when this
+record was written, so the passes after the second, the routed database,
+its extraction and ``signoff`` are not yet known.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 11127.
+   [INFO DRT-0267] cpu time = 12:20:29, elapsed time = 01:37:46, memory = 38321.16 (MB), peak = 41441.72 (MB)
+
 4 Not checked
 -------------
 

@@ -60,7 +60,8 @@ judges, and keys without a colon those of the own checks.
   trials (`make route-window`) traced a third of them to the ECO's
   incremental global routes, so the ECO now routes every net globally again
   before the route. Run 023's first pass then left 57,469 violations in 79
-  minutes at 38 GB (`runs/023_fresh_global_route.rst`). No run of this flow
+  minutes at 38 GB, and its second 11,127 in 98 minutes at 41 GB
+  (`runs/023_fresh_global_route.rst`). No run of this flow
   has yet reached a routed database.
 - **CI time.** A local CI run on a clean clone with an empty HOME passed in
   14.6 minutes, with the flow stopped at pin placement (run on 9e52547).
