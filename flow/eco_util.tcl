@@ -108,7 +108,9 @@ proc eco_begin {} {
     }
   }
   # The detailed placer places each inserted buffer at once, so its grid
-  # is built here, with every placed cell locked.
+  # is built here, with every placed cell locked. The padding is a setting
+  # of the session and is not kept in the database, so it is set again.
+  set_placement_padding -global -left $::env(CELL_PADDING_SITES) -right $::env(CELL_PADDING_SITES)
   detailed_placement
   source $::env(DAVAO_FLOW)/grt_pre.tcl
   global_route -start_incremental
