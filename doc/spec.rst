@@ -770,6 +770,13 @@ M7. A higher global-route adjustment on M2 and M3 (0.45 and 0.35, or 0.6 and
 0.45) left overflow that 20 or more extra iterations did not clear, so the
 platform's 0.25 stays on every layer.
 
+The padding is a setting of the placer's session and is not stored in the
+database, so the routed ECO sets it again before it legalises its buffers
+and resized cells. Without it, 1,672 cells stood closer to a neighbour than
+one site after the ECO's func session alone (run 024 record). The first
+pass of the detailed route did not change with it: 58,128 violations
+against 57,469, with the same counts by layer and type.
+
 10 Targets
 ==========
 

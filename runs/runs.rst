@@ -17,35 +17,36 @@ record.
 
 The table gives one line for each run.
 
-=====  ==================  =========  =======  ========  =======  ========  ======  ========  =======
-Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC     Area um2  Cells
-=====  ==================  =========  =======  ========  =======  ========  ======  ========  =======
-001    d97dd80 (05:45)     placement  -587.5   -1,307    +20.5    0.10      n/a     19,654    107,824
-002    d97dd80 (05:45)     placement  -175.4   -183.4    +20.5    0.10      n/a     19,703    108,030
-003    15830b8+ (07:40)    placement  -7.4     -0.02     +20.5    0.10      n/a     20,644    112,450
-004    7a4ef26+ (08:17)    placement  -6.9     -0.007    +20.6    0.10      n/a     20,110    108,867
-005    7a4ef26+ (08:17)    cts        +0.2     0.0       -0.3     n/a       n/a     n/a       111,311
-006    3e8af3b             grt        -37.7    -0.18     -6.0     0         n/a     20,914    115,777
-007    3e8af3b             cts        +0.9     0.0       +25.1    n/a       n/a     n/a       113,592
-008    3e8af3b             grt trial  n/a      n/a       n/a      n/a       n/a     n/a       113,592
-009    3e8af3b             route      -89.7    -10.13    -159.5   0         0       20,914    115,777
-010    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a     n/a       n/a
-011    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a     n/a       n/a
-012    3e8af3b             eco (grt)  -10.9    -0.16     +1.4     0         n/a     n/a       116,295
-013    3e8af3b             route      n/a      n/a       n/a      0         45      n/a       116,295
-014    3e8af3b             close      +1.8     0.0       -19.1    n/a       45      20,999    116,419
-015    3e8af3b             hold eco   -62.1    -5.33     +4.5     n/a       15      n/a       n/a
-016    3e8af3b             fix        n/a      n/a       +4.3     n/a       n/a     n/a       n/a
-017    3e8af3b             grt        -1.9     -0.002    +23.2    0         n/a     20,878    115,116
-018    3e8af3b             grt        -6.8     -0.031    +23.4    0         n/a     20,826    114,416
-019    3e8af3b             drt pass   n/a      n/a       n/a      n/a       59,088  n/a       n/a
-019    3e8af3b             grt        -35.2    -0.12     -13.8    0         n/a     20,857    113,724
-019    3e8af3b             drt pass   n/a      n/a       n/a      n/a       134,875 n/a       n/a
-020    3e8af3b             grt        -8.0     -0.024    +22.5    0         n/a     20,874    114,711
-021    3e8af3b             grt        -46.1    -0.20     -10.3    0         n/a     20,726    n/a
-022    3e8af3b             grt        -29.1    -0.058    +29.2    0         n/a     20,739    n/a
-023    3e8af3b             drt pass   +21.0    0.0       +16.0    0         57,469  n/a       n/a
-=====  ==================  =========  =======  ========  =======  ========  ======  ========  =======
+=====  ==================  =========  =======  ========  =======  ========  =======  ========  =======
+Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC      Area um2  Cells
+=====  ==================  =========  =======  ========  =======  ========  =======  ========  =======
+001    d97dd80 (05:45)     placement  -587.5   -1,307    +20.5    0.10      n/a      19,654    107,824
+002    d97dd80 (05:45)     placement  -175.4   -183.4    +20.5    0.10      n/a      19,703    108,030
+003    15830b8+ (07:40)    placement  -7.4     -0.02     +20.5    0.10      n/a      20,644    112,450
+004    7a4ef26+ (08:17)    placement  -6.9     -0.007    +20.6    0.10      n/a      20,110    108,867
+005    7a4ef26+ (08:17)    cts        +0.2     0.0       -0.3     n/a       n/a      n/a       111,311
+006    3e8af3b             grt        -37.7    -0.18     -6.0     0         n/a      20,914    115,777
+007    3e8af3b             cts        +0.9     0.0       +25.1    n/a       n/a      n/a       113,592
+008    3e8af3b             grt trial  n/a      n/a       n/a      n/a       n/a      n/a       113,592
+009    3e8af3b             route      -89.7    -10.13    -159.5   0         0        20,914    115,777
+010    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a      n/a       n/a
+011    3e8af3b             eco        +20.0    0.0       +5.0     n/a       n/a      n/a       n/a
+012    3e8af3b             eco (grt)  -10.9    -0.16     +1.4     0         n/a      n/a       116,295
+013    3e8af3b             route      n/a      n/a       n/a      0         45       n/a       116,295
+014    3e8af3b             close      +1.8     0.0       -19.1    n/a       45       20,999    116,419
+015    3e8af3b             hold eco   -62.1    -5.33     +4.5     n/a       15       n/a       n/a
+016    3e8af3b             fix        n/a      n/a       +4.3     n/a       n/a      n/a       n/a
+017    3e8af3b             grt        -1.9     -0.002    +23.2    0         n/a      20,878    115,116
+018    3e8af3b             grt        -6.8     -0.031    +23.4    0         n/a      20,826    114,416
+019    3e8af3b             drt pass   n/a      n/a       n/a      n/a       59,088   n/a       n/a
+019    3e8af3b             grt        -35.2    -0.12     -13.8    0         n/a      20,857    113,724
+019    3e8af3b             drt pass   n/a      n/a       n/a      n/a       134,875  n/a       n/a
+020    3e8af3b             grt        -8.0     -0.024    +22.5    0         n/a      20,874    114,711
+021    3e8af3b             grt        -46.1    -0.20     -10.3    0         n/a      20,726    n/a
+022    3e8af3b             grt        -29.1    -0.058    +29.2    0         n/a      20,739    n/a
+023    3e8af3b             drt pass   +21.0    0.0       +16.0    0         57,469   n/a       n/a
+024    3e8af3b             signoff    +13.8    0.0       +10.2    0         1        21,584    121,337
+=====  ==================  =========  =======  ========  =======  ========  =======  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
 closing report after the last incremental route; the repair itself had ended
@@ -158,3 +159,11 @@ end of the ECO's last session), and ran the detailed route on it. Its
 timing figures are func at SS (setup) and FF (hold) on the new global
 routes after that repair, its overflow that of the new global route, and
 its DRC figure the router's count after the first pass (run 023 record).
+
+Run 024 is one ``make signoff`` from an empty build folder on 9adebf9
+(run 024 record). Its figures come from the full ``signoff`` run on its
+final database: setup in func at SS, hold the worst of both modes and
+three corners (func and shift at FF), overflow that of the global-route
+step, the DRC count the router's one violation, area the cell area that
+``signoff`` reports (16,224.7 um2) plus the macros (5,359.4 um2), and the
+cell count its placed standard cells without fill, taps and decaps.

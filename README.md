@@ -13,65 +13,66 @@ and a 256-bit AXI4 manager. It is built in ASAP7 at 800 MHz as one flat
 hardened level, top module `davao_scu`, with ten SRAM macros. The RTL is
 frozen at commit 3e8af3b.
 
-**Status: no release, not signed off.** The last full `signoff` run (run
-014) ended with `SIGNOFF FAIL`: setup is met in both modes at every corner,
-and hold, slew, the router's violations, two M5 rules, four M2 shorts,
-clock insertion and skew miss, as `signoff/pending` lists.
+**Status: no release, not signed off.** Run 024, one `make signoff` from
+an empty build folder on 9adebf9, reached GDS and the full `signoff`
+verdict in 5 h 3 min at 8 threads and ended with `SIGNOFF FAIL`. Setup and
+hold are met in both modes at SS, TT and FF. Slew on 24 nets, one output's
+capacitance, one M3 spacing that the router left and the bclk insertion
+miss, as `signoff/pending` lists. The run's other failures were pending
+rows for misses that it no longer showed, and those rows are removed.
 
-![Routed layout, run 013 (supply nets hidden)](runs/routed.png)
+![Routed layout, run 024 (supply nets hidden)](runs/routed.png)
 
 ## Targets and measured results
 
 The table holds each target of the specification against the latest
-figure, with the run and commit that gave it. Run 014 is the closed and
-routed database of runs 012 to 014, judged by the full `signoff` run.
+figure, with the run and commit that gave it. Run 024 is one `make
+signoff` from an empty build folder on 9adebf9 (`runs/024_one_session.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 1.25 ns | +1.84 ps in `func`, met in `shift` | run 014, `signoff` on 4ed3a87 |
-| hold at SS and FF | slack >= 0 | -6.9 ps in `func` at FF (109 endpoints), -19.1 ps in `shift` at SS (4 endpoints) and -8.0 ps at FF (161) | run 014, `signoff` on 4ed3a87 |
-| regional clock-gate enables | close in both modes at both corners | met at all five gates in both modes at SS, TT and FF: worst setup +10.8 ps (datapath gate, `func` at SS), worst hold +242.8 ps (FF) | run 009, `signoff` on 2c28f69 |
-| uncertainty, port budgets, drivers, loads | as specified | met: `sdc` 22 of 22, `constrained` 19 of 19, `exceptions` 3 of 3 | run 014, `signoff` on 4ed3a87 |
-| slew and capacitance | Liberty limits (320 ps) | 351 pins over at SS on 87 nets, worst 436.2 ps; one output at 23.73 fF against 23.04 | run 014, `signoff` on 4ed3a87 |
-| clock slew | at most 60 ps at register clock pins | met (`clocks` 13 of 14, the 14th a stale pending row) | run 014, `signoff` on 4ed3a87 |
-| bclk insertion | at most 350 ps | 422.3 ps (misses), extracted parasitics at SS | run 014, `make clock-report-final` on 4ed3a87 |
-| bclk skew | at most 80 ps | 109.0 ps (misses); 73.1 ps without `u_snoop_slice2.s2_hit` | run 014, `make clock-report-final` on 4ed3a87 |
-| trunk arrivals at the five gates | within 20 ps | 107.9 to 110.0 ps, spread 2.1 ps | run 014, `make clock-report-final` on 4ed3a87 |
-| outline | about 1.6:1, 53% starting utilization | core 243.6 x 152.3 um (1.60:1), 52.9% | run 014, `make layout-check` on 4ed3a87 |
-| pin edges and M7 reservation | as in the plan | layout check 16 of 16 on the routed design, no shape on a kept M7 track, every net wired | run 014, `make layout-check` on 4ed3a87 |
-| SLVT share | at most 28% of cells | 2.36% (2,748 of 116,419 standard cells) | run 014, `make layout-check` on 4ed3a87 |
-| static IR drop | at most 2% per rail | `ir` 2 of 2 pass (fed at the 43 M7 pin shapes of each rail) | run 014, `signoff` on 4ed3a87 |
-| DRC, routing and LVS | clean | `drc` 3 of 5 (14 M5 shapes of the trunk at twice the width, on 80 of 400 windows), `routing` 3 of 9 (the router's 45 violations), `lvs` 6 of 7 (4 M2 shorts) | run 014, `signoff` on 4ed3a87 |
-| scan chains | eight, balanced, shift simulated | 9 of 9 pass on the closed database | run 014, `scripts/scan_shift_sim.py` on 4ed3a87 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 1.25 ns | +13.8 ps in `func`, +4.36 ns in `shift` | run 024, `signoff` on 9adebf9 |
+| hold at SS and FF | slack >= 0 | met in both modes at SS, TT and FF: worst +10.2 ps at FF (`func` and `shift`), +34.7 ps in `func` and +20.9 ps in `shift` at SS | run 024, `signoff` on 9adebf9 |
+| regional clock-gate enables | close in both modes at both corners | no exception covers an enable, and `slack` passes in both modes at SS, TT and FF (run 024); the gates' own slacks were last listed in run 009 (worst setup +10.8 ps, worst hold +242.8 ps) | run 024, `signoff` on 9adebf9 |
+| uncertainty, port budgets, drivers, loads | as specified | met: `sdc` 22 of 22, `constrained` 19 of 19, `exceptions` 3 of 3 | run 024, `signoff` on 9adebf9 |
+| slew and capacitance | Liberty limits (320 ps) | 114 pins over at SS on 24 nets, worst 459.1 ps; one output at 25.37 fF against 23.04 | run 024, `signoff` on 9adebf9 |
+| clock slew | at most 60 ps at register clock pins | met (`clocks` 13 of 13, worst 41.1 ps) | run 024, `signoff` on 9adebf9 |
+| bclk insertion | at most 350 ps | 374.1 ps (misses) at a slice 2 tag macro, 359.6 ps at the latest register, extracted parasitics at SS | run 024, `make clock-report-final` on 9adebf9 |
+| bclk skew | at most 80 ps | 65.8 ps | run 024, `make clock-report-final` on 9adebf9 |
+| trunk arrivals at the five gates | within 20 ps | 111.9 to 113.3 ps, spread 1.5 ps | run 024, `make clock-report-final` on 9adebf9 |
+| outline | about 1.6:1, 53% starting utilization | core 243.6 x 152.3 um (1.60:1), 52.9% | run 024, `make layout-check` on 9adebf9 |
+| pin edges and M7 reservation | as in the plan | layout check 16 of 16 on the routed design, no shape on a kept M7 track, every net wired | run 024, `make layout-check` on 9adebf9 |
+| SLVT share | at most 28% of cells | 2.77% (3,357 of 121,337 standard cells) | run 024, `make layout-check` on 9adebf9 |
+| static IR drop | at most 2% per rail | 0.72% (`ir` 2 of 2) | run 024, `signoff` on 9adebf9 |
+| DRC, routing and LVS | clean | `drc` passes on 80 of 400 windows (no rule beyond a stock block's), `lvs` passes, `routing` misses on the router's one M3 spacing to VSS | run 024, `signoff` on 9adebf9 |
+| scan chains | eight, balanced, shift simulated | 9 of 9 pass on the closed database | run 024, `make scan-sim` on 9adebf9 |
 | snoop result after the slot | at most 6 cycles | 3 cycles (S3), checked on every broadcast | bench, 8edefab |
-| memory throughput | 25,600 MB/s | 26,690 MB/s (`bench_mem_mbps`) | run 014, `signoff` |
-| coverage | 90% of lines and branches | 100% of 1,357 lines, 100% of 478 branches | `signoff --only coverage`, 8edefab |
-| mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | `signoff --only mutants`, 6ae47eb |
-| size | about 109,000 placed cells, at most 218,000 | 108,867 placed cells, 116,419 standard cells after routing | run 014 |
+| memory throughput | 25,600 MB/s | 26,690 MB/s (`bench_mem_mbps`) | run 024, `signoff` |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | run 024, `signoff` on 9adebf9 |
+| mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | run 024, `signoff` on 9adebf9 |
+| size | about 109,000 placed cells, at most 218,000 | 107,716 cells after synthesis, 121,337 standard cells after routing | run 024 |
 
 ## Open items
 
 Rows of `signoff/pending` carry the figures of the misses that `signoff`
 judges, and keys without a colon those of the own checks.
 
-- **One run in one session.** The flow routes once, after repair on
-  global-route parasitics (specification, section 8.8). Run 019's first
-  detailed-route pass took 116 minutes and left 134,875 violations. Window
-  trials (`make route-window`) traced a third of them to the ECO's
-  incremental global routes, so the ECO now routes every net globally again
-  before the route. Run 023's first pass then left 57,469 violations in 79
-  minutes at 38 GB, and its second 11,127 in 98 minutes at 41 GB
-  (`runs/023_fresh_global_route.rst`). No run of this flow
-  has yet reached a routed database.
+- **One run in one session.** Run 024 went from an empty build folder to
+  the `signoff` verdict in 5 h 3 min at 8 threads, 2 h 29 min of it in the
+  detailed route, which ended after its last pass (10) with one violation
+  and a peak of 41 GB (`runs/024_one_session.rst`). The own checks followed
+  in the same run. The flow has no step yet that takes up the nets of
+  violations left after the last pass.
+- **Slew and capacitance after routing.** 114 pins on 24 nets over 320 ps
+  at SS, worst 459.1 ps, and one output at 25.37 fF (run 024). The
+  repairs before the route estimated them under the limits, so their
+  margins (specification, section 8.8) are not yet wide enough.
+- **Clock insertion.** 374.1 ps at SS on the extraction (run 024), at the
+  slice 2 tag macros behind the five pad buffers of the slice 2 root;
+  the latest register is at 359.6 ps. Skew (65.8 ps) and the gate
+  arrivals (spread 1.5 ps) meet their limits.
 - **CI time.** A local CI run on a clean clone with an empty HOME passed in
-  14.6 minutes, with the flow stopped at pin placement (run on 9e52547).
-- **Hold, slew and the router's violations** of run 014 are repaired before
-  the route in the new flow; not yet measured on a routed database.
-- **Clock insertion and skew.** 422.3 ps and 109.0 ps routed (run 014).
-  The datapath tree now starts with a four-way stage on wide legs (run
-  020). With the new floorplan (run 022) insertion is 349.6 ps and skew
-  55.7 ps on the tree, and 379.9 ps and 71.1 ps on global routes, against
-  limits of 350 ps and 80 ps; not yet routed or extracted.
+  8.7 minutes, with the flow stopped at pin placement (run on 9adebf9).
 - **Mutants.** Three of 30 survive, equivalent from the ports. The fourth,
   an entry freed a cycle late, is caught since the interface fixes the first
   slot of a freed entry (section 2.7).
