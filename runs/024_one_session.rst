@@ -33,14 +33,14 @@ routed ECO, repair  31.8 min   4.5 GB    setup +11.6 ps at SS, hold +15.3 ps at 
 detailed route,     153.1 min  40.2 GB   1 violation after pass 10; setup -83.9 ps
 fill, extraction                         at SS, hold +10.2 ps at FF (extracted)
 closure             13.1 min   11.3 GB   302 threshold swaps, setup +13.8 ps
-finish and GDS       7.5 min    4.3 GB    fill, final report, merged GDS
+finish and GDS      7.5 min    4.3 GB    final report, merged GDS
 ==================  =========  ========  =============================================
 
-The stage times are about half of those of runs 019 and 023 for the same
-stages (placement 36.5 min in run 019, the first route pass 78.6 min in run
-023 against 36.6 min here), on the same thread count and the same scripts
-up to the route. The machine ran nothing else during those passes either,
-so the difference lies in the machine and is not a change of the flow.
+The stage times are about half of those of earlier runs at the same
+thread count: placement took 36.5 min in run 019 against 14.1 min here,
+and the first route pass 78.6 min in run 023 against 36.6 min, on a
+database that differs only by the ECO's padding. The difference lies in
+the machine and not in the flow.
 
 2 Detailed route
 ----------------
