@@ -28,5 +28,6 @@ utl::info FLW 953 "$applied threshold swaps applied; $checked routed nets keep t
 eco_constraints $::env(DAVAO_SDC)
 eco_read_spef $::env(RESULTS_DIR)/$::env(CLOSE_FROM)_after.spef
 eco_report_slack func applied
+eco_electrical applied
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -18,6 +18,7 @@ eco_constraints $::env(DAVAO_SDC)
 estimate_parasitics -global_routing
 eco_read_spef $::env(RESULTS_DIR)/$::env(CLOSE_FROM)_after.spef
 eco_report_slack func extracted
+eco_electrical extracted
 
 # Snapshot before the swaps
 source $::env(DAVAO_FLOW)/close_util.tcl
@@ -43,6 +44,7 @@ set slower [close_hold_swaps $::env(CLOSE_HOLD_MARGIN) $::env(CLOSE_SETUP_MARGIN
 utl::info FLW 978 "$slower cells one threshold slower for hold."
 eco_read_spef $::env(RESULTS_DIR)/$::env(CLOSE_FROM)_after.spef
 eco_report_slack func hold_swaps
+eco_electrical hold_swaps
 
 # Only thresholds changed
 set swapped [close_check_swaps $snapshot]

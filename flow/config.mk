@@ -138,7 +138,7 @@ export DAVAO_SHIFT_SDC    = $(PROJECT_DIR)/constraints/davao_scu_shift.sdc
 export ECO_SETUP_MARGIN    = 30
 export ECO_HOLD_MARGIN     = 16
 export ECO_SLEW_MARGIN     = 30
-export ECO_CAP_MARGIN      = 10
+export ECO_CAP_MARGIN      = 25
 export ECO_MAX_WIRE_LENGTH = 80
 
 # Clock wire repeaters

@@ -81,3 +81,4 @@ check_placement
 orfs_write_db $::env(RESULTS_DIR)/${stage}_done.odb
 eco_extract $::env(RESULTS_DIR)/${stage}_after.spef
 eco_report_slack func ${stage}_after
+eco_electrical ${stage}_after

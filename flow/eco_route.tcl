@@ -12,6 +12,7 @@ eco_constraints $::env(DAVAO_SDC)
 
 estimate_parasitics -global_routing
 eco_report_slack func before
+eco_electrical before
 eco_begin
 
 # ============================================================================
@@ -58,11 +59,20 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 eco_report_slack func rerouted
 
+eco_electrical rerouted
+
+# The new routes detour some nets, so slew and capacitance are repaired
+# again to the same margins before the last timing repairs.
 eco_begin
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
+  -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -verbose
+eco_report_slack func electrical_again
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
 eco_report_slack func setup_again
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report_slack func hold_again
 eco_end $::env(REPORTS_DIR)/congestion_eco_repair.rpt -allow_congestion
+estimate_parasitics -global_routing
+eco_electrical preroute
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_preroute.odb

@@ -70,6 +70,12 @@ proc eco_report_slack {mode label} {
   }
 }
 
+# Slew and capacitance misses against the full limits
+proc eco_electrical {label} {
+  utl::info FLW 909 [format "%-16s %6d pins over the slew limit, %6d over the capacitance limit" \
+    $label [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
 # Sorted pins of a net
 proc eco_net_pins {net} {
   set pins {}
