@@ -151,6 +151,10 @@ export DETAILED_ROUTE_END_ITERATION = 10
 export ECO_RELEASE_PINS = u_core_port3.snp_addr[20]$$_SDFFE_PN0P_/D
 export ECO_ROUTE_TRIES  = 3
 
+# A second route of the nets of any violations left, passes 0 to 4
+export ECO_ROUTE_RESUMES        = 1
+export ECO_RESUME_END_ITERATION = 4
+
 # Antenna check stood down
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_post.tcl
 

@@ -5,10 +5,15 @@
 
 # The router keeps the wires that it reads from a database, so a route that
 # resumes from a partial one first takes up the nets of its violations.
+# ECO_DRT_RESUME counts the routes before this one.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage 5_4_eco
-set resume [expr {[env_var_exists_and_non_empty ECO_DRT_RESUME] && $::env(ECO_DRT_RESUME) eq "1"}]
-load_design [expr {$resume ? "${stage}_partial.odb" : "${stage}_preroute.odb"}] 5_route.sdc
+set round 0
+if {[env_var_exists_and_non_empty ECO_DRT_RESUME]} {
+  set round $::env(ECO_DRT_RESUME)
+}
+set resume [expr {$round > 0}]
+load_design [expr {$resume ? "${stage}_resume.odb" : "${stage}_preroute.odb"}] 5_route.sdc
 source $::env(DAVAO_FLOW)/eco_util.tcl
 eco_constraints $::env(DAVAO_SDC)
 
@@ -42,7 +47,8 @@ proc eco_drt_stop_pin {} {
 # Route with retries
 check_placement
 if {$resume} {
-  eco_release_report_nets $::env(REPORTS_DIR)/${stage}_partial_drc.rpt
+  eco_release_report_nets $::env(REPORTS_DIR)/${stage}_resume_drc.rpt
+  set last_pass $::env(ECO_RESUME_END_ITERATION)
 } else {
   eco_release_pins $::env(ECO_RELEASE_PINS)
 }
@@ -64,10 +70,20 @@ while {1} {
   eco_release_pins [list $pin]
 }
 utl::info FLW 987 "Detailed route done in $tries tries."
-if {$partial} {
+
+# Violations left
+set report [open $::env(REPORTS_DIR)/${stage}_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+utl::info FLW 935 "Route $round: $violations violations left."
+
+# Violations left after the last pass are not moved by further passes, so
+# their nets are routed from scratch in a new session on the written
+# database (mk/flow.mk), up to ECO_ROUTE_RESUMES times.
+if {$partial || ($violations > 0 && $round < $::env(ECO_ROUTE_RESUMES))} {
   orfs_write_db $::env(RESULTS_DIR)/${stage}_partial.odb
   file copy -force $::env(REPORTS_DIR)/${stage}_drc.rpt $::env(REPORTS_DIR)/${stage}_partial_drc.rpt
-  utl::info FLW 934 "Route stopped after $::env(ECO_DRT_PASSES) passes; ECO_DRT_RESUME=1 goes on from ${stage}_partial.odb."
+  utl::info FLW 934 "Route $round stopped with $violations violations; the next resumes from ${stage}_partial.odb."
   exit
 }
 orfs_write_db $::env(RESULTS_DIR)/${stage}_routed.odb

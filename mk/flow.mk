@@ -157,13 +157,23 @@ $(GRT_ODB): $(CTS_ODB) $(FLOW_WORK)/grt.inputs
 #   flow/eco_route.tcl  slew, capacitance and wire length, last func hold
 #                       repair
 #   flow/eco_drt.tcl    the design's one detailed route, fill, extraction
+# A route that leaves violations writes a partial database, and eco_drt.tcl
+# resumes from it in a new session (ECO_ROUTE_RESUMES in flow/config.mk).
 # Repair runs on global-route parasitics with the margins of flow/config.mk.
 ECO_SESSIONS := eco:structure eco_func:func eco_shift:shift eco_route:route eco_drt:drt
 
 $(ECO_ODB): $(GRT_ODB) $(FLOW_WORK)/eco.inputs
+	rm -f $(FLOW_RESULTS)/5_4_eco_partial.odb
 	for session in $(ECO_SESSIONS); do \
 	    $(call timed,eco_$${session#*:}) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) \
 	        run RUN_SCRIPT=$(abspath flow)/$${session%:*}.tcl RUN_LOG_NAME_STEM=5_4_eco_$${session#*:} || exit 1; \
+	done
+	round=0; while [ -f $(FLOW_RESULTS)/5_4_eco_partial.odb ]; do \
+	    round=$$((round + 1)); \
+	    mv -f $(FLOW_RESULTS)/5_4_eco_partial.odb $(FLOW_RESULTS)/5_4_eco_resume.odb; \
+	    mv -f $(FLOW_REPORTS)/5_4_eco_partial_drc.rpt $(FLOW_REPORTS)/5_4_eco_resume_drc.rpt; \
+	    $(call timed,eco_drt) $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LATE_CORNERS) ECO_DRT_RESUME=$$round \
+	        run RUN_SCRIPT=$(abspath flow)/eco_drt.tcl RUN_LOG_NAME_STEM=5_4_eco_drt_$$round || exit 1; \
 	done
 	ln -f $(FLOW_RESULTS)/5_4_eco_done.odb $@
 
