@@ -481,12 +481,14 @@ Davao-SCU specification, section 7.3).
 Reset        While asserted                              After release
 ===========  ==========================================  ==========================================
 ``bresetn``  Core and AXI4 readies and valid outputs     Every duplicate-tag set is written invalid
-             are 0 from the first ``bclk`` edge, and     in 128 ``bclk`` cycles. Then ``req_ready``
-             AXI4 transactions are abandoned. The cores  rises and STATUS.BCLK_READY sets, and
-             and the memory controller must be reset     until then ``bclk`` registers answer
-             with it. STATUS.BCLK_READY falls within     ERROR on AHB-Lite.
-             three ``hclk`` cycles, and a pending
-             commit or snapshot is dropped.
+             are 0 from the first ``bclk`` edge, and     in 128 ``bclk`` cycles. ``req_ready``
+             AXI4 transactions are abandoned. The cores  rises 130 ``bclk`` cycles after the domain
+             and the memory controller must be reset     leaves reset, and STATUS.BCLK_READY sets
+             with it. STATUS.BCLK_READY reads 0 in       after the sweep. Until then ``bclk``
+             every STATUS read whose data phase starts   registers answer ERROR on AHB-Lite.
+             four or more ``hclk`` cycles after
+             ``bresetn`` falls, and a pending commit
+             or snapshot is dropped.
 ``hresetn``  ``ahb_hreadyout`` is 0, and SLOT_SHADOW,    ``ahb_hreadyout`` rises when the
              STATUS and the snapshot copies are          synchronizer releases, and a transfer
              cleared. The ``bclk`` domain goes on, and   started in the first cycle waits and then

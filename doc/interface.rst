@@ -74,6 +74,9 @@ Port                            Dir    Width  Function
 ``core0_snp_way``               out    2      L1 way concerned
 ==============================  =====  =====  ========================================
 
+As on AXI4, a valid output stays 1, with its payload unchanged, until the
+beat is taken.
+
 1.3 Memory port
 ---------------
 
@@ -264,28 +267,33 @@ to each other and to later result messages, because fills complete out of
 order. The two beats of a line are never separated by a beat of another
 line, and beat 1 follows beat 0 at once when ``rdata_ready`` stays 1. A line
 from memory starts on ``rdata`` only when both of its AXI4 beats have
-arrived, so ``rdata_err`` is the same on both beats. A memory line whose
-requester has no other line waiting and holds ``rdata_ready`` at 1 starts on
-``rdata`` at most 3 cycles after its last R beat.
+arrived, so ``rdata_err`` is the same on both beats. A memory line whose two
+R beats arrive in consecutive cycles, while its requester has no other line
+under way or waiting and holds ``rdata_ready`` at 1, starts on ``rdata`` at
+most 3 cycles after its last R beat. Any other memory line first lands in its
+fill entry and starts after a delay that is not specified.
 
 When memory answers a read with an error on either beat, both beats carry
-``rdata_err`` = 1 and the core installs nothing. The block then clears the
-requester's duplicate-tag way by an internal broadcast, which sends no
-message. The internal broadcast clears the way only if it still holds the
-failed line. The line stays in flight until that broadcast.
+``rdata_err`` = 1 and the core installs nothing. After the requester has taken
+beat 1 of the failed line, the block clears the requester's duplicate-tag way
+by an internal broadcast, which sends no message. The internal broadcast clears
+the way only if it still holds the failed line. The line stays in flight until
+that broadcast.
 
 2.6 Lines in flight and held requests
 -------------------------------------
 
 A transaction is in flight from its grant until its data is delivered. A
-fill is in flight until the requester has taken beat 1 on ``rdata``, and an
-Evict until the line is in its writeback entry. An Upgrade that is not
-converted and an Evict that is dropped are in flight until their result
-message. The delay from the end of a transaction to the first cycle in which
-a request held on its line can issue is a few cycles and is not specified
-further. A request whose line has a transaction in flight is held at its
-port and takes no slot. Held requests for one line are
-granted in the order in which they were held. A request at the head of a
+fill is in flight until the cycle after the requester has taken beat 1 on
+``rdata``. An Evict is in flight until its beat 1 has been written into the
+line buffer, which follows beat 1 on ``wdata`` by a delay that depends on the
+buffer's traffic and is not specified. An Upgrade that is not converted and
+an Evict that is dropped are in flight until S2, the cycle before their
+result message. The delay from the end of a transaction to the first cycle in
+which a request held on its line can issue is a few cycles and is not
+specified further. A request whose line has a transaction in flight is held
+at its port and takes no slot. Held requests for one line are granted in the
+order in which they were held. A request at the head of a
 queue behind a held request waits with it, because each core's requests are
 broadcast in order.
 
@@ -314,27 +322,36 @@ fill entry (ReadShared, ReadUnique, Upgrade) or a free writeback entry
 A fill entry is taken at the grant and freed when the line is delivered. A
 writeback entry is reserved at the Evict's grant, so two Evicts never count
 on one free entry. The reservation is dropped when the Evict gets
-EVICT_DROP or its line lands in the line's existing writeback entry, and
-otherwise the entry is freed when the last write response for it has
-returned. A line has at most one writeback
-entry. Until that entry is freed, every broadcast of the line that no cache
-answers takes its data from the entry, and a later writeback of the same
-line overwrites the entry and is written again with the same AXI4 ID after
-the earlier write. Dirty data supplied for a ReadShared is written from the
+EVICT_DROP or when its line lands in the line's existing writeback entry.
+That entry is the one that the Evict's broadcast matches, and it is kept
+until the line has landed and its write has been answered. An entry whose
+reservation is kept is freed when the last write response for it has
+returned.
+
+A line has at most one writeback entry. Until that entry is freed, every
+broadcast of the line that no cache answers takes its data from the entry,
+and a later writeback of the same line overwrites the entry. The later line
+may replace an earlier write that has not yet been presented on AW.
+Otherwise the earlier write carries, beat by beat, what the entry holds when
+the beat is read, and the later line is written again with the same AXI4 ID
+after it. Dirty data supplied for a ReadShared is written from the
 requester's fill entry, which then stays in use as a writeback entry until
-its write response, or from the line's existing writeback entry.
+its write response.
 
 When dirty data supplied for a ReadShared lands in the requester's fill entry
 while the line's existing writeback entry still waits for a write response,
 the existing entry retires. It no longer supplies the line, it is freed after
 its last write response, and the fill entry's write is issued only then, so
-that two IDs never write one line at once.
+that two IDs never write one line at once. A write of the retiring entry
+that has not yet been presented on AW may be dropped, since the fill entry's
+write carries newer data, and the entry is then freed without it.
 
 A freed entry can be granted again from the slot given in the following
 table, where cycle T is the cycle of the event at the ports that frees it.
 The table holds when that event is the last one that the entry waits for. An
 entry that still supplies its line also waits for a broadcast of the line
-whose slot is cycle T-1 or T. A request that waits only for the entry and
+whose slot is cycle T-1 or T. A broadcast of the line whose slot is T+1 or
+later takes its data from memory. A request that waits only for the entry and
 can otherwise issue is granted in that slot unless a core ahead of it in the
 slot's order can issue or an internal broadcast takes the slot (section 2.8).
 
@@ -353,8 +370,8 @@ retiring entry   the B handshake of its last write in cycle T, with no       T+4
 The slot in which other releases take effect is not specified: the entry of a
 failed fill after its internal broadcast, a writeback entry reserved by an
 Evict that gets EVICT_DROP or whose line lands in the line's existing
-writeback entry, and an entry whose last wait is a fill that reads its line
-from it.
+writeback entry, a retiring entry whose write is dropped, and an entry whose
+last wait is a fill that reads its line from it.
 
 A write response with an error sets the sticky write-error status and keeps
 the first failing line address (section 3). The entry is freed as for OKAY.
@@ -426,20 +443,26 @@ Bit  Name              Function
 ===  ================  ===================================================
 0    COMMIT_PENDING    a commit has been requested and not yet answered
 1    SNAPSHOT_PENDING  a snapshot has been requested and not yet taken
-2    COMMIT_REFUSED    the last commit was refused (sticky, write 1 to clear)
+2    COMMIT_REFUSED    set when a commit is refused, and kept through later
+                       commits until a 1 is written to it
 3    WRITE_ERROR       write error seen in the latest snapshot
 4    BCLK_READY        the bclk domain is out of reset and its sweep has ended
 ===  ================  ===================================================
+
+A write to STATUS changes only COMMIT_REFUSED. Bits that the tables do not
+list read as 0, and a read of CTRL returns 0.
 
 SLOT_SHADOW resets to 0xE4E4E4E4. A write to it while COMMIT_PENDING is 1
 gets an ERROR response and changes nothing. A write of 1 to CTRL.COMMIT while
 COMMIT_PENDING is 1, or to CTRL.SNAPSHOT while SNAPSHOT_PENDING is 1, is
 ignored. SLOT_ACTIVE shows the active table after the last commit was
 answered. COUNTER0 to COUNTER3 count core requests only, not the internal
-broadcasts after read errors. Counters are 32 bits and wrap. A snapshot copies all eight
-counters, the write-error flag and its address at once, and then clears the
-write-error flag and address in the bclk domain. A read of a counter or a
-WERR register while SNAPSHOT_PENDING is 1 gets an ERROR response.
+broadcasts after read errors. Counters are 32 bits and wrap. An event is
+counted within three bclk cycles of its slot or handshake, and a snapshot
+copies all eight counters, the write-error flag and its address in the same
+cycle. The snapshot then clears the write-error flag and address in the bclk
+domain. A read of a counter or a WERR register while SNAPSHOT_PENDING is 1
+gets an ERROR response.
 
 4 Resets
 ========
@@ -454,14 +477,17 @@ bclk reset
   table (to the reset table), and abandons every AXI4 transaction. The
   memory controller and the cores must be reset with it. After release the
   block writes every duplicate-tag set invalid in 128 cycles, and only then
-  sets ``req_ready``. No core or AXI4 channel accepts a transfer while the
+  sets ``req_ready``. ``req_ready`` rises 130 bclk cycles after the domain
+  leaves reset. No core or AXI4 channel accepts a transfer while the
   domain is in reset (``req_ready``, ``wdata_ready``, ``axi_rready`` and
   ``axi_bready`` are 0), and every valid output of the core and AXI4 ports
-  is 0 from the first bclk edge in reset. In the hclk domain, BCLK_READY falls within three
-  hclk cycles after ``bresetn`` falls, and any pending commit or snapshot is
+  is 0 from the first bclk edge in reset. In the hclk domain, BCLK_READY
+  reads 0 in every STATUS read whose data phase starts four or more hclk
+  cycles after ``bresetn`` falls, and any pending commit or snapshot is
   dropped (COMMIT_PENDING and SNAPSHOT_PENDING clear, SLOT_ACTIVE shows the
-  reset table). The snapshot copies, WERR_ADDR and STATUS.WRITE_ERROR
-  clear too. SLOT_SHADOW keeps its value.
+  reset table). COMMIT_REFUSED keeps its value, and a commit that the reset
+  drops is not refused. The snapshot copies, WERR_ADDR and
+  STATUS.WRITE_ERROR clear too. SLOT_SHADOW keeps its value.
 
 hclk reset
   Clears SLOT_SHADOW, STATUS and the snapshot registers. ``ahb_hreadyout`` is

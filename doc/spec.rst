@@ -86,8 +86,7 @@ listed in Davao-SCU interface, section 2.3. It rests on the following rules.
   data moves.
 * Dirty data supplied for a ReadShared is also written to memory, because MESI
   has no Owned state and both copies end Shared. It is written from the
-  requester's fill entry, which then serves as the line's writeback entry, or
-  from the line's existing writeback entry.
+  requester's fill entry, which then serves as the line's writeback entry.
 
 3.2 Ordering
 ------------
@@ -106,10 +105,14 @@ held. A held request also holds the requests queued behind it, because a
 core's requests are broadcast in the order received.
 
 A line has at most one writeback entry. A later writeback of the line
-overwrites that entry's data and is written with the entry's AXI4 ID after the
-earlier write. The memory controller then keeps the two writes in order. The
-entry stays address-matched until its last write response returns, and until
-then it supplies every broadcast of the line that no cache answers.
+overwrites that entry's data. If the earlier write has not yet been presented
+on AW, the later line replaces it. Otherwise the earlier write reads each beat
+from the entry as it sends it, so it can carry one or both beats of the later
+line, and the later line is written again with the entry's AXI4 ID after it.
+The memory controller keeps the writes of one ID in order, so memory ends with
+the later line in every case. The entry stays address-matched until its last
+write response returns, and until then it supplies every broadcast of the line
+that no cache answers.
 
 3.3 Errors
 ----------
@@ -118,13 +121,13 @@ When memory answers a read with an error on either beat, the requester receives
 both beats with ``rdata_err`` set and installs nothing. A memory line starts on
 ``rdata`` only when both of its beats have arrived, to avoid delivering beat 0
 as good before an error on beat 1. The requester's duplicate tags have held the
-failed line since S1, and an internal broadcast clears that way. It takes the
-next slot in which no request is granted, or the failed requester's next own
-slot, whichever comes first, and it sends no message. The clean-up clears the
-way only if the way still holds the failed line, because the core may name the
-same way for a new miss as soon as the error beats arrive, and that miss can be
-granted first. The failed line keeps its fill entry and stays in flight until
-the clean-up.
+failed line since S1, and an internal broadcast clears that way after the
+requester has taken beat 1 of the failed line. It takes the next slot in which
+no request is granted, or the failed requester's next own slot, whichever comes
+first, and it sends no message. The clean-up clears the way only if the way
+still holds the failed line, because the core may name the same way for a new
+miss as soon as the error beats arrive, and that miss can be granted first. The
+failed line keeps its fill entry and stays in flight until the clean-up.
 
 A write response with an error sets a sticky write-error flag and keeps the
 first failing line address in the ``bclk`` domain. A counter snapshot carries
@@ -199,12 +202,14 @@ S0 holds no address comparison. A queue head can issue when its blocked bit is
 ReadShared, ReadUnique and Upgrade and a writeback entry for Evict. Both
 conditions are held in registers.
 
-The lines in flight are those of fill entries between grant and delivery (a
-failed read until its clean-up) and of Evicts between grant and the landing of
-their beat 1 in the writeback entry. A blocked bit is set for the next cycle in
-two cases. A request that enters a queue is compared with the lines in flight
-beside the line-buffer entry addresses, and the registered result is applied
-to its queue place in the next cycle, in which the arbiter does not offer it.
+The lines in flight are those of fill entries from grant to the cycle after
+delivery (a failed read until its clean-up) and of Evicts between grant and the
+landing of their beat 1 in the writeback entry. An Upgrade that is not
+converted and an Evict that is dropped leave flight in S2. A blocked bit is set
+for the next cycle in two cases. A request that enters a queue is compared with
+the lines in flight beside the line-buffer entry addresses, and the registered
+result is applied to its queue place in the next cycle, in which the arbiter
+does not offer it.
 Every grant is compared with every queued request, not only with the heads,
 because a request queued behind another head becomes a head without a
 comparison of its own. These comparisons run in parallel with the
@@ -277,11 +282,13 @@ fill entry can hold a dirty line for writeback.
 Each macro does one read or one write a cycle. A line that passes through the
 buffer costs one write and one read on each macro. The buffer thus carries one
 line in two cycles, which is one AXI4 beat per cycle. AXI4 R beats are
-registered at the east edge. A memory line goes straight to the requester's
-``rdata`` when the requester is ready and no other line is under way there, and
-lands in its fill entry otherwise, as do beats that AXI4 interleaves from
-several IDs. Lines supplied by a core always land in the requester's fill
-entry, and ``wdata_ready`` does not depend on any ``rdata_ready``.
+registered at the east edge. A memory line whose two R beats arrive in
+consecutive cycles goes straight to the requester's ``rdata`` when the
+requester is ready and no other line is under way or waiting there. Any other
+memory line, such as one whose beats AXI4 interleaves with another ID's, lands
+in its fill entry first. Lines supplied by a core always land in the
+requester's fill entry, and ``wdata_ready`` does not depend on any
+``rdata_ready``.
 
 6 Clocks
 ========
@@ -447,8 +454,8 @@ synchronized ``bclk`` reset and sets when the initialization sweep ends. Synchro
 ``hclk`` it is STATUS.BCLK_READY. While it is low, accesses to ``bclk``
 registers get an ERROR response, and pending commit and snapshot requests are
 cleared and dropped. The ``bclk`` side ignores both requests until its sweep
-ends, by which time the ``hclk`` side has dropped them (128 cycles against three
-``hclk`` cycles).
+ends, by which time the ``hclk`` side has dropped them (128 ``bclk`` cycles
+against at most four ``hclk`` cycles).
 
 7.3 Reset of one domain alone
 -----------------------------
