@@ -141,6 +141,81 @@ proc close_hold_swaps {hold_margin setup_margin rounds} {
   return $kept
 }
 
+# Next faster threshold
+proc close_vt_faster {master} {
+  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
+    return $faster
+  }
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} {
+    return $faster
+  }
+  return ""
+}
+
+# Pins over the slew limit, read from the checker's report since the timer
+# gives no list of them
+proc close_slew_pins {report} {
+  sta::redirect_file_begin $report
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set pins {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(\S+/\S+)\s.*\(VIOLATED\)\s*$} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return $pins
+}
+
+# Slew swaps
+# The driver of each net with a pin over the slew limit goes one threshold
+# faster, which keeps its outline and wires. A swap that leaves less than
+# the hold margin through the driver's output is undone.
+proc close_slew_swaps {hold_margin spef report rounds} {
+  set kept 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    eco_read_spef $spef
+    set pins [close_slew_pins $report]
+    if {[llength $pins] == 0} {
+      break
+    }
+    set drivers [dict create]
+    foreach pin $pins {
+      set net [get_nets -of_objects [get_pins $pin]]
+      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] 1
+      }
+    }
+    set round_kept 0
+    foreach name [dict keys $drivers] {
+      set pin    [get_pins $name]
+      set inst   [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      if {[regexp {ICG|fake} $master]} {
+        continue
+      }
+      set faster [close_vt_faster $master]
+      if {$faster eq ""} {
+        continue
+      }
+      replace_cell $inst $faster
+      if {[get_property $pin slack_min] < $hold_margin} {
+        replace_cell $inst $master
+      } else {
+        incr round_kept
+      }
+    }
+    incr kept $round_kept
+    utl::info FLW 936 "Slew round $round: [llength $pins] pins over the limit on [dict size $drivers] nets, $round_kept drivers one threshold faster."
+    if {$round_kept == 0} {
+      break
+    }
+  }
+  return $kept
+}
+
 # ============================================================================
 # Swap list
 # ============================================================================

@@ -46,6 +46,14 @@ eco_read_spef $::env(RESULTS_DIR)/$::env(CLOSE_FROM)_after.spef
 eco_report_slack func hold_swaps
 eco_electrical hold_swaps
 
+# Slew swaps at SS
+set faster [close_slew_swaps $::env(CLOSE_HOLD_MARGIN) $::env(RESULTS_DIR)/$::env(CLOSE_FROM)_after.spef \
+  $::env(REPORTS_DIR)/5_5_close_slew.rpt 2]
+utl::info FLW 937 "$faster drivers one threshold faster for slew."
+eco_read_spef $::env(RESULTS_DIR)/$::env(CLOSE_FROM)_after.spef
+eco_report_slack func slew_swaps
+eco_electrical slew_swaps
+
 # Only thresholds changed
 set swapped [close_check_swaps $snapshot]
 utl::info FLW 976 "$swapped cells swapped to another threshold, none added, moved or resized."
