@@ -72,9 +72,12 @@ while {1} {
 utl::info FLW 987 "Detailed route done in $tries tries."
 
 # Violations left
-set report [open $::env(REPORTS_DIR)/${stage}_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/${stage}_drc.rpt]} {
+  set report [open $::env(REPORTS_DIR)/${stage}_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
 utl::info FLW 935 "Route $round: $violations violations left."
 
 # Violations left after the last pass are not moved by further passes, so
