@@ -72,6 +72,7 @@
       "+test=regs",
       "+test=reset_b",
       "+test=reset_h",
+      "+test=commit_reset",
       "+test=saturate",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -509,7 +509,7 @@ register onto its scan input. Both must be 0 in functional operation. The
 chains are stitched in placement order (``flow/scan_stitch.tcl``), out
 along the upper half of their band and back along the lower half, so both
 ends lie at the west edge, and each has a BUFx2 after its input pin and
-before its output pin. The ten synchronizer stages stay out of the chains.
+before its output pin. The twelve synchronizer stages stay out of the chains.
 The following table gives the chains of run 017's placement (stitching
 messages FLW-0945 and FLW-0946), which run 018 keeps.
 

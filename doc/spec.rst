@@ -430,6 +430,12 @@ crosses only while its handshake holds it still. The slot shadow crosses to
 write-error flag and address) crosses to ``hclk`` while the snapshot
 acknowledge is high.
 
+The commit acknowledge is a pair of levels, one raised for an accepted commit
+and one for a refused commit, so the result crosses as part of the
+acknowledge and needs no data of its own. A ``bclk`` reset can only lower the
+raised level. It can drop an answer but never turn an accepted commit into a
+refused one.
+
 The ``bclk`` side copies the shadow when it sees the commit request, checks the
 two commit rules on the copy and applies it at the next frame boundary. The
 copy is used only if the request is still seen high for three ``bclk`` cycles

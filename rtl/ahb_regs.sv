@@ -18,8 +18,8 @@ module ahb_regs (
   output logic [31:0]  ahb_hrdata,
   output logic [31:0]  shadow_table,
   output logic         commit_request,
-  input  logic         commit_done,
-  input  logic         commit_accepted,
+  input  logic         commit_accept,
+  input  logic         commit_refuse,
   output logic         snapshot_request,
   input  logic         snapshot_done,
   input  logic [255:0] snapshot_counters,
@@ -50,14 +50,22 @@ module ahb_regs (
   // Synchronizers from bclk
   // --------------------------------------------------------------------------
 
+  logic commit_accepted;
+  logic commit_refuse_sync;
   logic commit_done_sync;
   logic snapshot_done_sync;
   logic bclk_ready_sync;
 
-  sync_cell u_sync_commit_done (
+  sync_cell u_sync_commit_accept (
     .clk (hclk),
-    .d   (commit_done),
-    .q   (commit_done_sync)
+    .d   (commit_accept),
+    .q   (commit_accepted)
+  );
+
+  sync_cell u_sync_commit_refuse (
+    .clk (hclk),
+    .d   (commit_refuse),
+    .q   (commit_refuse_sync)
   );
 
   sync_cell u_sync_snapshot_done (
@@ -71,6 +79,9 @@ module ahb_regs (
     .d   (bclk_ready),
     .q   (bclk_ready_sync)
   );
+
+  // At most one of the two commit levels is high
+  assign commit_done_sync = commit_accepted | commit_refuse_sync;
 
   // --------------------------------------------------------------------------
   // Data phase state
@@ -246,7 +257,7 @@ module ahb_regs (
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       commit_refused <= 1'b0;
-    end else if (commit_answer && !commit_accepted) begin
+    end else if (commit_answer && commit_refuse_sync) begin
       commit_refused <= 1'b1;
     end else if (status_write && ahb_hwdata[2]) begin
       commit_refused <= 1'b0;

@@ -289,8 +289,8 @@ module davao_scu
   logic [31:0]       shadow_table;
   logic              commit_request;
   logic              commit_request_sync;
-  logic              commit_done;
-  logic              commit_accepted;
+  logic              commit_accept;
+  logic              commit_refuse;
   logic              snapshot_request;
   logic              snapshot_request_sync;
   logic              snapshot_done;
@@ -427,8 +427,8 @@ module davao_scu
     .bclk_ready          (bclk_ready),
     .commit_request      (commit_request_sync),
     .shadow_table        (shadow_table),
-    .commit_done         (commit_done),
-    .commit_accepted     (commit_accepted),
+    .commit_accept       (commit_accept),
+    .commit_refuse       (commit_refuse),
     .datapath_busy       (datapath_busy),
     .slice_enable        (slice_enable),
     .datapath_enable     (datapath_enable),
@@ -1043,8 +1043,8 @@ module davao_scu
     .ahb_hrdata             (ahb_hrdata),
     .shadow_table           (shadow_table),
     .commit_request         (commit_request),
-    .commit_done            (commit_done),
-    .commit_accepted        (commit_accepted),
+    .commit_accept          (commit_accept),
+    .commit_refuse          (commit_refuse),
     .snapshot_request       (snapshot_request),
     .snapshot_done          (snapshot_done),
     .snapshot_counters      (snapshot_counters),

@@ -50,8 +50,8 @@ module slot_arbiter
 
   input  logic             commit_request,
   input  logic [31:0]      shadow_table,
-  output logic             commit_done,
-  output logic             commit_accepted,
+  output logic             commit_accept,
+  output logic             commit_refuse,
 
   input  logic             datapath_busy,
   output logic [3:0]       slice_enable,
@@ -301,15 +301,20 @@ module slot_arbiter
   // The copy is used only if the request stays high for three cycles after
   // it was taken, since an hclk reset changes the shadow and drops the
   // request at the same hclk edge. A request that falls before the answer
-  // is abandoned, so that a late done cannot answer the next request.
+  // is abandoned, so that a late acknowledge cannot answer the next request.
+  //
+  // The result travels as the choice between two acknowledge levels, and
+  // hclk reads no other bclk signal with it. A bclk reset can only lower the
+  // level that is high, which drops the answer but never turns an accepted
+  // commit into a refused one.
   always_ff @(posedge clk) begin
     if (!resetn) begin
-      commit_state    <= COMMIT_IDLE;
-      shadow_copy     <= RESET_TABLE;
-      settle_count    <= '0;
-      commit_ok       <= 1'b0;
-      commit_done     <= 1'b0;
-      commit_accepted <= 1'b0;
+      commit_state  <= COMMIT_IDLE;
+      shadow_copy   <= RESET_TABLE;
+      settle_count  <= '0;
+      commit_ok     <= 1'b0;
+      commit_accept <= 1'b0;
+      commit_refuse <= 1'b0;
     end else begin
       case (commit_state)
         COMMIT_IDLE: begin
@@ -335,15 +340,16 @@ module slot_arbiter
           if (!commit_request) begin
             commit_state <= COMMIT_IDLE;
           end else if (frame_end) begin
-            commit_done     <= 1'b1;
-            commit_accepted <= commit_ok;
-            commit_state    <= COMMIT_DONE;
+            commit_accept <= commit_ok;
+            commit_refuse <= ~commit_ok;
+            commit_state  <= COMMIT_DONE;
           end
         end
         default: begin
           if (!commit_request) begin
-            commit_done  <= 1'b0;
-            commit_state <= COMMIT_IDLE;
+            commit_accept <= 1'b0;
+            commit_refuse <= 1'b0;
+            commit_state  <= COMMIT_IDLE;
           end
         end
       endcase

@@ -118,8 +118,8 @@ reason = "the hclk request levels of the commit and snapshot handshakes enter bc
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_slot_arbiter.commit_done", "u_perf_counters.snapshot_done", "u_slot_arbiter.bclk_ready"]
-reason = "the bclk acknowledge levels and the ready level enter hclk through the stage and q flops of u_sync_commit_done, u_sync_snapshot_done and u_sync_bclk_ready in ahb_regs"
+from   = ["u_slot_arbiter.commit_accept", "u_slot_arbiter.commit_refuse", "u_perf_counters.snapshot_done", "u_slot_arbiter.bclk_ready"]
+reason = "the bclk acknowledge levels and the ready level enter hclk through the stage and q flops of u_sync_commit_accept, u_sync_commit_refuse, u_sync_snapshot_done and u_sync_bclk_ready in ahb_regs. A commit is answered by raising exactly one of commit_accept and commit_refuse, and a bclk reset only lowers it, so the commit result reaches active_table and commit_refused in ahb_regs through these synchronizers alone and no bclk data is sampled with it"
 
 [[crossing]]
 scheme = "qualified"
@@ -132,12 +132,6 @@ scheme = "qualified"
 from   = ["u_perf_counters.snapshot_counters", "u_perf_counters.snapshot_write_error", "u_perf_counters.snapshot_error_address"]
 to     = ["u_ahb_regs.counter_copy", "u_ahb_regs.write_error_copy", "u_ahb_regs.error_address_copy"]
 reason = "the hclk copies load only on the snapshot answer, which needs the synchronized snapshot acknowledge. The bank loads at the bclk edge at which the acknowledge rises and cannot load again until the request and the acknowledge have both fallen, so it is still while hclk copies it"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_slot_arbiter.commit_accepted"]
-to     = ["u_ahb_regs.active_table", "u_ahb_regs.commit_refused"]
-reason = "commit_accepted is set at the same bclk edge as commit_done and keeps its value until the next commit ends, and ahb_regs reads it only on the commit answer, which needs the synchronized commit acknowledge"
 
 # ----------------------------------------------------------------------------
 # Constant outputs and unread inputs

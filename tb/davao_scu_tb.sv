@@ -2089,6 +2089,53 @@ module davao_scu_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // commit_reset: bclk reset across an allowed commit
+  // --------------------------------------------------------------------------
+
+  // The reset falls 1 to 32 bclk cycles after the CTRL write, which sweeps it
+  // over the whole handshake. A bclk reset drops the commit or clears the
+  // table it applied, so SLOT_ACTIVE must read the reset table every time.
+  task automatic test_commit_reset();
+    bit [31:0]   value;
+    slot_table_t next_table;
+    int          refused = 0;
+    string       refused_delays = "";
+
+    for (int slot = 0; slot < FRAME; slot++)
+      next_table[slot] = 2'((slot + 1) % 4);
+
+    for (int sweep = 0; sweep < 2; sweep++)
+      for (int delay = 0; delay < 32; delay++) begin
+        reg_write(REG_STATUS, 32'h1 << COMMIT_REFUSED);
+        reg_write(REG_SHADOW, pack_table(next_table));
+        arbiter.commit_started(next_table);
+        reg_write(REG_CTRL, 32'h1);
+        cycles(delay);
+        assert_bclk_reset();
+        cycles(1 + (delay + sweep) % 4);
+        release_bclk_reset();
+        wait_bclk_ready();
+        poll_status(BCLK_READY, 1);
+
+        reg_read(REG_STATUS, value);
+        if (value[COMMIT_REFUSED]) begin
+          refused++;
+          refused_delays = $sformatf("%s %0d", refused_delays, delay + 1);
+        end
+        if (value[COMMIT_PENDING])
+          fail($sformatf("COMMIT_PENDING still set after a bclk reset %0d cycles after the CTRL write", delay + 1));
+        reg_expect(REG_ACTIVE, RESET_TABLE, '1, $sformatf("(bclk reset %0d cycles after the CTRL write)", delay + 1));
+      end
+
+    $display("commit_reset: COMMIT_REFUSED set after %0d of 64 bclk resets%s", refused,
+             refused > 0 ? {" (reset at cycle", refused_delays, " after the CTRL write)"} : "");
+    if (refused > 0)
+      fail($sformatf("an allowed commit cut by a bclk reset sets COMMIT_REFUSED %0d times", refused));
+
+    commit_table(next_table, "(after the reset sweep)");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Entry reuse: a request that waits only for a line-buffer entry is granted
   // in the first slot that can take the entry once it is freed, as the
   // Davao-SCU interface, section 2.7, gives it (DR-6)
@@ -2489,6 +2536,7 @@ module davao_scu_tb;
       "regs":         test_regs();
       "reset_b":      test_reset_b();
       "reset_h":      test_reset_h();
+      "commit_reset": test_commit_reset();
       "saturate":     test_saturate();
       "random":       test_random();
       default:        fail($sformatf("unknown test %s", test_name));
