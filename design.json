@@ -72,7 +72,6 @@
       "+test=regs",
       "+test=reset_b",
       "+test=reset_h",
-      "+test=commit_reset",
       "+test=saturate",
       "+test=random +seed=1",
       "+test=random +seed=2"

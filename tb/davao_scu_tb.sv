@@ -2534,7 +2534,10 @@ module davao_scu_tb;
       "axi_error":    test_axi_error();
       "backpressure": test_backpressure();
       "regs":         test_regs();
-      "reset_b":      test_reset_b();
+      "reset_b": begin
+        test_reset_b();
+        test_commit_reset();
+      end
       "reset_h":      test_reset_h();
       "commit_reset": test_commit_reset();
       "saturate":     test_saturate();
