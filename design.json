@@ -74,7 +74,8 @@
       "+test=reset_h",
       "+test=saturate",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=wstream"
     ]
   },
   "spec": "doc/spec.rst",

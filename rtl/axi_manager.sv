@@ -69,7 +69,7 @@ module axi_manager (
   input  logic         w_load1,
   input  logic [255:0] w_beat0_data,
   input  logic [255:0] w_beat1_data,
-  output logic         w_line_done,
+  output logic         w_beat_sent,
 
   output logic         b_valid,
   output logic [5:0]   b_id,
@@ -193,60 +193,75 @@ module axi_manager (
   // Write data stage
   // ==========================================================================
 
-  logic         w_next_valid;
-  logic [255:0] w_next_data;
-  logic         w_taken;
+  // The beat on W and two queued behind it. The line buffer reads a beat
+  // only when it has a place here, counted from w_beat_sent. A beat always
+  // writes the queue place at the tail, which is free or is the head that
+  // moves onto W in the same cycle, so that only the pointers depend on
+  // wready.
+  logic               w_load;
+  logic [255:0]       w_load_data;
+  logic               w_open;
+  logic               w_push;
+  logic               w_pop;
+  logic [1:0]         w_queued;
+  logic               w_head;
+  logic               w_tail;
+  logic [1:0][255:0]  w_queue_data;
+  logic [1:0]         w_queue_last;
 
-  assign w_taken = axi_wvalid & axi_wready;
+  assign w_load      = w_load0 | w_load1;
+  assign w_load_data = w_load0 ? w_beat0_data : w_beat1_data;
+  assign w_open      = ~axi_wvalid | axi_wready;
+  assign w_pop       = w_open & (w_queued != 2'd0);
+  assign w_push      = w_load & ~(w_open & (w_queued == 2'd0));
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
-      axi_wvalid   <= 1'b0;
-      axi_wlast    <= 1'b0;
-      w_next_valid <= 1'b0;
-      w_line_done  <= 1'b0;
+      axi_wvalid  <= 1'b0;
+      axi_wlast   <= 1'b0;
+      w_beat_sent <= 1'b0;
+      w_queued    <= '0;
+      w_head      <= 1'b0;
+      w_tail      <= 1'b0;
     end else begin
-      w_line_done <= w_taken & axi_wlast;
-      if (w_load0) begin
-        axi_wvalid <= 1'b1;
-        axi_wlast  <= 1'b0;
-      end else if (w_load1 && (!axi_wvalid || w_taken)) begin
-        axi_wvalid <= 1'b1;
-        axi_wlast  <= 1'b1;
-      end else if (w_load1) begin
-        w_next_valid <= 1'b1;
-      end else if (w_taken && w_next_valid) begin
-        axi_wlast    <= 1'b1;
-        w_next_valid <= 1'b0;
-      end else if (w_taken) begin
-        axi_wvalid <= 1'b0;
+      w_beat_sent <= axi_wvalid & axi_wready;
+      if (w_open) begin
+        axi_wvalid <= (w_queued != 2'd0) | w_load;
+        axi_wlast  <= (w_queued != 2'd0) ? w_queue_last[w_head] : w_load1;
       end
+      if (w_pop) begin
+        w_head <= ~w_head;
+      end
+      if (w_push) begin
+        w_tail <= ~w_tail;
+      end
+      w_queued <= w_queued + {1'b0, w_push} - {1'b0, w_pop};
     end
-  end
-
-  // Both next values of the data register are formed from registers, and
-  // wready, which arrives late, only selects between them
-  logic [255:0] w_open_data;
-  logic [255:0] w_closed_data;
-
-  always_comb begin
-    if (w_load0) begin
-      w_open_data = w_beat0_data;
-    end else if (w_load1) begin
-      w_open_data = w_beat1_data;
-    end else if (w_next_valid) begin
-      w_open_data = w_next_data;
-    end else begin
-      w_open_data = axi_wdata;
-    end
-    w_closed_data = w_load0 ? w_beat0_data : axi_wdata;
   end
 
   always_ff @(posedge clk) begin
-    axi_wdata <= (!axi_wvalid || axi_wready) ? w_open_data : w_closed_data;
-    if (w_load1) begin
-      w_next_data <= w_beat1_data;
+    if (w_load) begin
+      w_queue_data[w_tail] <= w_load_data;
+      w_queue_last[w_tail] <= w_load1;
     end
+  end
+
+  // The next beat on W is formed from registers and the macro data, and
+  // wready, which arrives late, only selects it
+  logic [255:0] w_open_data;
+
+  always_comb begin
+    if (w_queued != 2'd0) begin
+      w_open_data = w_queue_data[w_head];
+    end else if (w_load) begin
+      w_open_data = w_load_data;
+    end else begin
+      w_open_data = axi_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    axi_wdata <= w_open ? w_open_data : axi_wdata;
   end
 
 endmodule

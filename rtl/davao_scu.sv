@@ -265,7 +265,7 @@ module davao_scu
   logic              w_load1;
   logic [255:0]      w_beat0_data;
   logic [255:0]      w_beat1_data;
-  logic              w_line_done;
+  logic              w_beat_sent;
   logic              b_valid;
   logic [5:0]        b_id;
   logic              b_err;
@@ -903,7 +903,7 @@ module davao_scu
     .hold_err              (hold_err),
     .w_load0               (w_load0),
     .w_load1               (w_load1),
-    .w_line_done           (w_line_done),
+    .w_beat_sent           (w_beat_sent),
     .b_valid               (b_valid),
     .b_id                  (b_id),
     .b_err                 (b_err),
@@ -996,7 +996,7 @@ module davao_scu
     .w_load1           (w_load1),
     .w_beat0_data      (w_beat0_data),
     .w_beat1_data      (w_beat1_data),
-    .w_line_done       (w_line_done),
+    .w_beat_sent       (w_beat_sent),
     .b_valid           (b_valid),
     .b_id              (b_id),
     .b_err             (b_err),

@@ -82,7 +82,7 @@ module line_buffer
   input  logic             hold_err,
   output logic             w_load0,
   output logic             w_load1,
-  input  logic             w_line_done,
+  input  logic             w_beat_sent,
   input  logic             b_valid,
   input  logic [5:0]       b_id,
   input  logic             b_err,
@@ -533,7 +533,9 @@ module line_buffer
   logic [W_POINTER:0]      w_count;
   logic [W_POINTER:0]      w_ready;
   logic                    w_start;
-  logic                    w_busy;
+  logic                    w_continue;
+  logic                    w_room;
+  logic [1:0]              w_held;
   logic [5:0]              w_entry;
   logic                    w_beat1_pending;
   logic                    grant0_w;
@@ -571,7 +573,16 @@ module line_buffer
   assign aw_select     = error_pending ? error_entry : aw_id;
   assign aw_addr       = entry_addr[aw_select];
   assign aw_load       = aw_held & aw_free & ~error_pending;
-  assign w_start       = ~w_busy & (w_ready != '0);
+
+  // A W beat is read only when the W stage of axi_manager has a place for
+  // it. w_held counts the beats read and not yet seen on W. The registered
+  // handshake frees its place in the same cycle, so that one beat is read a
+  // cycle while wready stays 1, and wready itself never reaches a macro.
+  localparam logic [1:0] W_STAGE_BEATS = 2'd3;
+
+  assign w_room     = (w_held != W_STAGE_BEATS) | w_beat_sent;
+  assign w_start    = ~w_beat1_pending & (w_ready != '0) & w_room;
+  assign w_continue = w_beat1_pending & w_room;
 
   // W beats of a write start only after its AW handshake. w_count holds
   // the places taken at the pick, w_ready the entries accepted on AW.
@@ -611,6 +622,7 @@ module line_buffer
       w_tail  <= '0;
       w_count <= '0;
       w_ready <= '0;
+      w_held  <= '0;
     end else begin
       if (aw_accepted) begin
         w_tail <= w_tail + 1'b1;
@@ -620,6 +632,7 @@ module line_buffer
       end
       w_count <= w_count + {{W_POINTER{1'b0}}, aw_pick} - {{W_POINTER{1'b0}}, grant0_w};
       w_ready <= w_ready + {{W_POINTER{1'b0}}, aw_accepted} - {{W_POINTER{1'b0}}, grant0_w};
+      w_held  <= w_held + {1'b0, grant0_w | grant1_w} - {1'b0, w_beat_sent};
     end
   end
 
@@ -712,7 +725,7 @@ module line_buffer
   // Memory landings and W come first on each macro. Write data and delivery
   // then take turns, and one core's write-data beat lands a cycle.
   assign ram0_free   = ~land_hold & ~w_start;
-  assign ram1_free   = ~land_r1 & ~w_beat1_pending;
+  assign ram1_free   = ~land_r1 & ~w_continue;
   // A read turn is kept for a candidate whose source still waits for its
   // line, which costs the write data one cycle and keeps the data_pending
   // lookup out of the write-data select
@@ -738,7 +751,7 @@ module line_buffer
   assign wbeat_pick    = wdata_pick;
 
   assign grant0_w       = ~land_hold & w_start;
-  assign grant1_w       = ~land_r1 & w_beat1_pending;
+  assign grant1_w       = ~land_r1 & w_continue;
   assign grant0_deliver = (ram0_free & ~(|grant0_wdata)) ? deliver0_pick : 4'b0000;
   assign grant1_deliver = (ram1_free & ~(|grant1_wdata)) ? deliver1_pick : 4'b0000;
 
@@ -1290,7 +1303,6 @@ module line_buffer
       deliver_set           <= '0;
       deliver_way           <= '0;
       dirty_beat0           <= '0;
-      w_busy                <= 1'b0;
       w_entry               <= '0;
       w_beat1_pending       <= 1'b0;
       w_load0               <= 1'b0;
@@ -1330,15 +1342,11 @@ module line_buffer
         end
       end
       if (grant0_w) begin
-        w_busy          <= 1'b1;
         w_entry         <= w_queue[w_head];
         w_beat1_pending <= 1'b1;
       end
       if (grant1_w) begin
         w_beat1_pending <= 1'b0;
-      end
-      if (w_line_done) begin
-        w_busy <= 1'b0;
       end
     end
   end

@@ -1804,6 +1804,116 @@ module davao_scu_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // wstream: queued writebacks, and streaming reads with dirty victims
+  // --------------------------------------------------------------------------
+
+  localparam int STREAM_LINES = 24;
+
+  function automatic line_t stream_line(int core, int index);
+    return line_at(6000 + 32 * core + index, 5 * index + core);
+  endfunction
+
+  // Every core makes its lines Modified, then evicts them back to back. The
+  // rate is taken from the first W beat to the last.
+  task automatic write_stream(int ready_percent, int answer_delay, bit check_rate);
+    longint beats;
+    longint span;
+    memory.w_ready_percent = 100;
+    for (int core = 0; core < CORES; core++)
+      for (int index = 0; index < STREAM_LINES; index++)
+        cores[core].store(stream_line(core, index));
+    wait_idle();
+
+    memory.w_ready_percent = ready_percent;
+    memory.write_delay_min = answer_delay;
+    memory.write_delay_max = answer_delay;
+    memory.beats           = 0;
+    memory.first_beat      = -1;
+    memory.last_beat       = -1;
+    memory.measuring       = 1;
+    for (int core = 0; core < CORES; core++)
+      for (int index = 0; index < STREAM_LINES; index++)
+        cores[core].evict(stream_line(core, index));
+    wait_idle();
+    memory.measuring = 0;
+
+    beats = memory.beats;
+    span  = memory.last_beat - memory.first_beat + 1;
+    $display("wstream: wready %0d%%, B delay %0d: %0d W beats in %0d cycles (%0.2f a cycle)", ready_percent,
+             answer_delay, beats, span, real'(beats) / real'(span));
+    if (beats != 2 * CORES * STREAM_LINES)
+      fail($sformatf("%0d Evicts of Modified lines give %0d W beats", CORES * STREAM_LINES, beats));
+    if (check_rate && beats * 10 < span * 9)
+      fail($sformatf("queued writebacks with wready at %0d%% move %0d W beats in %0d cycles, below 0.9 a cycle",
+                     ready_percent, beats, span));
+  endtask
+
+  // Four cores stream ReadShared misses into sets full of Modified lines,
+  // each into a way of its own, so that every fill evicts a Modified victim
+  // first. Memory answers reads and writes after 40 cycles. The window
+  // starts once the stream has settled and ends while every core still has
+  // loads to issue.
+  task automatic victim_stream();
+    localparam int STREAM_SETS = 64;
+    localparam int WINDOW      = 1200;
+    longint read_beats;
+    longint write_beats;
+    longint read_mbps;
+    longint write_mbps;
+    memory.read_latency    = 40;
+    memory.write_delay_min = 40;
+    memory.write_delay_max = 40;
+    memory.w_ready_percent = 100;
+    for (int core = 0; core < CORES; core++)
+      for (int index = 0; index < STREAM_SETS * WAYS; index++)
+        cores[core].store(line_at(7000 + 16 * core + index / STREAM_SETS, index % STREAM_SETS));
+    wait_idle();
+
+    for (int core = 0; core < CORES; core++)
+      for (int index = 0; index < STREAM_SETS * WAYS; index++)
+        cores[core].load(line_at(7100 + 16 * core + index / STREAM_SETS, index % STREAM_SETS), index / STREAM_SETS);
+    read_beats = memory.read_beats;
+    while (memory.read_beats == read_beats)
+      cycles(1);
+    cycles(300);
+    read_beats  = memory.read_beats;
+    write_beats = memory.write_beats;
+    cycles(WINDOW);
+    read_beats  = memory.read_beats - read_beats;
+    write_beats = memory.write_beats - write_beats;
+    for (int core = 0; core < CORES; core++)
+      if (cores[core].operations.size() == 0)
+        fail($sformatf("core %0d ran out of loads inside the victim window", core));
+
+    // 32 bytes a beat
+    read_mbps  = longint'(real'(read_beats) * 32.0 * 1000.0 / (real'(WINDOW) * period_ns));
+    write_mbps = longint'(real'(write_beats) * 32.0 * 1000.0 / (real'(WINDOW) * period_ns));
+    $display("wstream: victim reads %0d and writes %0d AXI4 beats in %0d cycles", read_beats, write_beats, WINDOW);
+    $display("wstream victim read_mbps %0d write_mbps %0d", read_mbps, write_mbps);
+    if (read_beats < WINDOW * 95 / 100 || write_beats < WINDOW * 95 / 100)
+      fail($sformatf("streaming reads with dirty victims move %0d read and %0d write beats in %0d cycles, below 0.95 a cycle each",
+                     read_beats, write_beats, WINDOW));
+    wait_cores_drained();
+    wait_idle();
+  endtask
+
+  task automatic test_wstream();
+    memory.read_latency = 40;
+    for (int core = 0; core < CORES; core++)
+      cores[core].max_outstanding = 24;
+
+    // wready at 1, B soon and late
+    write_stream(100, 1, 1);
+    write_stream(100, 40, 1);
+
+    // random wready stalls, under the memory model's W checks
+    write_stream(55, 1, 0);
+
+    victim_stream();
+    final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
   // regs: slot tables, commits, counters and snapshots
   // --------------------------------------------------------------------------
 
@@ -2491,6 +2601,7 @@ module davao_scu_tb;
       "reset_h":      test_reset_h();
       "saturate":     test_saturate();
       "random":       test_random();
+      "wstream":      test_wstream();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
