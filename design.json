@@ -74,8 +74,7 @@
       "+test=reset_h",
       "+test=saturate",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=wstream"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

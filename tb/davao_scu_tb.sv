@@ -1898,7 +1898,18 @@ module davao_scu_tb;
   endtask
 
   task automatic test_wstream();
-    memory.read_latency = 40;
+    // Memory and cores at full pace, whatever an earlier test left
+    memory.read_latency     = 40;
+    memory.latency_spread   = 0;
+    memory.interleave       = 0;
+    memory.read_order       = ORDER_OLDEST;
+    memory.r_gap_percent    = 0;
+    memory.ar_ready_percent = 100;
+    memory.aw_ready_percent = 100;
+    memory.w_ready_percent  = 100;
+    memory.write_order      = ORDER_OLDEST;
+    memory.b_gap_percent    = 0;
+    set_core_pace(100, 0, 0);
     for (int core = 0; core < CORES; core++)
       cores[core].max_outstanding = 24;
 
@@ -1911,6 +1922,8 @@ module davao_scu_tb;
 
     victim_stream();
     final_check();
+    for (int core = 0; core < CORES; core++)
+      cores[core].max_outstanding = 12;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2642,7 +2655,10 @@ module davao_scu_tb;
       "share":        test_share();
       "axi_order":    test_axi_order();
       "axi_error":    test_axi_error();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_wstream();
+        test_backpressure();
+      end
       "regs":         test_regs();
       "reset_b": begin
         test_reset_b();
