@@ -68,6 +68,7 @@
       "+test=share",
       "+test=axi_order",
       "+test=axi_error",
+      "+test=cleanup_cores",
       "+test=backpressure",
       "+test=regs",
       "+test=reset_b",

@@ -168,15 +168,15 @@ module davao_scu
   logic [3:0]        writeback_available;
   logic [3:0][3:0]   fill_next;
   logic [3:0][3:0]   writeback_next;
-  logic              cleanup_valid;
-  logic [5:0]        cleanup_entry;
-  logic [33:0]       cleanup_addr;
-  logic [1:0]        cleanup_way;
+  logic [3:0]        cleanup_valid;
+  logic [3:0][5:0]   cleanup_entry;
+  logic [3:0][33:0]  cleanup_addr;
+  logic [3:0][1:0]   cleanup_way;
+  logic [3:0]        cleanup_grant;
 
   logic [3:0]        grant;
   logic [3:0]        grant_fill;
   logic [3:0]        grant_writeback;
-  logic              s0_valid;
   logic              s0_cleanup;
   logic [1:0]        s0_core;
   logic [1:0]        s0_op;
@@ -404,10 +404,10 @@ module davao_scu
     .cleanup_entry       (cleanup_entry),
     .cleanup_addr        (cleanup_addr),
     .cleanup_way         (cleanup_way),
+    .cleanup_grant       (cleanup_grant),
     .grant               (grant),
     .grant_fill          (grant_fill),
     .grant_writeback     (grant_writeback),
-    .s0_valid            (s0_valid),
     .s0_cleanup          (s0_cleanup),
     .s0_core             (s0_core),
     .s0_op               (s0_op),
@@ -838,9 +838,6 @@ module davao_scu
   line_buffer u_line_buffer (
     .clk                   (datapath_clk),
     .resetn                (bresetn_sync),
-    .s0_valid              (s0_valid),
-    .s0_cleanup            (s0_cleanup),
-    .s0_entry              (s0_entry),
     .grant_fill            (grant_fill),
     .grant_writeback       (grant_writeback),
     .fill_available        (fill_available),
@@ -851,6 +848,7 @@ module davao_scu
     .cleanup_entry         (cleanup_entry),
     .cleanup_addr          (cleanup_addr),
     .cleanup_way           (cleanup_way),
+    .cleanup_grant         (cleanup_grant),
     .s1_valid              (s1_valid),
     .s1_cleanup            (s1_cleanup),
     .s1_op                 (s1_op),

@@ -60,7 +60,6 @@ package davao_scu_pkg;
   localparam logic [2:0] TXN_READY         = 3'd4;
   localparam logic [2:0] TXN_DELIVER       = 3'd5;
   localparam logic [2:0] TXN_CLEANUP_WAIT  = 3'd6;
-  localparam logic [2:0] TXN_CLEANUP_SENT  = 3'd7;
 
   // ==========================================================================
   // Broadcast outcomes passed from snoop_collect to line_buffer

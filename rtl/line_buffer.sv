@@ -9,10 +9,6 @@ module line_buffer
   input  logic             clk,
   input  logic             resetn,
 
-  input  logic             s0_valid,
-  input  logic             s0_cleanup,
-  input  logic [5:0]       s0_entry,
-
   input  logic [3:0]       grant_fill,
   input  logic [3:0]       grant_writeback,
   output logic [3:0]       fill_available,
@@ -20,10 +16,11 @@ module line_buffer
   output logic [3:0][3:0]  fill_next,
   output logic [3:0][3:0]  writeback_next,
 
-  output logic             cleanup_valid,
-  output logic [5:0]       cleanup_entry,
-  output logic [33:0]      cleanup_addr,
-  output logic [1:0]       cleanup_way,
+  output logic [3:0]       cleanup_valid,
+  output logic [3:0][5:0]  cleanup_entry,
+  output logic [3:0][33:0] cleanup_addr,
+  output logic [3:0][1:0]  cleanup_way,
+  input  logic [3:0]       cleanup_grant,
 
   input  logic             s1_valid,
   input  logic             s1_cleanup,
@@ -291,68 +288,40 @@ module line_buffer
   end
 
   // ==========================================================================
-  // Fill entry select, shared by AR and the clean-up request
+  // Fill entry addresses, read by AR and the clean-up requests
   // ==========================================================================
 
   localparam int FILL_BITS = $clog2(FILL_ENTRIES);
   localparam int FILL_SLOTS = 4 << FILL_BITS;
 
-  function automatic logic [FILL_BITS+1:0] fill_slot(input logic [5:0] entry);
+  function automatic logic [FILL_BITS-1:0] fill_member(input logic [3:0] index);
     logic [FILL_BITS-1:0] member;
     member = '0;
     for (int k = 0; k < FILL_ENTRIES; k++) begin
-      if (entry[3:0] == 4'(WB_ENTRIES + k)) begin
+      if (index == 4'(WB_ENTRIES + k)) begin
         member = FILL_BITS'(k);
       end
     end
-    return {entry[5:4], member};
+    return member;
+  endfunction
+
+  function automatic logic [FILL_BITS+1:0] fill_slot(input logic [5:0] entry);
+    return {entry[5:4], fill_member(entry[3:0])};
   endfunction
 
   logic [FILL_SLOTS-1:0][33:0] fill_addr;
   logic [FILL_SLOTS-1:0][1:0]  fill_way;
-  logic [FILL_SLOTS-1:0]       fill_waiting;
-  logic [FILL_BITS+1:0]        fill_select;
-  logic [FILL_BITS+1:0]        first_waiting;
-  logic [63:0]                 cleanup_granted;
-  logic                        waiting_any;
-  logic [FILL_BITS+1:0]        waiting_slot;
-  logic [5:0]                  waiting_entry;
-
-  // A failed entry leaves CLEANUP_WAIT only at its clean-up slot
-  assign cleanup_granted = (s0_valid & s0_cleanup) ? decode_entry(s0_entry) : '0;
 
   always_comb begin
     for (int i = 0; i < FILL_SLOTS; i++) begin
-      fill_addr[i]    = '0;
-      fill_way[i]     = '0;
-      fill_waiting[i] = 1'b0;
+      fill_addr[i] = '0;
+      fill_way[i]  = '0;
     end
     for (int c = 0; c < 4; c++) begin
       for (int k = 0; k < FILL_ENTRIES; k++) begin
-        fill_addr[(c << FILL_BITS) + k]    = entry_addr[16 * c + WB_ENTRIES + k];
-        fill_way[(c << FILL_BITS) + k]     = entry_way[16 * c + WB_ENTRIES + k];
-        fill_waiting[(c << FILL_BITS) + k] = (txn[16 * c + WB_ENTRIES + k] == TXN_CLEANUP_WAIT) &
-                                             ~cleanup_granted[16 * c + WB_ENTRIES + k];
+        fill_addr[(c << FILL_BITS) + k] = entry_addr[16 * c + WB_ENTRIES + k];
+        fill_way[(c << FILL_BITS) + k]  = entry_way[16 * c + WB_ENTRIES + k];
       end
-    end
-    first_waiting = '0;
-    for (int i = FILL_SLOTS - 1; i >= 0; i--) begin
-      if (fill_waiting[i]) begin
-        first_waiting = (FILL_BITS + 2)'(i);
-      end
-    end
-  end
-
-  // The waiting entry is chosen a cycle ahead of its capture
-  always_ff @(posedge clk) begin
-    if (!resetn) begin
-      waiting_any   <= 1'b0;
-      waiting_slot  <= '0;
-      waiting_entry <= '0;
-    end else begin
-      waiting_any   <= |fill_waiting;
-      waiting_slot  <= first_waiting;
-      waiting_entry <= {first_waiting[FILL_BITS+1:FILL_BITS], 4'(WB_ENTRIES) + 4'(first_waiting[FILL_BITS-1:0])};
     end
   end
 
@@ -461,17 +430,12 @@ module line_buffer
   logic [AR_DEPTH-1:0]      ar_place;
   logic                     ar_push;
   logic                     ar_pending;
-  logic                     cleanup_capture;
 
-  // A failed fill takes the select for one cycle to read its address for
-  // the clean-up request, and AR waits that cycle
-  assign cleanup_capture  = ~cleanup_valid & waiting_any;
   assign ar_push          = decision_valid & (decision_action == ACTION_MEMORY);
   assign ar_pending       = ar_valid[0];
-  assign ar_load          = ar_pending & ar_free & ~cleanup_capture;
+  assign ar_load          = ar_pending & ar_free;
   assign ar_id            = ar_queue[0];
-  assign fill_select      = cleanup_capture ? waiting_slot : fill_slot(ar_id);
-  assign ar_addr          = fill_addr[fill_select];
+  assign ar_addr          = fill_addr[fill_slot(ar_id)];
   assign ar_valid_shifted = ar_load ? (ar_valid >> 1) : ar_valid;
   assign ar_queue_shifted = ar_queue >> 6;
   assign ar_place         = ar_push ? (~ar_valid_shifted & {ar_valid_shifted[AR_DEPTH-2:0], 1'b1}) : '0;
@@ -491,29 +455,6 @@ module line_buffer
       ar_valid <= '0;
     end else begin
       ar_valid <= ar_valid_shifted | ar_place;
-    end
-  end
-
-  // ==========================================================================
-  // Clean-up request
-  // ==========================================================================
-
-  // The failed entry stays in CLEANUP_WAIT until its slot
-  always_ff @(posedge clk) begin
-    if (!resetn) begin
-      cleanup_valid <= 1'b0;
-      cleanup_entry <= '0;
-      cleanup_addr  <= '0;
-      cleanup_way   <= '0;
-    end else if (cleanup_valid) begin
-      if (s0_valid && s0_cleanup) begin
-        cleanup_valid <= 1'b0;
-      end
-    end else if (cleanup_capture) begin
-      cleanup_valid <= 1'b1;
-      cleanup_entry <= waiting_entry;
-      cleanup_addr  <= fill_addr[fill_select];
-      cleanup_way   <= fill_way[fill_select];
     end
   end
 
@@ -677,6 +618,70 @@ module line_buffer
   end
 
   assign suppress = pair;
+
+  // ==========================================================================
+  // Clean-up requests
+  // ==========================================================================
+
+  // Each core queues its failed fills in the order of their deliveries and
+  // offers the oldest from a request register of its own, so that no core's
+  // clean-ups wait for another core's. A request is loaded in the cycle
+  // after the previous one's slot.
+  logic [3:0][FILL_ENTRIES-1:0]                failed_valid;
+  logic [3:0][FILL_ENTRIES-1:0][FILL_BITS-1:0] failed_member;
+  logic [3:0][FILL_ENTRIES-1:0]                failed_valid_shifted;
+  logic [3:0][FILL_ENTRIES-1:0][FILL_BITS-1:0] failed_member_shifted;
+  logic [3:0][FILL_ENTRIES-1:0]                failed_place;
+  logic [3:0]                                  failed_push;
+  logic [3:0][FILL_BITS-1:0]                   failed_new;
+  logic [3:0]                                  cleanup_load;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      failed_push[c]  = line_taken[c] & line_err[{2'(c), deliver_entry[c][3:0]}];
+      failed_new[c]   = fill_member(deliver_entry[c][3:0]);
+      cleanup_load[c] = ~cleanup_valid[c] & failed_valid[c][0];
+
+      failed_valid_shifted[c]  = cleanup_load[c] ? (failed_valid[c] >> 1) : failed_valid[c];
+      failed_member_shifted[c] = failed_member[c] >> FILL_BITS;
+      failed_place[c]          = failed_push[c] ?
+                                 (~failed_valid_shifted[c] & {failed_valid_shifted[c][FILL_ENTRIES-2:0], 1'b1}) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < FILL_ENTRIES; i++) begin
+        if (failed_place[c][i]) begin
+          failed_member[c][i] <= failed_new[c];
+        end else if (cleanup_load[c]) begin
+          failed_member[c][i] <= failed_member_shifted[c][i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      failed_valid  <= '0;
+      cleanup_valid <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        failed_valid[c]  <= failed_valid_shifted[c] | failed_place[c];
+        cleanup_valid[c] <= cleanup_valid[c] ? ~cleanup_grant[c] : failed_valid[c][0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (cleanup_load[c]) begin
+        cleanup_entry[c] <= {2'(c), 4'(WB_ENTRIES) + 4'(failed_member[c][0])};
+        cleanup_addr[c]  <= fill_addr[{2'(c), failed_member[c][0]}];
+        cleanup_way[c]   <= fill_way[{2'(c), failed_member[c][0]}];
+      end
+    end
+  end
 
   // ==========================================================================
   // Macro port arbitration
@@ -922,7 +927,6 @@ module line_buffer
   logic [63:0] hit_answer;
   logic [63:0] hit_matched;
   logic [63:0] hit_allocate;
-  logic [63:0] hit_cleanup;
   logic [63:0] hit_decision;
   logic [63:0] hit_pin;
   logic [63:0] hit_hold;
@@ -946,7 +950,6 @@ module line_buffer
                                                       (grant_writeback[c] & (writeback_next[c] == 4'(k)));
       end
     end
-    hit_cleanup     = (s0_valid & s0_cleanup) ? decode_entry(s0_entry) : '0;
     hit_decision    = decision_valid ? decode_entry(decision_entry) : '0;
     hit_pin         = (decision_valid & decision_use_buffer &
                        ((decision_action == ACTION_FROM_BUFFER) | (decision_action == ACTION_SUPPLY) |
@@ -1014,11 +1017,6 @@ module line_buffer
       // Write issued
       if (hit_issue[e]) begin
         write_needed_next[e] = 1'b0;
-      end
-
-      // Clean-up slot
-      if (hit_cleanup[e]) begin
-        txn_next[e] = TXN_CLEANUP_SENT;
       end
 
       // Broadcast outcome

@@ -19,15 +19,15 @@ module slot_arbiter
   input  logic [3:0][3:0]  fill_next,
   input  logic [3:0][3:0]  writeback_next,
 
-  input  logic             cleanup_valid,
-  input  logic [5:0]       cleanup_entry,
-  input  logic [33:0]      cleanup_addr,
-  input  logic [1:0]       cleanup_way,
+  input  logic [3:0]       cleanup_valid,
+  input  logic [3:0][5:0]  cleanup_entry,
+  input  logic [3:0][33:0] cleanup_addr,
+  input  logic [3:0][1:0]  cleanup_way,
+  output logic [3:0]       cleanup_grant,
 
   output logic [3:0]       grant,
   output logic [3:0]       grant_fill,
   output logic [3:0]       grant_writeback,
-  output logic             s0_valid,
   output logic             s0_cleanup,
   output logic [1:0]       s0_core,
   output logic [1:0]       s0_op,
@@ -72,11 +72,17 @@ module slot_arbiter
   logic [3:0]      needs_fill;
   logic [3:0]      can_issue;
   logic [3:0]      pick;
+  logic [3:0]      cleanup_pick;
+  logic            cleanup_own;
   logic            cleanup_wins;
   logic            any_issue;
   logic [1:0]      cleanup_core;
+  logic [5:0]      cleanup_pick_entry;
+  logic [33:0]     cleanup_pick_addr;
+  logic [1:0]      cleanup_pick_way;
   logic [1:0]      grant_core;
   logic            grant_any;
+  logic            s0_valid;
 
   logic            s2_valid;
   logic            s3_valid;
@@ -113,22 +119,46 @@ module slot_arbiter
 
   // A core is granted when it can issue and no core ahead of it in the
   // rotation that starts at the owner can
-  always_comb begin
+  function automatic logic [3:0] first_from_owner(input logic [3:0] request, input logic [3:0] owner);
+    logic [3:0] picked;
     for (int c = 0; c < 4; c++) begin
       logic clear;
-      clear   = 1'b1;
-      pick[c] = owner_onehot[c];
+      clear     = 1'b1;
+      picked[c] = owner[c];
       for (int d = 1; d < 4; d++) begin
-        clear   = clear & ~can_issue[(c + 4 - d) % 4];
-        pick[c] = pick[c] | (owner_onehot[(c + 4 - d) % 4] & clear);
+        clear     = clear & ~request[(c + 4 - d) % 4];
+        picked[c] = picked[c] | (owner[(c + 4 - d) % 4] & clear);
       end
-      pick[c] = pick[c] & can_issue[c];
+      picked[c] = picked[c] & request[c];
+    end
+    return picked;
+  endfunction
+
+  assign pick = first_from_owner(can_issue, owner_onehot);
+
+  // Each core offers its own clean-up, which takes a slot of that core or a
+  // slot with no grant. The pick and the own-slot term come from registers
+  // alone, which keeps the grant path as deep as with a single request.
+  assign cleanup_pick  = first_from_owner(cleanup_valid, owner_onehot);
+  assign cleanup_own   = |(cleanup_valid & owner_onehot);
+  assign cleanup_wins  = cleanup_own | ((|cleanup_valid) & ~(|can_issue));
+  assign cleanup_grant = cleanup_wins ? cleanup_pick : 4'b0000;
+
+  always_comb begin
+    cleanup_core       = 2'd0;
+    cleanup_pick_entry = '0;
+    cleanup_pick_addr  = '0;
+    cleanup_pick_way   = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (cleanup_pick[c]) begin
+        cleanup_core = 2'(c);
+      end
+      cleanup_pick_entry = cleanup_pick_entry | ({6{cleanup_pick[c]}} & cleanup_entry[c]);
+      cleanup_pick_addr  = cleanup_pick_addr | ({34{cleanup_pick[c]}} & cleanup_addr[c]);
+      cleanup_pick_way   = cleanup_pick_way | ({2{cleanup_pick[c]}} & cleanup_way[c]);
     end
   end
 
-  // A clean-up takes a slot with no grant, or a slot of the failed requester
-  assign cleanup_core    = cleanup_entry[5:4];
-  assign cleanup_wins    = cleanup_valid & (owner_onehot[cleanup_core] | ~(|can_issue));
   assign grant           = cleanup_wins ? 4'b0000 : pick;
   assign grant_any       = |grant;
   assign grant_fill      = grant & needs_fill;
@@ -152,9 +182,9 @@ module slot_arbiter
     s0_cleanup = cleanup_wins;
     s0_core    = cleanup_wins ? cleanup_core : grant_core;
     s0_op      = '0;
-    s0_addr    = cleanup_wins ? cleanup_addr : '0;
-    s0_way     = cleanup_wins ? cleanup_way : '0;
-    s0_entry   = cleanup_wins ? cleanup_entry : '0;
+    s0_addr    = cleanup_wins ? cleanup_pick_addr : '0;
+    s0_way     = cleanup_wins ? cleanup_pick_way : '0;
+    s0_entry   = cleanup_wins ? cleanup_pick_entry : '0;
     for (int c = 0; c < 4; c++) begin
       s0_op    = s0_op | ({2{grant[c]}} & head_op[c]);
       s0_addr  = s0_addr | ({34{grant[c]}} & head_addr[c]);
@@ -237,12 +267,12 @@ module slot_arbiter
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slice_enable[k] = any_issue | (cleanup_valid & (cleanup_core == 2'(k))) | s1_slice[k] |
+      slice_enable[k] = any_issue | cleanup_valid[k] | s1_slice[k] |
                         sweep_active | ~resetn;
     end
   end
 
-  assign datapath_enable = any_issue | cleanup_valid | s1_valid | s2_valid | s3_valid | datapath_busy |
+  assign datapath_enable = any_issue | (|cleanup_valid) | s1_valid | s2_valid | s3_valid | datapath_busy |
                            sweep_active | ~resetn;
 
   // ==========================================================================

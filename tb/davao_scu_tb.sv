@@ -1742,6 +1742,208 @@ module davao_scu_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // cleanup_cores: clean-ups of two cores while every slot is granted
+  // --------------------------------------------------------------------------
+
+  // A clean-up is offered three cycles after beat 1 of its line is taken, or
+  // two cycles after the core's previous clean-up, and takes an own slot
+  // within the frame that follows
+  localparam int CLEANUP_OFFER = 3;
+  localparam int CLEANUP_NEXT  = 2;
+
+  // A read held on a cleaned-up line is granted within a few cycles, since
+  // core 2 owns every other slot
+  localparam int HELD_GRANT = 8;
+
+  bit    upgrading [CORES];
+  line_t upgrade_lines [CORES][$];
+
+  // At most one Upgrade a cycle from each of cores 2 and 3
+  task automatic feed_upgrades();
+    while (upgrading[2] || upgrading[3]) begin
+      for (int core = 2; core < CORES; core++)
+        if (upgrading[core] && upgrade_lines[core].size() > 0 && cores[core].operations.size() == 0 &&
+            cores[core].to_send.size() < 2)
+          cores[core].store(upgrade_lines[core].pop_front());
+      cycles(1);
+    end
+  endtask
+
+  task automatic wait_granted(request item, int limit = 400);
+    longint start = cycle;
+    while (item.granted < 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s not granted after %0d cycles", item.describe(), limit));
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic test_cleanup_cores();
+    slot_table_t table_value;
+    line_t       failed [9];
+    request      reads [9];
+    request      delivered [2][$];
+    request      core1_line_read;
+    request      core0_line_read;
+    int          cleaned_before;
+    longint      quiet_slots [$];
+    longint      cleanups [2][$];
+    longint      answer_at;
+    longint      seen_to;
+    int          slot_zero = -1;
+
+    // Cores 2 and 3 upgrade lines that cores 0 and 1 also hold
+    memory.read_latency = 10;
+    for (int index = 0; index < 256; index++)
+      for (int core = 2; core < CORES; core++) begin
+        line_t line = line_at(8200 + 2 * (index / SETS) + core, index % SETS);
+        upgrade_lines[core].push_back(line);
+        cores[core].load(line);
+        cores[core - 2].load(line);
+      end
+    wait_idle();
+    for (int slot = 0; slot < FRAME; slot++)
+      table_value[slot] = slot < 2 ? 2'(slot) : 2'(2 + slot % 2);
+    commit_table(table_value, "(slot 0 core 0, slot 1 core 1)");
+
+    // Eight reads of core 0 and one of core 1 that fail on both beats, core
+    // 1's granted after core 0's first four
+    memory.read_latency = 160;
+    for (int index = 0; index < 9; index++) begin
+      int core = index == 4 ? 1 : 0;
+      failed[index] = line_at(8300 + index, 20 + index);
+      memory.read_poison[failed[index]] = 2'b11;
+      memory.read_held[failed[index]]   = 1;
+      cores[core].load(failed[index]);
+      request_of(core, failed[index], OP_READ_SHARED, reads[index]);
+      if (index >= 3 && index <= 4)
+        wait_granted(reads[index]);
+    end
+    wait_granted(reads[8]);
+
+    upgrading[2] = 1;
+    upgrading[3] = 1;
+    fork
+      feed_upgrades();
+    join_none
+
+    // Memory answers one line every eight cycles, newest first, so core 0's
+    // lines arrive in the reverse of their entry order and core 1's in the
+    // middle. Core 2 then reads core 1's line and core 0's third line, and
+    // both reads are held.
+    cycles(160);
+    answer_at = cycle;
+    upgrading[2] = 0;
+    cores[2].load(failed[4]);
+    cores[2].load(failed[6]);
+    request_of(2, failed[4], OP_READ_SHARED, core1_line_read);
+    request_of(2, failed[6], OP_READ_SHARED, core0_line_read);
+
+    // Slots with no result message hold the clean-ups
+    seen_to = answer_at;
+    while (core1_line_read.granted < 0 || core0_line_read.granted < 0 || quiet_slots.size() < 9 ||
+           seen_to < quiet_slots[$] + FRAME) begin
+      if (cycle - answer_at > 600) begin
+        fail("cleanup_cores: clean-ups or held reads missing 600 cycles after the first answer");
+        break;
+      end
+      for (int index = 0; index < 9; index++)
+        if (cycle >= answer_at + 8 * (8 - index))
+          memory.read_held.delete(failed[index]);
+      cycles(1);
+      for (; seen_to < cycle - 4; seen_to++)
+        if (reference.broadcast_at.exists(seen_to) && !reference.broadcast_at[seen_to])
+          quiet_slots.push_back(seen_to);
+    end
+    upgrading[3] = 0;
+
+    // All other slots are granted, so the quiet slots are slots 0 and 1
+    for (int phase = 0; phase < FRAME; phase++) begin
+      bit fits = 1;
+      bit seen [2] = '{0, 0};
+      foreach (quiet_slots[index]) begin
+        int position = int'((quiet_slots[index] - phase) % FRAME);
+        if (position > 1)
+          fits = 0;
+        else
+          seen[position] = 1;
+      end
+      if (fits && seen[0] && seen[1])
+        slot_zero = phase;
+    end
+    if (slot_zero < 0) begin
+      fail($sformatf("cleanup_cores: slots with no result message (%p) are not slots 0 and 1 of one frame",
+                     quiet_slots));
+      return;
+    end
+    foreach (quiet_slots[index])
+      cleanups[int'((quiet_slots[index] - slot_zero) % FRAME)].push_back(quiet_slots[index]);
+
+    // Each clean-up of a core within a frame of its offer, in delivery order
+    foreach (reads[index]) begin
+      int place = 0;
+      int core  = reads[index].core;
+      if (reads[index].ended < 0 || !reads[index].error)
+        fail($sformatf("cleanup_cores: %s has no failed delivery", reads[index].describe()));
+      while (place < delivered[core].size() && delivered[core][place].ended < reads[index].ended)
+        place++;
+      delivered[core].insert(place, reads[index]);
+    end
+    for (int core = 0; core < 2; core++) begin
+      longint previous = -1;
+      int     latest   = 0;
+      if (cleanups[core].size() != delivered[core].size())
+        fail($sformatf("cleanup_cores: core %0d has %0d failed deliveries and %0d clean-up slots", core,
+                       delivered[core].size(), cleanups[core].size()));
+      foreach (delivered[core][index]) begin
+        longint ready = delivered[core][index].ended + CLEANUP_OFFER;
+        if (index >= cleanups[core].size())
+          break;
+        if (previous >= 0 && previous + CLEANUP_NEXT > ready)
+          ready = previous + CLEANUP_NEXT;
+        if (cleanups[core][index] <= delivered[core][index].ended || cleanups[core][index] >= ready + FRAME)
+          fail($sformatf("cleanup_cores: clean-up %0d of core %0d in cycle %0d, offered in cycle %0d", index, core,
+                         cleanups[core][index], ready));
+        if (cleanups[core][index] - ready > latest)
+          latest = int'(cleanups[core][index] - ready);
+        previous = cleanups[core][index];
+      end
+      $display("cleanup_cores: core %0d, %0d clean-ups, at most %0d cycles after the offer", core,
+               cleanups[core].size(), latest);
+    end
+
+    // Core 1's clean-up and the read held on its line
+    if (cleanups[1].size() > 0) begin
+      $display("cleanup_cores: core 1's clean-up %0d cycles and core 2's read %0d cycles after the delivery",
+               cleanups[1][0] - reads[4].ended, core1_line_read.granted - reads[4].ended);
+      if (core1_line_read.accepted >= reads[4].ended)
+        fail($sformatf("bench: %s accepted after the failed delivery", core1_line_read.describe()));
+      if (core1_line_read.granted > cleanups[1][0] + HELD_GRANT)
+        fail($sformatf("cleanup_cores: %s granted %0d cycles after core 1's clean-up", core1_line_read.describe(),
+                       core1_line_read.granted - cleanups[1][0]));
+    end
+
+    // Core 0's third line is cleaned up third
+    cleaned_before = 0;
+    foreach (cleanups[0][index])
+      if (cleanups[0][index] < core0_line_read.granted)
+        cleaned_before = index + 1;
+    $display("cleanup_cores: core 2's read of core 0's third line granted after %0d of core 0's clean-ups",
+             cleaned_before);
+    if (delivered[0].size() < 3 || delivered[0][2] != reads[6])
+      fail("bench: core 0's third line is not delivered third");
+    else if (cleaned_before != 3 || core0_line_read.granted > cleanups[0][2] + HELD_GRANT)
+      fail($sformatf("cleanup_cores: %s granted in cycle %0d, after %0d of core 0's clean-ups",
+                     core0_line_read.describe(), core0_line_read.granted, cleaned_before));
+
+    memory.read_latency = 10;
+    wait_idle();
+    final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
   // backpressure: random ready everywhere, cores that owe each other lines
   // --------------------------------------------------------------------------
 
@@ -2480,18 +2682,19 @@ module davao_scu_tb;
     poll_status(BCLK_READY, 1);
 
     case (test_name)
-      "workload":     test_workload();
-      "collide":      test_collide();
-      "share":        test_share();
-      "axi_order":    test_axi_order();
-      "axi_error":    test_axi_error();
-      "backpressure": test_backpressure();
-      "regs":         test_regs();
-      "reset_b":      test_reset_b();
-      "reset_h":      test_reset_h();
-      "saturate":     test_saturate();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":      test_workload();
+      "collide":       test_collide();
+      "share":         test_share();
+      "axi_order":     test_axi_order();
+      "axi_error":     test_axi_error();
+      "cleanup_cores": test_cleanup_cores();
+      "backpressure":  test_backpressure();
+      "regs":          test_regs();
+      "reset_b":       test_reset_b();
+      "reset_h":       test_reset_h();
+      "saturate":      test_saturate();
+      "random":        test_random();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
     cycles(8);
