@@ -496,8 +496,12 @@ class Scu:
         owner = self.table[self.cycle % FRAME]
         grantee = None
         cleanup = None
-        if self.cleanups and self.cleanups[0].requester == owner:
-            cleanup = self.cleanups[0]
+        # each core's oldest clean-up takes that core's slot, or an empty one
+        oldest = {}
+        for transaction in self.cleanups:
+            oldest.setdefault(transaction.requester, transaction)
+        if owner in oldest:
+            cleanup = oldest[owner]
             self.preempted[owner] = True
         else:
             for offset in range(CORES):
@@ -505,8 +509,12 @@ class Scu:
                 if self.can_issue(core):
                     grantee = core
                     break
-            if grantee is None and self.cleanups:
-                cleanup = self.cleanups[0]
+            if grantee is None:
+                for offset in range(CORES):
+                    core = (owner + offset) % CORES
+                    if core in oldest:
+                        cleanup = oldest[core]
+                        break
         if grantee is not None:
             line = self.queues[grantee][0].line
             check(line not in self.in_flight, f"two transactions on line {line:#x}")
@@ -694,6 +702,43 @@ def test_cleanup_keeps_new_line():
     check(model.tag_way(0, 0x380) == 2, "clean-up cleared a newer line")
 
 
+def test_cleanups_per_core():
+    # Core 1's clean-up does not wait behind core 0's. Cores 0 and 1 own a
+    # slot each and cores 2 and 3 fill every other slot, so each clean-up
+    # takes its own core's slot.
+    table = (0, 1) + (2, 3) * 7
+    failed = [(0x10 + index) * SETS + index for index in range(3)]
+    other = 0x30 * SETS + 9
+    state = {"count": 0}
+
+    def feeder(model):
+        if model.cycle < 500:
+            for core in (2, 3):
+                for _try in range(8):
+                    line = (0x100 + 2 * state["count"] + core) * SETS + 20 + state["count"] % 100
+                    state["count"] += 1
+                    if (model.queue_space(core) > 0 and not model.cores[core].outstanding(line)
+                            and not model.cores[core].holds(line)):
+                        model.accept(core, "ReadShared", line, state["count"] % WAYS)
+
+    # core 0's three failed lines return just before core 1's
+    def latency(line, cycle):
+        if line in failed:
+            return max(2, 200 - cycle)
+        if line == other:
+            return max(2, 210 - cycle)
+        return 2
+
+    requests = [(index, 0, "ReadShared", line, index % WAYS) for index, line in enumerate(failed)]
+    requests.append((4, 1, "ReadShared", other, 1))
+    model = run(requests, timing=Timing(read_latency=latency), read_errors=set(failed) | {other},
+                table=table, feeder=feeder, limit=3000)
+    cleanups = [b for b in model.broadcasts if b.internal]
+    check(len(cleanups) == 4, f"{len(cleanups)} clean-ups")
+    order = [b.requester for b in cleanups]
+    check(order.index(1) < 3, f"core 1's clean-up waited behind core 0's: {order}")
+
+
 def test_held_order():
     # DR-7: two cores hammering one lock line are granted in held order
     line = 0x400
@@ -781,7 +826,7 @@ def random_request(model, number, rng, lines):
 
 def self_test():
     tests = [test_silent_store, test_victim_window, test_read_error,
-             test_cleanup_keeps_new_line, test_held_order, test_crossed_queues,
+             test_cleanup_keeps_new_line, test_cleanups_per_core, test_held_order, test_crossed_queues,
              test_random]
     failed = 0
     for test in tests:
