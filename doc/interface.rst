@@ -389,9 +389,15 @@ held ahead of it on that line.
 
 An internal broadcast after a read error takes the next slot in which no
 request is granted, or the next slot owned by the failed requester,
-whichever comes first, and in every case within four frames of the
-delivery of the failed line. Taking the requester's own slot can delay that
-core's queue head by one more frame for each such broadcast.
+whichever comes first. Each core's clean-ups are broadcast one at a time in
+the order of their deliveries, and other cores' clean-ups do not delay them.
+A clean-up is offered to the arbiter 3 cycles after the requester has taken
+beat 1 of the failed line, or 2 cycles after the slot of that core's
+previous clean-up, whichever is later, and is broadcast within one frame of
+being offered. It is therefore broadcast at most 18 cycles after the
+delivery and at most 17 cycles after the core's previous clean-up. Taking
+the requester's own slot can delay that core's queue head by one more frame
+for each such broadcast.
 
 The active table changes only at the start of a frame, after a commit. A
 commit is refused, and the active table kept, when the new table leaves a
