@@ -73,6 +73,7 @@ module core_port
   input  logic             load_err,
   input  logic [6:0]       load_set,
   input  logic [1:0]       load_way,
+  output logic             beat_taken,
   output logic             line_taken,
 
   input  logic             msg_valid,
@@ -350,58 +351,118 @@ module core_port
   // Read-data stage
   // ==========================================================================
 
-  // Beat 0 waits unseen until beat 1 has arrived, so that the two beats go
-  // out back to back and carry the same error flag.
-  logic         line_pending;
-  logic         next_beat_valid;
-  logic [255:0] next_beat_data;
-  logic         taken;
+  // The beat on rdata and three queued behind it. The line buffer sends a
+  // beat only when it holds a place here, counted from beat_taken. Beat 0
+  // leaves the queue only with its beat 1 behind it or arriving, so that the
+  // two beats go out back to back and carry the same error flag. Loads always
+  // write at the tail, and rdata_ready only moves the head and the output.
+  localparam int QUEUE_PLACES = 3;
 
-  assign taken = rdata_valid & rdata_ready;
+  function automatic logic [1:0] place_after(input logic [1:0] place);
+    return (place == 2'(QUEUE_PLACES - 1)) ? 2'd0 : place + 2'd1;
+  endfunction
+
+  logic [QUEUE_PLACES-1:0][255:0] queue_data;
+  logic [QUEUE_PLACES-1:0]        queue_last;
+  logic [QUEUE_PLACES-1:0]        queue_err;
+  logic [QUEUE_PLACES-1:0][6:0]   queue_set;
+  logic [QUEUE_PLACES-1:0][1:0]   queue_way;
+  logic [1:0]                     queue_head;
+  logic [1:0]                     queue_tail;
+  logic [1:0]                     queue_count;
+  logic [1:0]                     second_place;
+  logic [255:0]                   offer_data;
+  logic                           offer_last;
+  logic                           offer_err;
+  logic [6:0]                     offer_set;
+  logic [1:0]                     offer_way;
+  logic                           offer_whole;
+  logic                           open;
+  logic                           advance;
+  logic                           taken;
+
+  assign second_place = place_after(queue_tail);
+
+  // An empty queue passes beat 0 of a line that arrives whole
+  always_comb begin
+    if (queue_count != 2'd0) begin
+      offer_data = queue_data[queue_head];
+      offer_last = queue_last[queue_head];
+      offer_err  = queue_err[queue_head];
+      offer_set  = queue_set[queue_head];
+      offer_way  = queue_way[queue_head];
+    end else begin
+      offer_data = beat0_data;
+      offer_last = 1'b0;
+      offer_err  = load_err;
+      offer_set  = load_set;
+      offer_way  = load_way;
+    end
+  end
+
+  assign offer_whole = ((queue_count != 2'd0) | load0) & (offer_last | queue_count[1] | load1);
+  assign open        = ~rdata_valid | rdata_ready;
+  assign advance     = open & offer_whole;
+  assign taken       = rdata_valid & rdata_ready;
 
   always_ff @(posedge clk_datapath) begin
-    if (!resetn) begin
-      rdata_valid     <= 1'b0;
-      rdata_last      <= 1'b0;
-      rdata_err       <= 1'b0;
-      rdata_set       <= '0;
-      rdata_way       <= '0;
-      line_pending    <= 1'b0;
-      next_beat_valid <= 1'b0;
-      line_taken      <= 1'b0;
-    end else begin
-      line_taken <= taken & rdata_last;
-      if (load0) begin
-        rdata_last   <= 1'b0;
-        rdata_err    <= load_err;
-        rdata_set    <= load_set;
-        rdata_way    <= load_way;
-        rdata_valid  <= load1;
-        line_pending <= ~load1;
-        next_beat_valid <= load1;
-      end else if (load1) begin
-        rdata_valid     <= 1'b1;
-        line_pending    <= 1'b0;
-        next_beat_valid <= 1'b1;
-      end else if (taken) begin
-        if (rdata_last) begin
-          rdata_valid <= 1'b0;
-        end else begin
-          rdata_last      <= 1'b1;
-          next_beat_valid <= 1'b0;
-        end
+    for (int i = 0; i < QUEUE_PLACES; i++) begin
+      if ((load0 | load1) && (queue_tail == 2'(i))) begin
+        queue_data[i] <= load0 ? beat0_data : beat1_data;
+        queue_last[i] <= ~load0;
+        queue_err[i]  <= load_err;
+        queue_set[i]  <= load_set;
+        queue_way[i]  <= load_way;
+      end
+      if (load0 && load1 && (second_place == 2'(i))) begin
+        queue_data[i] <= beat1_data;
+        queue_last[i] <= 1'b1;
+        queue_err[i]  <= load_err;
+        queue_set[i]  <= load_set;
+        queue_way[i]  <= load_way;
       end
     end
   end
 
   always_ff @(posedge clk_datapath) begin
-    if (load0) begin
-      rdata_data <= beat0_data;
-    end else if (taken && !rdata_last) begin
-      rdata_data <= next_beat_data;
+    if (!resetn) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+      rdata_valid <= 1'b0;
+      rdata_last  <= 1'b0;
+      rdata_err   <= 1'b0;
+      rdata_set   <= '0;
+      rdata_way   <= '0;
+      beat_taken  <= 1'b0;
+      line_taken  <= 1'b0;
+    end else begin
+      beat_taken <= taken;
+      line_taken <= taken & rdata_last;
+      if (load0 && load1) begin
+        queue_tail <= place_after(second_place);
+      end else if (load0 || load1) begin
+        queue_tail <= second_place;
+      end
+      if (advance) begin
+        queue_head <= place_after(queue_head);
+      end
+      queue_count <= queue_count + {1'b0, load0} + {1'b0, load1} - {1'b0, advance};
+      if (open) begin
+        rdata_valid <= offer_whole;
+      end
+      if (advance) begin
+        rdata_last <= offer_last;
+        rdata_err  <= offer_err;
+        rdata_set  <= offer_set;
+        rdata_way  <= offer_way;
+      end
     end
-    if (load1) begin
-      next_beat_data <= beat1_data;
+  end
+
+  always_ff @(posedge clk_datapath) begin
+    if (advance) begin
+      rdata_data <= offer_data;
     end
   end
 
@@ -434,8 +495,8 @@ module core_port
   // the port holds anything.
   logic busy_now;
 
-  assign busy_now = front_valid | (|slot_valid) | wbeat_valid | rdata_valid | line_pending |
-                    next_beat_valid | line_taken | snp_valid;
+  assign busy_now = front_valid | (|slot_valid) | wbeat_valid | rdata_valid | (queue_count != 2'd0) |
+                    beat_taken | line_taken | snp_valid;
 
   always_ff @(posedge clk_free) begin
     if (!resetn) begin

@@ -218,6 +218,7 @@ module davao_scu
   logic [3:0]        load_err;
   logic [3:0][6:0]   load_set;
   logic [3:0][1:0]   load_way;
+  logic [3:0]        beat_taken;
   logic [3:0]        line_taken;
 
   logic [3:0]        slice_hit_s1;
@@ -509,6 +510,7 @@ module davao_scu
     .load_err            (load_err[0]),
     .load_set            (load_set[0]),
     .load_way            (load_way[0]),
+    .beat_taken          (beat_taken[0]),
     .line_taken          (line_taken[0]),
     .msg_valid           (msg_valid[0]),
     .msg_kind            (msg_kind[0]),
@@ -576,6 +578,7 @@ module davao_scu
     .load_err            (load_err[1]),
     .load_set            (load_set[1]),
     .load_way            (load_way[1]),
+    .beat_taken          (beat_taken[1]),
     .line_taken          (line_taken[1]),
     .msg_valid           (msg_valid[1]),
     .msg_kind            (msg_kind[1]),
@@ -643,6 +646,7 @@ module davao_scu
     .load_err            (load_err[2]),
     .load_set            (load_set[2]),
     .load_way            (load_way[2]),
+    .beat_taken          (beat_taken[2]),
     .line_taken          (line_taken[2]),
     .msg_valid           (msg_valid[2]),
     .msg_kind            (msg_kind[2]),
@@ -710,6 +714,7 @@ module davao_scu
     .load_err            (load_err[3]),
     .load_set            (load_set[3]),
     .load_way            (load_way[3]),
+    .beat_taken          (beat_taken[3]),
     .line_taken          (line_taken[3]),
     .msg_valid           (msg_valid[3]),
     .msg_kind            (msg_kind[3]),
@@ -880,6 +885,7 @@ module davao_scu
     .load_err              (load_err),
     .load_set              (load_set),
     .load_way              (load_way),
+    .beat_taken            (beat_taken),
     .line_taken            (line_taken),
     .ar_free               (ar_free),
     .ar_load               (ar_load),

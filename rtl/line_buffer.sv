@@ -58,6 +58,7 @@ module line_buffer
   output logic [3:0]       load_err,
   output logic [3:0][6:0]  load_set,
   output logic [3:0][1:0]  load_way,
+  input  logic [3:0]       beat_taken,
   input  logic [3:0]       line_taken,
 
   input  logic             ar_free,
@@ -367,23 +368,53 @@ module line_buffer
   logic [1:0]  direct_way;
   logic       land_hold;
   logic       land_r1;
-  logic [3:0] deliver_busy;
 
   assign r_beat1     = r_valid & r_last;
   assign direct_core = hold_id[5:4];
   assign direct_set  = fill_addr[fill_slot(hold_id)][6:0];
   assign direct_way  = fill_way[fill_slot(hold_id)];
 
-  // A memory line goes straight to its core when both beats are known and
-  // the core's read-data stage is free. The pair is seen one register
-  // earlier, so the decision is a flop, and delivery reads wait in that
-  // cycle to keep both beat buses free for it.
+  // Places in each core's read-data stage, counted as beats read for it and
+  // not yet seen taken. A registered take frees its place in the same cycle,
+  // so that rdata_ready itself never reaches a macro. A core has at most
+  // three lines in its stage, and stage_entry keeps them in order for the
+  // release of their entries.
+  localparam logic [2:0] STAGE_BEATS = 3'd4;
+  localparam int         STAGE_LINES = 3;
+
+  logic [3:0][2:0]                  stage_held;
+  logic [3:0]                       stage_room;
+  logic [3:0]                       stage_pair_room;
+  logic [3:0][STAGE_LINES-1:0]      stage_valid;
+  logic [3:0][STAGE_LINES-1:0][5:0] stage_entry;
+  logic [3:0][STAGE_LINES-1:0][5:0] stage_source;
+  logic [3:0][STAGE_LINES-1:0]      stage_valid_shifted;
+  logic [3:0][STAGE_LINES-1:0][5:0] stage_entry_shifted;
+  logic [3:0][STAGE_LINES-1:0][5:0] stage_source_shifted;
+  logic [3:0][STAGE_LINES-1:0]      stage_place;
+  logic [3:0][5:0]                  stage_new_entry;
+  logic [3:0][5:0]                  stage_new_source;
+  logic [3:0]                       deliver_beat1_pending;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      stage_room[c]      = (stage_held[c] != STAGE_BEATS) | beat_taken[c];
+      stage_pair_room[c] = (stage_held[c] < 3'd3) | ((stage_held[c] == 3'd3) & beat_taken[c]);
+    end
+  end
+
+  // A memory line goes straight to its core when both beats are known, the
+  // core's read-data stage has two places and no delivery there waits for
+  // its beat 1. The pair is seen one register earlier, so the decision is a
+  // flop, and delivery reads wait in that cycle to keep both beat buses free
+  // for it.
   logic [1:0] pair_core;
   logic       pair_core_busy;
 
   assign pair           = edge_valid & edge_last & r_valid & ~r_last & (edge_id == r_id);
   assign pair_core      = r_id[5:4];
-  assign pair_core_busy = (deliver_busy[pair_core] & ~line_taken[pair_core]) | (direct & (direct_core == pair_core));
+  assign pair_core_busy = deliver_beat1_pending[pair_core] | ~stage_pair_room[pair_core] |
+                          (direct & (direct_core == pair_core));
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
@@ -640,9 +671,7 @@ module line_buffer
   // Delivery candidates
   // ==========================================================================
 
-  logic [3:0][5:0]  deliver_entry;
   logic [3:0][5:0]  deliver_source;
-  logic [3:0]       deliver_beat1_pending;
   logic [3:0]       candidate_valid;
   logic [3:0][5:0]  candidate_entry;
   logic [3:0][5:0]  candidate_source;
@@ -654,8 +683,9 @@ module line_buffer
   logic             suppress;
 
   // The candidate of each core is chosen from the registered states a cycle
-  // ahead. An entry leaves READY only by its own delivery, which sets the
-  // core's delivery flag, so a candidate is never stale when it is used.
+  // ahead. An entry leaves READY only by its own delivery, which holds the
+  // core's next delivery for at least the cycle of its beat-1 read, so a
+  // candidate is never stale when it is used.
   always_ff @(posedge clk) begin
     if (!resetn) begin
       candidate_valid  <= '0;
@@ -684,7 +714,8 @@ module line_buffer
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      may_deliver[c] = candidate_valid[c] & ~deliver_busy[c] & ~(direct & (direct_core == 2'(c)));
+      may_deliver[c] = candidate_valid[c] & ~deliver_beat1_pending[c] & stage_room[c] &
+                       ~(direct & (direct_core == 2'(c)));
       want_beat0[c]  = may_deliver[c] & ~data_pending[candidate_source[c]];
     end
   end
@@ -737,7 +768,7 @@ module line_buffer
       wdata_request[c]    = wbeat_valid[c] & expect_some[c] &
                             (wbeat_last[c] ? (ram1_free & ~read1_first) : (ram0_free & ~read0_first));
       deliver0_request[c] = want_beat0[c] & ~suppress;
-      deliver1_request[c] = deliver_beat1_pending[c] & ~suppress;
+      deliver1_request[c] = deliver_beat1_pending[c] & stage_room[c] & ~suppress;
       drop_beat[c]        = wbeat_valid[c] & ~expect_some[c];
     end
   end
@@ -977,10 +1008,10 @@ module line_buffer
         hit_deliver = hit_deliver | decode_entry(candidate_entry[c]);
       end
       if (line_taken[c]) begin
-        hit_taken = hit_taken | decode_entry(deliver_entry[c]);
+        hit_taken = hit_taken | decode_entry(stage_entry[c][0]);
       end
-      if (line_taken[c] && (deliver_source[c] != deliver_entry[c])) begin
-        hit_unpin = hit_unpin | decode_entry(deliver_source[c]);
+      if (line_taken[c] && (stage_source[c][0] != stage_entry[c][0])) begin
+        hit_unpin = hit_unpin | decode_entry(stage_source[c][0]);
       end
     end
   end
@@ -1293,8 +1324,7 @@ module line_buffer
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
-      deliver_busy          <= '0;
-      deliver_entry         <= '0;
+      stage_held            <= '0;
       deliver_source        <= '0;
       deliver_beat1_pending <= '0;
       deliver_load0         <= '0;
@@ -1317,28 +1347,22 @@ module line_buffer
       w_load0       <= grant0_w;
       w_load1       <= grant1_w;
       for (int c = 0; c < 4; c++) begin
+        logic direct_here;
+        direct_here   = direct & (direct_core == 2'(c));
+        stage_held[c] <= stage_held[c] + {2'b00, grant0_deliver[c] | grant1_deliver[c]} +
+                         {1'b0, direct_here, 1'b0} - {2'b00, beat_taken[c]};
         if (grant0_wdata[c]) begin
           dirty_beat0[c] <= wbeat_dirty[c];
         end
         if (grant0_deliver[c]) begin
-          deliver_busy[c]          <= 1'b1;
-          deliver_entry[c]         <= candidate_entry[c];
           deliver_source[c]        <= candidate_source[c];
           deliver_beat1_pending[c] <= 1'b1;
           deliver_err[c]           <= candidate_err[c];
           deliver_set[c]           <= candidate_set[c];
           deliver_way[c]           <= candidate_way[c];
         end
-        if (direct && (direct_core == 2'(c))) begin
-          deliver_busy[c]   <= 1'b1;
-          deliver_entry[c]  <= hold_id;
-          deliver_source[c] <= hold_id;
-        end
         if (grant1_deliver[c]) begin
           deliver_beat1_pending[c] <= 1'b0;
-        end
-        if (line_taken[c]) begin
-          deliver_busy[c] <= 1'b0;
         end
       end
       if (grant0_w) begin
@@ -1351,6 +1375,45 @@ module line_buffer
     end
   end
 
+  // Lines in each core's read-data stage, oldest at place 0, which is the
+  // line whose beat 1 line_taken reports
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic direct_here;
+      direct_here             = direct & (direct_core == 2'(c));
+      stage_new_entry[c]      = direct_here ? hold_id : candidate_entry[c];
+      stage_new_source[c]     = direct_here ? hold_id : candidate_source[c];
+      stage_valid_shifted[c]  = line_taken[c] ? (stage_valid[c] >> 1) : stage_valid[c];
+      stage_entry_shifted[c]  = stage_entry[c] >> 6;
+      stage_source_shifted[c] = stage_source[c] >> 6;
+      stage_place[c]          = (grant0_deliver[c] | direct_here) ?
+                                (~stage_valid_shifted[c] & {stage_valid_shifted[c][STAGE_LINES-2:0], 1'b1}) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < STAGE_LINES; i++) begin
+        if (stage_place[c][i]) begin
+          stage_entry[c][i]  <= stage_new_entry[c];
+          stage_source[c][i] <= stage_new_source[c];
+        end else if (line_taken[c]) begin
+          stage_entry[c][i]  <= stage_entry_shifted[c][i];
+          stage_source[c][i] <= stage_source_shifted[c][i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      stage_valid <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        stage_valid[c] <= stage_valid_shifted[c] | stage_place[c];
+      end
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin

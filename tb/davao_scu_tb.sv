@@ -1927,6 +1927,178 @@ module davao_scu_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // deliver_stream: lines back to back on one core's read-data channel
+  // --------------------------------------------------------------------------
+
+  // rdata handshakes of the watched core
+  int     watched_core = -1;
+  longint watched_beats;
+  longint watched_first;
+  longint watched_final;
+  longint watched_starts [$];
+
+  always @(posedge bus_clock)
+    if (watched_core >= 0 && rdata_valid[watched_core] && rdata_ready[watched_core]) begin
+      if (watched_first < 0)
+        watched_first = cycle;
+      watched_final = cycle;
+      watched_beats++;
+      if (!rdata_last[watched_core])
+        watched_starts.push_back(cycle);
+    end
+
+  function automatic void watch(int core);
+    watched_core  = core;
+    watched_beats = 0;
+    watched_first = -1;
+    watched_final = -1;
+    watched_starts.delete();
+  endfunction
+
+  function automatic line_t deliver_line(int core, int index);
+    return line_at(8000 + 64 * core + index / 22, 106 + index % 22);
+  endfunction
+
+  // Results in for every request of the core and every supplied line sent,
+  // then time for the last line to land
+  task automatic wait_landed(int core, int limit = 2000);
+    longint start = cycle;
+    forever begin
+      bit waiting = cores[core].operations.size() > 0 || cores[core].to_send.size() > 0 ||
+                    cores[core].issued.size() > 0;
+      for (int other = 0; other < CORES; other++)
+        if (other != core && !cores[other].idle())
+          waiting = 1;
+      if (!waiting)
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("core %0d still waits for its results after %0d cycles", core, limit));
+        return;
+      end
+      cycles(1);
+    end
+    cycles(16);
+  endtask
+
+  // One core reads a stream of memory lines. The rate is taken over whole
+  // rounds of its fill entries, from the start of line 16 to that of line 80.
+  task automatic deliver_memory_stream(int core, int first, int ready_percent, output longint mbps);
+    localparam int LINES = 96;
+    localparam int EDGE  = 2 * FILL_ENTRIES;
+    longint span;
+    mbps = 0;
+    cores[core].rdata_ready_percent = ready_percent;
+    watch(core);
+    for (int index = 0; index < LINES; index++)
+      cores[core].load(deliver_line(core, first + index));
+    wait_idle();
+    watched_core = -1;
+    cores[core].rdata_ready_percent = 100;
+    if (watched_starts.size() != LINES) begin
+      fail($sformatf("core %0d takes %0d lines on rdata for %0d ReadShared misses", core, watched_starts.size(),
+                     LINES));
+      return;
+    end
+    span = watched_starts[LINES - EDGE] - watched_starts[EDGE];
+    mbps = longint'(real'(LINES - 2 * EDGE) * 64.0 * 1000.0 / (real'(span) * period_ns));
+  endtask
+
+  // A memory stream of one core is bound by its eight fill entries. An entry
+  // is held from its slot until it can be granted again: 4 cycles to the AR
+  // handshake, the memory latency, 1 for R beat 1, 3 to beat 0 on rdata, 1
+  // to beat 1 and 2 more, 11 cycles beside the latency. At a latency of 12
+  // eight lines in 23 cycles are 0.70 beats a cycle, 17,809 MB/s at 1.25 ns,
+  // which rdata carries only with lines back to back. At 40 they are 8,031
+  // MB/s.
+  task automatic check_memory_stream(int core, int first, int latency, output longint mbps,
+                                     output longint limit);
+    memory.read_latency = latency;
+    limit = longint'(real'(FILL_ENTRIES) * 64.0 * 1000.0 / (real'(latency + 11) * period_ns));
+    deliver_memory_stream(core, first, 100, mbps);
+    if (mbps * 100 < limit * 95)
+      fail($sformatf("core %0d streams ReadShared misses at %0d MB/s with memory latency %0d, below 95%% of the %0d MB/s that its fill entries allow",
+                     core, mbps, latency, limit));
+  endtask
+
+  task automatic test_deliver_stream();
+    localparam int TAKER = 0;
+    longint fill_beats;
+    longint fill_span;
+    longint short_mbps;
+    longint short_limit;
+    longint long_mbps;
+    longint long_limit;
+    longint stalled_mbps;
+
+    // Memory and cores at full pace, whatever an earlier test left
+    memory.read_latency     = 40;
+    memory.latency_spread   = 0;
+    memory.interleave       = 0;
+    memory.read_order       = ORDER_OLDEST;
+    memory.r_gap_percent    = 0;
+    memory.ar_ready_percent = 100;
+    memory.aw_ready_percent = 100;
+    memory.w_ready_percent  = 100;
+    memory.write_delay_min  = 1;
+    memory.write_delay_max  = 1;
+    memory.write_order      = ORDER_OLDEST;
+    memory.b_gap_percent    = 0;
+    set_core_pace(100, 0, 0);
+    for (int core = 0; core < CORES; core++)
+      cores[core].max_outstanding = 24;
+
+    // Eight lines from Modified copies land in the taker's fill entries
+    // while it holds rdata_ready at 0, and are then taken with rdata_ready
+    // at 1
+    for (int index = 0; index < FILL_ENTRIES; index++)
+      cores[1 + index % 3].store(line_at(7900 + index, 106 + index));
+    wait_idle();
+    cores[TAKER].rdata_ready_percent = 0;
+    for (int index = 0; index < FILL_ENTRIES; index++)
+      cores[TAKER].load(line_at(7900 + index, 106 + index));
+    wait_landed(TAKER);
+    watch(TAKER);
+    cores[TAKER].rdata_ready_percent = 100;
+    wait_idle();
+    watched_core = -1;
+    fill_beats = watched_beats;
+    fill_span  = watched_final - watched_first + 1;
+    if (fill_beats != 2 * FILL_ENTRIES)
+      fail($sformatf("core %0d takes %0d rdata beats for %0d supplied lines", TAKER, fill_beats, FILL_ENTRIES));
+    else if (fill_beats * 10 < fill_span * 9)
+      fail($sformatf("core %0d takes %0d beats of lines waiting in its fill entries in %0d cycles, below 0.9 a cycle",
+                     TAKER, fill_beats, fill_span));
+
+    // memory streams against the fill-entry limit
+    check_memory_stream(TAKER, 0, 12, short_mbps, short_limit);
+    check_memory_stream(TAKER, 96, 40, long_mbps, long_limit);
+
+    // random rdata_ready, one core alone and then four with R beats of
+    // different IDs interleaved, so that lines also land first
+    deliver_memory_stream(TAKER, 192, 50, stalled_mbps);
+    memory.interleave     = 1;
+    memory.read_order     = ORDER_RANDOM;
+    memory.latency_spread = 20;
+    set_core_pace(50, 0, 0);
+    for (int core = 0; core < CORES; core++)
+      for (int index = 0; index < 48; index++)
+        cores[core].load(deliver_line(core, 300 + index));
+    wait_idle();
+
+    $display("deliver_stream: fill entries %0d beats in %0d cycles (%0.2f a cycle), memory %0d of %0d MB/s at latency 12, %0d of %0d MB/s at 40, %0d MB/s with rdata_ready at 50%%",
+             fill_beats, fill_span, real'(fill_beats) / real'(fill_span), short_mbps, short_limit, long_mbps,
+             long_limit, stalled_mbps);
+    final_check();
+
+    memory.interleave     = 0;
+    memory.read_order     = ORDER_OLDEST;
+    memory.latency_spread = 0;
+    set_core_pace(100, 0, 0);
+    for (int core = 0; core < CORES; core++)
+      cores[core].max_outstanding = 12;
+  endtask
+
+  // --------------------------------------------------------------------------
   // regs: slot tables, commits, counters and snapshots
   // --------------------------------------------------------------------------
 
@@ -2652,7 +2824,10 @@ module davao_scu_tb;
     case (test_name)
       "workload":     test_workload();
       "collide":      test_collide();
-      "share":        test_share();
+      "share": begin
+        test_deliver_stream();
+        test_share();
+      end
       "axi_order":    test_axi_order();
       "axi_error":    test_axi_error();
       "backpressure": begin
@@ -2669,6 +2844,7 @@ module davao_scu_tb;
       "saturate":     test_saturate();
       "random":       test_random();
       "wstream":      test_wstream();
+      "deliver_stream": test_deliver_stream();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
