@@ -270,8 +270,8 @@ from memory starts on ``rdata`` only when both of its AXI4 beats have
 arrived, so ``rdata_err`` is the same on both beats. A memory line whose two
 R beats arrive in consecutive cycles, while its requester has no other line
 under way or waiting and holds ``rdata_ready`` at 1, starts on ``rdata`` at
-most 3 cycles after its last R beat. Any other memory line first lands in its
-fill entry and starts after a delay that is not specified.
+most 3 cycles after its last R beat. Any other memory line starts after a
+delay that is not specified.
 
 When memory answers a read with an error on either beat, both beats carry
 ``rdata_err`` = 1 and the core installs nothing. After the requester has taken

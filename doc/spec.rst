@@ -283,12 +283,20 @@ Each macro does one read or one write a cycle. A line that passes through the
 buffer costs one write and one read on each macro. The buffer thus carries one
 line in two cycles, which is one AXI4 beat per cycle. AXI4 R beats are
 registered at the east edge. A memory line whose two R beats arrive in
-consecutive cycles goes straight to the requester's ``rdata`` when the
-requester is ready and no other line is under way or waiting there. Any other
-memory line, such as one whose beats AXI4 interleaves with another ID's, lands
-in its fill entry first. Lines supplied by a core always land in the
+consecutive cycles goes straight to the requester's read-data stage when that
+stage has places for both beats and no line there waits for its beat 1. Any
+other memory line, such as one whose beats AXI4 interleaves with another ID's,
+lands in its fill entry first. Lines supplied by a core always land in the
 requester's fill entry, and ``wdata_ready`` does not depend on any
 ``rdata_ready``.
+
+Each core port holds the beat on ``rdata`` and three beats behind it, and the
+AXI4 manager holds the beat on W and two behind it. The buffer reads a beat
+for a core, or for W, only while the stage has a place for it, counted from a
+registered handshake, so ``rdata_ready`` and ``axi_wready`` never reach a macro
+enable. A core with several lines waiting therefore receives them back to back,
+and W carries a beat in every cycle while writes are queued and ``axi_wready``
+is 1.
 
 6 Clocks
 ========
@@ -551,17 +559,17 @@ in the workload is estimated in the following table. The memory model answers
 ===============================================  ======
 Step                                             Cycles
 ===============================================  ======
-grant to AR handshake                            3
+grant to AR handshake                            4
 memory model, AR to first R beat                 40
 second R beat and edge register                  2
 both beats known, beat 0 and beat 1 on rdata     3
-total (estimate)                                 48
+total (estimate)                                 49
 ===============================================  ======
 
 At one AXI4 beat per cycle a line starts every two cycles, and the block needs
-48 / 2 = 24 fill entries in use, six for each of four streaming cores. It has
+49 / 2 = 25 fill entries in use, about six for each of four streaming cores. It has
 4 x (16 - ``WB_ENTRIES``) = 32 at 8, which covers a lifetime of 64 cycles, so
-memory may take up to about 56 cycles before throughput falls. Cycles in which a
+memory may take up to about 55 cycles before throughput falls. Cycles in which a
 head waits for a fill entry are counted in COUNTER7, and the workload run
 reports ``mem_mbps``.
 

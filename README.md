@@ -47,7 +47,7 @@ signoff` from an empty build folder on 9adebf9 (`runs/024_one_session.rst`).
 | DRC, routing and LVS | clean | `drc` passes on 80 of 400 windows (no rule beyond a stock block's), `lvs` passes, `routing` misses on the router's one M3 spacing to VSS | run 024, `signoff` on 9adebf9 |
 | scan chains | eight, balanced, shift simulated | 9 of 9 pass on the closed database | run 024, `make scan-sim` on 9adebf9 |
 | snoop result after the slot | at most 6 cycles | 3 cycles (S3), checked on every broadcast | bench, 8edefab |
-| memory throughput | 25,600 MB/s | reads 25,600 MB/s and writes 25,600 MB/s with a dirty victim for every fill (`wstream`), 27,078 MB/s of both in the workload (`bench_mem_mbps`) | bench |
+| memory throughput | 25,600 MB/s | reads 25,600 MB/s and writes 25,600 MB/s at once with a dirty victim for every fill (`wstream`), 33,937 MB/s of reads and writes together in the workload (`bench_mem_mbps`) | bench on 0acc50e |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | run 024, `signoff` on 9adebf9 |
 | mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | run 024, `signoff` on 9adebf9 |
 | size | about 109,000 placed cells, at most 218,000 | 107,716 cells after synthesis, 121,337 standard cells after routing | run 024 |
