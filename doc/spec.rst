@@ -649,7 +649,7 @@ Figure              Global route  Extracted     Margin        Basis
 setup, SS, worst    -10.9 ps      -84.4 ps      30 ps         run 012 database, routed in run 013
 hold, FF, worst     +1.4 ps       -13.7 ps      16 ps         run 012 database, run 015 session
 slew, SS, worst     under 320 ps  436.2 ps      30%           run 014, 87 nets of 95 to 270 um
-capacitance, SS     under limit   3% over       10%           run 014, one AOI21x1 output
+capacitance, SS     under 90%     10% over      25%           run 024, one AOI21x1 output
 wire length         n/a           n/a           80 um         run 014, nets over 95 um missed slew
 ==================  ============  ============  ============  ===================================
 
@@ -657,7 +657,9 @@ The hold margin is the 15.1 ps by which the extraction read worse at FF,
 rounded up. The slew margin follows from the ratio 436.2 / 320 = 1.36, which
 needs the repair to stop at 320 / 1.36 = 235 ps or less. Every net longer than
 80 um is split, so that no unbuffered net of the length that missed slew
-reaches the route. Setup is repaired to 30 ps only, since a larger margin on
+reaches the route. The capacitance margin covers run 024's AOI21x1 output,
+which the repair had left under 90% of its limit and the extraction read at
+25.37 fF against 23.04 fF, so the extraction read at least 22% more. Setup is repaired to 30 ps only, since a larger margin on
 every path costs area and repair time (50 ps took 20 minutes and 1,200
 iterations to reach +13 ps in run 012). The rest of the setup gap is taken up
 after the route by threshold swaps, which keep every wire, to 25 ps on the
@@ -679,6 +681,19 @@ and then repairs setup and func hold once more to the same margins. On run
 023's database the new routes took setup from +7.3 to -151.5 ps, and the
 repair after them, with 36 buffers, 117 hold buffers and 174 threshold
 swaps in 3.4 minutes, left +21.0 ps of setup and +16.0 ps of hold at FF.
+
+The new routes also detour nets that the electrical repair had already
+passed. On run 025's database, 7 pins were over the full slew limit on the
+global routes before the last session, 69 pins and one output's capacitance
+after its global route of every net, and none after a second electrical
+repair to the same margins, which therefore follows that route. In run 024,
+which lacked it, the extraction read 114 pins over the slew limit on 24 nets.
+
+After the route, the closure swaps thresholds on the extraction, first for
+setup, then one threshold slower for hold at FF, then one threshold faster
+for the drivers of nets still over the slew limit at SS, unless that leaves
+less than the hold margin through the driver. A swap keeps the cell's
+outline and every wire.
 
 9 Floorplan
 ===========
