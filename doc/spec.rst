@@ -813,6 +813,12 @@ one site after the ECO's func session alone (run 024 record). The first
 pass of the detailed route did not change with it: 58,128 violations
 against 57,469, with the same counts by layer and type.
 
+Violations that are left after the last pass are not moved by further
+passes: run 024's route held one M3 spacing from pass 8 to pass 10. Such a
+route is written as it stands, and a new session takes up the nets of its
+violations and routes them again from scratch with passes 0 to 4, once
+(``ECO_ROUTE_RESUMES``), before fill and extraction.
+
 10 Targets
 ==========
 
