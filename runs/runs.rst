@@ -46,6 +46,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 022    3e8af3b             grt        -29.1    -0.058    +29.2    0         n/a      20,739    n/a
 023    3e8af3b             drt pass   +21.0    0.0       +16.0    0         57,469   n/a       n/a
 024    3e8af3b             signoff    +13.8    0.0       +10.2    0         1        21,584    121,337
+025    3e8af3b             eco (grt)  +23.1    0.0       +16.0    0         n/a      n/a       n/a
 =====  ==================  =========  =======  ========  =======  ========  =======  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -167,3 +168,8 @@ three corners (func and shift at FF), overflow that of the global-route
 step, the DRC count the router's one violation, area the cell area that
 ``signoff`` reports (16,224.7 um2) plus the macros (5,359.4 um2), and the
 cell count its placed standard cells without fill, taps and decaps.
+
+Run 025 is ``make signoff`` from an empty build folder on the RTL of run
+024 with the flow of f4eedf3, stopped as its detailed route began. Its
+figures are func at SS (setup) and FF (hold) on the global routes at the
+end of the routed ECO (run 025 record).
