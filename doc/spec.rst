@@ -512,21 +512,22 @@ ends.
 -------
 
 The die follows from 53% starting utilization at about 1.6:1, derived in the
-following table from the synthesis of run 004 (run 004 record).
-The plan's estimate was 12,000 um2 of cells and macros and a core of about
-190 x 119 um.
+following table from the synthesis of run 026 (run 026 record), after the
+read-data and W stages of section 5.2 and the per-core clean-up requests
+raised the cell area at the floorplan from 14,279 to 16,961 um2. The die is
+sized again whenever the RTL changes.
 
 =================================  ===============  ==========================
 Item                               Value            Basis
 =================================  ===============  ==========================
 tag macros                         2,247 um2        8 x 8.36 x 33.6 um
 line-buffer macros                 3,112 um2        2 x 33.25 x 46.8 um
-standard cells                     14,279 um2       run 004, after scan swap
-core area                          37,103 um2       at 52.9%
-core outline                       243.648 x        snapped to sites and rows,
-                                   152.28 um        1.60:1
-die                                247.968 x        2.16 um margin each side
-                                   156.6 um
+standard cells                     16,961 um2       run 026, after scan swap
+core area                          42,104 um2       at 53.0%
+core outline                       259.47 x         snapped to sites and rows,
+                                   162.27 um        1.60:1
+die                                263.79 x         2.16 um margin each side
+                                   166.59 um
 =================================  ===============  ==========================
 
 8.2 Pins

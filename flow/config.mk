@@ -45,8 +45,8 @@ export SYNTH_HIERARCHICAL     = 0
 # ============================================================================
 
 # Die and core, derived in the specification (section 8.1)
-export DIE_AREA  = 0 0 247.968 156.6
-export CORE_AREA = 2.16 2.16 245.808 154.44
+export DIE_AREA  = 0 0 263.79 166.59
+export CORE_AREA = 2.16 2.16 261.63 164.43
 
 # Stage hooks
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan_pre.tcl
