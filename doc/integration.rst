@@ -12,7 +12,7 @@ Davao-SCU integration
 
 Davao-SCU is the snoop control unit of one four-core cluster, hardened as
 one flat block (cell ``davao_scu``) in ASAP7 for 800 MHz. The block is
-247.968 um wide and 156.6 um high, with a core margin of 2.16 um on every
+263.79 um wide and 166.59 um high, with a core margin of 2.16 um on every
 side, and holds ten SRAM macros. Its ports and their protocols are given in
 Davao-SCU interface, and its function in Davao-SCU specification.
 
