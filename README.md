@@ -10,16 +10,21 @@ keeps the four L1 data caches coherent under MESI with duplicate tags in
 four snoop slices, issues one coherent request per cycle from a programmable
 16-slot frame, and joins the cores to memory through a 64-entry line buffer
 and a 256-bit AXI4 manager. It is built in ASAP7 at 800 MHz as one flat
-hardened level, top module `davao_scu`, with ten SRAM macros. The RTL is
-frozen at commit 3e8af3b.
+hardened level, top module `davao_scu`, with ten SRAM macros. The RTL was
+last changed at 0acc50e, which mends three faults of the RTL frozen at
+3e8af3b: W beats at 0.4 a cycle and deliveries to a core at one line in
+six cycles (now one beat a cycle on each), clean-ups of one core held
+behind another core's, and COMMIT_REFUSED set by a bclk reset.
 
-**Status: no release, not signed off.** Run 024, one `make signoff` from
-an empty build folder on 9adebf9, reached GDS and the full `signoff`
-verdict in 5 h 3 min at 8 threads and ended with `SIGNOFF FAIL`. Setup and
-hold are met in both modes at SS, TT and FF. Slew on 24 nets, one output's
-capacitance, one M3 spacing that the router left and the bclk insertion
-miss, as `signoff/pending` lists. The run's other failures were pending
-rows for misses that it no longer showed, and those rows are removed.
+**Status: no release, not signed off.** The mended RTL passes the bench
+(12 runs), coverage and the mutant bars, and `crossings` and `equiv` pass
+on its clock-tree database. It has not yet been laid out to GDS: run 026,
+`make signoff` from synthesis on f583f02 with the die sized again for the
+larger RTL, did not reach the detailed route's end within the session
+(`runs/026_mended_rtl.rst`). The layout figures below are those of run 024,
+one `make signoff` on the RTL of 3e8af3b, which ended with `SIGNOFF FAIL`
+on slew, one capacitance, one router violation and the bclk insertion
+miss, as `signoff/pending` lists.
 
 ![Routed layout, run 024 (supply nets hidden)](runs/routed.png)
 
@@ -27,7 +32,9 @@ rows for misses that it no longer showed, and those rows are removed.
 
 The table holds each target of the specification against the latest
 figure, with the run and commit that gave it. Run 024 is one `make
-signoff` from an empty build folder on 9adebf9 (`runs/024_one_session.rst`).
+signoff` from an empty build folder on 9adebf9 (`runs/024_one_session.rst`),
+on the RTL of 3e8af3b before the mends and on the smaller die of that RTL,
+so its layout figures are not yet those of the present RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,7 +47,7 @@ signoff` from an empty build folder on 9adebf9 (`runs/024_one_session.rst`).
 | bclk insertion | at most 350 ps | 374.1 ps (misses) at a slice 2 tag macro, 359.6 ps at the latest register, extracted parasitics at SS | run 024, `make clock-report-final` on 9adebf9 |
 | bclk skew | at most 80 ps | 65.8 ps | run 024, `make clock-report-final` on 9adebf9 |
 | trunk arrivals at the five gates | within 20 ps | 111.9 to 113.3 ps, spread 1.5 ps | run 024, `make clock-report-final` on 9adebf9 |
-| outline | about 1.6:1, 53% starting utilization | core 243.6 x 152.3 um (1.60:1), 52.9% | run 024, `make layout-check` on 9adebf9 |
+| outline | about 1.6:1, 53% starting utilization | core 259.5 x 162.3 um (1.60:1), 53.0% of 16,961 um2 of cells and 5,359 um2 of macros | run 026 floorplan on f583f02 |
 | pin edges and M7 reservation | as in the plan | layout check 16 of 16 on the routed design, no shape on a kept M7 track, every net wired | run 024, `make layout-check` on 9adebf9 |
 | SLVT share | at most 28% of cells | 2.77% (3,357 of 121,337 standard cells) | run 024, `make layout-check` on 9adebf9 |
 | static IR drop | at most 2% per rail | 0.72% (`ir` 2 of 2) | run 024, `signoff` on 9adebf9 |
@@ -50,7 +57,7 @@ signoff` from an empty build folder on 9adebf9 (`runs/024_one_session.rst`).
 | memory throughput | 25,600 MB/s | reads 25,600 MB/s and writes 25,600 MB/s at once with a dirty victim for every fill (`wstream`), 33,937 MB/s of reads and writes together in the workload (`bench_mem_mbps`) | bench on 0acc50e |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | run 024, `signoff` on 9adebf9 |
 | mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | run 024, `signoff` on 9adebf9 |
-| size | about 109,000 placed cells, at most 218,000 | 107,716 cells after synthesis, 121,337 standard cells after routing | run 024 |
+| size | about 109,000 placed cells, at most 218,000 | 127,115 cells after synthesis (run 026 on f583f02); 121,337 standard cells after routing on the RTL of 3e8af3b (run 024) | runs 024 and 026 |
 
 ## Open items
 
