@@ -64,25 +64,35 @@ so its layout figures are not yet those of the present RTL.
 Rows of `signoff/pending` carry the figures of the misses that `signoff`
 judges, and keys without a colon those of the own checks.
 
-- **One run in one session.** Run 024 went from an empty build folder to
-  the `signoff` verdict in 5 h 3 min at 8 threads, 2 h 29 min of it in the
-  detailed route, which ended after its last pass (10) with one violation
-  and a peak of 41 GB (`runs/024_one_session.rst`). The own checks followed
-  in the same run. The flow has no step yet that takes up the nets of
-  violations left after the last pass.
-- **Slew and capacitance after routing.** 114 pins on 24 nets over 320 ps
-  at SS, worst 459.1 ps, and one output at 25.37 fF (run 024). The
-  repairs before the route estimated them under the limits, so their
-  margins (specification, section 8.8) are not yet wide enough.
-- **Clock insertion.** 374.1 ps at SS on the extraction (run 024), at the
-  slice 2 tag macros behind the five pad buffers of the slice 2 root;
-  the latest register is at 359.6 ps. Skew (65.8 ps) and the gate
-  arrivals (spread 1.5 ps) meet their limits.
+- **Layout of the mended RTL.** The RTL of 0acc50e has been taken through
+  the global route and the routed ECO (run 026, on the die of section 8.1 of
+  the specification), not yet to GDS and `signoff`. Run 024, one `make
+  signoff` from an empty build folder on the RTL of 3e8af3b, took 5 h 3 min
+  to the verdict at 8 threads, 2 h 29 min of it in the detailed route.
+- **Die area goal.** The locked goal of 38,850 um2 is the outline of the RTL
+  frozen at 3e8af3b. The mended RTL needs 43,945 um2 at the required 53%
+  starting utilization, so the goal stands in `signoff/pending` as a limit
+  that misstates the requirements for this RTL.
+- **Slew and capacitance after routing.** Run 024's extraction read 114
+  pins on 24 nets over 320 ps at SS (worst 459.1 ps) and one output at
+  25.37 fF. Run 025 found the cause: the routed ECO's global route of
+  every net left 69 pins over the slew limit and one capacitance miss that
+  the repair before it had cleared. The flow now repairs again after that
+  route (none left in run 025), works to a 25% capacitance margin, and
+  swaps the drivers of nets still over the limit after the route one
+  threshold faster. The rows stay until a routed run shows them gone.
+- **Router violations left after the last pass.** Run 024 ended its route
+  with one M3 spacing. A route with violations left now resumes once in a
+  new session with their nets routed from scratch (specification, section
+  9.5). It has not yet run.
+- **Clock insertion.** 374.1 ps at SS on run 024's extraction. On the
+  mended RTL's tree database it is 366.9 ps before extraction, with skew
+  72.1 ps, because the datapath region has 2,827 more sinks and one
+  level-4 tree net of 104.4 um (run 026 record, section 3).
 - **CI time.** A local CI run on a clean clone with an empty HOME passed in
-  8.7 minutes, with the flow stopped at pin placement (run on 9adebf9).
-- **Mutants.** Three of 30 survive, equivalent from the ports. The fourth,
-  an entry freed a cycle late, is caught since the interface fixes the first
-  slot of a freed entry (section 2.7).
+  9.5 minutes, with the flow stopped at pin placement (run on f583f02).
+- **Mutants.** Three of 30 survive, and one of 20 control mutants, on the
+  mended RTL (`signoff --only mutants` on 82e8292).
 
 ## Using the repository
 
