@@ -1443,6 +1443,98 @@ module davao_scu_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // idle_gap: the same traffic after idle gaps of every length modulo 4
+  // --------------------------------------------------------------------------
+
+  // Handshakes of the requester and the supplier, by cycle from the start
+  int     gap_requester = -1;
+  int     gap_supplier  = -1;
+  longint gap_start;
+  string  gap_events [$];
+
+  always @(posedge bus_clock)
+    if (gap_requester >= 0) begin
+      if (req_valid[gap_requester] && req_ready[gap_requester])
+        gap_events.push_back($sformatf("%0d req", cycle - gap_start));
+      if (rdata_valid[gap_requester] && rdata_ready[gap_requester])
+        gap_events.push_back($sformatf("%0d rdata%0d", cycle - gap_start, rdata_last[gap_requester]));
+      if (wdata_valid[gap_supplier] && wdata_ready[gap_supplier])
+        gap_events.push_back($sformatf("%0d wdata%0d", cycle - gap_start, wdata_last[gap_supplier]));
+    end
+
+  // The line buffer's turns between write data and delivery move only with
+  // the datapath clock, which stops while the block is idle. Every round
+  // starts from a bclk reset and has one requesting core, so the slot
+  // counter decides no grant, and a longer idle gap must not move a cycle.
+  task automatic test_idle_gap();
+    localparam int REQUESTER = 0;
+    localparam int SUPPLIER  = 1;
+    localparam int LINES     = 4;
+    string first_events [$];
+    string events [$];
+
+    memory.read_latency     = 12;
+    memory.latency_spread   = 0;
+    memory.interleave       = 0;
+    memory.read_order       = ORDER_OLDEST;
+    memory.r_gap_percent    = 0;
+    memory.ar_ready_percent = 100;
+    memory.aw_ready_percent = 100;
+    memory.w_ready_percent  = 100;
+    memory.write_delay_min  = 1;
+    memory.write_delay_max  = 1;
+    memory.write_order      = ORDER_OLDEST;
+    memory.b_gap_percent    = 0;
+    set_core_pace(100, 0, 0);
+
+    for (int gap = 0; gap < 4; gap++) begin
+      assert_bclk_reset();
+      cycles(12);
+      release_bclk_reset();
+      wait_bclk_ready();
+
+      for (int index = 0; index < LINES; index++)
+        cores[SUPPLIER].store(line_at(8600, 20 + index));
+      wait_idle();
+      cycles(gap);
+
+      // supplied lines and deliveries meet on the line-buffer macros
+      gap_events.delete();
+      gap_start     = cycle;
+      gap_supplier  = SUPPLIER;
+      gap_requester = REQUESTER;
+      for (int index = 0; index < LINES; index++)
+        cores[REQUESTER].load(line_at(8600, 20 + index));
+      wait_idle();
+      gap_requester = -1;
+      events = gap_events;
+
+      if (gap == 0) begin
+        first_events = events;
+        if (events.size() != 5 * LINES)
+          fail($sformatf("idle_gap: %0d handshakes for %0d supplied lines, expected %0d", events.size(), LINES,
+                         5 * LINES));
+        continue;
+      end
+      if (events.size() != first_events.size()) begin
+        fail($sformatf("idle_gap: %0d handshakes after %0d more idle cycles, %0d after none", events.size(), gap,
+                       first_events.size()));
+        continue;
+      end
+      foreach (events[index])
+        if (events[index] != first_events[index]) begin
+          fail($sformatf("idle_gap: after %0d more idle cycles handshake %0d is '%s', after none '%s'", gap, index,
+                         events[index], first_events[index]));
+          break;
+        end
+    end
+
+    $display("idle_gap: %0d handshakes, the last %0d cycles after the first load, rounds after 0 to 3 more idle cycles compared",
+             first_events.size(), first_events.size() > 0 ? first_events[$].atoi() : 0);
+    final_check();
+  endtask
+
+  // --------------------------------------------------------------------------
   // axi_order: delayed and reordered responses, interleaved reads
   // --------------------------------------------------------------------------
 
@@ -3029,8 +3121,10 @@ module davao_scu_tb;
       "share": begin
         test_deliver_stream();
         test_share();
+        test_idle_gap();
       end
       "deliver_stream": test_deliver_stream();
+      "idle_gap":       test_idle_gap();
       "axi_order":      test_axi_order();
       "axi_error": begin
         test_axi_error();
