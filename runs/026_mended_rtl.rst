@@ -91,7 +91,53 @@ The extraction of run 024 read insertion about 24 ps above this report, so
 the tree below the datapath gate needs shortening before this RTL can meet
 350 ps.
 
-4 Not done
+4 Function checks on the mended RTL
+-----------------------------------
+
+The following checks ran on the mended RTL, outside the layout run.
+
+===========================================  ===========================
+Check                                        Result
+===========================================  ===========================
+bench, 12 runs (f583f02 and cd781ff)         17 of 17 items
+coverage (82e8292)                           3 of 3, 100% of lines and
+                                             branches
+mutants (cd781ff)                            28 of 30, 19 of 20 control
+``crossings`` and ``equiv`` on the first     7 of 7 and 6 of 6
+start's tree database (82e8292)
+reference model self-test (d3c0788)          8 of 8
+local CI, clean clone, empty HOME (f583f02)  6 of 6 in 572 s
+===========================================  ===========================
+
+Each new test was seen failing on the RTL before its mend: ``wstream``
+(192 W beats in 477 cycles), ``deliver_stream`` (16 beats in 44 cycles),
+``cleanup_cores`` (core 1's clean-up 106 cycles after its delivery),
+``commit_reset`` (COMMIT_REFUSED after 8 of 64 resets) and the model's
+``test_cleanups_per_core``. ``idle_gap`` was seen failing on the datapath
+gate's enable held at 1, which the mutant check had left alive.
+
+5 Surviving mutants
+-------------------
+
+The same three mutations survived on the RTL of 1fe4be1 under other
+numbers. They are taken as equivalent at the ports, on the following
+reasoning and on side-by-side simulations of real and mutant designs over
+the 16 bench runs, in which no output differed in any cycle.
+
+- Slice 3 ``last_valid`` held at 0, and slice 0 ``last_update`` forced to
+  1 by ``sweep_valid``: both stop only the forwarding of a write record
+  older than the current tag read. The tag macros are written only when
+  ``last_update`` is 1, so the standing record is the latest write, which
+  has landed at an earlier edge, and the macro returns the bits that the
+  bypass would have forwarded. The other difference, ``s2_hit_way`` and
+  ``s2_hit_exclusive`` in cycles without a broadcast, is read only on a
+  hit.
+- ``~retiring[e]`` dropped from ``link_hit``: an entry starts retiring only
+  at the landing of its successor's dirty shared line, which sets the
+  successor's ``write_wait`` under the same condition, so the successor
+  cannot be freed, granted or landed on while the old entry retires.
+
+6 Not done
 ----------
 
 - The detailed route, closure, GDS and the ``signoff`` run had not ended

@@ -56,7 +56,7 @@ so its layout figures are not yet those of the present RTL.
 | snoop result after the slot | at most 6 cycles | 3 cycles (S3), checked on every broadcast | bench, 8edefab |
 | memory throughput | 25,600 MB/s | reads 25,600 MB/s and writes 25,600 MB/s at once with a dirty victim for every fill (`wstream`), 33,937 MB/s of reads and writes together in the workload (`bench_mem_mbps`) | bench on 0acc50e |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | run 024, `signoff` on 9adebf9 |
-| mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | run 024, `signoff` on 9adebf9 |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants` on cd781ff |
 | size | about 109,000 placed cells, at most 218,000 | 127,115 cells after synthesis (run 026 on f583f02); 121,337 standard cells after routing on the RTL of 3e8af3b (run 024) | runs 024 and 026 |
 
 ## Open items
@@ -91,8 +91,11 @@ judges, and keys without a colon those of the own checks.
   level-4 tree net of 104.4 um (run 026 record, section 3).
 - **CI time.** A local CI run on a clean clone with an empty HOME passed in
   9.5 minutes, with the flow stopped at pin placement (run on f583f02).
-- **Mutants.** Three of 30 survive, and one of 20 control mutants, on the
-  mended RTL (`signoff --only mutants` on 82e8292).
+- **Mutants.** Two of 30 and one of 20 control mutants survive on the
+  mended RTL with the `idle_gap` test (`signoff --only mutants` on
+  cd781ff). They are taken as equivalent at the ports by the reasoning and
+  the side-by-side simulations of the run 026 record, section 5, not by a
+  proof.
 
 ## Using the repository
 
