@@ -141,5 +141,21 @@ the 16 bench runs, in which no output differed in any cycle.
 ----------
 
 - The detailed route, closure, GDS and the ``signoff`` run had not ended
-  when this record was written (see section 5).
+  when this record was written (section 7).
 - No tree trial was made on this RTL.
+
+7 Routed ECO and detailed route
+-------------------------------
+
+The routed ECO's last session repeated run 025's finding on this RTL. Its
+global route of every net left 43 pins over the slew limit, and the second
+electrical repair (741 buffers on 617 nets) and the last repairs left none,
+with +30.3 ps of setup at SS and +16.0 ps of hold at FF before the route.
+The session took 38.9 min at a peak of 5.3 GB.
+
+The detailed route's first pass left 65,459 violations in 40.1 min at a
+peak of 43.4 GB (run 024: 58,128 in 36.6 min), with 1,427,356 um of wire.
+The second pass had reached 60% with 37,469 violations after 30 minutes,
+at 45.8 GB of the machine's 47 GB, when this record was written, and the
+run was then stopped. The resumed route, the closure's slew swaps, the
+GDS and the ``signoff`` run of the mended RTL are still to be run.

@@ -47,6 +47,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 023    3e8af3b             drt pass   +21.0    0.0       +16.0    0         57,469   n/a       n/a
 024    3e8af3b             signoff    +13.8    0.0       +10.2    0         1        21,584    121,337
 025    3e8af3b             eco (grt)  +23.1    0.0       +16.0    0         n/a      n/a       n/a
+026    0acc50e             drt pass   +30.3    0.0       +16.0    0         65,459   n/a       127,115
 =====  ==================  =========  =======  ========  =======  ========  =======  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -173,3 +174,9 @@ Run 025 is ``make signoff`` from an empty build folder on the RTL of run
 024 with the flow of f4eedf3, stopped as its detailed route began. Its
 figures are func at SS (setup) and FF (hold) on the global routes at the
 end of the routed ECO (run 025 record).
+
+Run 026 is ``make signoff`` on the mended RTL of 0acc50e on a die sized
+again for it, stopped in the second pass of the detailed route. Its timing
+figures are func at SS (setup) and FF (hold) at the end of the routed ECO,
+its DRC figure the router's count after the first pass, and its cell count
+that of synthesis (run 026 record).

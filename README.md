@@ -90,7 +90,7 @@ judges, and keys without a colon those of the own checks.
   72.1 ps, because the datapath region has 2,827 more sinks and one
   level-4 tree net of 104.4 um (run 026 record, section 3).
 - **CI time.** A local CI run on a clean clone with an empty HOME passed in
-  9.5 minutes, with the flow stopped at pin placement (run on f583f02).
+  10.7 minutes, with the flow stopped at pin placement (run on 34515d0).
 - **Mutants.** Two of 30 and one of 20 control mutants survive on the
   mended RTL with the `idle_gap` test (`signoff --only mutants` on
   cd781ff). They are taken as equivalent at the ports by the reasoning and
