@@ -85,7 +85,10 @@ else
     done
     files="$(echo "$sources"/*_pkg.sv) $(ls "$sources"/*.sv | grep -v '_pkg\.sv$' | tr '\n' ' ')"
     design=$work/davao_scu_rtl.v
-    timeout 300 yosys -q -l "$work/yosys.log" -p "read_slang --top davao_scu $blackboxes $files $kit_cells $macros; proc; opt_clean; write_verilog -noattr $design" \
+
+    # A bit-wise multiplexer ($bwmux) has no Verilog form that Icarus reads,
+    # so it is written as and-or logic, which can only add unknowns.
+    timeout 300 yosys -q -l "$work/yosys.log" -p "read_slang --top davao_scu $blackboxes $files $kit_cells $macros; proc; bwmuxmap; opt_clean; write_verilog -noattr $design" \
         >/dev/null 2>&1 || fail "Yosys could not elaborate the RTL, see $work/yosys.log"
 fi
 
