@@ -350,10 +350,10 @@ figures.
 Figure                         Value           Source
 =============================  ==============  ==================================
 drop limit of the block        14 mV a rail    specification, section 8.7
-drop check of the block        pass, 2 of 2    run 014, ``signoff``
-power of one instance          88.95 mW        run 014, ``signoff`` (TT)
-current of one instance        127 mA a rail   88.95 mW at 0.70 V
-measured drop of the block     placeholder     comes from the release run
+drop check of the block        pass, 2 of 2    run 026, ``signoff``
+power of one instance          109.4 mW        run 026, ``signoff`` (TT)
+current of one instance        156 mA a rail   109.4 mW at 0.70 V
+measured drop of the block     5.68 mV on VDD  run 026, ``signoff`` (0.81%)
 =============================  ==============  ==================================
 
 6 Clocks

@@ -19,7 +19,10 @@ because the read-data and W stages and the per-core clean-up queues raise
 the cell area at the floorplan from 14,279 to 16,961 um2, which is 60.2% of
 the old core against the required 53%. The run went on from synthesis on
 ee67954 with the die sized again (specification, section 8.1), and from its
-global route on f583f02, whose changes are documents only.
+global route on f583f02, whose changes are documents only. It went through
+the detailed route, the closure and GDS, and the ``signoff`` run was made
+on 9c68af7, whose changes since ee67954 are documents and the testbench, so
+every database of the run is what HEAD builds.
 
 2 Size and stages
 -----------------
@@ -54,7 +57,17 @@ global route                   29.7 min    5.1 GB
 routed ECO, structure          0.6 min     2.2 GB
 routed ECO, func               4.4 min     3.5 GB
 routed ECO, shift              2.0 min     3.5 GB
+routed ECO, route session      38.9 min    5.3 GB
+detailed route, fill,          160.6 min   47.6 GB
+extraction
+closure, threshold swaps       12.8 min    16.9 GB
+closure, swaps applied         2.3 min     5.1 GB
+finish and GDS                 8.6 min     5.3 GB
 =============================  ==========  ========
+
+The peak of the detailed route is the maximum resident size of its session
+(47,563,484 kB), against 49,487,520 kB on the machine, so no other layout
+session can run beside it.
 
 Placement repair left +0.4 ps of setup at SS on placement parasitics. The
 routed ECO's func session took setup from -21.0 to +30.0 ps at SS on the
@@ -137,25 +150,173 @@ the 16 bench runs, in which no output differed in any cycle.
   successor's ``write_wait`` under the same condition, so the successor
   cannot be freed, granted or landed on while the old entry retires.
 
-6 Not done
-----------
-
-- The detailed route, closure, GDS and the ``signoff`` run had not ended
-  when this record was written (section 7).
-- No tree trial was made on this RTL.
-
-7 Routed ECO and detailed route
+6 Routed ECO and detailed route
 -------------------------------
 
 The routed ECO's last session repeated run 025's finding on this RTL. Its
 global route of every net left 43 pins over the slew limit, and the second
 electrical repair (741 buffers on 617 nets) and the last repairs left none,
-with +30.3 ps of setup at SS and +16.0 ps of hold at FF before the route.
-The session took 38.9 min at a peak of 5.3 GB.
+with +30.3 ps of setup at SS and +16.0 ps of hold at FF before the route::
 
-The detailed route's first pass left 65,459 violations in 40.1 min at a
-peak of 43.4 GB (run 024: 58,128 in 36.6 min), with 1,427,356 um of wire.
-The second pass had reached 60% with 37,469 violations after 30 minutes,
-at 45.8 GB of the machine's 47 GB, when this record was written, and the
-run was then stopped. The resumed route, the closure's slew swaps, the
-GDS and the ``signoff`` run of the mended RTL are still to be run.
+   [INFO FLW-0909] rerouted             43 pins over the slew limit,      0 over the capacitance limit
+   [INFO FLW-0980] func  setup_again  slow setup WNS    30.3 ps, TNS       0.0 ps, hold WNS    28.0 ps, TNS       0.0 ps
+   [INFO FLW-0980] func  hold_again   fast setup WNS   243.0 ps, TNS       0.0 ps, hold WNS    16.0 ps, TNS       0.0 ps
+   [INFO FLW-0909] preroute              0 pins over the slew limit,      0 over the capacitance limit
+
+The detailed route ended with no violation after pass 7, in 2 h 36 min, so
+the resumed route was not needed and has still not run. The passes after
+the fourth ran on guide tiles and on the stubborn tiles.
+
+=====  ==========  ==========  ========
+Pass   Violations  Time        Peak
+=====  ==========  ==========  ========
+0      65,459      40.1 min    43.4 GB
+1      12,032      49.9 min    46.4 GB
+2      10,147      38.4 min    46.4 GB
+3      388         20.2 min    46.4 GB
+4      18          2.7 min     46.4 GB
+5      6           2.6 min     46.4 GB
+6      6           0.0 min     46.4 GB
+7      0           1.8 min     46.4 GB
+=====  ==========  ==========  ========
+
+The peak column is the router's own figure (MB of 2^20 bytes, given here in
+GB of 10^9 bytes as the router prints it). The routed design has 1,423,696
+um of wire and 1,805,257 vias (run 024: 1,298,830 um and 1,576,125).
+
+7 Closure
+---------
+
+Extraction of the routed database read setup at -52.6 ps at SS and hold at
++8.7 ps at FF in ``func``, with no pin over the slew or capacitance limit.
+The closure's threshold swaps took setup to +24.6 ps in three rounds, with
+225 cells swapped and no cell added, moved or resized. No hold swap and no
+slew swap was needed, so the slew swaps ran but changed nothing::
+
+   [INFO FLW-0980] func  extracted    slow setup WNS   -52.6 ps, TNS    -971.6 ps, hold WNS    39.8 ps, TNS       0.0 ps
+   [INFO FLW-0980] func  setup_swaps_3 slow setup WNS    24.6 ps, TNS       0.0 ps, hold WNS    39.8 ps, TNS       0.0 ps
+   [INFO FLW-0937] 0 drivers one threshold faster for slew.
+   [INFO FLW-0953] 225 threshold swaps applied; 142504 routed nets keep their wires.
+   [INFO FLW-0909] applied               0 pins over the slew limit,      0 over the capacitance limit
+
+8 Clock tree on the closed database
+-----------------------------------
+
+``make clock-report-final`` on the closed database, extracted parasitics at
+SS:
+
+=========  =========  =======  =========  =========  =========
+Region     Gate       Sinks    Mean       Latest     Spread
+=========  =========  =======  =========  =========  =========
+datapath   107.1 ps   13,806   346.7 ps   375.9 ps   67.4 ps
+slice 0    107.8 ps   106      323.3 ps   352.9 ps   34.1 ps
+slice 1    108.2 ps   105      332.6 ps   359.8 ps   31.4 ps
+slice 2    108.4 ps   105      331.7 ps   348.7 ps   30.9 ps
+slice 3    108.5 ps   105      337.2 ps   363.4 ps   32.2 ps
+free       n/a        1,355    325.3 ps   336.3 ps   39.9 ps
+=========  =========  =======  =========  =========  =========
+
+Insertion is 375.9 ps against 350 and skew 79.6 ps against 80, with the
+five gate arrivals within 1.4 ps. The latest sink is
+``u_line_buffer.line_err[19]``, 9.0 ps later than the tree database's
+latest, behind the datapath gate, the two datapath buffers and six tree
+levels, two of them split buffers::
+
+   clkbuf_dp_136938          BUFx16f   21.9 ps   13.8 ps wire   fo 1    102.7 um   173.3 ps
+   clkbuf_0_net36935         BUFx16f   20.9 ps    4.3 ps wire   fo 2     70.6 um   227.0 ps
+   clock_split41237          BUFx16f   21.4 ps    4.2 ps wire   fo 4     68.2 um   273.5 ps
+   clkbuf_4_9__f_net36935    BUFx16f   19.3 ps    8.5 ps wire   fo 3     47.8 um   323.1 ps
+   clkbuf_leaf_145_net36935  BUFx16f   22.9 ps    2.8 ps wire   fo 21    16.5 um   375.9 ps
+
+Ten buffers of about 20 to 30 ps each lie between the gate and the
+register, so the miss is a matter of tree depth rather than of one long
+wire. It stands in ``signoff/pending`` as the own check's miss.
+
+9 Sign-off
+----------
+
+``make signoff`` ran the full ``signoff`` run on 9c68af7 at 8 threads in
+60.3 minutes, and its own checks after it. The run ended::
+
+   SIGNOFF FAIL davao_scu (not signed off): 23 passed; failed: rtl, routing, electrical, record; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The following table gives each check that did not pass, with what it
+reported.
+
+==========  ===============================================================
+Check       Report
+==========  ===============================================================
+electrical  every slew and capacitance item passes in both modes at SS, TT
+            and FF (worst slew 282.1 ps, worst load 15.84 fF); the pending
+            rows for run 024's slew and capacitance misses no longer match
+            a failure
+routing     0 violations, opens and shorts; the pending row for run 024's
+            M3 spacing no longer matches a failure
+record      ``runs/signoff.csv`` held run 024's figures
+goals       open on the die area goal, as ``signoff/pending`` lists
+rtl         the final netlist against the RTL: 2 of 1,686 outputs
+            (``axi_bready``, ``axi_rready``), 13,848 of 15,839 registers'
+            next states and 1,144 of 1,698 macro inputs differ; 164
+            registers of the RTL and 98 of the netlist have no partner
+==========  ===============================================================
+
+The three stale pending rows were removed and the clock insertion row
+renewed (9cb1e16), and ``runs/signoff.csv`` was recorded by a second full
+run (section 10). ``lock`` is not applicable in the run's own clone, which
+sits outside the workspace; ``signoff lock`` in the workspace gave ``LOCK
+PASS``.
+
+The own checks that ``make signoff`` runs after ``signoff`` gave 9 passed
+and 4 failed:
+
+=========================  ================================================
+Check                      Result
+=========================  ================================================
+floorplan                  50 of 50
+layout                     16 of 16
+clock tree                 fails on insertion (section 8)
+scan shift                 9 of 9, eight chains of 1,990 and 1,991
+                           registers
+four-state, RTL            Icarus could not compile the RTL that Yosys
+                           wrote, with two ``$bwmux`` cells; 6 of 6 after
+                           35567ac, which maps them to and-or logic
+four-state, netlist        6 of 6
+bad inputs                 floorplan, layout, closure and scan cases fail
+                           as they should; the four-state case failed for
+                           the same compile error and fails as it should
+                           on 35567ac
+=========================  ================================================
+
+The following table gives the main figures of the run.
+
+=============================  ==================================
+Figure                         Value
+=============================  ==================================
+setup, ``func`` at SS          +20.3 ps
+hold, worst                    +2.7 ps (``shift`` at FF),
+                               +8.7 ps in ``func`` at FF
+clock slew                     50.9 ps, limit 60
+worst signal slew, SS          282.1 ps, limit 320
+static IR drop                 0.81% on VDD, 0.80% on VSS
+power, workload at TT          109.4 mW
+wire length                    1,423,696 um
+standard cells placed          140,142
+coverage                       99.86% of lines, 99.80% of branches
+mutants                        28 of 30, 19 of 20 control
+=============================  ==================================
+
+10 RTL against the netlist
+--------------------------
+
+The ``rtl`` check ran again with ``--only rtl`` on the synthesis database
+of this run and failed in the same way (190 registers of the RTL and 123 of
+the netlist without a partner, 13,823 of 15,818 registers differing). On
+the synthesis database of run 025, whose RTL is that of 3e8af3b before the
+mends, the same check passed 6 of 6 items in 162 s. The difference
+therefore enters at synthesis of the mended RTL, and the placement and
+routing steps add none, as ``equiv`` (6 of 6) also shows. ``gatesim``
+passes every bench run on the synthesis netlist and on the final netlist.
+The registers without a partner include registers of units that the
+mends did not change, such as ``u_snoop_slice0.last_state``, which keeps
+its name in both designs, and ``u_snoop_collect.decision_entry``. The
+cause is not yet known.

@@ -47,7 +47,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 023    3e8af3b             drt pass   +21.0    0.0       +16.0    0         57,469   n/a       n/a
 024    3e8af3b             signoff    +13.8    0.0       +10.2    0         1        21,584    121,337
 025    3e8af3b             eco (grt)  +23.1    0.0       +16.0    0         n/a      n/a       n/a
-026    0acc50e             drt pass   +30.3    0.0       +16.0    0         65,459   n/a       127,115
+026    0acc50e             signoff    +20.3    0.0       +2.7     0         0        24,326    140,142
 =====  ==================  =========  =======  ========  =======  ========  =======  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -176,7 +176,8 @@ figures are func at SS (setup) and FF (hold) on the global routes at the
 end of the routed ECO (run 025 record).
 
 Run 026 is ``make signoff`` on the mended RTL of 0acc50e on a die sized
-again for it, stopped in the second pass of the detailed route. Its timing
-figures are func at SS (setup) and FF (hold) at the end of the routed ECO,
-its DRC figure the router's count after the first pass, and its cell count
-that of synthesis (run 026 record).
+again for it, from synthesis to GDS and the full ``signoff`` run. Its
+figures come from that run, as for run 024: hold is ``shift`` at FF, the
+DRC count the router's, area the cell area (18,966.9 um2) plus the macros
+(5,359.4 um2), and the cell count the placed standard cells without fill,
+taps and decaps (run 026 record).

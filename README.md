@@ -16,86 +16,86 @@ last changed at 0acc50e, which mends three faults of the RTL frozen at
 six cycles (now one beat a cycle on each), clean-ups of one core held
 behind another core's, and COMMIT_REFUSED set by a bclk reset.
 
-**Status: no release, not signed off.** The mended RTL passes the bench
-(12 runs), coverage and the mutant bars, and `crossings` and `equiv` pass
-on its clock-tree database. It has not yet been laid out to GDS: run 026,
-`make signoff` from synthesis on f583f02 with the die sized again for the
-larger RTL, did not reach the detailed route's end within the session
-(`runs/026_mended_rtl.rst`). The layout figures below are those of run 024,
-one `make signoff` on the RTL of 3e8af3b, which ended with `SIGNOFF FAIL`
-on slew, one capacitance, one router violation and the bclk insertion
-miss, as `signoff/pending` lists.
+**Status: no release, not signed off.** Run 026 is one `make signoff` of
+the mended RTL from synthesis to GDS on a die sized again for it, with the
+`signoff` run on 9c68af7 (`runs/026_mended_rtl.rst`). Setup, hold, slew,
+capacitance, routing, DRC, LVS, IR drop, the function checks and the own
+layout and scan checks pass. `signoff` fails on `rtl`: the final netlist
+does not match the RTL register by register, a failure that enters at
+synthesis of the mended RTL and whose cause is not yet known (open items).
+The bclk insertion of 375.9 ps misses 350 ps.
 
-![Routed layout, run 024 (supply nets hidden)](runs/routed.png)
+The mends were laid out by this new run from synthesis and not by an ECO on
+run 024's database, so no ECO script or metal patch exists for them.
+
+![Routed layout, run 026 (supply nets hidden)](runs/routed.png)
 
 ## Targets and measured results
 
 The table holds each target of the specification against the latest
-figure, with the run and commit that gave it. Run 024 is one `make
-signoff` from an empty build folder on 9adebf9 (`runs/024_one_session.rst`),
-on the RTL of 3e8af3b before the mends and on the smaller die of that RTL,
-so its layout figures are not yet those of the present RTL.
+figure, with the run and commit that gave it. Run 026 is one `make
+signoff` on the RTL of 0acc50e, with every database built from the flow of
+HEAD's scripts and the `signoff` run made on 9c68af7.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 1.25 ns | +13.8 ps in `func`, +4.36 ns in `shift` | run 024, `signoff` on 9adebf9 |
-| hold at SS and FF | slack >= 0 | met in both modes at SS, TT and FF: worst +10.2 ps at FF (`func` and `shift`), +34.7 ps in `func` and +20.9 ps in `shift` at SS | run 024, `signoff` on 9adebf9 |
-| regional clock-gate enables | close in both modes at both corners | no exception covers an enable, and `slack` passes in both modes at SS, TT and FF (run 024); the gates' own slacks were last listed in run 009 (worst setup +10.8 ps, worst hold +242.8 ps) | run 024, `signoff` on 9adebf9 |
-| uncertainty, port budgets, drivers, loads | as specified | met: `sdc` 22 of 22, `constrained` 19 of 19, `exceptions` 3 of 3 | run 024, `signoff` on 9adebf9 |
-| slew and capacitance | Liberty limits (320 ps) | 114 pins over at SS on 24 nets, worst 459.1 ps; one output at 25.37 fF against 23.04 | run 024, `signoff` on 9adebf9 |
-| clock slew | at most 60 ps at register clock pins | met (`clocks` 13 of 13, worst 41.1 ps) | run 024, `signoff` on 9adebf9 |
-| bclk insertion | at most 350 ps | 374.1 ps (misses) at a slice 2 tag macro, 359.6 ps at the latest register, extracted parasitics at SS | run 024, `make clock-report-final` on 9adebf9 |
-| bclk skew | at most 80 ps | 65.8 ps | run 024, `make clock-report-final` on 9adebf9 |
-| trunk arrivals at the five gates | within 20 ps | 111.9 to 113.3 ps, spread 1.5 ps | run 024, `make clock-report-final` on 9adebf9 |
-| outline | about 1.6:1, 53% starting utilization | core 259.5 x 162.3 um (1.60:1), 53.0% of 16,961 um2 of cells and 5,359 um2 of macros | run 026 floorplan on f583f02 |
-| pin edges and M7 reservation | as in the plan | layout check 16 of 16 on the routed design, no shape on a kept M7 track, every net wired | run 024, `make layout-check` on 9adebf9 |
-| SLVT share | at most 28% of cells | 2.77% (3,357 of 121,337 standard cells) | run 024, `make layout-check` on 9adebf9 |
-| static IR drop | at most 2% per rail | 0.72% (`ir` 2 of 2) | run 024, `signoff` on 9adebf9 |
-| DRC, routing and LVS | clean | `drc` passes on 80 of 400 windows (no rule beyond a stock block's), `lvs` passes, `routing` misses on the router's one M3 spacing to VSS | run 024, `signoff` on 9adebf9 |
-| scan chains | eight, balanced, shift simulated | 9 of 9 pass on the closed database | run 024, `make scan-sim` on 9adebf9 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 at 1.25 ns | +20.3 ps in `func`, +4.35 ns in `shift` | run 026, `signoff` on 9c68af7 |
+| hold at SS and FF | slack >= 0 | met in both modes at SS, TT and FF: worst +2.7 ps (`shift` at FF), +8.7 ps in `func` at FF | run 026, `signoff` on 9c68af7 |
+| regional clock-gate enables | close in both modes at both corners | no exception covers an enable, and `slack` passes in both modes at SS, TT and FF | run 026, `signoff` on 9c68af7 |
+| uncertainty, port budgets, drivers, loads | as specified | met: `sdc` 22 of 22, `constrained` 19 of 19, `exceptions` 3 of 3, bclk port skew 43.3 ps against 62.5 | run 026, `signoff` on 9c68af7 |
+| slew and capacitance | Liberty limits (320 ps) | met at SS, TT and FF in both modes: worst slew 282.1 ps, worst load 15.84 fF against 23.04 | run 026, `signoff` on 9c68af7 |
+| clock slew | at most 60 ps at register clock pins | met (`clocks` 13 of 13, worst 50.9 ps) | run 026, `signoff` on 9c68af7 |
+| bclk insertion | at most 350 ps | 375.9 ps (misses) at `u_line_buffer.line_err[19]`, extracted parasitics at SS | run 026, `make clock-report-final` on 9c68af7 |
+| bclk skew | at most 80 ps | 79.6 ps | run 026, `make clock-report-final` on 9c68af7 |
+| trunk arrivals at the five gates | within 20 ps | 107.1 to 108.5 ps, spread 1.4 ps | run 026, `make clock-report-final` on 9c68af7 |
+| outline | about 1.6:1, 53% starting utilization | core 259.5 x 162.3 um (1.60:1), 53.0% of 16,955 um2 of cells and 5,359 um2 of macros | run 026, `check_floorplan.py` on 9c68af7 |
+| pin edges and M7 reservation | as in the plan | layout check 16 of 16 on the routed design, no shape on a kept M7 track, every net wired | run 026, `make layout-check` on 9c68af7 |
+| SLVT share | at most 28% of cells | 2.25% (3,154 of 140,142 standard cells) | run 026, `make layout-check` on 9c68af7 |
+| static IR drop | at most 2% per rail | 0.81% on VDD, 0.80% on VSS (`ir` 2 of 2) | run 026, `signoff` on 9c68af7 |
+| DRC, routing and LVS | clean | `drc` passes on 92 of 459 windows (no rule beyond a stock block's), `lvs` 7 of 7, `routing` 0 violations, opens and shorts | run 026, `signoff` on 9c68af7 |
+| netlist against RTL | equal | `equiv` 6 of 6 (synthesis against final netlist); `rtl` fails (open items) | run 026, `signoff` on 9c68af7 |
+| scan chains | eight, balanced, shift simulated | 9 of 9 pass on the closed database | run 026, `make scan-sim` on 9c68af7 |
+| four-state simulation | no control output unknown after reset | 6 of 6 on the final netlist (run 026, 9c68af7); 6 of 6 on the RTL on 35567ac, which maps two bit-wise multiplexers that Icarus could not compile on 9c68af7 | run 026 and `make fourstate-sim` on 35567ac |
 | snoop result after the slot | at most 6 cycles | 3 cycles (S3), checked on every broadcast | bench, 8edefab |
-| memory throughput | 25,600 MB/s | reads 25,600 MB/s and writes 25,600 MB/s at once with a dirty victim for every fill (`wstream`), 33,937 MB/s of reads and writes together in the workload (`bench_mem_mbps`) | bench on 0acc50e |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | run 024, `signoff` on 9adebf9 |
-| mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants` on cd781ff |
-| size | about 109,000 placed cells, at most 218,000 | 127,115 cells after synthesis (run 026 on f583f02); 121,337 standard cells after routing on the RTL of 3e8af3b (run 024) | runs 024 and 026 |
+| memory throughput | 25,600 MB/s | reads 25,600 MB/s and writes 25,600 MB/s at once with a dirty victim for every fill (`wstream`), 33,937 MB/s of reads and writes together in the workload (`bench_mem_mbps`) | bench on 0acc50e; run 026, `signoff` on 9c68af7 |
+| coverage | 90% of lines and branches | 99.86% of lines, 99.80% of branches (slot_arbiter.sv lines 370 and 371 not reached) | run 026, `signoff` on 9c68af7 |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | run 026, `signoff` on 9c68af7 |
+| size | about 109,000 placed cells, at most 218,000 | 127,105 cells after synthesis, 140,142 standard cells placed after routing | run 026, `signoff` on 9c68af7 |
+| power | no limit | 109.4 mW at TT on the workload | run 026, `signoff` on 9c68af7 |
 
 ## Open items
 
 Rows of `signoff/pending` carry the figures of the misses that `signoff`
 judges, and keys without a colon those of the own checks.
 
-- **Layout of the mended RTL.** The RTL of 0acc50e has been taken through
-  the global route and the routed ECO (run 026, on the die of section 8.1 of
-  the specification), not yet to GDS and `signoff`. Run 024, one `make
-  signoff` from an empty build folder on the RTL of 3e8af3b, took 5 h 3 min
-  to the verdict at 8 threads, 2 h 29 min of it in the detailed route.
+- **Final netlist against the RTL (`rtl`).** On run 026, 164 registers of
+  the RTL and 98 of the netlist have no partner, among them
+  `u_snoop_slice0.last_state`, which keeps its name in both, and 13,848 of
+  15,839 registers' next states, 1,144 macro inputs and the outputs
+  `axi_rready` and `axi_bready` differ. The same check fails in the same
+  way on the synthesis netlist of run 026 and passes on that of run 025
+  (the RTL before the mends), so the difference enters at synthesis of the
+  mended RTL. `equiv` passes, and `gatesim` passes every bench run on both
+  netlists. The cause is not yet known, and the check is not in
+  `signoff/pending`.
+- **Clock insertion.** 375.9 ps at SS on run 026's extraction, with skew
+  79.6 ps. Ten buffers of 20 to 30 ps each lie between the datapath gate
+  and the latest register, so the tree below the gate needs fewer levels
+  (run 026 record, section 8).
 - **Die area goal.** The locked goal of 38,850 um2 is the outline of the RTL
   frozen at 3e8af3b. The mended RTL needs 43,945 um2 at the required 53%
   starting utilization, so the goal stands in `signoff/pending` as a limit
   that misstates the requirements for this RTL.
-- **Slew and capacitance after routing.** Run 024's extraction read 114
-  pins on 24 nets over 320 ps at SS (worst 459.1 ps) and one output at
-  25.37 fF. Run 025 found the cause: the routed ECO's global route of
-  every net left 69 pins over the slew limit and one capacitance miss that
-  the repair before it had cleared. The flow now repairs again after that
-  route (none left in run 025), works to a 25% capacitance margin, and
-  swaps the drivers of nets still over the limit after the route one
-  threshold faster. The rows stay until a routed run shows them gone.
-- **Router violations left after the last pass.** Run 024 ended its route
-  with one M3 spacing. A route with violations left now resumes once in a
-  new session with their nets routed from scratch (specification, section
-  9.5). It has not yet run.
-- **Clock insertion.** 374.1 ps at SS on run 024's extraction. On the
-  mended RTL's tree database it is 366.9 ps before extraction, with skew
-  72.1 ps, because the datapath region has 2,827 more sinks and one
-  level-4 tree net of 104.4 um (run 026 record, section 3).
+- **Memory of the detailed route.** The route of run 026 peaked at 47.6 GB
+  of the machine's 49.5 GB at 8 threads, so nothing else can run beside it.
+- **Untried flow steps.** The resumed route (specification, section 9.5)
+  has never run, since run 026 routed without violations. The closure's
+  slew swaps ran on run 026 and found no net to swap.
 - **CI time.** A local CI run on a clean clone with an empty HOME passed in
   10.7 minutes, with the flow stopped at pin placement (run on 34515d0).
-- **Mutants.** Two of 30 and one of 20 control mutants survive on the
-  mended RTL with the `idle_gap` test (`signoff --only mutants` on
-  cd781ff). They are taken as equivalent at the ports by the reasoning and
-  the side-by-side simulations of the run 026 record, section 5, not by a
-  proof.
+- **Mutants.** Two of 30 and one of 20 control mutants survive. They are
+  taken as equivalent at the ports by the reasoning and the side-by-side
+  simulations of the run 026 record, section 5, not by a proof.
 
 ## Using the repository
 
