@@ -261,8 +261,12 @@ rtl         the final netlist against the RTL: 2 of 1,686 outputs
 ==========  ===============================================================
 
 The three stale pending rows were removed and the clock insertion row
-renewed (9cb1e16), and ``runs/signoff.csv`` was recorded by a second full
-run (section 10). ``lock`` is not applicable in the run's own clone, which
+renewed (9cb1e16). A second full run on 9cb1e16 with ``--record`` (60.2
+minutes, same database) wrote ``runs/signoff.csv`` and ended::
+
+   SIGNOFF FAIL davao_scu (not signed off): 25 passed; failed: rtl; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every figure on the summary line of the second run equals the first's. ``lock`` is not applicable in the run's own clone, which
 sits outside the workspace; ``signoff lock`` in the workspace gave ``LOCK
 PASS``.
 
@@ -316,6 +320,26 @@ mends, the same check passed 6 of 6 items in 162 s. The difference
 therefore enters at synthesis of the mended RTL, and the placement and
 routing steps add none, as ``equiv`` (6 of 6) also shows. ``gatesim``
 passes every bench run on the synthesis netlist and on the final netlist.
+The same check on the synthesis netlists of the mends taken apart, each
+synthesized from its own commit by ``make synth``, gave the following
+results.
+
+=========================================  ==========  ===========
+RTL                                        Commit      ``rtl``
+=========================================  ==========  ===========
+before the mends (run 025)                 f4eedf3     6 of 6
+W channel alone                            ba64b96     6 of 6
+commit answer alone                        da714d4     6 of 6
+clean-ups alone                            439d078     6 of 6
+W channel, commit answer, clean-ups        586a608     6 of 6
+W channel, commit answer, deliveries       b1d35b0     7 of 7
+all four (the present RTL)                 0acc50e     fails
+=========================================  ==========  ===========
+
+Each mend passes alone and in threes, and only their merge at 0acc50e
+fails, where the per-core clean-up queues take their failed lines from the
+delivery stage (``stage_entry``) of the deliveries mend.
+
 The registers without a partner include registers of units that the
 mends did not change, such as ``u_snoop_slice0.last_state``, which keeps
 its name in both designs, and ``u_snoop_collect.decision_entry``. The

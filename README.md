@@ -20,10 +20,11 @@ behind another core's, and COMMIT_REFUSED set by a bclk reset.
 the mended RTL from synthesis to GDS on a die sized again for it, with the
 `signoff` run on 9c68af7 (`runs/026_mended_rtl.rst`). Setup, hold, slew,
 capacitance, routing, DRC, LVS, IR drop, the function checks and the own
-layout and scan checks pass. `signoff` fails on `rtl`: the final netlist
-does not match the RTL register by register, a failure that enters at
-synthesis of the mended RTL and whose cause is not yet known (open items).
-The bclk insertion of 375.9 ps misses 350 ps.
+layout and scan checks pass. The full `signoff` run on 9cb1e16 ended
+`SIGNOFF FAIL` with 25 checks passed, the die area goal open and `rtl`
+failed: the final netlist does not match the RTL register by register, a
+failure that enters at synthesis of the mended RTL and whose cause is not
+yet known (open items). The bclk insertion of 375.9 ps misses 350 ps.
 
 The mends were laid out by this new run from synthesis and not by an ECO on
 run 024's database, so no ECO script or metal patch exists for them.
@@ -73,9 +74,10 @@ judges, and keys without a colon those of the own checks.
   `u_snoop_slice0.last_state`, which keeps its name in both, and 13,848 of
   15,839 registers' next states, 1,144 macro inputs and the outputs
   `axi_rready` and `axi_bready` differ. The same check fails in the same
-  way on the synthesis netlist of run 026 and passes on that of run 025
-  (the RTL before the mends), so the difference enters at synthesis of the
-  mended RTL. `equiv` passes, and `gatesim` passes every bench run on both
+  way on the synthesis netlist of run 026. It passes on the synthesis
+  netlists of the RTL before the mends, of each mend alone and of any three
+  of them together, and fails only on their merge (run 026 record, section
+  10). `equiv` passes, and `gatesim` passes every bench run on both
   netlists. The cause is not yet known, and the check is not in
   `signoff/pending`.
 - **Clock insertion.** 375.9 ps at SS on run 026's extraction, with skew
