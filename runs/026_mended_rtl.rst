@@ -336,8 +336,8 @@ W channel, commit answer, deliveries       b1d35b0     7 of 7
 all four (the present RTL)                 0acc50e     fails
 =========================================  ==========  ===========
 
-Each mend passes alone and in threes, and only their merge at 0acc50e
-fails, where the per-core clean-up queues take their failed lines from the
+Each mend passes alone and in the two sets of three that were tried, and
+only the merge of all four at 0acc50e fails, where the per-core clean-up queues take their failed lines from the
 delivery stage (``stage_entry``) of the deliveries mend.
 
 The registers without a partner include registers of units that the

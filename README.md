@@ -75,8 +75,9 @@ judges, and keys without a colon those of the own checks.
   15,839 registers' next states, 1,144 macro inputs and the outputs
   `axi_rready` and `axi_bready` differ. The same check fails in the same
   way on the synthesis netlist of run 026. It passes on the synthesis
-  netlists of the RTL before the mends, of each mend alone and of any three
-  of them together, and fails only on their merge (run 026 record, section
+  netlists of the RTL before the mends, of each mend alone and of the W
+  channel and commit answer mends with either of the other two, and fails
+  only on the merge of all four (run 026 record, section
   10). `equiv` passes, and `gatesim` passes every bench run on both
   netlists. The cause is not yet known, and the check is not in
   `signoff/pending`.
