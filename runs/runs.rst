@@ -48,6 +48,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 024    3e8af3b             signoff    +13.8    0.0       +10.2    0         1        21,584    121,337
 025    3e8af3b             eco (grt)  +23.1    0.0       +16.0    0         n/a      n/a       n/a
 026    0acc50e             signoff    +20.3    0.0       +2.7     0         0        24,326    140,142
+027    0acc50e             grt        +0.2     0.0       +5.0     0         n/a      n/a       n/a
 =====  ==================  =========  =======  ========  =======  ========  =======  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -181,3 +182,8 @@ figures come from that run, as for run 024: hold is ``shift`` at FF, the
 DRC count the router's, area the cell area (18,966.9 um2) plus the macros
 (5,359.4 um2), and the cell count the placed standard cells without fill,
 taps and decaps (run 026 record).
+
+Run 027 repeats the tree step and the global route of run 026 on run 026's
+placed database with the datapath tree of fa44b96. Its figures are those of
+the global-route step's repair, setup at SS and hold at the end of the hold
+repair (run 027 record).

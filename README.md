@@ -36,7 +36,8 @@ run 024's database, so no ECO script or metal patch exists for them.
 The table holds each target of the specification against the latest
 figure, with the run and commit that gave it. Run 026 is one `make
 signoff` on the RTL of 0acc50e, with every database built from the flow of
-HEAD's scripts and the `signoff` run made on 9c68af7.
+9c68af7 and the `signoff` run made there. The tree step has changed since
+(fa44b96, run 027), so HEAD no longer rebuilds run 026's tree.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -82,9 +83,12 @@ judges, and keys without a colon those of the own checks.
   netlists. The cause is not yet known, and the check is not in
   `signoff/pending`.
 - **Clock insertion.** 375.9 ps at SS on run 026's extraction, with skew
-  79.6 ps. Ten buffers of 20 to 30 ps each lie between the datapath gate
-  and the latest register, so the tree below the gate needs fewer levels
-  (run 026 record, section 8).
+  79.6 ps, with ten buffers of 20 to 30 ps between the datapath gate and
+  the latest register (run 026 record, section 8). The flow now builds the
+  datapath tree itself to its registers (fa44b96). On run 026's placement
+  this gave 317.5 ps at the tree step and 368.0 ps on global routes,
+  against 366.9 and 421.8 ps (run 027). The routed design has not been
+  extracted with this tree.
 - **Die area goal.** The locked goal of 38,850 um2 is the outline of the RTL
   frozen at 3e8af3b. The mended RTL needs 43,945 um2 at the required 53%
   starting utilization, so the goal stands in `signoff/pending` as a limit
