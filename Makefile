@@ -19,6 +19,7 @@ include mk/checks.mk
 include mk/views.mk
 include mk/model.mk
 include mk/scan.mk
+include mk/cosim.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups
