@@ -3,7 +3,7 @@
 # RTL against netlist co-simulation
 # ----------------------------------------------------------------------------
 
-COSIM_NETLIST ?= build/synth_netlist.v
+COSIM_NETLIST ?= build/flow/results/asap7/davao_scu/base/1_2_yosys.v
 COSIM_WORK    ?= build/cosim
 COSIM_CYCLES  ?= 100000
 COSIM_SEEDS   ?= 2

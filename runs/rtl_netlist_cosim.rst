@@ -7,7 +7,7 @@
 RTL against netlist co-simulation
 ==========================================
 
-The RTL and the Yosys netlist of the same RTL (``build/synth_netlist.v``) run
+The RTL and the Yosys netlist of the same RTL (run 026's synthesis, ``1_2_yosys.v``) run
 side by side in one Verilator model, driven by the same random inputs. Every
 output is compared on every tick, and every netlist flip-flop that carries
 the name of an RTL register or wire is compared with that bit on every
@@ -169,3 +169,8 @@ start tests the dependence on registers without reset only at the outputs
 and only under the biased inputs. Scan shift and ``scan_mode`` = 1 were not
 run, and timing is not modelled. Registers that synthesis merged or renamed
 are compared only through the flop that carries them.
+
+Under random stimulus that sends a line's second write-data beat before its
+first, which the Davao-SCU interface does not allow, the block can deliver
+a line-buffer word that was never written. The biased modes keep the beat
+order, and the comparison found no difference in either case.

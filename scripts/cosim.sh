@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage="usage: cosim.sh [--netlist FILE] [--work DIR] [--cycles N] [--seeds N] [--first-seed N] [--jobs N] [--trace] [--build-only | --run-only]"
-netlist=build/synth_netlist.v
+netlist=build/flow/results/asap7/davao_scu/base/1_2_yosys.v
 work=build/cosim
 cycles=100000
 seeds=2

@@ -71,12 +71,17 @@ run_check scan_shift make scan-sim SCAN_ODB="$final_odb"
 run_check fourstate_rtl make fourstate-sim
 run_check fourstate_netlist make fourstate-netlist FOURSTATE_NETLIST="$final_netlist"
 
+# The rtl check of signoff pairs no partner to some registers of this RTL,
+# so the synthesis netlist is also compared with the RTL by simulation.
+run_check rtl_cosim make cosim
+
 # Own checks on bad inputs
 run_check floorplan_bad_input make floorplan-cases
 run_check layout_bad_input make layout-cases
 run_check close_bad_input make close-cases
 run_check scan_bad_input make scan-cases
 run_check fourstate_bad_input make fourstate-cases
+run_check cosim_bad_input make cosim-case
 
 # Summary
 echo "Failures:${failures:- none}"

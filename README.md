@@ -125,7 +125,7 @@ judges, and keys without a colon those of the own checks.
 | `make floorplan-check` | floorplan and scan targets on the placed database |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make scan-sim`, `make fourstate-sim` | own scan shift and four-state simulations |
-| `make cosim`, `make cosim-case` | the RTL and `build/synth_netlist.v` side by side under random inputs, outputs and same-named registers compared at every clock edge (`COSIM_NETLIST`, `COSIM_CYCLES`, `COSIM_SEEDS`; record "RTL against netlist co-simulation"; outside CI), and the comparison failing on a netlist with one register's input moved |
+| `make cosim`, `make cosim-case` | the RTL and the synthesis netlist side by side under random inputs, outputs and same-named registers compared at every clock edge (`COSIM_NETLIST`, `COSIM_CYCLES`, `COSIM_SEEDS`; record "RTL against netlist co-simulation"; outside CI), and the comparison failing on a netlist with one register's input moved |
 | `make signoff` | every stage to GDS, the full sign-off run and the own checks (hours; outside CI) |
 
 The test command is `make ci`. Every flow session and the sign-off run use 8 threads (pinned in the Makefile), and a stage reruns only when the content of its inputs changes.
