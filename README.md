@@ -22,9 +22,10 @@ the mended RTL from synthesis to GDS on a die sized again for it, with the
 capacitance, routing, DRC, LVS, IR drop, the function checks and the own
 layout and scan checks pass. The full `signoff` run on 9cb1e16 ended
 `SIGNOFF FAIL` with 25 checks passed, the die area goal open and `rtl`
-failed: the final netlist does not match the RTL register by register, a
-failure that enters at synthesis of the mended RTL and whose cause is not
-yet known (open items). The bclk insertion of 375.9 ps misses 350 ps.
+failed. The `rtl` check pairs no partner to 164 registers of the mended
+RTL's netlist, while the own co-simulation of the RTL and that netlist
+finds no difference, so its items now stand in `signoff/pending` as `tool:`
+rows (open items). The bclk insertion of 375.9 ps misses 350 ps.
 
 The mends were laid out by this new run from synthesis and not by an ECO on
 run 024's database, so no ECO script or metal patch exists for them.
@@ -55,7 +56,7 @@ signoff` on the RTL of 0acc50e, with every database built from the flow of
 | SLVT share | at most 28% of cells | 2.25% (3,154 of 140,142 standard cells) | run 026, `make layout-check` on 9c68af7 |
 | static IR drop | at most 2% per rail | 0.81% on VDD, 0.80% on VSS (`ir` 2 of 2) | run 026, `signoff` on 9c68af7 |
 | DRC, routing and LVS | clean | `drc` passes on 92 of 459 windows (no rule beyond a stock block's), `lvs` 7 of 7, `routing` 0 violations, opens and shorts | run 026, `signoff` on 9c68af7 |
-| netlist against RTL | equal | `equiv` 6 of 6 (synthesis against final netlist); `rtl` fails (open items) | run 026, `signoff` on 9c68af7 |
+| netlist against RTL | equal | `equiv` 6 of 6 (synthesis against final netlist); `rtl` fails (a `tool:` row); `make cosim` finds no difference in 16 million random cycles | run 026, `signoff` on 9c68af7 |
 | scan chains | eight, balanced, shift simulated | 9 of 9 pass on the closed database | run 026, `make scan-sim` on 9c68af7 |
 | four-state simulation | no control output unknown after reset | 6 of 6 on the final netlist (run 026, 9c68af7); 6 of 6 on the RTL on 35567ac, which maps two bit-wise multiplexers that Icarus could not compile on 9c68af7 | run 026 and `make fourstate-sim` on 35567ac |
 | snoop result after the slot | at most 6 cycles | 3 cycles (S3), checked on every broadcast | bench, 8edefab |
@@ -70,18 +71,24 @@ signoff` on the RTL of 0acc50e, with every database built from the flow of
 Rows of `signoff/pending` carry the figures of the misses that `signoff`
 judges, and keys without a colon those of the own checks.
 
-- **Final netlist against the RTL (`rtl`).** On run 026, 164 registers of
-  the RTL and 98 of the netlist have no partner, among them
-  `u_snoop_slice0.last_state`, which keeps its name in both, and 13,848 of
-  15,839 registers' next states, 1,144 macro inputs and the outputs
-  `axi_rready` and `axi_bready` differ. The same check fails in the same
-  way on the synthesis netlist of run 026. It passes on the synthesis
-  netlists of the RTL before the mends, of each mend alone and of the W
-  channel and commit answer mends with either of the other two, and fails
-  only on the merge of all four (run 026 record, section
-  10). `equiv` passes, and `gatesim` passes every bench run on both
-  netlists. The cause is not yet known, and the check is not in
-  `signoff/pending`.
+- **Final netlist against the RTL (`rtl`), a `tool:` row.** On run 026
+  the check pairs no partner to 164 registers of the RTL and 98 of the
+  netlist, among them `u_snoop_slice0.last_state`, which keeps its name in
+  both, and then reports 13,848 of 15,839 registers' next states, 1,144
+  macro inputs and the outputs `axi_rready` and `axi_bready` different. It
+  passes on the synthesis netlists of the RTL before the mends, of each
+  mend alone and of the W channel and commit answer mends with either of
+  the other two, and fails only on the merge of all four (run 026 record,
+  section 10). The own co-simulation of the RTL and the synthesis netlist
+  (`make cosim`) stands in: 80 runs of 200,000 bclk cycles in five input
+  modes and four clock setups gave no difference in any output or in any
+  of 15,916 same-named register bits, and it fails on a netlist with one
+  register's input moved (`make cosim-case`; record "RTL against netlist
+  co-simulation"). It is two-state, random and not a proof. `equiv` passes
+  from the synthesis netlist to the final one, and `gatesim` passes every
+  bench run on both. The three `rtl` items stand in `signoff/pending` with
+  reasons that start with `tool:`, and `make signoff` runs the
+  co-simulation on the run's synthesis netlist.
 - **Clock insertion.** 375.9 ps at SS on run 026's extraction, with skew
   79.6 ps, with ten buffers of 20 to 30 ps between the datapath gate and
   the latest register (run 026 record, section 8). The flow now builds the
