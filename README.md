@@ -56,7 +56,7 @@ signoff` on the RTL of 0acc50e, with every database built from the flow of
 | SLVT share | at most 28% of cells | 2.25% (3,154 of 140,142 standard cells) | run 026, `make layout-check` on 9c68af7 |
 | static IR drop | at most 2% per rail | 0.81% on VDD, 0.80% on VSS (`ir` 2 of 2) | run 026, `signoff` on 9c68af7 |
 | DRC, routing and LVS | clean | `drc` passes on 92 of 459 windows (no rule beyond a stock block's), `lvs` 7 of 7, `routing` 0 violations, opens and shorts | run 026, `signoff` on 9c68af7 |
-| netlist against RTL | equal | `equiv` 6 of 6 (synthesis against final netlist); `rtl` fails (a `tool:` row); `make cosim` finds no difference in 16 million random cycles | run 026, `signoff` on 9c68af7 |
+| netlist against RTL | equal | `equiv` 6 of 6 (synthesis against final netlist); `rtl` fails (a `tool:` row); `make cosim` finds no difference in 16 million random cycles | run 026, `signoff` on 9c68af7; `make cosim` on 92ced86 |
 | scan chains | eight, balanced, shift simulated | 9 of 9 pass on the closed database | run 026, `make scan-sim` on 9c68af7 |
 | four-state simulation | no control output unknown after reset | 6 of 6 on the final netlist (run 026, 9c68af7); 6 of 6 on the RTL on 35567ac, which maps two bit-wise multiplexers that Icarus could not compile on 9c68af7 | run 026 and `make fourstate-sim` on 35567ac |
 | snoop result after the slot | at most 6 cycles | 3 cycles (S3), checked on every broadcast | bench, 8edefab |
