@@ -266,7 +266,15 @@ minutes, same database) wrote ``runs/signoff.csv`` and ended::
 
    SIGNOFF FAIL davao_scu (not signed off): 25 passed; failed: rtl; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Every figure on the summary line of the second run equals the first's. ``lock`` is not applicable in the run's own clone, which
+Every figure on the summary line of the second run equals the first's.
+
+The ``rtl`` items then went into ``signoff/pending`` as ``tool:`` rows
+(3dc42e6, section 10), and a third full run on 2aec70c (56.6 minutes, same
+database) ended::
+
+   SIGNOFF OPEN davao_scu (not signed off): 26 passed; open: rtl, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with ``record`` passing 17 of 17 against the recorded figures. ``lock`` is not applicable in the run's own clone, which
 sits outside the workspace; ``signoff lock`` in the workspace gave ``LOCK
 PASS``.
 
@@ -342,5 +350,15 @@ delivery stage (``stage_entry``) of the deliveries mend.
 
 The registers without a partner include registers of units that the
 mends did not change, such as ``u_snoop_slice0.last_state``, which keeps
-its name in both designs, and ``u_snoop_collect.decision_entry``. The
-cause is not yet known.
+its name in both designs, and ``u_snoop_collect.decision_entry``.
+
+The own co-simulation of the RTL and this run's synthesis netlist
+(record "RTL against netlist co-simulation") ran 80 runs of 200,000 bclk
+cycles under random inputs and found no difference in any output or in any
+of 15,916 same-named register bits, and it fails on a netlist with one
+register's input moved. The netlist names some registers after other wires
+of the RTL and merges ``axi_rready`` and ``axi_bready`` into
+``u_line_buffer.candidate_entry[22]``, all three loading the synchronized
+bclk reset. The ``rtl`` items therefore stand in ``signoff/pending`` with
+reasons that start with ``tool:``, and the co-simulation stands in for
+them. It is two-state and random, not a proof.

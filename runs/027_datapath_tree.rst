@@ -12,8 +12,10 @@ Run 027: datapath tree to the registers
 Run 027 repeats the tree step and the global route of run 026 on run 026's
 placed database, with the datapath tree of fa44b96 (specification, section
 6.3). The tree step ran at 4 threads and the global route at 6, beside the
-``signoff`` runs of run 026, so a run at the pinned 8 threads will not
-repeat its figures exactly. The same tree step on the scripts of run 026,
+``signoff`` runs of run 026. Run 028, ``make grt`` from an empty build
+folder on 1545c01 at the pinned 8 threads, gave the same tree (317.5 ps,
+47.5 ps) and the same global route (1,634,191 um, setup +0.18 ps at the
+end of the step). The same tree step on the scripts of run 026,
 at 2 threads, gave run 026's tree again (366.9 ps, 72.1 ps), and serves as
 the reference.
 

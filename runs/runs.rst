@@ -49,6 +49,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 025    3e8af3b             eco (grt)  +23.1    0.0       +16.0    0         n/a      n/a       n/a
 026    0acc50e             signoff    +20.3    0.0       +2.7     0         0        24,326    140,142
 027    0acc50e             grt        +0.2     0.0       +5.0     0         n/a      n/a       n/a
+028    0acc50e             grt        +0.2     0.0       +5.0     0         n/a      n/a       n/a
 =====  ==================  =========  =======  ========  =======  ========  =======  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -187,3 +188,7 @@ Run 027 repeats the tree step and the global route of run 026 on run 026's
 placed database with the datapath tree of fa44b96. Its figures are those of
 the global-route step's repair, setup at SS and hold at the end of the hold
 repair (run 027 record).
+
+Run 028 is ``make grt`` from an empty build folder on 1545c01 at 8 threads,
+with the datapath tree of run 027, and gave run 027's figures exactly. Its
+databases are the start of the next full run (run 027 record).

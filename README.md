@@ -20,12 +20,15 @@ behind another core's, and COMMIT_REFUSED set by a bclk reset.
 the mended RTL from synthesis to GDS on a die sized again for it, with the
 `signoff` run on 9c68af7 (`runs/026_mended_rtl.rst`). Setup, hold, slew,
 capacitance, routing, DRC, LVS, IR drop, the function checks and the own
-layout and scan checks pass. The full `signoff` run on 9cb1e16 ended
-`SIGNOFF FAIL` with 25 checks passed, the die area goal open and `rtl`
-failed. The `rtl` check pairs no partner to 164 registers of the mended
-RTL's netlist, while the own co-simulation of the RTL and that netlist
-finds no difference, so its items now stand in `signoff/pending` as `tool:`
-rows (open items). The bclk insertion of 375.9 ps misses 350 ps.
+layout and scan checks pass. The full `signoff` run on 2aec70c ended
+
+    SIGNOFF OPEN davao_scu (not signed off): 26 passed; open: rtl, goals
+
+The `rtl` check pairs no partner to 164 registers of the mended RTL's
+netlist, while the own co-simulation of the RTL and that netlist finds no
+difference, so its items stand in `signoff/pending` as `tool:` rows. The
+die area goal is open because the locked limit fixes the old RTL's outline
+(open items). The bclk insertion of 375.9 ps misses 350 ps, an own check.
 
 The mends were laid out by this new run from synthesis and not by an ECO on
 run 024's database, so no ECO script or metal patch exists for them.
