@@ -109,7 +109,7 @@ judges, and keys without a colon those of the own checks.
   has never run, since run 026 routed without violations. The closure's
   slew swaps ran on run 026 and found no net to swap.
 - **CI time.** A local CI run on a clean clone with an empty HOME passed in
-  10.7 minutes, with the flow stopped at pin placement (run on 34515d0).
+  11.0 minutes, with the flow stopped at pin placement (run on 45111c2).
 - **Mutants.** Two of 30 and one of 20 control mutants survive. They are
   taken as equivalent at the ports by the reasoning and the side-by-side
   simulations of the run 026 record, section 5, not by a proof.
