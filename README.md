@@ -17,8 +17,9 @@ six cycles (now one beat a cycle on each), clean-ups of one core held
 behind another core's, and COMMIT_REFUSED set by a bclk reset.
 
 **Status: no release, not signed off.** Run 026 is one `make signoff` of
-the mended RTL from synthesis to GDS on a die sized again for it, with the
-`signoff` run on 9c68af7 (`runs/026_mended_rtl.rst`). Setup, hold, slew,
+the mended RTL from synthesis to GDS on a die sized again for it
+(`runs/026_mended_rtl.rst`), judged by three `signoff` runs on its final
+database as the pending list was brought up to date. Setup, hold, slew,
 capacitance, routing, DRC, LVS, IR drop, the function checks and the own
 layout and scan checks pass. The full `signoff` run on 2aec70c ended
 
