@@ -395,7 +395,8 @@ A clean-up is offered to the arbiter 3 cycles after the requester has taken
 beat 1 of the failed line, or 2 cycles after the slot of that core's
 previous clean-up, whichever is later, and is broadcast within one frame of
 being offered. It is therefore broadcast at most 18 cycles after the
-delivery and at most 17 cycles after the core's previous clean-up. Taking
+delivery or 17 cycles after the slot of the core's previous clean-up,
+whichever is later. Taking
 the requester's own slot can delay that core's queue head by one more frame
 for each such broadcast.
 

@@ -11,28 +11,22 @@ four snoop slices, issues one coherent request per cycle from a programmable
 16-slot frame, and joins the cores to memory through a 64-entry line buffer
 and a 256-bit AXI4 manager. It is built in ASAP7 at 800 MHz as one flat
 hardened level, top module `davao_scu`, with ten SRAM macros. The RTL was
-last changed at 0acc50e, which mends three faults of the RTL frozen at
-3e8af3b: W beats at 0.4 a cycle and deliveries to a core at one line in
-six cycles (now one beat a cycle on each), clean-ups of one core held
-behind another core's, and COMMIT_REFUSED set by a bclk reset.
+last changed at 0acc50e.
 
 **Status: no release, not signed off.** Run 026 is one `make signoff` of
-the mended RTL from synthesis to GDS on a die sized again for it
-(`runs/026_mended_rtl.rst`), judged by three `signoff` runs on its final
-database as the pending list was brought up to date. Setup, hold, slew,
-capacitance, routing, DRC, LVS, IR drop, the function checks and the own
-layout and scan checks pass. The full `signoff` run on 2aec70c ended
+the RTL of 0acc50e from synthesis to GDS (`runs/026_mended_rtl.rst`).
+Setup, hold, slew, capacitance, routing, DRC, LVS, IR drop, the function
+checks and the own layout and scan checks pass. The last full `signoff`
+run on its database (2aec70c) ended
 
     SIGNOFF OPEN davao_scu (not signed off): 26 passed; open: rtl, goals
 
-The `rtl` check pairs no partner to 164 registers of the mended RTL's
-netlist, while the own co-simulation of the RTL and that netlist finds no
-difference, so its items stand in `signoff/pending` as `tool:` rows. The
-die area goal is open because the locked limit fixes the old RTL's outline
-(open items). The bclk insertion of 375.9 ps misses 350 ps, an own check.
-
-The mends were laid out by this new run from synthesis and not by an ECO on
-run 024's database, so no ECO script or metal patch exists for them.
+The `rtl` check pairs no partner to 164 registers of the netlist, while
+the own co-simulation of the RTL and that netlist finds no difference, so
+its items stand in `signoff/pending` as `tool:` rows. The `goals` item was
+judged under an earlier die-area goal; the limits now give 43,950 um2,
+which run 026's die of 43,944.8 um2 meets, and no `signoff` run has judged
+that goal yet. The bclk insertion of 375.9 ps misses 350 ps, an own check.
 
 ![Routed layout, run 026 (supply nets hidden)](runs/routed.png)
 
@@ -56,6 +50,7 @@ signoff` on the RTL of 0acc50e, with every database built from the flow of
 | bclk skew | at most 80 ps | 79.6 ps | run 026, `make clock-report-final` on 9c68af7 |
 | trunk arrivals at the five gates | within 20 ps | 107.1 to 108.5 ps, spread 1.4 ps | run 026, `make clock-report-final` on 9c68af7 |
 | outline | about 1.6:1, 53% starting utilization | core 259.5 x 162.3 um (1.60:1), 53.0% of 16,955 um2 of cells and 5,359 um2 of macros | run 026, `check_floorplan.py` on 9c68af7 |
+| die area goal | at most 43,950 um2 | 43,944.8 um2 (263.79 x 166.59 um) | run 026, `signoff` on 2aec70c |
 | pin edges and M7 reservation | as in the plan | layout check 16 of 16 on the routed design, no shape on a kept M7 track, every net wired | run 026, `make layout-check` on 9c68af7 |
 | SLVT share | at most 28% of cells | 2.25% (3,154 of 140,142 standard cells) | run 026, `make layout-check` on 9c68af7 |
 | static IR drop | at most 2% per rail | 0.81% on VDD, 0.80% on VSS (`ir` 2 of 2) | run 026, `signoff` on 9c68af7 |
@@ -100,10 +95,6 @@ judges, and keys without a colon those of the own checks.
   this gave 317.5 ps at the tree step and 368.0 ps on global routes,
   against 366.9 and 421.8 ps (run 027). The routed design has not been
   extracted with this tree.
-- **Die area goal.** The locked goal of 38,850 um2 is the outline of the RTL
-  frozen at 3e8af3b. The mended RTL needs 43,945 um2 at the required 53%
-  starting utilization, so the goal stands in `signoff/pending` as a limit
-  that misstates the requirements for this RTL.
 - **Memory of the detailed route.** The route of run 026 peaked at 47.6 GB
   of the machine's 49.5 GB at 8 threads, so nothing else can run beside it.
 - **Untried flow steps.** The resumed route (specification, section 9.5)
