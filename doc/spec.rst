@@ -409,42 +409,15 @@ five gates take their clock from one trunk end buffer through matched stubs,
 so their arrivals lie within 20 ps of each other. The CTS run sets the
 measured insertion, skew and gate arrivals (run records).
 
-The datapath region spans the core, so the flow builds its whole tree
-itself, four ways at each stage, and the tree builder is kept out of it.
-The datapath gate drives four SLVT BUFx16f beside it, one for each quarter
-of the region's registers, and each drives a leg of about 105 um under the
-trunk's rule to the centre of its quarter. Three more stages of SLVT
-BUFx16f, each splitting its registers four ways by median cuts, end in 256
-leaf buffers of about 54 registers each, so a register sees five buffers
-below the gate. Global-route parasitics ignore the rule's width, so the
-legs are counted there as single-width wires, and the nets below the legs
-are single-width wires.
-
-After the tree step, a register more than 40 um from its tree builder leaf
-buffer is moved to the nearest leaf of the same tree. The tag macros' clock
-buffers are moved up their slice tree, as far as the regional gate's own
-net, until they are clocked within 20 ps of their leaf's registers. The
-slice trees and the free branch are padded towards the datapath tree's mean
-arrival, and a pad that would clock a region's latest sink after the
-datapath tree's latest is taken out again, so that padding never sets the
-insertion delay.
-
-The following table gives the tree of run 026's placement before and after
-this structure, at the tree step (placement parasitics) and on global
-routes (run 027 record).
-
-==========================  ==============  ==============
-Figure                      Before          After
-==========================  ==============  ==============
-insertion, tree step        366.9 ps        317.5 ps
-skew, tree step             72.1 ps         47.5 ps
-insertion, global routes    421.8 ps        368.0 ps
-skew, global routes         107.4 ps        80.0 ps
-clock buffers               1,081           554
-==========================  ==============  ==============
-
-On run 026 the extraction of the routed design read insertion 45.9 ps below
-the global-route figure.
+The datapath region spans the core, so its tree starts with a four-way
+stage that the flow builds itself. The datapath gate drives four SLVT
+BUFx16f beside it, one for each quarter of the region's registers, and each
+drives a leg of about 105 um under the trunk's rule to an SLVT BUFx12 at the
+centre of its quarter. The tree builder builds the rest below the four
+quarter buffers. On run 019's placement this took the latest register from
+358.5 to 343.5 ps at the tree step and from 403.4 to 387.4 ps on global
+routes (run 020). Global-route parasitics ignore the rule's width, so the
+legs are counted there as single-width wires.
 
 7 Resets
 ========

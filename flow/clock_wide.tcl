@@ -3,18 +3,12 @@
 # Datapath tree legs estimated as wide M6 and M7 wires
 # ----------------------------------------------------------------------------
 
-# Legs of the datapath tree
-# A leg runs from a driver fed by the datapath gate to a quarter buffer.
-# The nets below the quarter buffers stay on single-width wires.
+# Nets between datapath tree buffers
 proc datapath_leg_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_dp_* [[$driver getInst] getName]]} {
-      continue
-    }
-    set source [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-    if {$source eq "NULL" || ![string match ICG* [[[$source getInst] getMaster] getName]]} {
       continue
     }
     set legs 1

@@ -98,16 +98,15 @@ export DAVAO_SDC              = $(SDC_FILE)
 export DAVAO_FLOW             = $(PROJECT_DIR)/flow
 
 # Datapath tree
-# The flow builds the datapath region's whole tree, four ways at each stage.
-# The gate drives a wide leg to each quarter centre, each leg with a driver
-# of its own at the gate, and three more stages end in 256 leaf buffers of
-# about 54 registers. The tree builder is kept out of this region, because
-# its H-trees there end in level nets of up to 104 um.
-export DATAPATH_TREE_LEVELS      = 8
-export DATAPATH_TREE_BELOW       = 0
+# A four-way top stage carries the clock from the gate to the quarter
+# centres of the datapath region on wide legs, each leg with a driver of its
+# own at the gate, and the tree builder builds below each quarter buffer.
+# The quarter buffer is a BUFx12, which is outside the tree list.
+export DATAPATH_TREE_LEVELS      = 2
+export DATAPATH_TREE_BELOW       = 1
 export DATAPATH_TREE_LEG_DRIVERS = 1
 export DATAPATH_TREE_UPPER_CELL  = BUFx16f_ASAP7_75t_SL
-export DATAPATH_TREE_LEAF_CELL   = BUFx16f_ASAP7_75t_SL
+export DATAPATH_TREE_LEAF_CELL   = BUFx12_ASAP7_75t_SL
 
 # Slow and fast corners
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

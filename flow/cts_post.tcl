@@ -35,53 +35,6 @@ foreach net $upper_nets {
 utl::info FLW 982 "$split group buffers on [llength $upper_nets] nets between tree buffers."
 
 # ============================================================================
-# Far registers of the tree builder's leaves
-# ============================================================================
-
-# A leaf cluster of the tree builder can join registers 150 um apart, and
-# the far ones then set the free branch's latest arrival. A register more
-# than 40 um from its leaf buffer moves to the nearest leaf buffer of the
-# same tree.
-set leaves [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
-    dict lappend leaves $tree $inst
-  }
-}
-set reach [ord::microns_to_dbu 40.0]
-set moved 0
-dict for {tree buffers} $leaves {
-  foreach buffer $buffers {
-    lassign [$buffer getLocation] x y
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
-        continue
-      }
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$distance <= $reach} {
-        continue
-      }
-      set nearest $buffer
-      foreach other $buffers {
-        lassign [$other getLocation] other_x other_y
-        set span [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
-        if {$span < $distance} {
-          set distance $span
-          set nearest  $other
-        }
-      }
-      if {$nearest ne $buffer} {
-        $iterm disconnect
-        $iterm connect [[$nearest findITerm Y] getNet]
-        incr moved
-      }
-    }
-  }
-}
-utl::info FLW 984 "$moved registers moved to a nearer leaf buffer of their tree."
-
-# ============================================================================
 # Macro clock pins
 # ============================================================================
 
@@ -129,8 +82,7 @@ global_connect
 
 # A macro pin clocked more than half a tree level (20 ps) after the
 # registers of its leaf has its buffer moved up the tree, one level at a
-# time, up to the output of its regional gate. A tag macro far from its
-# slice's root buffer stays late even on that buffer's net.
+# time, up to the output of the root buffer.
 source $::env(DAVAO_FLOW)/clock_sinks.tcl
 set_propagated_clock [all_clocks]
 foreach item $macro_buffers {
@@ -146,7 +98,7 @@ foreach item $macro_buffers {
       break
     }
     set upper [[$driver findITerm A] getNet]
-    if {![regexp {^(BUF|ICG)} [[[[$upper getFirstOutput] getInst] getMaster] getName]]} {
+    if {![regexp {^BUF} [[[[$upper getFirstOutput] getInst] getMaster] getName]]} {
       break
     }
     $input disconnect
@@ -160,38 +112,21 @@ foreach item $macro_buffers {
 # ============================================================================
 
 # Roots padded to the datapath arrival
-# A pad that clocks the region's latest sink after the datapath's latest is
-# taken out again, so that the padding never sets the insertion delay.
 set pad_cell BUFx4_ASAP7_75t_SL
 
-# Mean and latest sink arrival below a net
-proc sink_arrivals {net_name} {
-  set arrivals [lmap pin [clock_sinks [get_nets $net_name]] {get_property $pin arrival_max_rise}]
-  return [list [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
-}
-
-# Pad taken out, its loads back on its input net
-proc remove_pad {name} {
-  set pad    [[ord::get_db_block] findInst $name]
-  set input  [[$pad findITerm A] getNet]
-  set output [[$pad findITerm Y] getNet]
-  set loads  {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
+# Mean sink arrival below a net
+proc mean_arrival {net_name} {
+  set pins [clock_sinks [get_nets $net_name]]
+  set sum  0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $output
+  return [expr {$sum / [llength $pins]}]
 }
 
 set roots [list $::clock_free_net {*}[lmap gate [get_cells u_clock_gate_*] {get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]}]]
-lassign [sink_arrivals datapath_clk] target limit
-utl::info FLW 975 [format "Datapath tree: mean arrival %.1f ps, latest %.1f ps." $target $limit]
+set target [mean_arrival datapath_clk]
+utl::info FLW 975 [format "Datapath tree: mean arrival %.1f ps." $target]
 foreach root $roots {
   if {$root eq "datapath_clk"} {
     continue
@@ -200,7 +135,7 @@ foreach root $roots {
   set name    clock_pad_[regsub -all {\W} $root _]
   set added   0
   set step    15.0
-  lassign [sink_arrivals $root] arrival latest
+  set arrival [mean_arrival $root]
   lassign [[[[$block findNet $root] getFirstOutput] getInst] getLocation] x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
@@ -211,17 +146,10 @@ foreach root $roots {
     set before  $arrival
     incr added
     estimate_clock_parasitics
-    lassign [sink_arrivals $root] arrival latest
+    set arrival [mean_arrival $root]
     set step    [expr {$arrival - $before}]
-    if {$latest > $limit} {
-      remove_pad $buffer
-      incr added -1
-      estimate_clock_parasitics
-      lassign [sink_arrivals $root] arrival latest
-      break
-    }
   }
-  utl::info FLW 976 [format "%-28s %2d pad buffers, mean arrival %.1f ps, latest %.1f ps." $root $added $arrival $latest]
+  utl::info FLW 976 [format "%-28s %2d pad buffers, mean arrival %.1f ps." $root $added $arrival]
 }
 detailed_placement
 

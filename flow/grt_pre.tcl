@@ -31,7 +31,8 @@ if {$trunk_nets < 2} {
 utl::info FLW 994 "$trunk_nets trunk nets at twice the spacing on M4 to M7 and twice the width on M6 and M7."
 
 # Datapath tree legs
-# Each leg crosses a quarter of the die and takes the trunk's rule.
+# The nets between the datapath tree's own buffers cross a quarter of the
+# die each and take the trunk's rule.
 source $::env(DAVAO_FLOW)/clock_wide.tcl
 set legs [datapath_leg_nets]
 foreach net $legs {
