@@ -50,6 +50,7 @@ Run    RTL                 Stage      WNS ps   TNS ns    Hold ps  Overflow  DRC 
 026    0acc50e             signoff    +20.3    0.0       +2.7     0         0        24,326    140,142
 027    0acc50e             grt        +0.2     0.0       +5.0     0         n/a      n/a       n/a
 028    0acc50e             grt        +0.2     0.0       +5.0     0         n/a      n/a       n/a
+029    0acc50e             signoff    -1.8     -0.003    -10.4    0         0        23,991    138,175
 =====  ==================  =========  =======  ========  =======  ========  =======  ========  =======
 
 Run 006 reached global routing. Its setup and hold figures are the stage's
@@ -192,3 +193,9 @@ repair (run 027 record).
 Run 028 is ``make grt`` from an empty build folder on 1545c01 at 8 threads,
 with the datapath tree of run 027, and gave run 027's figures exactly. Its
 databases are the start of the next full run (run 027 record).
+
+Run 029 is ``make signoff`` on 6c15926 from run 028's databases, with the
+four-way datapath tree, to GDS and the full ``signoff`` run. Its figures
+come from that run: setup in ``func`` at SS, hold ``func`` at FF, area the
+cell area (18,632.1 um2) plus the macros, and the cell count the placed
+standard cells without fill, taps and decaps (run 029 record).

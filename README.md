@@ -35,8 +35,8 @@ that goal yet. The bclk insertion of 375.9 ps misses 350 ps, an own check.
 The table holds each target of the specification against the latest
 figure, with the run and commit that gave it. Run 026 is one `make
 signoff` on the RTL of 0acc50e, with every database built from the flow of
-9c68af7 and the `signoff` run made there. The tree step has changed since
-(fa44b96, run 027), so HEAD no longer rebuilds run 026's tree.
+9c68af7 and the `signoff` run made there. Every stage input of HEAD
+equals that run's by content, so `make signoff` rebuilds its database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -90,11 +90,13 @@ judges, and keys without a colon those of the own checks.
   co-simulation on the run's synthesis netlist.
 - **Clock insertion.** 375.9 ps at SS on run 026's extraction, with skew
   79.6 ps, with ten buffers of 20 to 30 ps between the datapath gate and
-  the latest register (run 026 record, section 8). The flow now builds the
-  datapath tree itself to its registers (fa44b96). On run 026's placement
-  this gave 317.5 ps at the tree step and 368.0 ps on global routes,
-  against 366.9 and 421.8 ps (run 027). The routed design has not been
-  extracted with this tree.
+  the latest register (run 026 record, section 8). A datapath tree built by
+  the flow four ways down to 256 leaf buffers met insertion after
+  extraction (331.3 ps, skew 68.7 ps, run 029), but its leaf nets of about
+  54 registers reached some registers through up to 1.8 kohm. Scan shift
+  paths within one leaf then missed hold by 10.4 ps at FF in both modes,
+  and setup missed by 1.8 ps. The flow therefore keeps run 026's tree,
+  and smaller leaf groups are the next attempt (run 029 record).
 - **Memory of the detailed route.** The route of run 026 peaked at 47.6 GB
   of the machine's 49.5 GB at 8 threads, so nothing else can run beside it.
 - **Untried flow steps.** The resumed route (specification, section 9.5)
