@@ -125,7 +125,9 @@ slack       setup in ``func`` at SS -1.8 ps (``core2_rdata_ready`` to
 clocks      clock pin slew 105.2 ps against 60 at TT in both modes
             (``u_core_port0.slot_addr[54]``), 365 of 15,943 pins over
 record      power 101.7 mW against 109.4 recorded (2.19 mW allowed)
-rtl         open on the ``tool:`` rows, with the same counts as run 026
+rtl         open on the ``tool:`` rows, with the same counts as run 026;
+            ``--only rtl`` on run 026's database with ``signoff`` 1.6d
+            gave the same items again (445 s)
 ==========  ===============================================================
 
 Every other check passed, among them ``electrical``, ``drc``, ``lvs``,

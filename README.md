@@ -24,9 +24,11 @@ run on its database (2aec70c) ended
 The `rtl` check pairs no partner to 164 registers of the netlist, while
 the own co-simulation of the RTL and that netlist finds no difference, so
 its items stand in `signoff/pending` as `tool:` rows. The `goals` item was
-judged under an earlier die-area goal; the limits now give 43,950 um2,
-which run 026's die of 43,944.8 um2 meets, and no `signoff` run has judged
-that goal yet. The bclk insertion of 375.9 ps misses 350 ps, an own check.
+judged under an earlier die-area goal. Under the present goal of 43,950
+um2, `goals` passed on the same die in run 029. The bclk insertion of
+375.9 ps misses 350 ps, an own check. Run 029 met it with another datapath
+tree but failed `slack` and `clocks` (open items), so the flow keeps run
+026's tree.
 
 ![Routed layout, run 026 (supply nets hidden)](runs/routed.png)
 
@@ -103,7 +105,7 @@ judges, and keys without a colon those of the own checks.
   has never run, since run 026 routed without violations. The closure's
   slew swaps ran on run 026 and found no net to swap.
 - **CI time.** A local CI run on a clean clone with an empty HOME passed in
-  11.0 minutes, with the flow stopped at pin placement (run on 45111c2).
+  11.8 minutes, with the flow stopped at pin placement (run on d1a7cd5).
 - **Mutants.** Two of 30 and one of 20 control mutants survive. They are
   taken as equivalent at the ports by the reasoning and the side-by-side
   simulations of the run 026 record, section 5, not by a proof.
