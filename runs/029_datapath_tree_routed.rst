@@ -143,7 +143,9 @@ failed on chain 0, which it reports as forking after 1,939 registers into
 ``u_perf_counters.snapshot_counters[250]``, with 52 scan registers on no
 chain. Run 026 passed the same check 9 of 9 with the same stitching, so
 the difference enters after placement. Its cause was not found in this
-run. The co-simulation had not ended when this record was written.
+run. ``make cosim`` passed 40 of 40 runs, and every bad-input case failed
+as it should. ``make signoff`` ended with 13 own checks passed and 2
+failed (``signoff``, ``scan_shift``).
 
 7 Outcome
 ---------
